@@ -1,0 +1,280 @@
+Intersection test and number formats
+====================================
+
+Every ray-segment test decides whether the ray meets the swept sphere of one segment and, if it
+does, where. A segment is a uniform quadratic B-spline piece whose control points carry a radius,
+so it sweeps a sphere of varying radius along a curve. The test runs in three parts. The front end
+moves the segment into the ray's own frame in FP32 and builds the Bernstein coefficients of two
+polynomials in the curve parameter u. The narrowing loop works on those coefficients in 28-bit
+fixed point and finds the first interval of u where the ray can touch the sphere. Retire turns that
+interval back into an FP32 ray parameter t and updates the ray's closest hit.
+
+Every rule below is exact, and the RTL must match the reference model bit for bit. The reference
+model is the Python package ``model/ciu_model``. You can print test vectors for any unit with
+``PYTHONPATH=model python3 -m ciu_model.vectors KIND --count N --seed S``, and the help text of
+that command gives the line format of each kind.
+
+Input domain
+------------
+
+The testbench generates only inputs in this domain, and the results are specified only there.
+
+=====================================  ==============================================
+Input                                  Domain
+=====================================  ==============================================
+Coordinates, radii, direction, t_max   finite, magnitude below 2^60
+Radius                                 0 or greater
+t_max                                  greater than 0
+Squared direction length               dx^2 + dy^2 + dz^2 in [2^-100, 2^100]
+=====================================  ==============================================
+
+Infinities and NaNs at the inputs, and operations that produce them, are outside the domain. The
+unit still returns exactly one record per ray, but its contents are not specified. Within the
+domain no FP32 operation of the test overflows.
+
+FP32 arithmetic
+---------------
+
+Every FP32 value is an IEEE binary32 bit pattern, and every operation follows these rules.
+
+===================  ===========================================================================
+Case                 Rule
+===================  ===========================================================================
+Subnormal input      Read as a zero of the same sign (exponent field 0, any fraction)
+Rounding             The exact result is rounded to nearest, ties to even, to a 24-bit
+                     significand with an unbounded exponent
+Small result         A rounded magnitude below 2^-126 gives a zero with the sign of the exact
+                     result
+Large result         A rounded magnitude of 2^128 or more gives an infinity of that sign
+Exact zero of a sum  x + (-x) = +0, (+0) + (+0) = +0, (-0) + (-0) = -0, (-0) + (+0) = +0
+Zero product         A zero product or quotient has the XOR of the operand signs
+Square root of zero  sqrt(+0) = +0 and sqrt(-0) = -0
+===================  ===========================================================================
+
+Note that rounding comes before the flush. An exact result just below 2^-126 that rounds up to
+2^-126 is kept, and one that stays below it is flushed even where IEEE gradual underflow would
+round it up to 2^-126 (for example (1 - 2^-24) x 2^-126).
+
+The test uses add, sub(a, b) = add(a, neg(b)), mul, div and sqrt, plus neg (flip the sign bit) and
+half(a) = mul(a, 0.5). Its only compound operation is the dot product with an offset, which is
+evaluated with exactly this association::
+
+    dot3(a, b, s) = add( add( mul(a0, sub(b0, s0)), mul(a1, sub(b1, s1)) ), mul(a2, sub(b2, s2)) )
+
+Because sub(b, +0) returns b unchanged (a subnormal b becomes a zero of its sign, as in every
+operation), a plain dot product is dot3(a, b, (+0, +0, +0)).
+
+Block fixed point
+-----------------
+
+The narrowing loop stores each polynomial of a test as 28-bit integers that share one exponent.
+
+==========  ====================================================================================
+Field       Definition
+==========  ====================================================================================
+E           The largest biased exponent field over the vector after subnormals are read as zero,
+            or 0 when every element is zero
+V           floor(value x 2^(153 - E)), a 28-bit two's complement integer, with \|V\| < 2^27
+Value       V x 2^(E - 153)
+==========  ====================================================================================
+
+The floor rounds toward minus infinity, so every V is a lower bound of its element and the element
+lies in [V, V + 1).
+
+Ray setup
+---------
+
+Each ray gets an orthonormal frame once, when it is loaded into a context. The frame follows
+Duff et al., "Building an Orthonormal Basis, Revisited", Journal of Computer Graphics Techniques,
+2017. For a ray with origin o, direction d = (dx, dy, dz) and t_max::
+
+    s     = add(add(mul(dx, dx), mul(dy, dy)), mul(dz, dz))
+    len   = sqrt(s)
+    inv   = div(1.0, len)
+    n     = (mul(dx, inv), mul(dy, inv), mul(dz, inv))
+    sgn   = -1.0 if the sign bit of n.z is set, else +1.0
+    a     = div(-1.0, add(sgn, n.z))
+    b     = mul(mul(n.x, n.y), a)
+    m1    = mul(mul(n.x, n.x), a)
+    m2    = mul(mul(n.y, n.y), a)
+    e1    = (add(1.0, sgn * m1), sgn * b, -sgn * n.x)
+    e2    = (b, add(sgn, m2), neg(n.y))
+    zmax  = mul(t_max, len)
+
+Here sgn * x stands for x when sgn is +1 and for neg(x) when it is -1, and -sgn * x for the
+opposite. A direction with n.z = -0 takes sgn = -1. The context keeps o, e1, e2, n, inv (called
+inv_len), zmax, t_max and the ray ID. The model's self-tests hold the frame orthonormal and
+right-handed (e1 x e2 = n) to within 4 ulps of 1.0 for every direction they generate.
+
+Coefficients
+------------
+
+A segment is three consecutive control points P0, P1 and P2 of one strand, each with x, y, z and r.
+The world Bernstein points of its curve are the same for every ray::
+
+    W0.c = half(add(P0.c, P1.c))     W1.c = P1.c     W2.c = half(add(P1.c, P2.c))
+
+for each of c = x, y, z and r. For each ray, and for i = 0, 1 and 2::
+
+    X_i = dot3(e1, W_i.xyz, o)     Y_i = dot3(e2, W_i.xyz, o)     Z_i = dot3(n, W_i.xyz, o)
+    R_i = W_i.r
+    g_ij = dot3((X_i, Y_i, neg(R_i)), (X_j, Y_j, R_j), (+0, +0, +0))
+
+The polynomial f(u) = x(u)^2 + y(u)^2 - r(u)^2 then has the degree-4 Bernstein coefficients below,
+and z(u) has the degree-2 coefficients (Z0, Z1, Z2).
+
+===========  ===============================================================================
+Coefficient  Value
+===========  ===============================================================================
+f0           g00
+f1           g01
+f2           dot3((g02, g11, +0), (T1, T2, +0), (+0, +0, +0))
+f3           g12
+f4           g22
+===========  ===============================================================================
+
+T1 is ``0x3EAAAAAB`` (1/3 rounded) and T2 is ``0x3F2AAAAB`` (2/3 rounded). Each ray's coefficients
+are converted to block fixed point, (F0..F4, Ef) from f0..f4 and (Z0..Z2, Ez) from Z0..Z2. The
+depth limit of the test is::
+
+    Zlim = min(2^27 - 1, ceil(value(zmax) x 2^(153 - Ez)))
+
+and Zlim = 2^27 - 1 when Ez = 0. The value of f(u) is negative exactly where the ray passes
+within r(u) of the curve point at u, and z(u) is the depth of that point along the ray in units of
+length.
+
+Narrowing
+---------
+
+Each test narrows an interval of u on its own state.
+
+==========  ==========  =========================================================================
+Field       Width       Meaning
+==========  ==========  =========================================================================
+a           17 bits     Left end of the interval in units of 2^-16, initially 0
+k           4 bits      Level, initially 0. The width is w = 2^(16 - k)
+c           17 bits     Clamp in units of 2^-16: no root lies left of it, initially 0
+status      2 bits      LIVE, DONE or DEAD, initially LIVE
+F0..F4      28 bits     Lower bounds of f's coefficients on [a, a + w)
+Z0..Z2      28 bits     Lower bounds of z's coefficients on [a, a + w)
+==========  ==========  =========================================================================
+
+At level k the true coefficient of the computed polynomial lies in [F_i, F_i + Ef_k] and
+[Z_i, Z_i + Ez_k], with the error bounds::
+
+    Ef_k = 1 + 2k     Ez_k = 1 + k     (units of the last bit)
+
+The conversion contributes one unit. Each midpoint split uses floor averages, which lose at most
+half a unit each, and a degree-4 split nests four averages while a degree-2 split nests two. The
+bounds are therefore conservative, and the model's self-tests check them against exact rational
+subdivision along every path that the model takes.
+
+A pass runs L = max(1, step limit) steps on every test, and each step applies to LIVE tests only.
+A step does the following, in this order:
+
+#. Newton at the left end. If F0 > 0, take D = min over i = 0..3 of (F_{i+1} - F_i), minus Ef_k.
+   If D >= 0, f cannot fall to zero on the interval and the test is DEAD. Otherwise
+   q = min(65536, floor(16384 x F0 / -D)) and c = max(c, a + (q >> k)). The test is DEAD if
+   c >= a + w. A Newton kill skips the rest of the step.
+#. Split F and Z at the midpoint (de Casteljau). Every average is floor((x + y) / 2), an
+   arithmetic shift of the sum.
+#. A half with coefficients HF and HZ survives when all four conditions hold: min(HF) <= 0,
+   max(HZ) + Ez_{k+1} >= 0, min(HZ) <= Zlim, and its right end is greater than c. The right end
+   is a + w/2 for the left half and a + w for the right half.
+#. Keep the left half if it survives, otherwise the right half if it survives, otherwise the test
+   is DEAD. Keeping a half sets k = k + 1 and F, Z to that half, and a = a + w/2 for the right half.
+#. If the test is still LIVE and the new width w is at most the pass's tolerance, it becomes DONE
+   and takes no further step.
+
+Newton's bound follows from the derivative of a Bernstein polynomial. Its coefficients are
+4 (f_{i+1} - f_i), so f(s) >= F0 + 4 D s on the local parameter s in [0, 1), and f stays positive
+for s < F0 / (-4 D). The clamp rounds this offset down.
+
+Retire
+------
+
+After L steps a DEAD test gives no candidate. A LIVE or DONE test gives the candidate
+Fmin = min(F), which is 0 or less, Zmin = min(Z) and u = max(a, c), which fits in 16 bits. Retire
+computes, in this order:
+
+=====  ==========================================================================================
+Term   Rule
+=====  ==========================================================================================
+zf     Zmin x 2^(Ez - 153) rounded to FP32 by the rules above. Zmin = 0 gives +0
+sf     The depth offset sqrt(-Fmin x 2^(Ef - 153)) with a truncated 24-bit root, described below
+ts     sub(zf, sf). If its sign bit is set, there is no hit
+t      mul(ts, inv_len)
+hit    The sign bit of ts is clear and t <= t_max, comparing the bit patterns as unsigned integers
+=====  ==========================================================================================
+
+For sf, let m = -Fmin and p = Ef - 153. If m = 0, sf = +0. If p is odd, double m and subtract 1
+from p. Choose the integer j >= 0 with m x 4^j in [2^46, 2^48), and let
+r = floor(sqrt(m x 4^j)), so that 2^23 <= r < 2^24. Then sf = r x 2^(p/2 - j), which is exact in
+FP32. A result below 2^-126 would flush to +0, but it cannot occur (the smallest is about 2^-76).
+
+On a hit, the context's best result is replaced when t is less than the best t, again comparing
+bit patterns as unsigned integers. At the start of a pass the best result is t = ``0x7F800000``
+(positive infinity), segment index ``0xFFFFFFFF`` and u = 0. The context returns its best result at
+the end of the pass, so a miss is exactly the initial value.
+
+What a hit means
+----------------
+
+A test hits when the narrowing finds an interval of u on which f can be zero or negative and z
+can lie between 0 and zmax, and when the front surface there lies ahead of the origin and no
+farther than t_max.
+
+=================  ============================================================================
+Item               Definition
+=================  ============================================================================
+t                  The ray parameter of the hit point: point = origin + t x direction. The depth
+                   zf - sf is measured in units of length and multiplied by 1/\|direction\|, so t
+                   is in units of the direction's length and is compared with t_max in the same
+                   units
+Depth offset       sf = sqrt(r^2 - x^2 - y^2) at the most negative coefficient of the final
+                   interval, which puts t on the front surface of the swept sphere rather than on
+                   the curve
+u                  The left end of the final interval, or the Newton clamp if that is greater,
+                   in units of 2^-16 (u x 65536 rounded down)
+Two halves         When both halves survive, the left half is kept and the right half is dropped
+Step limit         A test that is still LIVE after L steps is a candidate on its current interval
+Equal t            The earlier segment in fill order is kept, since only a smaller t replaces
+                   the best result
+Origin inside      A ray whose front-surface depth is negative (origin inside the swept sphere)
+                   does not hit that segment
+=================  ============================================================================
+
+For example, a ray from the origin along +z against control points at x = -0.2, 0 and 0.2, with
+y = 0, z = 10 and radius 1, hits at about t = 9.005, on the front surface of the sphere at
+u = 0. With direction (0, 0, 2) and t_max = 6 the same segment gives t of about 4.502, a hit.
+
+The reported t is the depth at the first candidate interval along u, not the nearest surface point
+of the whole segment. Zmin and Fmin are lower bounds over the final interval, so, apart from the
+rounding of zf, sf, ts and t, the hit point is at or in front of the front surface of the computed
+polynomial anywhere on that interval. At step limit 8 the final interval is 1/256 of the segment.
+
+Known weakness
+--------------
+
+A test keeps one half and never backtracks. When both halves pass the convex-hull test and the
+kept left half later dies, a hit in the right half is missed. For example, the coefficients
+(25, -41, 38, 366, -24) have f(1) < 0, so f has a root, yet the test dies at level 2.
+
+The reported t belongs to the first candidate interval along u, which is the nearest part of the
+segment only when the segment runs away from the origin. A segment that runs toward the origin
+reports the depth at its far end. For example, a ray from the origin along +z against control
+points at z = 20, 15 and 10 on the z axis, with radius 1, hits at t = 16.48, while the nearest
+front surface of the segment is at t = 11.5. The error can reach the segment's extent in depth.
+
+Both behaviours are the specification, and the RTL and the model agree on them.
+
+Corner cases
+------------
+
+These cases follow from the rules above and are stated to avoid doubt.
+
+* zf is +0 when Zmin is 0, and a negative Zmin too small for FP32 gives -0, so ts is -0 and the
+  test does not hit.
+* t_max is compared with t as it was received, without reading a subnormal t_max as zero.
+* A step limit of 0 runs one step, and the tolerance is compared with the new width after the
+  split.

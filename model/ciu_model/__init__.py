@@ -1,0 +1,1 @@
+"""Assisi-CIU reference model"""
