@@ -1,0 +1,116 @@
+// Status counters and their snapshot crossing
+
+module ciu_counter_cdc (
+  // Compute side
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        ray_accepted,
+  input  logic        record_sent,
+  input  logic        pass_start_sent,
+  input  logic        segment_sent,
+  input  logic [9:0]  busy_increment,
+  input  logic        stall,
+
+  // Fabric side
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        read_start,
+  input  logic [2:0]  read_select,
+  input  logic        abort,
+  output logic        read_done,
+  output logic        read_error,
+  output logic [31:0] read_value
+);
+
+  logic [31:0] counters [6];
+  logic [31:0] snapshot;
+  logic [2:0]  select_hold;
+  logic        waiting;
+  logic        request;
+  logic        request_sync;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int index = 0; index < 6; index++) begin
+        counters[index] <= 32'd0;
+      end
+    end else begin
+      counters[0] <= counters[0] + {31'd0, ray_accepted};
+      counters[1] <= counters[1] + {31'd0, record_sent};
+      counters[2] <= counters[2] + {31'd0, pass_start_sent};
+      counters[3] <= counters[3] + {31'd0, segment_sent};
+      counters[4] <= counters[4] + {22'd0, busy_increment};
+      counters[5] <= counters[5] + {31'd0, stall};
+    end
+  end
+
+  // Request a snapshot once the previous acknowledge has fallen
+  assign read_done = request && acknowledge_sync && !abort;
+  assign read_error = (request || waiting) && abort;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+    end else if (abort) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (read_start) begin
+        waiting <= 1'b1;
+      end else if (waiting && !acknowledge_sync) begin
+        waiting <= 1'b0;
+        request <= 1'b1;
+      end else if (read_done) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (read_start) begin
+      select_hold <= read_select;
+    end
+  end
+
+  // Take the value once the snapshot is stable
+  always_ff @(posedge hclk) begin
+    if (read_done) begin
+      read_value <= snapshot;
+    end
+  end
+
+  ciu_sync u_request_sync (
+    .clk(clk),
+    .data_in(request),
+    .data_out(request_sync)
+  );
+
+  ciu_sync u_acknowledge_sync (
+    .clk(hclk),
+    .data_in(acknowledge),
+    .data_out(acknowledge_sync)
+  );
+
+  // Snapshot on the request, then follow it back to zero
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+    end else if (request_sync && !acknowledge) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // Keep the snapshot through a compute reset
+  always_ff @(posedge clk) begin
+    if (request_sync && !acknowledge && !reset) begin
+      snapshot <= counters[select_hold];
+    end
+  end
+
+endmodule
