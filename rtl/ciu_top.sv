@@ -99,14 +99,14 @@ module ciu_top
   logic [3:0]               command_valid;
   logic [KIND_WIDTH-1:0]    command_kind;
   logic [COMMAND_WIDTH-1:0] command_data;
-  logic                     bcast_valid [4][4];
-  logic [KIND_WIDTH-1:0]    bcast_kind [4][4];
-  logic [COMMAND_WIDTH-1:0] bcast_data [4][4];
+  logic [3:0][3:0]                     bcast_valid;
+  logic [3:0][3:0][KIND_WIDTH-1:0]    bcast_kind;
+  logic [3:0][3:0][COMMAND_WIDTH-1:0] bcast_data;
 
   // Hit chain
-  logic                     hit_chain_valid [4][4];
-  logic [HIT_WIDTH-1:0]     hit_chain_data [4][4];
-  logic                     hit_chain_ready [4][4];
+  logic [3:0][3:0]                     hit_chain_valid;
+  logic [3:0][3:0][HIT_WIDTH-1:0]     hit_chain_data;
+  logic [3:0][3:0]                     hit_chain_ready;
   logic [3:0]               column_hit_valid;
   logic [3:0][HIT_WIDTH-1:0] column_hit_data;
   logic [3:0]               column_hit_ready;

@@ -1,0 +1,534 @@
+// Narrowing loop
+
+module ciu_narrow
+  import ciu_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic [STEP_LIMIT_WIDTH-1:0]    step_count,
+  input  logic [TOLERANCE_WIDTH-1:0]     tolerance,
+  input  logic                           entry_valid,
+  input  logic [CONTEXT_INDEX_WIDTH-1:0] entry_context,
+  input  logic [4:0][FIXED_WIDTH-1:0]    entry_f,
+  input  logic [2:0][FIXED_WIDTH-1:0]    entry_z,
+  input  logic [EXPONENT_WIDTH-1:0]      entry_ef,
+  input  logic [EXPONENT_WIDTH-1:0]      entry_ez,
+  input  logic [FIXED_WIDTH-1:0]         entry_zlim,
+  output logic                           exit_valid,
+  output logic [CONTEXT_INDEX_WIDTH-1:0] exit_context,
+  output logic [1:0]                     exit_status,
+  output logic [POSITION_WIDTH-1:0]      exit_a,
+  output logic [POSITION_WIDTH-1:0]      exit_clamp,
+  output logic [3:0]                     exit_level,
+  output logic [4:0][FIXED_WIDTH-1:0]    exit_f,
+  output logic [2:0][FIXED_WIDTH-1:0]    exit_z,
+  output logic [FIXED_WIDTH-1:0]         exit_fmin,
+  output logic [FIXED_WIDTH-1:0]         exit_zmin,
+  output logic [U_WIDTH-1:0]             exit_u,
+  output logic [EXPONENT_WIDTH-1:0]      exit_ef,
+  output logic [EXPONENT_WIDTH-1:0]      exit_ez,
+  output logic                           busy
+);
+
+  localparam int DIVISOR_WIDTH = FIXED_WIDTH + 1;
+  localparam int WIDE = FIXED_WIDTH + 4;
+
+  typedef logic signed [FIXED_WIDTH-1:0] fixed_t;
+  typedef logic signed [WIDE-1:0]        wide_t;
+
+  typedef struct packed {
+    logic                           valid;
+    logic [CONTEXT_INDEX_WIDTH-1:0] context_index;
+    fixed_t [4:0]                   f;
+    fixed_t [2:0]                   z;
+    logic [DIVISOR_WIDTH-1:0]       remainder;
+  } carry_t;
+
+  typedef struct packed {
+    logic [1:0]               digit;
+    logic [DIVISOR_WIDTH-1:0] remainder;
+  } digit_t;
+
+  // Return floor((x + y) / 2)
+  function automatic fixed_t average(input fixed_t x, input fixed_t y);
+    logic signed [FIXED_WIDTH:0] sum;
+    sum = {x[FIXED_WIDTH-1], x} + {y[FIXED_WIDTH-1], y};
+    return fixed_t'(sum >>> 1);
+  endfunction
+
+  // Return x + 2y + z less the rounding losses of the averages (x, y) and (y, z); shifted right by
+  // two places it gives the average of those two averages
+  function automatic wide_t second_sum(input fixed_t x, input fixed_t y, input fixed_t z);
+    logic [1:0] loss;
+    loss = 2'(x[0] ^ y[0]) + 2'(y[0] ^ z[0]);
+    return wide_t'(x) + (wide_t'(y) <<< 1) + wide_t'(z) - wide_t'(loss);
+  endfunction
+
+  // Return 1 when the value is zero or negative
+  function automatic logic not_positive(input fixed_t x);
+    return x[FIXED_WIDTH-1] | (x == '0);
+  endfunction
+
+  // Per-context state; only the coefficients and the quotient remainder travel in the loop
+  logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    zlim;
+  logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ef;
+  logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ez;
+  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-1:0] position;
+  logic [NUM_CONTEXTS-1:0][3:0]                level;
+  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-1:0] clamp;
+  logic [NUM_CONTEXTS-1:0][1:0]                status;
+  logic [NUM_CONTEXTS-1:0][3:0]                rounds;
+  logic [NUM_CONTEXTS-1:0]                     applied;
+  logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH-1:0]  divisor;
+  logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH+1:0]  triple;
+  logic [NUM_CONTEXTS-1:0][15:0]               quotient;
+
+  // Loop registers: stage 0 holds two subdivision levels, stages 1 to 7 the plain test
+  carry_t [7:1]                   stage;
+  logic [NUM_CONTEXTS-1:0]        select_6;
+  logic [5:0]                     larger_7;
+  logic                           left_fit_7;
+  logic                           right_fit_7;
+  logic                           finishing_7;
+  logic                           stepping_7;
+  logic                           valid_0;
+  logic [CONTEXT_INDEX_WIDTH-1:0] context_0;
+  logic                           finishing_0;
+  logic                           stepping_0;
+  logic                           newton_0;
+  logic                           left_fit_0;
+  logic                           right_fit_0;
+  wide_t                          bound_0;
+  fixed_t [6:0]                   f_0;
+  fixed_t [4:0]                   z_0;
+  logic                           finishing_1;
+
+  // Stage 7: steepest pair, depth and end tests of both halves, seventh quotient digit
+
+  carry_t                         next;
+  logic [5:0]                     larger_next;
+  logic [1:0]                     z_low_1;
+  logic [1:0]                     z_carry_1;
+  logic                           z_carry_2;
+  wide_t [4:0]                    z_scaled;
+  logic [3:0]                     level_7;
+  logic [POSITION_WIDTH-1:0]      start_7;
+  logic [POSITION_WIDTH-1:0]      left_end;
+  logic [POSITION_WIDTH-1:0]      right_end;
+  logic [POSITION_WIDTH-1:0]      newton_coarse;
+  wide_t                          z_error;
+  wide_t                          depth_limit;
+  logic                           left_near;
+  logic                           right_near;
+  logic                           left_depth;
+  logic                           right_depth;
+  logic                           left_open;
+  logic                           right_open;
+  logic [FIXED_WIDTH-1:0]         zlim_7;
+  logic [POSITION_WIDTH-1:0]      clamp_7;
+  logic [1:0]                     digit_7;
+  logic                           applied_7;
+  logic [3:0]                     rounds_7;
+  logic [1:0]                     status_7;
+
+  // Read the context of stage 6 through its own one-hot copy of the index, which has a large fanout
+  always_comb begin
+    level_7 = '0;
+    start_7 = '0;
+    zlim_7 = '0;
+    clamp_7 = '0;
+    digit_7 = '0;
+    applied_7 = 1'b0;
+    rounds_7 = '0;
+    status_7 = '0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      level_7 = level_7 | (select_6[c] ? level[c] : '0);
+      start_7 = start_7 | (select_6[c] ? position[c] : '0);
+      zlim_7 = zlim_7 | (select_6[c] ? zlim[c] : '0);
+      clamp_7 = clamp_7 | (select_6[c] ? clamp[c] : '0);
+      digit_7 = digit_7 | (select_6[c] ? quotient[c][15:14] : '0);
+      applied_7 = applied_7 | (select_6[c] & applied[c]);
+      rounds_7 = rounds_7 | (select_6[c] ? rounds[c] : '0);
+      status_7 = status_7 | (select_6[c] ? status[c] : '0);
+    end
+  end
+
+  always_comb begin
+    next = stage[6];
+
+    // Compare every pair of differences F[i] - F[i+1] without forming them
+    larger_next[0] = (wide_t'(next.f[0]) - (wide_t'(next.f[1]) <<< 1) + wide_t'(next.f[2])) >= 0;
+    larger_next[1] = (wide_t'(next.f[0]) - wide_t'(next.f[1]) - wide_t'(next.f[2]) + wide_t'(next.f[3])) >= 0;
+    larger_next[2] = (wide_t'(next.f[0]) - wide_t'(next.f[1]) - wide_t'(next.f[3]) + wide_t'(next.f[4])) >= 0;
+    larger_next[3] = (wide_t'(next.f[1]) - (wide_t'(next.f[2]) <<< 1) + wide_t'(next.f[3])) >= 0;
+    larger_next[4] = (wide_t'(next.f[1]) - wide_t'(next.f[2]) - wide_t'(next.f[3]) + wide_t'(next.f[4])) >= 0;
+    larger_next[5] = (wide_t'(next.f[2]) - (wide_t'(next.f[3]) <<< 1) + wide_t'(next.f[4])) >= 0;
+
+    // Find the rounding losses of the z averages from the low bits
+    for (int i = 0; i < 2; i++) begin
+      {z_low_1[i], z_carry_1[i]} = 2'(next.z[i][1:0]) + 2'(next.z[i + 1][1:0]);
+    end
+    z_carry_2 = z_low_1[0] ^ z_low_1[1];
+
+    // Scale the z points to exact integers: z0, z01, z012, z12, z2
+    z_scaled[0] = wide_t'(next.z[0]);
+    z_scaled[1] = wide_t'(next.z[0]) + wide_t'(next.z[1]) - wide_t'(z_carry_1[0]);
+    z_scaled[2] = wide_t'(next.z[0]) + (wide_t'(next.z[1]) <<< 1) + wide_t'(next.z[2])
+                - wide_t'(z_carry_1[0]) - wide_t'(z_carry_1[1]) - (wide_t'(z_carry_2) <<< 1);
+    z_scaled[3] = wide_t'(next.z[1]) + wide_t'(next.z[2]) - wide_t'(z_carry_1[1]);
+    z_scaled[4] = wide_t'(next.z[2]);
+
+    // Test both z halves against the depth window, each point at its own scale
+    z_error = wide_t'({1'b0, level_7}) + 2;
+    depth_limit = wide_t'($signed({1'b0, zlim_7}));
+    left_near = (z_scaled[0] + z_error >= 0) | (z_scaled[1] + (z_error <<< 1) >= 0) | (z_scaled[2] + (z_error <<< 2) >= 0);
+    right_near = (z_scaled[2] + (z_error <<< 2) >= 0) | (z_scaled[3] + (z_error <<< 1) >= 0) | (z_scaled[4] + z_error >= 0);
+    left_depth = (z_scaled[0] <= depth_limit) | (z_scaled[1] <= (depth_limit <<< 1)) | (z_scaled[2] <= (depth_limit <<< 2));
+    right_depth = (z_scaled[2] <= (depth_limit <<< 2)) | (z_scaled[3] <= (depth_limit <<< 1)) | (z_scaled[4] <= depth_limit);
+
+    // Compare both half ends with the clamp and with the last Newton bound. Both ends are
+    // multiples of 2^(15 - k), so only the bound's first digit can change the outcome.
+    left_end = start_7 | (POSITION_WIDTH'(1) << (4'd15 - level_7));
+    right_end = start_7 + (POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_7}));
+    newton_coarse = (start_7 & ~(POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_7})))
+                  | POSITION_WIDTH'({digit_7, 14'd0} >> (level_7 - 4'd1));
+    left_open = (left_end > clamp_7) & (~applied_7 | (left_end > newton_coarse));
+    right_open = (right_end > clamp_7) & (~applied_7 | (right_end > newton_coarse));
+  end
+
+  digit_t [8:2] digit_next;
+
+  always_ff @(posedge clk) begin
+    stage[7].valid <= stage[6].valid & ~reset;
+    stage[7].context_index <= stage[6].context_index;
+    stage[7].f <= stage[6].f;
+    stage[7].z <= stage[6].z;
+    stage[7].remainder <= digit_next[7].remainder;
+    larger_7 <= larger_next;
+    finishing_7 <= rounds_7 == step_count;
+    stepping_7 <= stage[6].valid & (rounds_7 != step_count) & (status_7 == STATUS_LIVE);
+    left_fit_7 <= left_open & left_near & left_depth;
+    right_fit_7 <= right_open & right_near & right_depth;
+  end
+
+  // Stage 0: two subdivision levels, Newton bound, last quotient digit
+
+  carry_t                         last;
+  logic [CONTEXT_INDEX_WIDTH-1:0] last_context;
+  logic                           last_finishing;
+  logic                           last_stepping;
+  fixed_t                         b01;
+  fixed_t                         b34;
+  fixed_t                         z01;
+  fixed_t                         z12;
+  logic [3:0]                     steepest;
+  wide_t                          upper;
+  wide_t                          lower;
+
+  always_comb begin
+    last = stage[7];
+    last_context = last.context_index;
+    last_finishing = finishing_7;
+    last_stepping = stepping_7;
+    b01 = average(last.f[0], last.f[1]);
+    b34 = average(last.f[3], last.f[4]);
+    z01 = average(last.z[0], last.z[1]);
+    z12 = average(last.z[1], last.z[2]);
+
+    // Take the steepest pair found in stage 7
+    steepest[0] = larger_7[0] & larger_7[1] & larger_7[2];
+    steepest[1] = ~larger_7[0] & larger_7[3] & larger_7[4];
+    steepest[2] = ~larger_7[1] & ~larger_7[3] & larger_7[5];
+    steepest[3] = ~larger_7[2] & ~larger_7[4] & ~larger_7[5];
+    upper = '0;
+    lower = '0;
+    for (int i = 0; i < 4; i++) begin
+      upper = upper | (steepest[i] ? wide_t'(last.f[i]) : '0);
+      lower = lower | (steepest[i] ? wide_t'(last.f[i + 1]) : '0);
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    valid_0 <= last.valid & ~reset;
+    context_0 <= last_context;
+    finishing_0 <= last_finishing;
+    stepping_0 <= last_stepping;
+    newton_0 <= last_stepping & ~last.f[0][FIXED_WIDTH-1] & (last.f[0] != '0);
+    left_fit_0 <= left_fit_7;
+    right_fit_0 <= right_fit_7;
+    bound_0 <= upper - lower + wide_t'({level[last_context], 1'b1});
+    f_0[0] <= last.f[0];
+    f_0[5] <= b34;
+    f_0[6] <= last.f[4];
+    z_0[0] <= last.z[0];
+    z_0[3] <= z12;
+    z_0[4] <= last.z[2];
+
+    // A test that does not step keeps its plain coefficients
+    if (last_stepping) begin
+      f_0[1] <= b01;
+      f_0[2] <= fixed_t'(second_sum(last.f[0], last.f[1], last.f[2]) >>> 2);
+      f_0[3] <= fixed_t'(second_sum(last.f[1], last.f[2], last.f[3]) >>> 2);
+      f_0[4] <= fixed_t'(second_sum(last.f[2], last.f[3], last.f[4]) >>> 2);
+      z_0[1] <= z01;
+      z_0[2] <= fixed_t'(second_sum(last.z[0], last.z[1], last.z[2]) >>> 2);
+    end else begin
+      f_0[1] <= last.f[1];
+      f_0[2] <= last.f[2];
+      f_0[3] <= last.f[3];
+      f_0[4] <= last.f[4];
+      z_0[1] <= last.z[1];
+      z_0[2] <= last.z[2];
+    end
+  end
+
+  // Stage 1: last subdivision levels, sign tests, Newton outcome, half choice
+
+  fixed_t                    b012;
+  fixed_t                    b123;
+  fixed_t                    b234;
+  fixed_t                    b0123;
+  fixed_t                    b1234;
+  fixed_t                    b01234;
+  wide_t                     sum_01234;
+  logic                      left_sign;
+  logic                      right_sign;
+  logic [POSITION_WIDTH-1:0] position_0;
+  logic [3:0]                level_0;
+  logic [POSITION_WIDTH-1:0] half_1;
+  wide_t                     f0_wide;
+  wide_t [4:1]               minus;
+  logic [4:1]                covered;
+  logic                      newton_dead;
+  logic                      left_blocked;
+  logic [1:0]                digit_1;
+  logic [DIVISOR_WIDTH-1:0]  remainder_1;
+  logic                      left_keep;
+  logic                      right_keep;
+  logic                      step_dead;
+  fixed_t [4:0]              f_next;
+  fixed_t [2:0]              z_next;
+  logic [POSITION_WIDTH-1:0] newton_end;
+
+  always_comb begin
+    position_0 = position[context_0];
+    level_0 = level[context_0];
+    b012 = f_0[2];
+    b123 = f_0[3];
+    b234 = f_0[4];
+    b0123 = average(b012, b123);
+    b1234 = average(b123, b234);
+    sum_01234 = second_sum(b012, b123, b234);
+    b01234 = fixed_t'(sum_01234 >>> 2);
+
+    // Test the signs from the sums, ahead of the averages
+    left_sign = not_positive(f_0[0]) | not_positive(f_0[1]) | not_positive(b012)
+              | ((wide_t'(b012) + wide_t'(b123)) <= 1) | (sum_01234 <= 3);
+    right_sign = (sum_01234 <= 3) | ((wide_t'(b123) + wide_t'(b234)) <= 1) | not_positive(b234)
+               | not_positive(f_0[5]) | not_positive(f_0[6]);
+    half_1 = POSITION_WIDTH'(1) << (4'd15 - level_0);
+
+    // Compare F0 with one to four bounds: the first digit, the blocked left half and the death
+    f0_wide = wide_t'(f_0[0]);
+    for (int j = 1; j < 5; j++) begin
+      minus[j] = f0_wide - wide_t'(j) * bound_0;
+      covered[j] = ~minus[j][WIDE-1];
+    end
+    newton_dead = newton_0 & ((bound_0 <= 0) | covered[4]);
+    left_blocked = newton_0 & covered[2];
+    if (covered[3]) begin
+      digit_1 = 2'd3;
+      remainder_1 = minus[3][DIVISOR_WIDTH-1:0];
+    end else if (covered[2]) begin
+      digit_1 = 2'd2;
+      remainder_1 = minus[2][DIVISOR_WIDTH-1:0];
+    end else if (covered[1]) begin
+      digit_1 = 2'd1;
+      remainder_1 = minus[1][DIVISOR_WIDTH-1:0];
+    end else begin
+      digit_1 = 2'd0;
+      remainder_1 = f0_wide[DIVISOR_WIDTH-1:0];
+    end
+
+    // Keep the left half, else the right half
+    left_keep = left_fit_0 & left_sign & ~left_blocked;
+    right_keep = right_fit_0 & right_sign;
+    step_dead = newton_dead | ~(left_keep | right_keep);
+    f_next = f_0[4:0];
+    z_next = z_0[2:0];
+    if (stepping_0) begin
+      if (left_keep) begin
+        f_next = {b01234, b0123, f_0[2], f_0[1], f_0[0]};
+      end else begin
+        f_next = {f_0[6], f_0[5], b234, b1234, b01234};
+        z_next = z_0[4:2];
+      end
+    end
+
+    // Finish the last step's clamp now that its final digit is known
+    newton_end = (position_0 & ~(POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_0})))
+               | POSITION_WIDTH'(quotient[context_0] >> (level_0 - 4'd1));
+  end
+
+  always_ff @(posedge clk) begin
+    stage[1].valid <= valid_0 & ~reset;
+    stage[1].context_index <= context_0;
+    stage[1].f <= f_next;
+    stage[1].z <= z_next;
+    stage[1].remainder <= remainder_1;
+    finishing_1 <= finishing_0;
+  end
+
+  // Stages 2 to 7 and 0: quotient digits, loop entry in stage 6
+
+  for (genvar i = 2; i < 9; i++) begin : g_digit
+    localparam int FROM = (i == 8) ? 7 : i - 1;
+
+    ciu_narrow_divide #(.WIDTH(DIVISOR_WIDTH)) u_digit (
+      .remainder_in(stage[FROM].remainder),
+      .divisor(divisor[stage[FROM].context_index]),
+      .divisor_triple(triple[stage[FROM].context_index]),
+      .digit(digit_next[i].digit),
+      .remainder_out(digit_next[i].remainder)
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    stage[2].valid <= stage[1].valid & ~finishing_1 & ~reset;
+    for (int i = 3; i < 6; i++) begin
+      stage[i].valid <= stage[i - 1].valid & ~reset;
+    end
+    for (int i = 2; i < 6; i++) begin
+      stage[i].context_index <= stage[i - 1].context_index;
+      stage[i].f <= stage[i - 1].f;
+      stage[i].z <= stage[i - 1].z;
+    end
+    for (int i = 2; i < 7; i++) begin
+      stage[i].remainder <= digit_next[i].remainder;
+    end
+
+    // Enter a new test in place of the empty slot behind it
+    stage[6].valid <= (stage[5].valid | entry_valid) & ~reset;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      select_6[c] <= entry_valid ? (entry_context == CONTEXT_INDEX_WIDTH'(c)) : (stage[5].context_index == CONTEXT_INDEX_WIDTH'(c));
+    end
+    if (entry_valid) begin
+      stage[6].context_index <= entry_context;
+      stage[6].f <= entry_f;
+      stage[6].z <= entry_z;
+    end else begin
+      stage[6].context_index <= stage[5].context_index;
+      stage[6].f <= stage[5].f;
+      stage[6].z <= stage[5].z;
+    end
+  end
+
+  // Per-context registers
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+
+      // Quotient digits, one pair per stage
+      if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
+        quotient[c][15:14] <= digit_1;
+        divisor[c] <= bound_0[DIVISOR_WIDTH-1:0];
+        triple[c] <= (DIVISOR_WIDTH+2)'(bound_0 + (bound_0 <<< 1));
+      end
+      for (int i = 2; i < 9; i++) begin
+        if (stage[(i == 8) ? 7 : i - 1].valid && stage[(i == 8) ? 7 : i - 1].context_index == CONTEXT_INDEX_WIDTH'(c)) begin
+          quotient[c][17 - 2 * i -: 2] <= digit_next[i].digit;
+        end
+      end
+
+      // Step results
+      if (entry_valid && entry_context == CONTEXT_INDEX_WIDTH'(c)) begin
+        position[c] <= '0;
+        level[c] <= '0;
+        clamp[c] <= '0;
+        status[c] <= STATUS_LIVE;
+        rounds[c] <= '0;
+        applied[c] <= 1'b0;
+        zlim[c] <= entry_zlim;
+        ef[c] <= entry_ef;
+        ez[c] <= entry_ez;
+      end else if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
+        if (applied[c] && newton_end > clamp[c]) begin
+          clamp[c] <= newton_end;
+        end
+        if (!finishing_0) begin
+          rounds[c] <= rounds[c] + 4'd1;
+          applied[c] <= 1'b0;
+        end
+        // A dead test's position and level are never read again
+        if (stepping_0) begin
+          applied[c] <= newton_0 & ~step_dead;
+          level[c] <= level_0 + 4'd1;
+          position[c] <= left_keep ? position_0 : (position_0 | half_1);
+          if (step_dead) begin
+            status[c] <= STATUS_DEAD;
+          end else if ({1'b0, tolerance} >= half_1) begin
+            status[c] <= STATUS_DONE;
+          end
+        end
+      end
+    end
+  end
+
+  // Exit, once the last clamp is final
+  logic [CONTEXT_INDEX_WIDTH-1:0] exit_index;
+  logic [4:0][4:0]                f_below;
+  logic [2:0][2:0]                z_below;
+
+  assign exit_index = stage[1].context_index;
+
+  // Pick the minima by comparing every pair at once
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (j < i) begin
+          f_below[i][j] = stage[1].f[i] < stage[1].f[j];
+        end else begin
+          f_below[i][j] = stage[1].f[i] <= stage[1].f[j];
+        end
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (j < i) begin
+          z_below[i][j] = stage[1].z[i] < stage[1].z[j];
+        end else begin
+          z_below[i][j] = stage[1].z[i] <= stage[1].z[j];
+        end
+      end
+    end
+    exit_fmin = '0;
+    for (int i = 0; i < 5; i++) begin
+      exit_fmin = exit_fmin | (&f_below[i] ? stage[1].f[i] : '0);
+    end
+    exit_zmin = '0;
+    for (int i = 0; i < 3; i++) begin
+      exit_zmin = exit_zmin | (&z_below[i] ? stage[1].z[i] : '0);
+    end
+  end
+
+  assign exit_valid = stage[1].valid & finishing_1;
+  assign exit_context = exit_index;
+  assign exit_status = status[exit_index];
+  assign exit_a = position[exit_index];
+  assign exit_clamp = clamp[exit_index];
+  assign exit_level = level[exit_index];
+  assign exit_f = stage[1].f;
+  assign exit_z = stage[1].z;
+  assign exit_u = (clamp[exit_index] > position[exit_index]) ? clamp[exit_index][U_WIDTH-1:0]
+                                                            : position[exit_index][U_WIDTH-1:0];
+  assign exit_ef = ef[exit_index];
+  assign exit_ez = ez[exit_index];
+
+  always_comb begin
+    busy = valid_0;
+    for (int i = 1; i < 8; i++) begin
+      busy = busy | stage[i].valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+"""Tile unit checks"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "tile" / "unit"
+MODEL = ROOT / "model"
+THREADS = "4"
+BUILD_SUFFIX = ""
+
+sys.path.insert(0, str(MODEL))
+
+
+def progress(text):
+    print(text, flush=True)
+
+
+def model_lines(kind, count, seed):
+    """Vector lines from the reference model's dump command."""
+    environment = dict(os.environ, PYTHONPATH=str(MODEL))
+    command = [sys.executable, "-m", "ciu_model.vectors", kind, "--count", str(count), "--seed", str(seed)]
+    output = subprocess.run(command, check=True, capture_output=True, text=True, env=environment).stdout
+    return [line.split() for line in output.splitlines() if line.strip()]
+
+
+def pack(fields):
+    """Concatenate (width, value) pairs, first pair most significant, as a hex line."""
+    word = 0
+    total = 0
+    for width, value in fields:
+        word = (word << width) | (value & ((1 << width) - 1))
+        total += width
+    return format(word, "0{}x".format((total + 3) // 4))
+
+
+def array(values, width):
+    return [(width, value) for value in reversed(values)]
+
+
+def narrow_vectors(path, count, seed, contexts, fault=False):
+    """Group tests of equal step limit and tolerance so that they share the loop."""
+    lines = model_lines("narrow", count, seed)
+    pending = {}
+    order = []
+    for fields in lines:
+        values = [int(field, 16) for field in fields]
+        key = (values[11], values[12])
+        pending.setdefault(key, []).append(values)
+        if len(pending[key]) == contexts:
+            order.append(pending.pop(key))
+    order.extend(pending.values())
+
+    with open(path, "w") as output:
+        for group in order:
+            for values in group:
+                F = values[0:5]
+                Ef = values[5]
+                Z = values[6:9]
+                Ez = values[9]
+                Zlim = values[10]
+                step_limit, tolerance, status, a, c, k, Fmin, Zmin, u = values[11:20]
+                if fault and group is order[0] and values is group[0]:
+                    status ^= 1
+                final_F = values[20:25]
+                final_Z = values[25:28]
+                fields = [(4, len(group)), (4, step_limit), (16, tolerance)]
+                fields += array(F, 28) + array(Z, 28) + [(8, Ef), (8, Ez), (28, Zlim)]
+                fields += [(2, status), (17, a), (17, c), (4, k), (28, Fmin), (28, Zmin), (16, u)]
+                fields += array(final_F, 28) + array(final_Z, 28)
+                output.write(pack(fields) + "\n")
+    return len(lines)
+
+
+def block_vectors(path, count, seed, fault=False):
+    """Block lines for f; z and Zlim from the model's own functions."""
+    from ciu_model import fp32
+    from ciu_model import front_end
+
+    lines = model_lines("block", count, seed)
+    with open(path, "w") as output:
+        for number, fields in enumerate(lines):
+            values = [int(field, 16) for field in fields]
+            f = values[0:5]
+            Ef = values[5]
+            F = values[6:11]
+            z = [f[(number + offset) % 5] for offset in range(3)]
+            Ez, Z = fp32.block_convert(z)
+            zmax = f[(number + 3) % 5] & 0x7FFFFFFF
+            Zlim = front_end.z_limit(zmax, Ez)
+            if fault and number == 0:
+                Ef ^= 1
+            record = array(f, 32) + array(z, 32) + [(32, zmax), (8, Ef), (8, Ez), (28, Zlim)]
+            record += array(F, 28) + array(Z, 28)
+            output.write(pack(record) + "\n")
+    return len(lines)
+
+
+KIND_RAY = 1
+KIND_PASS_START = 2
+KIND_SEGMENT = 3
+KIND_FIRST_SEGMENT = 4
+KIND_PASS_END = 5
+
+
+def tile_script(script_path, expected_path, seed, contexts, passes, segments_per_pass, setup_cycles, step_limits,
+                fault=False):
+    """Commands of a few passes on one tile and the records the model gives for them."""
+    import random
+    from ciu_model import geometry
+    from ciu_model import unit
+
+    rng = random.Random(seed)
+    steps = []
+    records = []
+    forwards = 0
+    ray_id = 0
+
+    def command(kind, data):
+        steps.append([(4, 1), (4, kind), (32, 0), (416, data)])
+
+    def wait(cycles, slots=0):
+        """Wait a number of slots, whose length the bench takes from the package, plus some cycles."""
+        steps.append([(4, 2), (4, slots), (32, cycles), (416, 0)])
+
+    def drain(count):
+        steps.append([(4, 3), (4, 0), (32, count), (416, 0)])
+
+    for number in range(passes):
+        step_limit = rng.choice(step_limits)
+        tolerance = rng.choice((0, 0, 64, 1024))
+        size = contexts if number % 2 == 0 else rng.randint(1, contexts)
+        rays = geometry.random_rays(rng, size, first_id=ray_id)
+        ray_id += size
+        for ray in rays:
+            command(KIND_RAY, ray.word())
+
+        # One ray too many is forwarded north
+        if number == 0:
+            extra = geometry.random_rays(rng, 1, first_id=0xEEEE)[0]
+            command(KIND_RAY, extra.word())
+            forwards += 1
+        wait(setup_cycles * size)
+
+        strands = geometry.strands_for_rays(rng, rays, 8, hit_share=0.6, points=(3, 6))
+        stream = geometry.fill_banks(strands)
+        segment_list = unit.segments(stream[:unit.BANK_POINTS], number * unit.BANK_POINTS)[:segments_per_pass]
+        command(KIND_PASS_START, step_limit | (tolerance << 4))
+        wait(3)
+        for segment in segment_list:
+            data = segment.index << 384
+            for point_number, point in enumerate(segment.window):
+                for component, value in enumerate(point):
+                    data |= value << (128 * point_number + 32 * component)
+            command(KIND_FIRST_SEGMENT if segment.first else KIND_SEGMENT, data)
+            wait(-1, slots=1)
+        command(KIND_PASS_END, 0)
+        wait(16, slots=3)
+
+        for record in unit.run_pass(segment_list, rays, step_limit, tolerance):
+            records.append(record.word())
+        drain(len(records))
+
+    if fault:
+        records[0] ^= 1 << 48
+    with open(script_path, "w") as output:
+        for fields in steps:
+            output.write(pack(fields) + "\n")
+    with open(expected_path, "w") as output:
+        for word in records:
+            output.write(format(word, "024x") + "\n")
+    hits = sum(1 for word in records if (word >> 16) & 0xFFFFFFFF != 0xFFFFFFFF)
+    return len(steps), len(records), hits, forwards
+
+
+TILE_SOURCES = [
+    "rtl/ciu_fp_pkg.sv", "rtl/ciu_pkg.sv", "rtl/ciu_fp_leading_zeros.sv", "rtl/ciu_fp_add.sv", "rtl/ciu_fp_mul.sv",
+    "rtl/ciu_fp_iter.sv", "rtl/ciu_dot3.sv", "rtl/ciu_ray_setup.sv", "rtl/ciu_front_end.sv", "rtl/ciu_clock_gate.sv",
+    "tb/models/ICGx1_ASAP7_75t_L.sv", "rtl/ciu_tile_broadcast.sv", "rtl/ciu_slot_control.sv", "rtl/ciu_contexts.sv",
+    "rtl/ciu_coefficient_buffer.sv", "rtl/ciu_block_convert.sv", "rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv",
+    "rtl/ciu_isqrt.sv", "rtl/ciu_retire.sv", "rtl/ciu_hit_arbiter.sv", "rtl/ciu_tile.sv",
+]
+
+
+def package_contexts():
+    text = (ROOT / "rtl" / "ciu_pkg.sv").read_text()
+    match = re.search(r"NUM_CONTEXTS\s*=\s*(\d+)", text)
+    return int(match.group(1))
+
+
+def variant_package(contexts):
+    """A copy of the package with another context count, under build/."""
+    text = (ROOT / "rtl" / "ciu_pkg.sv").read_text()
+    text = re.sub(r"NUM_CONTEXTS\s*=\s*\d+", f"NUM_CONTEXTS = {contexts}", text)
+    path = BUILD / f"contexts_{contexts}" / "ciu_pkg.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return str(path)
+
+
+def build(name, sources, top):
+    directory = BUILD / name
+    if BUILD_SUFFIX:
+        directory = BUILD / (name + BUILD_SUFFIX)
+    directory.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", THREADS,
+               "--top-module", top, "-Mdir", str(directory), "-o", top]
+    command += [str(ROOT / source) for source in sources]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        progress(result.stdout + result.stderr)
+        return None
+    return directory / top
+
+
+def run(binary, arguments):
+    result = subprocess.run([str(binary)] + arguments, capture_output=True, text=True, timeout=300)
+    text = result.stdout + result.stderr
+    for line in text.splitlines():
+        if not line.startswith("RESULT"):
+            progress("  " + line)
+    passed = "RESULT PASS" in text and "RESULT FAIL" not in text and result.returncode == 0
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--count", type=int, default=2000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--contexts", type=int, default=None, help="build with another NUM_CONTEXTS")
+    parser.add_argument("--step-limits", type=int, nargs="*", default=None, help="step limits of the tile checks")
+    parser.add_argument("--fault", action="store_true", help="corrupt one expected value in every check")
+    parser.add_argument("--build", default=None, help="build folder, default build/tile/unit")
+    options = parser.parse_args()
+    global BUILD
+    if options.build:
+        BUILD = Path(options.build).resolve()
+    BUILD.mkdir(parents=True, exist_ok=True)
+
+    contexts = package_contexts()
+    sources_package = "rtl/ciu_pkg.sv"
+    if options.contexts:
+        contexts = options.contexts
+        sources_package = variant_package(contexts)
+    progress(f"NUM_CONTEXTS {contexts}")
+    global BUILD_SUFFIX
+    BUILD_SUFFIX = f"_{contexts}"
+    checks = []
+
+    # Narrowing loop
+    def narrow_check():
+        path = BUILD / "narrow.hex"
+        number = narrow_vectors(path, options.count, options.seed, contexts, options.fault)
+        progress(f"narrow: {number} model vectors in {path}")
+        binary = build("narrow", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv",
+                                  "tests/unit/tile/narrow_tb.sv"], "narrow_tb")
+        return binary is not None and run(binary, [f"+vectors={path}", f"+count={number}"])
+    checks.append(("narrow", narrow_check))
+
+    # Block conversion
+    def block_check():
+        path = BUILD / "block.hex"
+        number = block_vectors(path, options.count, options.seed, options.fault)
+        progress(f"block: {number} model vectors in {path}")
+        binary = build("block", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_block_convert.sv", "tests/unit/tile/block_tb.sv"],
+                       "block_tb")
+        return binary is not None and run(binary, [f"+vectors={path}", f"+count={number}"])
+    checks.append(("block", block_check))
+
+    # Retire
+    def retire_check():
+        path = BUILD / "retire.hex"
+        lines = model_lines("retire", options.count, options.seed)
+        with open(path, "w") as output:
+            for number, fields in enumerate(lines):
+                values = [int(field, 16) for field in fields]
+                if options.fault and number == 0:
+                    values[9] ^= 1
+                widths = [28, 8, 28, 8, 32, 32, 32, 32, 32, 32, 4]
+                output.write(pack(list(zip(widths, values))) + "\n")
+        progress(f"retire: {len(lines)} model vectors in {path}")
+        binary = build("retire", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_fp_leading_zeros.sv",
+                                  "rtl/ciu_fp_add.sv", "rtl/ciu_fp_mul.sv", "rtl/ciu_isqrt.sv", "rtl/ciu_retire.sv",
+                                  "tests/unit/tile/retire_tb.sv"], "retire_tb")
+        return binary is not None and run(binary, [f"+vectors={path}", f"+count={len(lines)}"])
+    checks.append(("retire", retire_check))
+
+    # Whole tile against the model's passes
+    tile_binary = {}
+
+    def tile_check(name, seed, passes, segments, stall, ready, inject, step_limits):
+        def check():
+            script = BUILD / f"{name}_script.hex"
+            expected = BUILD / f"{name}_expected.hex"
+            steps, records, hits, forwards = tile_script(script, expected, seed, contexts, passes, segments, 320,
+                                                             options.step_limits or step_limits,
+                                                             options.fault)
+            progress(f"{name}: {passes} passes, {records} records ({hits} hits) from the model")
+            if "binary" not in tile_binary:
+                tile_binary["binary"] = build("tile", ["rtl/ciu_fp_pkg.sv", sources_package] + TILE_SOURCES[2:]
+                                              + ["tests/unit/tile/tile_tb.sv"], "tile_tb")
+            binary = tile_binary["binary"]
+            arguments = [f"+script={script}", f"+steps={steps}", f"+expected={expected}", f"+records={records}",
+                         f"+forwards={forwards}", f"+stall={stall}", f"+ready={ready}", f"+inject={inject}"]
+            return binary is not None and run(binary, arguments)
+        return check
+
+    checks.append(("tile", tile_check("tile", options.seed, 3, 6, 0, 100, 0, (10, 12, 15))))
+    checks.append(("tile_stall", tile_check("tile_stall", options.seed + 1, 3, 6, 20, 60, 12, (10, 15))))
+    checks.append(("tile_short", tile_check("tile_short", options.seed + 2, 3, 6, 0, 100, 0, (1, 3, 8))))
+
+    passed = 0
+    failed = 0
+    for name, check in checks:
+        if options.only and name not in options.only:
+            continue
+        progress(f"running {name}")
+        if check():
+            progress(f"{name}: passed")
+            passed += 1
+        else:
+            progress(f"{name}: FAILED")
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
