@@ -23,6 +23,12 @@ module ciu_counter_cdc (
 );
 
   logic [31:0] counters [6];
+  logic        ray_event;
+  logic        record_event;
+  logic        pass_event;
+  logic        segment_event;
+  logic [9:0]  busy_event;
+  logic        stall_event;
   logic [31:0] snapshot;
   logic [2:0]  select_hold;
   logic        waiting;
@@ -31,6 +37,27 @@ module ciu_counter_cdc (
   logic        acknowledge;
   logic        acknowledge_sync;
 
+  // Register the events
+  // The counters lag their events by one cycle, so the event logic and the
+  // 32-bit increments fall in separate cycles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ray_event <= 1'b0;
+      record_event <= 1'b0;
+      pass_event <= 1'b0;
+      segment_event <= 1'b0;
+      busy_event <= 10'd0;
+      stall_event <= 1'b0;
+    end else begin
+      ray_event <= ray_accepted;
+      record_event <= record_sent;
+      pass_event <= pass_start_sent;
+      segment_event <= segment_sent;
+      busy_event <= busy_increment;
+      stall_event <= stall;
+    end
+  end
+
   // Counters
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -38,12 +65,12 @@ module ciu_counter_cdc (
         counters[index] <= 32'd0;
       end
     end else begin
-      counters[0] <= counters[0] + {31'd0, ray_accepted};
-      counters[1] <= counters[1] + {31'd0, record_sent};
-      counters[2] <= counters[2] + {31'd0, pass_start_sent};
-      counters[3] <= counters[3] + {31'd0, segment_sent};
-      counters[4] <= counters[4] + {22'd0, busy_increment};
-      counters[5] <= counters[5] + {31'd0, stall};
+      counters[0] <= counters[0] + {31'd0, ray_event};
+      counters[1] <= counters[1] + {31'd0, record_event};
+      counters[2] <= counters[2] + {31'd0, pass_event};
+      counters[3] <= counters[3] + {31'd0, segment_event};
+      counters[4] <= counters[4] + {22'd0, busy_event};
+      counters[5] <= counters[5] + {31'd0, stall_event};
     end
   end
 

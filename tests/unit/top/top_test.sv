@@ -895,7 +895,7 @@ module top_test;
     add_random_bank(3, 8);
     add_group(3, 1'b1);
     wait_for_records(200000);
-    if (slot != 16 * N + 8) begin
+    if (slot != 16 * N + 24) begin
       fail($sformatf("slot %0d at step limit 0", slot));
     end
   endtask

@@ -1,0 +1,224 @@
+Verification
+============
+
+Assisi-CIU is checked by two self-checking testbenches. The top-level
+testbench ``ciu_tb`` (``tb/ciu_tb.sv``) is the testbench of record for
+``ciu_top``. It drives the ray, fill, hit and AHB-Lite ports and compares every
+hit record with the reference model. The unit bench ``ciu_tile_tb``
+(``tb/ciu_tile_tb.sv``) drives one ``ciu_tile`` through its broadcast and hit
+ports. Both are written from the specification. They
+do not look inside the design.
+
+Expected results
+----------------
+
+The benches never compute a result themselves. ``tests/cases/gen_cases.py``
+builds the traffic of every run, passes it through the reference model
+(``model/ciu_model``) and writes one case file per run and per context count,
+for example ``tests/cases/ciu_top_workload_n3.hex``. The bench reads the file
+with ``$readmemh``, sends its points and rays, and matches each record that
+leaves the hit port by ray ID. All 96 bits must equal the model's record, and
+every ray must give exactly one record. The order of records is free, so the
+records of a batch are compared as a set.
+
+Cases are written for every accepted context count, N = 3 to 6. Regenerate
+them after a change to the model:
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_cases.py
+
+The top bench reads N from the CONTEXTS register, and the tile bench takes it
+from ``ciu_pkg``. Each case file starts with the N it was written for, and a
+run fails if that differs from the design's N or if the file is missing.
+
+The generator also checks that its cases can detect what they are meant to
+detect. Where a run depends on the configuration in effect, the records under
+the wrong configuration must differ from the expected ones. In the edge run,
+segments joined across the bank boundary must change at least one record, and
+so must each group if it ran in the pass before its own.
+
+Running the benches
+-------------------
+
+Run every bench with:
+
+.. code-block:: sh
+
+   tests/run_bench.sh
+
+The script builds each bench with ``verilator --binary --timing`` under
+``build/bench/``, runs each entry with ``+test=NAME +period_ns=1.111``, prints
+one line per run, and ends with a line such as ``11 passed, 0 failed``. Give
+run names to run only those (``tests/run_bench.sh workload tile:stall``), or
+``--bench top`` or ``--bench tile`` to run one bench.
+
+A run passes when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line
+appears. Each run has a watchdog and a time-out on every wait. ``clk`` runs at
+the period given by ``+period_ns`` and ``hclk`` at 2.0 ns. Every run starts
+with both resets asserted. While ``rst_n`` is low, the bench checks that
+``ray_ready``, ``fill_ready`` and ``hit_valid`` are low. After the first reset,
+it checks that no control output is unknown. A run stops after 20 failures.
+Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
+to see more.
+
+The six top runs take about 32,000 clock cycles together, which must stay
+within the sign-off's 40 s of simulation. Most of that time is the ray setup
+wait of N x RAY_SETUP_CYCLES before each pass, 3 x 280 = 840 cycles at
+N = 3. Keep new traffic short, and measure the run time again when you add to
+it.
+
+Top-level runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``configuration``
+     - Register reset values, writable fields and their masks, CONTEXTS, and
+       ERROR responses (byte and halfword size, unaligned, unmapped, writes to
+       read-only registers). Then three passes at step limits 1, 4 and 8, the
+       last with a nonzero tolerance. Each configuration is written while the
+       pass before it runs. The bench waits for STATUS[1] to clear before it
+       completes the next bank. The records of every pass must follow its own
+       configuration. At the end, RAYS, RECORDS, PASSES, SEGMENTS and
+       BUSY_CYCLES must equal the counts of the traffic.
+     - R6, configuration in mid-batch
+   * - ``workload``
+     - Two passes of 16N rays each (48 at N = 3), step limit 8, tolerance 0,
+       strands of 6 to 12 points, ``hit_ready`` always high. No ray carries
+       the batch-end bit, so each group must close by its size. Prints the
+       figures below.
+     - R4
+   * - ``backpressure``
+     - HIT_THRESHOLD 2 and ``hit_ready`` held low at intervals of 37 and 53
+       cycles, while the records of one pass drain during the slots of the
+       next. No record may be lost or duplicated. Afterwards, a full group of
+       16N rays must be accepted and complete, which needs every column's
+       credits back. ``hit_ready`` is held low until that group has retired,
+       so the hit FIFO fills and the tiles' hit arbiters back up.
+       STALL_CYCLES must be nonzero.
+     - R2, R3
+   * - ``reset_compute``
+     - ``rst_n`` alone in mid-traffic, once after one configuration write
+       while rays and points are loading, and once after two in mid-pass.
+       Records of unfinished batches must not appear after the reset. During the reset, STATUS[0] must be set, a counter read must end
+       with ERROR, and the configuration registers must keep their values. The
+       second reset is applied in the wait states of a counter read, which must
+       end with ERROR. After the first release, valid is held through the
+       reset, and the first cycle with ready must transfer. After the second,
+       valid rises in the cycle after ready and must be accepted there. The
+       next pass must use the kept configuration.
+     - R8, compute-reset flag
+   * - ``reset_bus``
+     - ``hresetn`` alone in mid-pass, once after one configuration write and
+       once after two. Compute traffic must go on, and the configuration must
+       read back as reset values except for a write made in the first cycle
+       after the release, which must read back. The next pass must use that
+       write and the reset values. The counters keep their counts. Step limit 0
+       is used in the first pass and must act as 1.
+     - R8, R9
+   * - ``edges``
+     - Strands of exactly 3 points, padding points, a cleared
+       ``fill_strand_start`` on a bank's first point, where a strand is cut by
+       the end of the bank before it, a bank with no segment, each bank filled
+       twice, and back-to-back groups of 16 rays. The last bank has no fill
+       after it, while a further group waits. Its records must still come out,
+       STATUS[3] must show the empty-bank stall, and the waiting group must
+       give no record.
+     - R1, R4, R5, R7, R14, empty-bank stall against pass end
+
+Every run also compares every record with the model. Directions of random
+length are used throughout, so these comparisons exercise t in units of the
+direction's length and the hit definition with its depth offset. There is no
+separate run aimed at either.
+
+The workload run prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Meaning
+   * - ``cycles_per_16_tests``
+     - BUSY_CYCLES x 16 / (SEGMENTS x 16N), over passes in which every
+       context is busy. The sign-off goal multiplies it by min(N, 4)/4 and
+       holds the product to 18, so the figure must be at most 24 at N = 3.
+   * - ``contexts``
+     - N, from the CONTEXTS register
+   * - ``run_cycles_per_16_tests``
+     - The same rate over the bench's own cycle count from the first fill to
+       the last record, with pass boundaries and ray setup included
+   * - ``cycles``
+     - Clock cycles of the whole run (every run prints it)
+
+The workload run has measured ``cycles_per_16_tests`` 24.000 with
+``contexts`` 3, which is the rate that a slot of 72 cycles gives at N = 3.
+
+Tile runs
+---------
+
+The tile bench plays the part of the top's command register and of a tile
+above. It sends RAY, PASS_START, SEGMENT, FIRST_SEGMENT and PASS_END commands
+with the spacing of the specification: segments one slot apart in stall-free cycles,
+PASS_END one slot after the last segment, the next PASS_START at least 3S + 16
+stall-free cycles after PASS_END, and at least N x RAY_SETUP_CYCLES after the
+last ray. Every command must appear on ``bcast_out`` one stall-free cycle
+later, except a RAY that the tile takes. The bench sends a ray only when it
+knows whether a context is free, so it can tell which rays must be taken and
+which must be forwarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``basic``
+     - Two passes with all contexts, rays beyond the free contexts
+       forwarded, commands of the reserved kinds 6 and 7 forwarded and
+       ignored, and records from the tile above passed on once each
+     - R4
+   * - ``stall``
+     - The same traffic with random stall pulses of 1 to 7 cycles, including
+       during command capture
+     - R3
+   * - ``backpressure``
+     - ``hit_out_ready`` low 70% of the time while the tile above sends 60
+       records back to back. No record may be lost or duplicated.
+     - R3
+   * - ``configuration``
+     - Step limits 1, 4, 0 and 8 (the last with a nonzero tolerance), groups
+       of 1, N - 1, N and 2 rays, rays of the next pass loaded during a pass,
+       light stall and back-pressure
+     - R6, R7
+   * - ``reset``
+     - ``rst_n`` in mid-pass. The tile's outputs must go idle, no record of
+       the lost pass may appear, and a new pass must then run normally.
+     -
+
+Not checked
+-----------
+
+These are not checked by the benches:
+
+- The bench cannot see the slot phase, so it does not show that a stall began
+  in each of the 72 phases. The periods of 37 and 53 cycles are chosen
+  coprime with the slot length to spread the stall starts.
+- HIT_THRESHOLD 0 acting as 32, STATUS[2], and STATUS[3] outside the edge run.
+- Inputs outside the domain of the numerics chapter (infinities, NaNs,
+  subnormals in ray or point fields).
+- Repeated ray IDs. Each run uses every ID once, so that a record can be
+  matched to its batch.
+- Any N other than the design's own. Cases exist for N = 3 to 6, but only
+  those for the N in ``ciu_pkg`` are run.
+- Unknown values. Verilator simulates two states, so the bench's unknown-value
+  checks only act in a four-state simulator.
+- R10 to R13 concern the floorplan, scan chains and clock tree, which no
+  bench can show.
