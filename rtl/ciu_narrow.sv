@@ -60,7 +60,10 @@ module ciu_narrow
   // two places it gives the average of those two averages
   function automatic wide_t second_sum(input fixed_t x, input fixed_t y, input fixed_t z);
     logic [1:0] loss;
-    loss = 2'(x[0] ^ y[0]) + 2'(y[0] ^ z[0]);
+
+    // Widen the low bits by concatenation. Yosys (read_slang) sign-extends a bit of a signed
+    // typedef in a cast or a wider assignment, which would count a loss of one as three.
+    loss = {1'b0, x[0] ^ y[0]} + {1'b0, y[0] ^ z[0]};
     return wide_t'(x) + (wide_t'(y) <<< 1) + wide_t'(z) - wide_t'(loss);
   endfunction
 

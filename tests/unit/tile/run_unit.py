@@ -14,6 +14,8 @@ BUILD = ROOT / "build" / "tile" / "unit"
 MODEL = ROOT / "model"
 THREADS = "4"
 BUILD_SUFFIX = ""
+READING = "direct"
+CLOCK_GATE_CELL = "ICGx1_ASAP7_75t_L"
 
 sys.path.insert(0, str(MODEL))
 
@@ -204,7 +206,40 @@ def variant_package(contexts):
     return str(path)
 
 
+def read_unit(name, packages, sources, unit, keep_hierarchy=False):
+    """Sources of one unit for the bench, either as written or as Yosys reads them."""
+    if READING == "direct":
+        return packages + sources
+    directory = BUILD / "yosys"
+    directory.mkdir(parents=True, exist_ok=True)
+    written = directory / f"{name}{BUILD_SUFFIX}.v"
+    log = directory / f"{name}{BUILD_SUFFIX}.log"
+    if written.exists():
+        written.unlink()
+    models = [source for source in sources if source.startswith("tb/models/")]
+    options = ["--blackboxed-module", CLOCK_GATE_CELL]
+    if keep_hierarchy:
+        options.append("--keep-hierarchy")
+    files = [str(ROOT / source) for source in packages + sources]
+
+    # Map the muxes that write_verilog would leave as cell instances
+    script = (f"read_slang {' '.join(options)} {' '.join(files)} --top {unit}; hierarchy -top {unit}; proc; "
+              f"opt_clean; pmuxtree; bwmuxmap; write_verilog -noattr {written}")
+    progress(f"{name}: writing {unit} as Yosys reads it")
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True)
+    except OSError as error:
+        progress(f"{name}: yosys did not run ({error})")
+        return None
+    if result.returncode != 0 or not written.exists():
+        progress(f"{name}: yosys failed, see {log}")
+        return None
+    return packages + models + [str(written)]
+
+
 def build(name, sources, top):
+    if sources is None:
+        return None
     directory = BUILD / name
     if BUILD_SUFFIX:
         directory = BUILD / (name + BUILD_SUFFIX)
@@ -238,8 +273,12 @@ def main():
     parser.add_argument("--step-limits", type=int, nargs="*", default=None, help="step limits of the tile checks")
     parser.add_argument("--fault", action="store_true", help="corrupt one expected value in every check")
     parser.add_argument("--build", default=None, help="build folder, default build/tile/unit")
+    parser.add_argument("--reading", choices=["direct", "yosys"], default="direct",
+                        help="simulate the RTL as written, or as Yosys (read_slang) writes it back")
     options = parser.parse_args()
     global BUILD
+    global READING
+    READING = options.reading
     if options.build:
         BUILD = Path(options.build).resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -249,9 +288,12 @@ def main():
     if options.contexts:
         contexts = options.contexts
         sources_package = variant_package(contexts)
-    progress(f"NUM_CONTEXTS {contexts}")
+    progress(f"NUM_CONTEXTS {contexts}, {READING} reading")
     global BUILD_SUFFIX
     BUILD_SUFFIX = f"_{contexts}"
+    if READING == "yosys":
+        BUILD_SUFFIX += "_yosys"
+    packages = ["rtl/ciu_fp_pkg.sv", sources_package]
     checks = []
 
     # Narrowing loop
@@ -259,8 +301,8 @@ def main():
         path = BUILD / "narrow.hex"
         number = narrow_vectors(path, options.count, options.seed, contexts, options.fault)
         progress(f"narrow: {number} model vectors in {path}")
-        binary = build("narrow", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv",
-                                  "tests/unit/tile/narrow_tb.sv"], "narrow_tb")
+        sources = read_unit("narrow", packages, ["rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv"], "ciu_narrow")
+        binary = build("narrow", sources and sources + ["tests/unit/tile/narrow_tb.sv"], "narrow_tb")
         return binary is not None and run(binary, [f"+vectors={path}", f"+count={number}"])
     checks.append(("narrow", narrow_check))
 
@@ -269,8 +311,8 @@ def main():
         path = BUILD / "block.hex"
         number = block_vectors(path, options.count, options.seed, options.fault)
         progress(f"block: {number} model vectors in {path}")
-        binary = build("block", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_block_convert.sv", "tests/unit/tile/block_tb.sv"],
-                       "block_tb")
+        sources = read_unit("block", packages, ["rtl/ciu_block_convert.sv"], "ciu_block_convert")
+        binary = build("block", sources and sources + ["tests/unit/tile/block_tb.sv"], "block_tb")
         return binary is not None and run(binary, [f"+vectors={path}", f"+count={number}"])
     checks.append(("block", block_check))
 
@@ -286,9 +328,9 @@ def main():
                 widths = [28, 8, 28, 8, 32, 32, 32, 32, 32, 32, 4]
                 output.write(pack(list(zip(widths, values))) + "\n")
         progress(f"retire: {len(lines)} model vectors in {path}")
-        binary = build("retire", ["rtl/ciu_fp_pkg.sv", sources_package, "rtl/ciu_fp_leading_zeros.sv",
-                                  "rtl/ciu_fp_add.sv", "rtl/ciu_fp_mul.sv", "rtl/ciu_isqrt.sv", "rtl/ciu_retire.sv",
-                                  "tests/unit/tile/retire_tb.sv"], "retire_tb")
+        sources = read_unit("retire", packages, ["rtl/ciu_fp_leading_zeros.sv", "rtl/ciu_fp_add.sv", "rtl/ciu_fp_mul.sv",
+                                                 "rtl/ciu_isqrt.sv", "rtl/ciu_retire.sv"], "ciu_retire")
+        binary = build("retire", sources and sources + ["tests/unit/tile/retire_tb.sv"], "retire_tb")
         return binary is not None and run(binary, [f"+vectors={path}", f"+count={len(lines)}"])
     checks.append(("retire", retire_check))
 
@@ -304,8 +346,9 @@ def main():
                                                              options.fault)
             progress(f"{name}: {passes} passes, {records} records ({hits} hits) from the model")
             if "binary" not in tile_binary:
-                tile_binary["binary"] = build("tile", ["rtl/ciu_fp_pkg.sv", sources_package] + TILE_SOURCES[2:]
-                                              + ["tests/unit/tile/tile_tb.sv"], "tile_tb")
+                # Keep the hierarchy, because the bench watches signals inside the units
+                sources = read_unit("tile", packages, TILE_SOURCES[2:], "ciu_tile", keep_hierarchy=True)
+                tile_binary["binary"] = build("tile", sources and sources + ["tests/unit/tile/tile_tb.sv"], "tile_tb")
             binary = tile_binary["binary"]
             arguments = [f"+script={script}", f"+steps={steps}", f"+expected={expected}", f"+records={records}",
                          f"+forwards={forwards}", f"+stall={stall}", f"+ready={ready}", f"+inject={inject}"]
