@@ -1,0 +1,93 @@
+# Flow settings for both levels
+
+set_thread_count 4
+suppress_message STA 1212
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $::env(BUILD_ROOT)/lib
+set build_dir $::env(BUILD_DIR)
+set level $::env(LEVEL)
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_lef $platform_dir/lef/fakeram_256x64.lef
+set sram_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# Library groups by corner
+set liberty_groups {AO_VT_CORNER_nldm_211120 INVBUF_VT_CORNER_nldm_220122 OA_VT_CORNER_nldm_211120 SIMPLE_VT_CORNER_nldm_211120 SEQ_VT_CORNER_nldm_220123}
+set threshold_flavors {LVT SLVT}
+
+# Cells the flow never places
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+proc corner_libraries {corner} {
+  global liberty_groups threshold_flavors library_dir
+  set files {}
+  foreach flavor $threshold_flavors {
+    foreach group $liberty_groups {
+      set name [string map [list VT $flavor CORNER $corner] $group]
+      lappend files $library_dir/asap7sc7p5t_$name.lib
+    }
+  }
+  return $files
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs sram_lef level
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  if {$level eq "ciu_top"} {
+    read_lef $::env(TILE_LEF)
+  }
+}
+
+proc read_timing {corner} {
+  global sram_liberty level
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+
+  # The SRAM ships with a typical view only
+  read_liberty $sram_liberty
+  if {$level eq "ciu_top"} {
+    read_liberty $::env(TILE_LIB_$corner)
+  }
+}
+
+proc load_stage {stage corner} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_timing $corner
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "saved $build_dir/$stage.odb"
+}
+
+proc set_parasitics {} {
+  global platform_dir level
+  source $platform_dir/setRC.tcl
+
+  # Tiles route on M2 to M6, the top up to M7
+  if {$level eq "ciu_tile"} {
+    set_routing_layers -signal M2-M6 -clock M2-M6
+  } else {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+  }
+
+  # M8 and M9 carry no resistance in the kit's setting, which stops the
+  # drop analysis, so take the figures of the extraction rules
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

@@ -1,0 +1,33 @@
+# Repair and detailed placement
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_stage global_place SS
+
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells *_SL]
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+
+# Setup, now with SLVT allowed
+unset_dont_use [get_lib_cells *_SL]
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 10
+
+# Legalize
+detailed_placement
+
+# Connect the supplies of the repair buffers
+global_connect
+check_supplies
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage place
+
+save_stage place

@@ -1,0 +1,26 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells,notes
+tile-1,2026-12-21,420cdcb-dirty,ciu_tile,synth,,,,,,10616.3,,80096,"first synthesis of the tile RTL, flat, LVT, Kogge-Stone carries; 13611 flops, 6 clock gates"
+tile-1,2026-12-21,420cdcb-dirty,ciu_tile,global_place,-0.693,-247.308,-0.020,,,11280.1,51.1,88289,outline 176.256 x 126.360 um from the first synthesis
+tile-1,2026-12-21,420cdcb-dirty,ciu_tile,place,-0.359,-170.976,-0.020,,,11295.9,51.2,88401,repair_timing with SLVT; worst paths in u_narrow (Newton slope and divide)
+tile-2,2026-12-21,002abd7-dirty,ciu_tile,synth,,,,,,9991.3,,75891,"second tile RTL snapshot; 12376 flops, 6 clock gates"
+tile-2,2026-12-21,002abd7-dirty,ciu_tile,global_place,-0.528,-201.632,-0.020,,,10627.4,51.2,83758,outline 171.072 x 122.310 um
+tile-2,2026-12-21,002abd7-dirty,ciu_tile,place,-0.236,-108.473,-0.020,,,10656.8,51.4,83968,2.9% SLVT after repair_timing
+tile-3,2026-12-22,002abd7-dirty,ciu_tile,synth,,,,,,9688.4,,74482,"third tile RTL snapshot, flat synthesis; 10453 flops, 6 clock gates"
+tile-3,2026-12-22,002abd7-dirty,ciu_tile,global_place,-0.191,-37.413,-0.020,,,10274.2,51.8,81696,outline 167.616 x 119.340 um
+tile-3,2026-12-22,002abd7-dirty,ciu_tile,place,0.003,0.000,-0.020,,,10291.6,51.9,81814,meets the placed target; 1.9% SLVT
+tile-3-hierarchy,2026-12-22,002abd7-dirty,ciu_tile,synth,,,,,,10294.9,,81839,RTL of tile-3 with the units kept apart; 10612 flops
+tile-3-hierarchy,2026-12-22,002abd7-dirty,ciu_tile,global_place,-0.178,-16.628,-0.014,,,10698.6,50.9,86557,outline 172.368 x 123.120 um
+tile-3-hierarchy,2026-12-22,002abd7-dirty,ciu_tile,place,0.008,0.000,-0.014,,,10702.6,50.9,86580,"0.5% SLVT; not adopted for the tile, 6% more area"
+top-1,2026-12-22,f994b2a-dirty,ciu_top,synth,,,,,,5775.0,,19420,"top RTL with the units kept apart; 6391 flops, 41 clock gates"
+top-1,2026-12-22,f994b2a-dirty,ciu_top,global_place,-0.585,-53.061,-0.007,,,3308.1,50.8,22047,die 696.816 x 557.550 um on the tile of tile-3; tiles' scan outputs unconstrained
+top-1,2026-12-22,f994b2a-dirty,ciu_top,place,-0.104,-1.168,-0.009,,,3317.6,50.8,22090,misses the placed target; worst paths in u_counter_cdc
+tile-4,2026-12-22,f994b2a-dirty,ciu_tile,synth,,,,,,9231.8,,71181,"RTL read by the full make run; 9672 flops, 6 clock gates"
+tile-4,2026-12-22,f994b2a-dirty,ciu_tile,global_place,-0.293,-115.729,-0.019,,,9859.4,52.2,78913,outline 163.728 x 116.370 um
+tile-4,2026-12-22,f994b2a-dirty,ciu_tile,place,-0.035,-1.479,-0.019,,,9897.5,52.4,79143,within the placed target of -0.055 ns; 3.3% SLVT
+tile-5,2026-12-22,99a8925-dirty,ciu_tile,synth,,,,,,9237.4,,71267,"RTL read by the last make run; 9672 flops, 6 clock gates"
+tile-5,2026-12-22,99a8925-dirty,ciu_tile,global_place,-0.294,-115.074,-0.020,,,9864.4,52.3,78943,outline 163.728 x 116.370 um
+tile-5,2026-12-22,99a8925-dirty,ciu_tile,place,-0.027,-0.805,-0.020,,,9905.8,52.5,79212,within the placed target; 3.4% SLVT
+top-2,2026-12-22,99a8925-dirty,ciu_top,synth,,,,,,5775.7,,19422,"top RTL with the units kept apart; 6402 flops, 41 clock gates"
+top-2,2026-12-22,f994b2a-dirty,ciu_top,global_place,,,,,,,,,GPL-0305 divergence at density 0.60 on the tile of tile-4
+top-2,2026-12-22,99a8925-dirty,ciu_top,global_place,-0.072,-0.084,-0.007,,,3270.0,50.4,21612,rerun at density 0.55 on the tile of tile-5; die 681.264 x 545.670 um
+top-2,2026-12-22,99a8925-dirty,ciu_top,place,-0.028,-0.028,-0.009,,,3313.1,50.8,21841,within the placed target
