@@ -20,7 +20,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 # Connect the supplies of the buffers that placement added
 global_connect
-check_supplies
+check_supplies 0
 estimate_parasitics -placement
 report_stage global_place
 

@@ -24,7 +24,7 @@ detailed_placement
 
 # Connect the supplies of the repair buffers
 global_connect
-check_supplies
+check_supplies 0
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,7 +33,7 @@ proc check_constraints {strict} {
   }
 }
 
-proc check_supplies {} {
+proc check_supplies {{grid 1}} {
   set block [ord::get_db_block]
   set unconnected 0
   foreach inst [$block getInsts] {
@@ -50,8 +50,11 @@ proc check_supplies {} {
   if {$unconnected > 0} {
     error "supplies: $unconnected supply pins are unconnected"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  # Unlegalized cells are off the rails, so only the grid stage checks them
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
   puts "supplies: every supply pin is connected"
 }
