@@ -55,18 +55,26 @@ flow_lane() {
         grep -q "FAIL settings/orientations" build/ci/floorplan_wrong_settings.out'
 }
 
-# Run both lanes side by side
-function_lane &
-function_pid=$!
-flow_lane &
-flow_pid=$!
-wait "$function_pid"
-wait "$flow_pid"
+# Run the lanes side by side; CI_LANES picks some of them
+lanes=${CI_LANES:-function flow}
+expected=0
+pids=()
+for lane in $lanes; do
+    case $lane in
+        function) expected=$((expected + 4)) ;;
+        flow) expected=$((expected + 8)) ;;
+        *) echo "ci: unknown lane $lane"; exit 1 ;;
+    esac
+    "${lane}_lane" &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
 
 # Count the steps
 passed=$(grep -lx passed "$log_dir"/status/* 2>/dev/null | wc -l)
 failed=$(grep -lx failed "$log_dir"/status/* 2>/dev/null | wc -l)
-expected=12
 if [ "$((passed + failed))" -ne "$expected" ]; then
     echo "ci: $((passed + failed)) of $expected steps reported a result"
     failed=$((failed + expected - passed - failed))

@@ -24,3 +24,9 @@ top-2,2026-12-22,99a8925-dirty,ciu_top,synth,,,,,,5775.7,,19422,"top RTL with th
 top-2,2026-12-22,f994b2a-dirty,ciu_top,global_place,,,,,,,,,GPL-0305 divergence at density 0.60 on the tile of tile-4
 top-2,2026-12-22,99a8925-dirty,ciu_top,global_place,-0.072,-0.084,-0.007,,,3270.0,50.4,21612,rerun at density 0.55 on the tile of tile-5; die 681.264 x 545.670 um
 top-2,2026-12-22,99a8925-dirty,ciu_top,place,-0.028,-0.028,-0.009,,,3313.1,50.8,21841,within the placed target
+tile-6,2026-12-22,23de36e-dirty,ciu_tile,synth,,,,,,9237.4,,71267,"final RTL (commit 99a8925 onwards); 9672 flops, 6 clock gates"
+tile-6,2026-12-22,23de36e-dirty,ciu_tile,global_place,-0.294,-115.074,-0.020,,,9864.4,52.3,78943,outline 163.728 x 116.370 um; supplies of placement buffers connected
+tile-6,2026-12-22,23de36e-dirty,ciu_tile,place,-0.027,-0.805,-0.020,,,9905.8,52.5,79212,within the placed target of -0.055 ns; 3.4% SLVT
+top-3,2026-12-22,23de36e-dirty,ciu_top,synth,,,,,,5775.7,,19422,"6402 flops, 41 clock gates; counter events registered"
+top-3,2026-12-22,23de36e-dirty,ciu_top,global_place,-0.117,-5.482,-0.005,,,3273.3,50.5,21647,die 681.264 x 545.670 um on the tile of tile-6
+top-3,2026-12-22,23de36e-dirty,ciu_top,place,0.016,0.000,-0.008,,,3316.5,50.8,21876,meets the placed target; 0.1% SLVT

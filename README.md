@@ -1,44 +1,51 @@
 # Assisi-CIU
 
-Assisi-CIU is the hair-curve intersection unit of the GPU's ray-tracing core. It holds up to 64 rays,
+Assisi-CIU is the hair-curve intersection unit of the GPU's ray-tracing core. It holds up to 48 rays,
 streams hair segments past them and returns the closest hit of each ray to the traversal unit. A
 strand is a uniform quadratic B-spline whose control points carry a radius, and every ray-segment
 test narrows the segment's parameter interval by subdivision and interval Newton steps in fixed
 point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRAMs and the control
-logic, and 16 copies of one hardened logic tile.
+logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
-**The design is not signed off.**
+**The design is not signed off.** Both levels are placed; scan insertion, clock trees, routing,
+GDS and the full `signoff` runs are still to come.
 
-![Placed top level](runs/ciu_top_placed.png)
+![Placed top level, run top-3](runs/ciu_top_placed.png)
 
 ## Targets and results
 
-Each figure names the run that measured it and the commit the run was made from. The runs are listed
-in `runs/`.
+Each figure names the run that measured it and the commit the run was made from. Flow runs are
+listed in `runs/runs.csv`, with records of the runs that decided something beside it. Placed timing
+is at the SS corner with ideal clocks, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Compute clock, setup at SS | 1.111 ns, slack at least 0 | not measured yet | | |
-| Hold at SS and FF | slack at least 0 | not measured yet | | |
-| Sustained rate, cycles per 16 tests | at most 18 (planned 18.0 at 4 contexts) | not measured yet | | |
-| Broadcast latency | at most 6 cycles (planned 5) | not measured yet | | |
-| Narrowing step | at most 8 cycles per context | not measured yet | | |
-| Tile cells | about 28,000 | not measured yet | | |
-| Top cells of its own | about 15,000 | not measured yet | | |
-| Utilization, tile and top | 58% and 52% | not measured yet | | |
-| Flops per scan chain | at most 2,500 | not measured yet | | |
-| SLVT share, each level | at most 25% of cells | not measured yet | | |
+| Tile setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | -0.027 ns | tile-6 | 23de36e |
+| Top setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | +0.016 ns | top-3 | 23de36e |
+| Hold at SS and FF | slack at least 0 | not measured yet (no clock tree, no hold repair) | | |
+| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | bench, workload run | 091aad7 |
+| Hits lost or duplicated under back-pressure | none | none | bench, backpressure run | 091aad7 |
+| Broadcast latency | at most 6 cycles | 5 edges from SRAM read to row 3 | top unit test, every segment | 33ab96f |
+| Narrowing step | at most 8 cycles per context | 8-stage loop, one step per context every 8 cycles (no measuring script yet) | | |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,267 after synthesis | tile-6 | 23de36e |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis | top-3 | 23de36e |
+| Utilization | tile 58%, top 52% | tile 52.5% placed (outline sized for 58% with scan flops), top 50.8% | tile-6, top-3 | 23de36e |
+| Flops per scan chain | at most 2,500 | tile 9,672 flops, 2,418 per planned chain; top 6,402 (chains not stitched yet) | tile-6, top-3 | 23de36e |
+| SLVT share | at most 25% of cells | tile 3.4%, top 0.1% | tile-6, top-3 | 23de36e |
 | Clock skew across the hierarchy | at most 100 ps | not measured yet | | |
 | Static IR drop per rail | 1% in the tile, 2% in the top | not measured yet | | |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | not measured yet | | |
-| Hits lost or duplicated under back-pressure | none | not measured yet | | |
 
 ## Status
 
-The specification and its design review are written. The design review's 19 cases are fixed in the
-specification, and each counts as closed once the test or run named for it passes. Every target in the
-table above is open until it is measured. Open sign-off items are listed in `signoff/pending` and
-missed testbench runs in `tb/pending`.
+Closed: the specification and its review, the reference model, the full RTL at N = 3, both
+testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
+and the flow of both levels through placement within 0.055 ns of the period.
+
+Open: the tile bench catches 19 of 30 mutants against a bar of 26, scan insertion, clock trees,
+routing, GDS, hand-off views and every `signoff` check after placement. The tile outline
+(163.7 x 116.4 um) and the die (681.3 x 545.7 um) follow from the synthesis and are not frozen yet.
+Open items are listed in `signoff/pending`.
 
 ## Documents
 
