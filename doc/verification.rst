@@ -50,8 +50,9 @@ Run every bench with:
 The script builds each bench with ``verilator --binary --timing`` under
 ``build/bench/``, runs each entry with ``+test=NAME +period_ns=1.111``, prints
 one line per run, and ends with a line such as ``11 passed, 0 failed``. Give
-run names to run only those (``tests/run_bench.sh workload tile:stall``), or
-``--bench top`` or ``--bench tile`` to run one bench.
+run names to run only those (``tests/run_bench.sh workload tile:stall``),
+``--bench top`` or ``--bench tile`` to run one bench, or ``--build FOLDER`` to
+build somewhere other than ``build/bench/``.
 
 A run passes when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line
 appears. Each run has a watchdog and a time-out on every wait. ``clk`` runs at
@@ -62,11 +63,12 @@ it checks that no control output is unknown. A run stops after 20 failures.
 Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
 to see more.
 
-The six top runs take about 32,000 clock cycles together, which must stay
-within the sign-off's 40 s of simulation. Most of that time is the ray setup
-wait of N x RAY_SETUP_CYCLES before each pass, 3 x 280 = 840 cycles at
-N = 3. Keep new traffic short, and measure the run time again when you add to
-it.
+The six top runs take about 66,000 clock cycles and 8 s together, and the
+five tile runs about 99,000 cycles and 0.5 s. Both must stay within the
+sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
+repeat many times. Much of the time is the ray setup wait of N x
+RAY_SETUP_CYCLES before each pass, 3 x 280 = 840 cycles at N = 3. Measure the
+run time again when you add traffic.
 
 Top-level runs
 --------------
@@ -82,7 +84,8 @@ Top-level runs
      - Register reset values, writable fields and their masks, CONTEXTS, and
        ERROR responses (byte and halfword size, unaligned, unmapped, writes to
        read-only registers). Then three passes at step limits 1, 4 and 8, the
-       last with a nonzero tolerance. Each configuration is written while the
+       last with a nonzero tolerance, and seven batches of 48 aimed rays (see
+       Aimed tests). Each configuration is written while the
        pass before it runs. The bench waits for STATUS[1] to clear before it
        completes the next bank. The records of every pass must follow its own
        configuration. At the end, RAYS, RECORDS, PASSES, SEGMENTS and
@@ -134,8 +137,8 @@ Top-level runs
 
 Every run also compares every record with the model. Directions of random
 length are used throughout, so these comparisons exercise t in units of the
-direction's length and the hit definition with its depth offset. There is no
-separate run aimed at either.
+direction's length and the hit definition with its depth offset. The graze and
+touch tests aim at the depth offset in particular.
 
 The workload run prints:
 
@@ -173,6 +176,10 @@ later, except a RAY that the tile takes. The bench sends a ray only when it
 knows whether a context is free, so it can tell which rays must be taken and
 which must be forwarded.
 
+Most tile passes are aimed: each ray gets a strand of its own, drawn again
+until the model shows that the ray's test reaches the part of the tile that the
+pass is for (see Aimed tests below).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 64 20
@@ -181,27 +188,117 @@ which must be forwarded.
      - What it checks
      - Review cases
    * - ``basic``
-     - Two passes with all contexts, rays beyond the free contexts
+     - Two ordinary passes with all contexts, rays beyond the free contexts
        forwarded, commands of the reserved kinds 6 and 7 forwarded and
-       ignored, and records from the tile above passed on once each
+       ignored, and records from the tile above passed on once each. Then
+       shallow, far and clamp passes, and graze passes with every
+       cancellation from 1 to 23 bits.
      - R4
    * - ``stall``
-     - The same traffic with random stall pulses of 1 to 7 cycles, including
-       during command capture
+     - Random stall pulses of 1 to 7 cycles, including during command
+       capture, over ordinary passes at step limits 8 and 15, a far pass and
+       tie passes on every alignment distance. About 44,000 cycles, so stalls
+       start at every slot phase many times.
      - R3
    * - ``backpressure``
      - ``hit_out_ready`` low 70% of the time while the tile above sends 60
-       records back to back. No record may be lost or duplicated.
+       records back to back. No record may be lost or duplicated. Touch passes
+       at step limits 3, 8 and 15 follow.
      - R3
    * - ``configuration``
-     - Step limits 1, 4, 0 and 8 (the last with a nonzero tolerance), groups
-       of 1, N - 1, N and 2 rays, rays of the next pass loaded during a pass,
-       light stall and back-pressure
+     - Step limits 1, 4, 0, 8, 15 and 12 (two of them with a nonzero
+       tolerance), groups of 1, N - 1, N and 2 rays, rays of the next pass
+       loaded during a pass, light stall and back-pressure. Then a clamp pass
+       at step limit 3 and past passes at step limits 2 and 4.
      - R6, R7
    * - ``reset``
-     - ``rst_n`` in mid-pass. The tile's outputs must go idle, no record of
-       the lost pass may appear, and a new pass must then run normally.
+     - ``rst_n`` pulsed five times: 12 cycles after a pass's first segment
+       (front end running), 40 and 60 cycles into later slots (narrowing and
+       retire), 20 cycles after PASS_END, and 3 cycles after PASS_START. The
+       tile's outputs must go idle, no record of a cut pass may appear, and the
+       pass after each reset, at step limit 8 or 15, must run normally.
      -
+
+Aimed tests
+-----------
+
+``gen_cases.py`` draws the strand of an aimed ray again and again until the
+model's own values for the test (block exponents, narrowing state, retire
+values) show the case below. The bench still compares only the records. A
+ray's record must come from its own strand, so a group is drawn again where a
+strand reaches another ray.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Kind
+     - Case
+   * - shallow
+     - Every depth below 2, so the block exponent of z has its top bit clear.
+   * - far
+     - A hit in the far quarter of t_max on a ray whose zmax has the top bit of
+       its fraction set. A depth limit a quarter lower would change the record.
+   * - past
+     - A strand whose centre line lies just past t_max while its tube reaches
+       inside. Only the depth limit makes the test a miss.
+   * - clamp
+     - At step limits 1 to 3, a hit whose u comes from the Newton clamp and not
+       from the interval's left end.
+   * - graze
+     - A ray that starts just outside the tube, moved along its direction until
+       zf - sf cancels a chosen number of bits (1 to 23), so the retire
+       subtraction normalizes across the whole leading-zero counter.
+   * - touch
+     - An axis-aligned ray that touches the tube exactly where the segment
+       starts. f0 and f1 are exactly zero, so sf = 0 and t comes from Z0
+       alone, and the block value of Z0 takes each top bit from 0 to 26.
+   * - tie
+     - An axis-aligned ray and a strand in a plane across it, with the
+       origin's coordinate chosen so that the depth difference c - o is an
+       exact rounding tie at each alignment distance from 1 to 24, with and
+       without a bit below the sticky position. Most are on the z axis. In the
+       mirrored ones the origin's coordinate is the larger operand.
+   * - peak
+     - A ray along z whose f coefficient at one position (0 to 4), and z
+       coefficient at that position mod 3, have the block's largest exponent
+       alone. A sixth kind puts the peak at f0 with f1 exactly zero.
+   * - floor
+     - A strand of radius 0 running onto the ray's line, whose only nonzero f
+       coefficient is 2^-126, the smallest normal number.
+
+The top's ``configuration`` run adds seven batches of 48 aimed rays, which the
+dispatcher spreads over the 16 tiles. Which tile gets which test depends on
+when contexts come free. It was read once from a simulation (every tile got a
+far, clamp and tie test, 14 tiles got a floor test and 12 got all six peaks),
+and the bench does not check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Batch
+     - Step limit
+     - Rays
+   * - 3
+     - 8
+     - shallow, far, graze, touch and tie
+   * - 4
+     - 2
+     - clamp, past and touch
+   * - 5
+     - 8
+     - far
+   * - 6
+     - 3
+     - clamp
+   * - 7
+     - 8
+     - floor on a third of the rays, and ties with a sticky bit at distances
+       20 to 24 on all three axes, half of them mirrored
+   * - 8, 9
+     - 8
+     - peak, every position in turn
 
 Not checked
 -----------
@@ -218,6 +315,11 @@ These are not checked by the benches:
   matched to its batch.
 - Any N other than the design's own. Cases exist for N = 3 to 6, but only
   those for the N in ``ciu_pkg`` are run.
+- When a tile's records leave, beyond the bench's time-outs. The specification
+  leaves that time free, so a tile that starts a slot's narrowing as soon as
+  the front end has finished, rather than at the next slot, passes.
+- Loop exits that trail into the next slot. At N = 3 the last exit of a
+  segment falls in the cycle of the next slot start, so no N = 3 run has any.
 - Unknown values. Verilator simulates two states, so the bench's unknown-value
   checks only act in a four-state simulator.
 - R10 to R13 concern the floorplan, scan chains and clock tree, which no

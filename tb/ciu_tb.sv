@@ -1202,7 +1202,7 @@ module ciu_tb;
     load_cases(test_name);
     case (test_name)
       "configuration": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 80000;
         test_configuration();
       end
       "workload": begin

@@ -6,8 +6,8 @@ module ciu_tile_tb;
 
   // Case file layout
   localparam int WORD_WIDTH = 432;
-  localparam int MAX_WORDS = 4096;
-  localparam int MAX_PASSES = 16;
+  localparam int MAX_WORDS = 16384;
+  localparam int MAX_PASSES = 64;
   localparam logic [7:0] TAG_HEADER = 8'h01;
   localparam logic [7:0] TAG_PASS = 8'h02;
   localparam logic [7:0] TAG_RAY = 8'h03;
@@ -83,11 +83,15 @@ module ciu_tile_tb;
   int pass_step [MAX_PASSES];
   int pass_tolerance [MAX_PASSES];
   int pass_phase [MAX_PASSES];
+  bit pass_cut [MAX_PASSES];
+  int cut_segments [MAX_PASSES];
+  int cut_cycles [MAX_PASSES];
   logic [255:0] rays [MAX_PASSES][$];
   logic [255:0] extra_rays [MAX_PASSES][$];
   logic [418:0] segments [MAX_PASSES][$];
   int pass_records [MAX_PASSES];
   int pass_received [MAX_PASSES];
+  bit pass_complete [MAX_PASSES];
 
   // Expected records by ray ID
   logic [95:0] expected_record [int];
@@ -308,6 +312,9 @@ module ciu_tile_tb;
           pass_step[pass] = int'(word[3:0]);
           pass_tolerance[pass] = int'(word[19:4]);
           pass_phase[pass] = int'(word[27:20]);
+          pass_cut[pass] = word[44];
+          cut_segments[pass] = int'(word[52:45]);
+          cut_cycles[pass] = int'(word[60:53]);
           pass_records[pass] = 0;
           pass_received[pass] = 0;
         end
@@ -437,9 +444,10 @@ module ciu_tile_tb;
     end
   endtask
 
-  // Run one pass through the tile
+  // Run one pass through the tile, or, for a cut pass, reset the tile at its cut point
   task automatic run_pass(int pass, bit reserved_kinds);
     int slot;
+    int sent;
     slot = slot_cycles(pass);
 
     // Load the rest of this pass's rays, then the extra ones
@@ -465,8 +473,16 @@ module ciu_tile_tb;
     $display("ciu_tile_tb: pass %0d start (step limit %0d, tolerance %0d, %0d rays, %0d segments), cycle %0d", pass, pass_step[pass], pass_tolerance[pass], rays[pass].size(), segments[pass].size(), cycle);
 
     // Segments one slot apart, rays of the next pass in between
+    sent = 0;
     foreach (segments[pass][index]) begin
+      if (pass_cut[pass] && sent == cut_segments[pass]) begin
+        break;
+      end
       issue(segments[pass][index][418:416], segments[pass][index][415:0], 1'b0);
+      sent++;
+      if (pass_cut[pass] && sent == cut_segments[pass]) begin
+        break;
+      end
       if (reserved_kinds && index == 0) begin
         issue(3'd6, {$urandom, 352'd0, $urandom}, 1'b0);
         issue(3'd7, {416{1'b1}}, 1'b0);
@@ -475,15 +491,59 @@ module ciu_tile_tb;
         gap(slot - 1, pass + 1);
       end
     end
+    if (pass_cut[pass] && sent < segments[pass].size()) begin
+      idle(cut_cycles[pass]);
+      reset_tile(pass);
+      return;
+    end
+    if (pass_cut[pass] && sent > 0) begin
+      gap(slot - 1, pass + 1);
+    end
     issue(KIND_PASS_END, '0, 1'b0);
+    if (pass_cut[pass]) begin
+      idle(cut_cycles[pass]);
+      reset_tile(pass);
+      return;
+    end
     last_pass_end_free_cycle = free_cycles;
     last_slot = slot;
     records_outstanding += pass_records[pass];
   endtask
 
+  // Pulse rst_n; the cut pass and anything sent after it are lost
+  task automatic reset_tile(int pass);
+    rst_n = 1'b0;
+    $display("ciu_tile_tb: rst_n asserted in pass %0d, %0d cycles after its last command, cycle %0d", pass, cut_cycles[pass], cycle);
+    forward_check = 1'b0;
+    repeat (3) clock_edge();
+    if (pass + 1 < pass_total) begin
+      current_phase = pass_phase[pass + 1];
+    end
+    contexts_busy = 0;
+    records_outstanding = 0;
+    next_ray_pass = pass + 1;
+    next_ray_index = 0;
+    repeat (8) begin
+      @(negedge clk);
+      if (hit_out_valid !== 1'b0 || bcast_out_valid !== 1'b0 || hit_in_ready !== 1'b0) begin
+        fail("hit_out_valid, bcast_out_valid or hit_in_ready not low in reset");
+      end
+    end
+    clock_edge();
+    rst_n = 1'b1;
+    $display("ciu_tile_tb: rst_n released, cycle %0d", cycle);
+    repeat (4) clock_edge();
+    forward_check = 1'b1;
+    last_pass_end_free_cycle = free_cycles - 1000;
+    last_ray_free_cycle = free_cycles - SETUP_GAP;
+  endtask
+
   // Wait for every record of a pass
   task automatic wait_pass(int pass, longint timeout_cycles);
     longint start;
+    if (pass_complete[pass]) begin
+      return;
+    end
     start = cycle;
     while (pass_received[pass] < pass_records[pass]) begin
       clock_edge();
@@ -492,6 +552,7 @@ module ciu_tile_tb;
         finish_run();
       end
     end
+    pass_complete[pass] = 1'b1;
     $display("ciu_tile_tb: pass %0d complete, %0d records, cycle %0d", pass, pass_records[pass], cycle);
   endtask
 
@@ -511,54 +572,21 @@ module ciu_tile_tb;
   // Run every pass of the case in order
   task automatic run_all(bit reserved_kinds);
     for (int pass = 0; pass < pass_total; pass++) begin
+      if (pass_cut[pass]) begin
+        wait_earlier(pass);
+      end
       run_pass(pass, reserved_kinds);
     end
-    for (int pass = 0; pass < pass_total; pass++) begin
-      wait_pass(pass, 20000);
-    end
+    wait_earlier(pass_total);
     wait_injected(20000);
   endtask
 
-  // Reset the tile in the middle of a pass
-  task automatic run_reset();
-    int slot;
-    slot = slot_cycles(0);
-
-    // Start pass 0 and stop it halfway
-    while (next_ray_pass == 0) begin
-      gap(1, 0);
-    end
-    idle_until(last_ray_free_cycle + SETUP_GAP, 0);
-    issue(KIND_PASS_START, {396'd0, 16'(pass_tolerance[0]), 4'(pass_step[0])}, 1'b0);
-    for (int index = 0; index < segments[0].size() / 2; index++) begin
-      issue(segments[0][index][418:416], segments[0][index][415:0], 1'b0);
-      idle(slot - 1);
-    end
-    rst_n = 1'b0;
-    $display("ciu_tile_tb: rst_n asserted in pass 0, cycle %0d", cycle);
-    forward_check = 1'b0;
-    repeat (3) clock_edge();
-    current_phase = pass_phase[1];
-    contexts_busy = 0;
-    records_outstanding = 0;
-    repeat (8) begin
-      @(negedge clk);
-      if (hit_out_valid !== 1'b0 || bcast_out_valid !== 1'b0 || hit_in_ready !== 1'b0) begin
-        fail("hit_out_valid, bcast_out_valid or hit_in_ready not low in reset");
+  // Wait for the records of every pass before one, since a reset would lose them
+  task automatic wait_earlier(int pass);
+    for (int earlier = 0; earlier < pass; earlier++) begin
+      if (!pass_cut[earlier]) begin
+        wait_pass(earlier, 20000);
       end
-    end
-    clock_edge();
-    rst_n = 1'b1;
-    $display("ciu_tile_tb: rst_n released, cycle %0d", cycle);
-    repeat (4) clock_edge();
-    forward_check = 1'b1;
-
-    // Pass 1 starts from empty contexts
-    last_pass_end_free_cycle = free_cycles - 1000;
-    run_pass(1, 1'b0);
-    wait_pass(1, 20000);
-    if (pass_received[0] != 0) begin
-      $display("ciu_tile_tb: %0d records of pass 0 came out before the reset", pass_received[0]);
     end
   endtask
 
@@ -595,7 +623,7 @@ module ciu_tile_tb;
         run_all(1'b0);
       end
       "reset": begin
-        run_reset();
+        run_all(1'b0);
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

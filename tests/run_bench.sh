@@ -8,12 +8,14 @@ cd "$root"
 
 # Options
 benches="top tile"
+build_root=build/bench
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --bench) benches=$2; shift 2 ;;
+    --build) build_root=$2; shift 2 ;;
     -h|--help)
-      echo "usage: tests/run_bench.sh [--bench top|tile] [RUN ...]"
+      echo "usage: tests/run_bench.sh [--bench top|tile] [--build FOLDER] [RUN ...]"
       exit 0 ;;
     *) selected+=("$1"); shift ;;
   esac
@@ -39,7 +41,7 @@ rtl_files() {
 build_bench() {
   local top=$1
   local bench_file=$2
-  local folder=build/bench/$top
+  local folder=$build_root/$top
   mkdir -p "$folder"
   echo "run_bench: building $top"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --build-jobs 4 \
@@ -56,7 +58,7 @@ build_bench() {
 run_one() {
   local top=$1
   local name=$2
-  local folder=build/bench/$top
+  local folder=$build_root/$top
   local log=$folder/$name.log
   local start
   local seconds

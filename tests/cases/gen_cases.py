@@ -11,7 +11,11 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+from ciu_model import fp32
+from ciu_model import front_end
 from ciu_model import geometry
+from ciu_model import narrow
+from ciu_model import retire
 from ciu_model import unit
 from ciu_model.ray import Ray
 
@@ -64,6 +68,14 @@ class RayIds:
 
 def log(message):
     print(f"gen_cases: {message}", flush=True)
+
+
+def shown(path):
+    """A path relative to the repository where it lies inside it."""
+    try:
+        return path.resolve().relative_to(ROOT)
+    except ValueError:
+        return path
 
 
 def bundle(rng, count, first_id, batch_end=True, spread=0.2):
@@ -177,8 +189,8 @@ def top_word(tag, batch, payload, digits=68):
     return format((tag << 264) | (batch << 256) | payload, f"0{digits}x")
 
 
-def write_top(name, contexts, batches):
-    path = CASES / f"ciu_top_{name}_n{contexts}.hex"
+def write_top(folder, name, contexts, batches):
+    path = folder / f"ciu_top_{name}_n{contexts}.hex"
     lines = [TITLE, top_word(TOP_HEADER, 0, contexts | (1 << 8))]
     hits = 0
     total = 0
@@ -199,7 +211,7 @@ def write_top(name, contexts, batches):
     lines.append(top_word(TOP_END, 0, 0))
     path.write_text("\n".join(lines) + "\n")
     segments = sum(len(batch.segments) for batch in batches)
-    log(f"wrote {path.relative_to(ROOT)}: {len(batches)} batches, {segments} segments, {hits} hits in {total} records")
+    log(f"wrote {shown(path)}: {len(batches)} batches, {segments} segments, {hits} hits in {total} records")
 
 
 def tile_word(tag, number, payload):
@@ -213,13 +225,16 @@ def segment_command(segment):
     return data | (segment.index << 384)
 
 
-def write_tile(name, contexts, passes):
-    path = CASES / f"ciu_tile_{name}_n{contexts}.hex"
+def write_tile(folder, name, contexts, passes):
+    path = folder / f"ciu_tile_{name}_n{contexts}.hex"
     lines = [TITLE, tile_word(TILE_HEADER, 0, contexts | (1 << 8))]
     hits = 0
     total = 0
     for number, item in enumerate(passes):
         info = item.step | (item.tolerance << 4) | (item.phase << 20) | (len(item.rays) << 28) | (len(item.segments) << 36)
+        if item.cut is not None:
+            segments, cycles = item.cut
+            info |= (1 << 44) | (segments << 45) | (cycles << 53)
         lines.append(tile_word(TILE_PASS, number, info))
         for ray in item.rays:
             lines.append(tile_word(TILE_RAY, number, ray.word()))
@@ -234,7 +249,7 @@ def write_tile(name, contexts, passes):
             hits += 0 if record.is_miss() else 1
     lines.append(tile_word(TILE_END, 0, 0))
     path.write_text("\n".join(lines) + "\n")
-    log(f"wrote {path.relative_to(ROOT)}: {len(passes)} passes, {hits} hits in {total} records")
+    log(f"wrote {shown(path)}: {len(passes)} passes, {hits} hits in {total} records")
 
 
 # Top runs
@@ -245,12 +260,51 @@ def small_batch(rng, ids, size, lengths, step=8, tolerance=0, phase=0, alternati
 
 
 def case_configuration(rng, contexts, ids):
-    configurations = [(1, 0), (4, 0), (8, 0x0800)]
+    """Small batches at three configurations, then batches of aimed rays."""
+    sticky_ties = setting_draws(tie_test, [(ray % 3, 20 + ray % 5, 0, ray % 2 == 1) for ray in range(48)])
+    floors_and_ties = [floor_test if ray % 12 < 4 else sticky_ties[ray] for ray in range(48)]
+
+    # Shift the peaks by three in the second batch, so that a tile's contexts meet other positions
+    peaks = [setting_draws(peak_test, [((ray // 4 + shift) % 6,) for ray in range(48)]) for shift in (0, 3)]
+    plan = [
+        ((1, 0), None),
+        ((4, 0), None),
+        ((8, 0x0800), None),
+        ((8, 0), top_draws(8)),
+        ((2, 0), top_draws(2)),
+        ((8, 0), [far_test]),
+        ((3, 0), [clamp_test]),
+        ((8, 0), floors_and_ties),
+        ((8, 0), peaks[0]),
+        ((8, 0), peaks[1]),
+    ]
+    configurations = [configuration for configuration, _ in plan]
     batches = []
-    for number, (step, tolerance) in enumerate(configurations):
+    for number, ((step, tolerance), draws) in enumerate(plan):
         neighbours = [configurations[other] for other in (number - 1, number + 1) if 0 <= other < len(configurations)]
-        batches.append(small_batch(rng, ids, 16, (5, 5), step, tolerance, 0, neighbours))
+        neighbours = [neighbour for neighbour in neighbours if neighbour != (step, tolerance)]
+        if draws is None:
+            batches.append(small_batch(rng, ids, 16, (5, 5), step, tolerance, 0, neighbours))
+        else:
+            batches.append(aimed_batch(rng, ids, 48, draws, step, tolerance, 0, neighbours))
     return batches
+
+
+def top_draws(step):
+    """Aimed tests for one batch of 48 rays, spread over the 16 tiles by the dispatcher.
+
+    Below step limit 8, Newton clamps and the depth limit decide more tests, so the
+    batch takes clamp and past tests there.
+    """
+    if step >= 8:
+        draws = [shallow_test] * 4 + [far_test] * 4
+        draws += setting_draws(graze_test, graze_settings()[:14])
+        draws += setting_draws(touch_test, touch_settings()[1::2])
+        draws += setting_draws(tie_test, tie_settings()[:13])
+        return draws
+    draws = [clamp_test] * 24 + [past_test] * 10
+    draws += setting_draws(touch_test, touch_settings()[::2])
+    return draws
 
 
 def case_workload(rng, contexts, ids, banks=2, points_per_bank=24):
@@ -362,56 +416,482 @@ TOP_CASES = {
 # Tile runs
 
 class TilePass:
-    def __init__(self, rays, fills, number, step=8, tolerance=0, phase=0, extra=()):
+    def __init__(self, rays, fills, number, step=8, tolerance=0, phase=0, extra=(), cut=None):
         self.rays = rays
         self.step = step
         self.tolerance = tolerance
         self.phase = phase
         self.extra = list(extra)
+        self.cut = cut
         self.segments = segments_of(fills, number)
         self.records = unit.run_pass(self.segments, rays, step, tolerance)
 
 
-def tile_pass(rng, ids, number, size, lengths, step=8, tolerance=0, phase=0, extra=0):
+def tile_pass(rng, ids, number, size, lengths, step=8, tolerance=0, phase=0, extra=0, cut=None):
     rays = group(rng, ids, size, bundle_size=size)
     extra_rays = group(rng, ids, extra) if extra else []
     fills = bank(strands(rng, rays, lengths, hit_share=0.8))
-    return TilePass(rays, fills, number, step, tolerance, phase, extra_rays)
+    return TilePass(rays, fills, number, step, tolerance, phase, extra_rays, cut)
+
+
+class Probe:
+    """Model values inside one ray-segment test, used only to pick cases that reach a given part of the tile."""
+
+    def __init__(self, ray, window, step, tolerance, limit=None):
+        context = unit.Context(ray)
+        world = front_end.world_points(window)
+        self.f, self.z = front_end.coefficients(world, ray.origin, context.frame)
+        self.prepared = front_end.prepare(self.f, self.z, context.frame.zmax)
+        limit = self.prepared.Zlim if limit is None else limit
+        self.state = narrow.narrow(self.prepared.F, self.prepared.Z, limit, step, tolerance)
+        self.retired = None
+        found = narrow.candidate(self.state)
+        if found is not None:
+            fmin, zmin, self.u = found
+            self.retired = retire.retire(fmin, self.prepared.Ef, zmin, self.prepared.Ez, context.frame.inv_len, ray.t_max)
+
+    def hit(self):
+        return self.retired is not None and self.retired.hit
+
+    def outcome(self):
+        if not self.hit():
+            return None
+        return self.retired.t, self.u
+
+
+def windows(strand):
+    return [tuple(strand[index:index + 3]) for index in range(len(strand) - 2)]
+
+
+def best_probe(ray, strand, step, tolerance, limit=None):
+    """Probe of the closest hit of one ray on one strand, as the tile keeps it, or None."""
+    best = None
+    for window in windows(strand):
+        probe = Probe(ray, window, step, tolerance, limit)
+        if probe.hit() and (best is None or probe.retired.t < best.retired.t):
+            best = probe
+    return best
+
+
+def unit_of(ray):
+    _, direction, _ = geometry.ray_floats(ray)
+    return geometry.normalized(direction)
+
+
+def free_ray(rng, ray_id, reach, spread=100.0):
+    """A ray with a random origin and direction, a direction of random length and the given reach."""
+    origin = tuple(rng.uniform(-spread, spread) for _ in range(3))
+    length = geometry.random_direction_length(rng)
+    return Ray.from_floats(origin, geometry.scaled(geometry.random_unit(rng), length), reach / length, ray_id)
+
+
+def moved(ray, distance):
+    """The same ray with its origin moved along its direction."""
+    origin, direction, t_max = geometry.ray_floats(ray)
+    origin = geometry.added(origin, geometry.scaled(unit_of(ray), distance))
+    return Ray.from_floats(origin, direction, t_max, ray.ray_id)
+
+
+def strand_across(rng, ray, depth, radius, offset, points, tilt=0.0):
+    """Control points of a strand that crosses the ray's line at a depth, passing at an offset from it."""
+    origin, _, _ = geometry.ray_floats(ray)
+    forward = unit_of(ray)
+    side, up = geometry.perpendicular_pair(forward)
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    tangent = geometry.added(geometry.scaled(side, math.cos(angle)), geometry.scaled(up, math.sin(angle)))
+    tangent = geometry.normalized(geometry.added(tangent, geometry.scaled(forward, tilt)))
+    normal = geometry.normalized(geometry.cross(tangent, forward))
+    center = geometry.added(origin, geometry.scaled(forward, depth))
+    center = geometry.added(center, geometry.scaled(normal, offset))
+    spacing = rng.uniform(1.0, 3.0) * radius
+    middle = (points - 1) / 2.0
+    strand = []
+    for index in range(points):
+        position = geometry.added(center, geometry.scaled(tangent, (index - middle) * spacing))
+        strand.append(geometry.fp32_point(*position, radius * rng.uniform(0.9, 1.1)))
+    return strand
+
+
+def axis_vector(axis, value, rest=(0.0, 0.0)):
+    """A 3-vector with value on one axis and rest on the other two, in order."""
+    others = iter(rest)
+    return tuple(value if index == axis else next(others) for index in range(3))
+
+
+# Aimed tests
+
+def shallow_test(rng, ray_id, step, tolerance):
+    """Depths below 2, so the block exponent of z has its top bit clear."""
+    reach = rng.uniform(0.3, 1.9)
+    ray = free_ray(rng, ray_id, reach, spread=4.0)
+    radius = rng.uniform(0.01, 0.05) * reach
+    strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 0.5) * radius, rng.randint(3, 5))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None or best.prepared.Ez >= 128:
+        return None
+    return ray, strand
+
+
+def far_test(rng, ray_id, step, tolerance):
+    """A hit in the far quarter of t_max that a depth limit a quarter lower would lose.
+
+    The reach has the top bit of its fraction set, so zmax carries it too.
+    """
+    reach = rng.uniform(1.5, 1.99) * 2.0 ** rng.randint(3, 7)
+    ray = free_ray(rng, ray_id, reach)
+    if not (unit.Context(ray).frame.zmax >> 22) & 1:
+        return None
+    radius = rng.uniform(0.01, 0.04) * reach
+    strand = strand_across(rng, ray, rng.uniform(0.75, 1.0) * reach, radius, rng.uniform(0.0, 0.5) * radius, rng.randint(3, 4), rng.uniform(-0.5, 0.5))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return None
+    lower = best_probe(ray, strand, step, tolerance, limit=best.prepared.Zlim * 3 // 4)
+    if lower is not None and lower.outcome() == best.outcome():
+        return None
+    return ray, strand
+
+
+def past_test(rng, ray_id, step, tolerance):
+    """A strand whose centre line lies past t_max while its tube reaches inside: only the depth limit makes it a miss."""
+    reach = rng.uniform(20.0, 200.0)
+    ray = free_ray(rng, ray_id, reach)
+    radius = rng.uniform(0.02, 0.08) * reach
+    strand = strand_across(rng, ray, reach + rng.uniform(0.0, 1.0) * radius, radius, rng.uniform(0.0, 0.5) * radius, 3, rng.uniform(-1.0, 1.0))
+    if best_probe(ray, strand, step, tolerance) is not None:
+        return None
+    if best_probe(ray, strand, step, tolerance, limit=front_end.LIMIT) is None:
+        return None
+    return ray, strand
+
+
+def clamp_test(rng, ray_id, step, tolerance):
+    """A hit whose u comes from the Newton clamp rather than from the interval's left end."""
+    reach = rng.uniform(20.0, 200.0)
+    ray = free_ray(rng, ray_id, reach)
+    radius = rng.uniform(0.01, 0.05) * reach
+    strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 0.9) * radius, 3, rng.uniform(-0.5, 0.5))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None or best.state.c <= best.state.a:
+        return None
+    return ray, strand
+
+
+def graze_test(rng, ray_id, step, tolerance, cancel):
+    """A ray that starts just outside the tube, so t = (zf - sf) / |d| loses about cancel bits.
+
+    The origin is moved along the ray until zf - sf comes near zf * 2^-cancel.
+    """
+    reach = rng.uniform(4.0, 40.0)
+    ray = free_ray(rng, ray_id, reach, spread=2.0)
+    radius = rng.uniform(0.02, 0.1) * reach
+    strand = strand_across(rng, ray, 1.5 * radius, radius, rng.uniform(0.0, 0.3) * radius, 3, rng.uniform(-0.3, 0.3))
+    window = tuple(strand)
+    for _ in range(6):
+        probe = Probe(ray, window, step, tolerance)
+        if probe.retired is None:
+            return None
+        depth = fp32.to_float(probe.retired.zf)
+        gap = fp32.to_float(probe.retired.ts)
+        target = depth * 2.0 ** -cancel * rng.uniform(1.0, 1.9)
+        if probe.hit() and gap > 0.0 and math.frexp(depth)[1] - math.frexp(gap)[1] == cancel:
+            return ray, strand
+        ray = moved(ray, gap - target)
+    return None
+
+
+def touch_test(rng, ray_id, step, tolerance, axis, top):
+    """A ray along an axis that touches the tube exactly where the segment starts.
+
+    The first two control points coincide on the tube's surface at the near depth, and
+    the segment then turns outward to a far depth. f0 and f1 are exactly zero, so
+    sf = 0, the left half is kept at every step, and Zmin = Z0 is a block value whose
+    top set bit is top.
+    """
+    across, side, radius = rng.choice(((3, 4, 5), (5, 12, 13), (8, 15, 17), (7, 24, 25)))
+    size = 2.0 ** rng.randint(-6, 2)
+    origin = axis_vector(axis, 0.0, (float(rng.randint(-64, 64)), float(rng.randint(-64, 64))))
+    far = 2.0 ** rng.randint(2, 6) * rng.choice((1.0, 1.5))
+    near = far * 2.0 ** (top - 26) * rng.choice((1.0, 1.25, 1.5, 1.75))
+    length = 2.0 ** rng.randint(-3, 3)
+
+    # Points in ray space (lateral, lateral, depth), then on the chosen axis
+    def world(first, second, depth):
+        lateral = iter((first, second))
+        return tuple(origin[index] + (depth if index == axis else next(lateral)) for index in range(3))
+
+    start = world(across * size, side * size, near)
+    end = world(3 * across * size, 3 * side * size, 2 * far - near)
+    strand = [geometry.fp32_point(*start, radius * size)] * 2 + [geometry.fp32_point(*end, radius * size)]
+    ray = Ray.from_floats(origin, axis_vector(axis, length), 2.5 * far / length, ray_id)
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None or best.retired.sf != fp32.ZERO or narrow.candidate(best.state)[1].bit_length() != top + 1:
+        return None
+    return ray, strand
+
+
+def tie_test(rng, ray_id, step, tolerance, axis, distance, sticky, mirror=False):
+    """A ray along an axis whose depth difference c - o is an exact rounding tie.
+
+    The strand lies in the plane at c, so every z coefficient equals c - o. The origin's
+    coordinate has its hidden bit distance binades below c, and one more set bit that
+    lands on the guard position. With sticky given, that bit of the significand is set
+    too, below the sticky position, so the difference lies just under the tie. With
+    mirror set, the origin and the plane trade places and the ray runs down the axis,
+    so the larger operand of the difference is the origin's.
+    """
+    exponent = rng.randint(2, 9)
+    unit_place = 2.0 ** (exponent - 23)
+    bits = 1 << 23
+    if distance < 24:
+        bits |= 1 << (distance - 1)
+    if sticky is not None:
+        bits |= 1 << sticky
+    origin_depth = bits * 2.0 ** (exponent - distance - 23)
+    plane = 2.0 ** (exponent + 1) - unit_place * rng.randrange(2, 1 << 12)
+
+    # Make the upper neighbour even, so that a wrong sticky bit changes the rounding
+    kept = plane - origin_depth + unit_place / 2.0
+    if round(kept / unit_place) % 2:
+        plane -= unit_place
+    radius = rng.uniform(0.05, 0.5)
+    across = tuple(rng.uniform(-60.0, 60.0) for _ in range(2))
+    length = 2.0 ** rng.randint(-4, 4)
+    reach = (plane - origin_depth) * rng.uniform(1.05, 1.3)
+    if mirror:
+        plane, origin_depth = origin_depth, plane
+        length = -length
+    ray = Ray.from_floats(axis_vector(axis, origin_depth, across), axis_vector(axis, length), reach / abs(length), ray_id)
+
+    # Strand points in the plane, crossing the ray's line
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    offset = rng.uniform(0.0, 0.5) * radius
+    spacing = rng.uniform(1.0, 2.0) * radius
+    points = rng.randint(3, 4)
+    middle = (points - 1) / 2.0
+    strand = []
+    for index in range(points):
+        along = (index - middle) * spacing
+        first = across[0] + along * math.cos(angle) - offset * math.sin(angle)
+        second = across[1] + along * math.sin(angle) + offset * math.cos(angle)
+        strand.append(geometry.fp32_point(*axis_vector(axis, plane, (first, second)), radius))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return None
+    return ray, strand
+
+
+def peak_test(rng, ray_id, step, tolerance, position):
+    """A ray along z whose f coefficient at position, and z coefficient at position mod 3, have the block's exponent alone.
+
+    The lateral profiles of the three world points put the peak of f where it is
+    wanted, and the world point at position mod 3 lies at over twice the depth of the
+    others. Position 5 is f0 again, with f1 exactly zero: the world points W0 and W1
+    lie at right angles from the ray and W1 has radius 0.
+    """
+    profiles = (
+        ((1.9, 0.0), (0.5, 0.0), (-0.5, 0.0)),
+        ((1.4, 0.0), (1.5, 0.0), (-0.5, 0.0)),
+        ((0.5, 0.0), (2.0, 0.0), (-0.5, 0.0)),
+        ((-0.5, 0.0), (1.5, 0.0), (1.4, 0.0)),
+        ((-0.5, 0.0), (0.5, 0.0), (1.9, 0.0)),
+        ((1.9, 0.0), (0.0, 0.25), (-0.3, -0.2)),
+    )
+    size = 2.0 ** rng.randint(-4, 4)
+    origin = tuple(float(rng.randint(-50, 50)) for _ in range(3))
+    depth = size * rng.uniform(5.0, 20.0)
+    side = 0.0 if position == 5 else rng.uniform(-0.01, 0.01) * size
+    world = []
+    for index, (first, second) in enumerate(profiles[position]):
+        if index != 1:
+            first *= rng.uniform(0.98, 1.02)
+        deeper = rng.uniform(2.2, 3.0) if index == position % 3 else 1.0
+        world.append((origin[0] + first * size, origin[1] + second * size + side, origin[2] + depth * deeper))
+    middle = world[1]
+    ends = [tuple(2.0 * world[index][axis] - middle[axis] for axis in range(3)) for index in (0, 2)]
+    radius = 0.02 * size
+    strand = [geometry.fp32_point(*ends[0], radius), geometry.fp32_point(*middle, 0.0 if position == 5 else radius), geometry.fp32_point(*ends[1], radius)]
+    length = 2.0 ** rng.randint(-3, 3)
+    ray = Ray.from_floats(origin, (0.0, 0.0, length), 4.0 * depth / length, ray_id)
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return None
+    peak = position % 5
+    exponents = [fp32.exponent_field(value) for value in best.f]
+    if any(exponent >= exponents[peak] for index, exponent in enumerate(exponents) if index != peak):
+        return None
+    if position == 5 and best.f[1] != fp32.ZERO:
+        return None
+    exponents = [fp32.exponent_field(value) for value in best.z]
+    if any(exponent >= exponents[position % 3] for index, exponent in enumerate(exponents) if index != position % 3):
+        return None
+    return ray, strand
+
+
+def floor_test(rng, ray_id, step, tolerance):
+    """A ray along the z axis and a strand of radius 0 whose only nonzero f coefficient is 2^-126.
+
+    The strand runs onto the axis from a lateral distance of 2^-63, so f0 = 2^-126,
+    the smallest normal number, and f1 to f4 are exactly zero. The origins are
+    spread along the axis, 256 apart, so the rays of a group miss each other's strands.
+    """
+    origin = (0.0, 0.0, 256.0 * rng.randint(-60, 60))
+    depth = rng.uniform(2.0, 40.0)
+    lateral = 2.0 ** -62
+    points = ((lateral, 0.0, depth * 0.9), (0.0, 0.0, depth), (0.0, 0.0, depth * 1.1))
+    strand = [geometry.fp32_point(first, second, origin[2] + third, 0.0) for first, second, third in points]
+    length = 2.0 ** rng.randint(-3, 3)
+    ray = Ray.from_floats(origin, (0.0, 0.0, length), 4.0 * depth / length, ray_id)
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None or best.f[0] != 1 << 23 or any(value != fp32.ZERO for value in best.f[1:]):
+        return None
+    return ray, strand
+
+
+# Aimed groups
+
+def aimed_group(rng, ids, size, draws, step, tolerance, tries=1000):
+    """Rays that each have a strand of their own, drawn in turn from draws until one accepts.
+
+    The strands of a group are tested against every ray, so a ray is drawn again until
+    its record is the one that its own strand gives.
+    """
+    first = ids.take(size)
+
+    def pair(index):
+        draw = draws[index % len(draws)]
+        for _ in range(tries):
+            found = draw(rng, first + index, step, tolerance)
+            if found is not None:
+                return found
+        raise ValueError(f"{draw.__name__} found no test in {tries} tries")
+
+    pairs = [pair(index) for index in range(size)]
+    for _ in range(40):
+        rays = [ray for ray, _ in pairs]
+        made = [strand for _, strand in pairs]
+        records = unit.run_pass(segments_of(bank(made), 0), rays, step, tolerance)
+        reached = [index for index in range(size) if not own_strand_decides(rays[index], made[index], records[index], step, tolerance)]
+        if not reached:
+            return rays, made
+        for index in reached:
+            pairs[index] = pair(index)
+    raise ValueError("strands keep reaching other rays")
+
+
+def own_strand_decides(ray, strand, record, step, tolerance):
+    alone = unit.run_pass(segments_of(bank([strand]), 0), [ray], step, tolerance)[0]
+    return (alone.t, alone.u, alone.is_miss()) == (record.t, record.u, record.is_miss())
+
+
+def aimed_pass(rng, ids, number, size, draws, step=8, tolerance=0, phase=0, cut=None):
+    """A tile pass of rays that each have a strand of their own."""
+    rays, made = aimed_group(rng, ids, size, draws, step, tolerance)
+    return TilePass(rays, bank(made), number, step, tolerance, phase, cut=cut)
+
+
+def aimed_batch(rng, ids, size, draws, step=8, tolerance=0, phase=0, alternatives=()):
+    """A top batch of rays that each have a strand of their own; the last ray ends the group."""
+    rays, made = aimed_group(rng, ids, size, draws, step, tolerance)
+    last = rays[-1]
+    rays[-1] = Ray(last.origin, last.direction, last.t_max, last.ray_id, True)
+    return Batch(rays, bank(made), step, tolerance, phase, alternatives)
+
+
+def setting_draws(test, settings):
+    """One draw for each setting of a test, for a list of rays."""
+    def draw_for(setting):
+        def draw(rng, ray_id, step, tolerance):
+            return test(rng, ray_id, step, tolerance, *setting)
+        draw.__name__ = test.__name__
+        return draw
+    return [draw_for(setting) for setting in settings]
+
+
+def setting_passes(rng, ids, passes, contexts, test, settings, steps=(8,)):
+    """Append passes that give each setting of a test to one ray, a full group of rays a pass."""
+    draws = setting_draws(test, settings)
+    for first in range(0, len(draws), contexts):
+        chunk = [draws[(first + index) % len(draws)] for index in range(contexts)]
+        step = steps[(first // contexts) % len(steps)]
+        passes.append(aimed_pass(rng, ids, len(passes), contexts, chunk, step))
+
+
+def tie_settings():
+    """Ties and sticky bits of the depth difference at every distance on the z axis, a few on x and y, and a few mirrored."""
+    settings = [(2, distance, None) for distance in range(1, 25)]
+    settings += [(2, max(8, sticky + 4), sticky) for sticky in range(12)]
+    settings += [(2, 24, sticky) for sticky in range(13, 21)]
+    settings += [(axis, distance, None) for axis in (0, 1) for distance in (3, 12, 20, 24)]
+    settings += [(2, distance, None, True) for distance in (2, 9, 17, 21, 24)]
+    settings += [(2, 20 + sticky % 5, sticky, True) for sticky in (0, 5, 10, 15, 20)]
+    return settings
+
+
+def graze_settings():
+    """Every cancellation from 1 to 23 bits, the deep ones of the leading-zero counter first."""
+    return [(cancel,) for cancel in (17, 16, 18)] + [(cancel,) for cancel in range(1, 24) if cancel not in (16, 17, 18)]
+
+
+def touch_settings():
+    """Depths whose block value has every top bit from 0 to 26, on the three axes in turn."""
+    return [(top % 3, top) for top in range(27)]
 
 
 def tile_basic(rng, contexts, ids):
-    return [
+    passes = [
         tile_pass(rng, ids, 0, contexts, (5, 3, 4), 8, 0, 0, extra=2),
         tile_pass(rng, ids, 1, contexts, (4, 6), 4, 0x0400, 0, extra=1),
+        aimed_pass(rng, ids, 2, contexts, [shallow_test]),
+        aimed_pass(rng, ids, 3, contexts, [far_test]),
+        aimed_pass(rng, ids, 4, contexts, [clamp_test], step=1),
+        aimed_pass(rng, ids, 5, contexts, [clamp_test], step=2),
     ]
+    setting_passes(rng, ids, passes, contexts, graze_test, graze_settings())
+    return passes
 
 
 def tile_stall(rng, contexts, ids):
-    return [
+    passes = [
         tile_pass(rng, ids, 0, contexts, (5, 4, 3), 8, 0),
         tile_pass(rng, ids, 1, contexts, (6, 3), 8, 0),
+        tile_pass(rng, ids, 2, contexts, (5, 5), 15, 0),
+        aimed_pass(rng, ids, 3, contexts, [far_test]),
     ]
+    setting_passes(rng, ids, passes, contexts, tie_test, tie_settings())
+    return passes
 
 
 def tile_backpressure(rng, contexts, ids):
-    return [
+    passes = [
         tile_pass(rng, ids, 0, contexts, (4, 4), 8, 0),
         tile_pass(rng, ids, 1, contexts, (5, 3), 8, 0),
         tile_pass(rng, ids, 2, contexts, (4,), 8, 0),
     ]
+    setting_passes(rng, ids, passes, contexts, touch_test, touch_settings(), steps=(3, 8, 15))
+    return passes
 
 
 def tile_configuration(rng, contexts, ids):
-    sizes = [1, contexts - 1, contexts, 2]
-    configurations = [(1, 0), (4, 0), (0, 0), (8, 0x0800)]
-    return [tile_pass(rng, ids, number, size, (4, 4), step, tolerance) for number, (size, (step, tolerance)) in enumerate(zip(sizes, configurations))]
+    sizes = [1, contexts - 1, contexts, 2, contexts, contexts]
+    configurations = [(1, 0), (4, 0), (0, 0), (8, 0x0800), (15, 0), (12, 0x0100)]
+    passes = [tile_pass(rng, ids, number, size, (4, 4), step, tolerance) for number, (size, (step, tolerance)) in enumerate(zip(sizes, configurations))]
+    passes.append(aimed_pass(rng, ids, len(passes), contexts, [clamp_test], step=3))
+    passes.append(aimed_pass(rng, ids, len(passes), contexts, [past_test], step=2))
+    passes.append(aimed_pass(rng, ids, len(passes), contexts, [past_test], step=4))
+    return passes
 
 
 def tile_reset(rng, contexts, ids):
-    return [
-        tile_pass(rng, ids, 0, contexts, (6, 5), 8, 0, 0),
-        tile_pass(rng, ids, 1, contexts, (4, 4), 8, 0, 1),
-    ]
+    """Resets in the front end's run, in narrowing, in the last retire and right after a pass start."""
+    cuts = [(1, 12), (2, 40), (3, 60), (4, 20), (0, 3)]
+    passes = []
+    for phase, cut in enumerate(cuts):
+        segments, cycles = cut
+        lengths = (4, 5) if segments < 4 else (3, 3, 4)
+        passes.append(tile_pass(rng, ids, len(passes), contexts, lengths, 8, 0, phase, cut=cut))
+        passes.append(tile_pass(rng, ids, len(passes), contexts, (4, 4), 15 if phase % 2 else 8, 0, phase + 1))
+    return passes
 
 
 TILE_CASES = {
@@ -428,6 +908,7 @@ def main():
     parser.add_argument("--contexts", type=int, nargs="+", default=[3, 4, 5, 6], help="ray contexts per tile")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--only", nargs="*", help="case names to write (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder for the case files (default: tests/cases)")
     arguments = parser.parse_args()
 
     for contexts in arguments.contexts:
@@ -441,14 +922,14 @@ def main():
             compute(batches, contexts)
             if name == "edges":
                 check_groups_apart(batches)
-            write_top(name, contexts, batches)
+            write_top(arguments.out, name, contexts, batches)
             log(f"top {name} at {contexts} contexts took {time.time() - start:.1f} s")
         for name, build in list(TILE_CASES.items()):
             if arguments.only and f"tile_{name}" not in arguments.only:
                 continue
             rng = random.Random(f"{arguments.seed}-tile-{name}-{contexts}")
             ids = RayIds(rng.randrange(0x100, 0x1000))
-            write_tile(name, contexts, build(rng, contexts, ids))
+            write_tile(arguments.out, name, contexts, build(rng, contexts, ids))
 
 
 if __name__ == "__main__":
