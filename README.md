@@ -25,6 +25,7 @@ is at the SS corner with ideal clocks, 5% derates and the specified uncertainty.
 | Hold at SS and FF | slack at least 0 | not measured yet (no clock tree, no hold repair) | | |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | bench, workload run | 091aad7 |
 | Hits lost or duplicated under back-pressure | none | none | bench, backpressure run | 091aad7 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | `signoff --only mutants` | 7e96473 |
 | Broadcast latency | at most 6 cycles | 5 edges from SRAM read to row 3 | top unit test, every segment | 33ab96f |
 | Narrowing step | at most 8 cycles per context | 8-stage loop, one step per context every 8 cycles (no measuring script yet) | | |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,267 after synthesis | tile-6 | 23de36e |
@@ -42,8 +43,8 @@ Closed: the specification and its review, the reference model, the full RTL at N
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
 and the flow of both levels through placement within 0.055 ns of the period.
 
-Open: the tile bench catches 19 of 30 mutants against a bar of 26, scan insertion, clock trees,
-routing, GDS, hand-off views and every `signoff` check after placement. The tile outline
+Open: scan insertion, clock trees, routing, GDS, hand-off views and every `signoff` check after
+placement. The tile outline
 (163.7 x 116.4 um) and the die (681.3 x 545.7 um) follow from the synthesis and are not frozen yet.
 Open items are listed in `signoff/pending`.
 
