@@ -116,8 +116,8 @@ records.
        per chain.
      - Medium
      - N is the accepted value nearest 28,000 cells with at most 10,000 flops, which is N = 3. The
-       RTL then holds about 9,900 flops (Yosys count). Run tile-3, made from an earlier RTL
-       snapshot, synthesized 10,453, still above the limit.
+       RTL then synthesizes to 9,672 flops (run tile-6), 2,418 for each of four planned
+       chains.
      - Synthesis flop count in the run records, and the chain check of the floorplan and scan
        check, which follows scan insertion
    * - R12

@@ -14,8 +14,8 @@ unless it names the run that measured it, and the sign-off table at the end says
 Outline and layers
 ------------------
 
-The macro is a rectangle 1.25 times as wide as it is high. The first placement of the top (run
-top-1) gave 696.8 x 557.6 um, on a tile outline of 167.6 x 119.3 um (run tile-3). The outline is
+The macro is a rectangle 1.25 times as wide as it is high. The latest placement of the top (run
+top-3) gives 681.3 x 545.7 um, on a tile outline of 163.7 x 116.4 um (run tile-6). The outline is
 frozen, with the pin order, at RTL freeze.
 
 =============  =========================================================================

@@ -36,7 +36,7 @@ N was chosen after the first synthesis, which was made at N = 4. At that size th
 82 to 86 cycles, more than the 72-cycle slot that the rate target allows, and the tile had 13,611
 flops (run tile-1) against the 10,000 that four scan chains of 2,500 can hold. N = 3 removes both
 problems. It is also the accepted value nearest the estimate of 28,000 cells, although every N
-exceeds that estimate by far (74,482 cells at N = 3 in run tile-3). A full group is therefore 48
+exceeds that estimate by far (71,267 cells at N = 3 in run tile-6). A full group is therefore 48
 rays.
 
 Batches
@@ -278,7 +278,7 @@ register has captured its last word.
 
 The stall register is placed at the centre of the strip. Its net rises in the centre vertical
 channel and runs along the horizontal channels to each tile's ``stall`` pin, with buffers only in
-the channels. On the die of run top-1 the longest branch is about 670 um. At SS the stall must reach
+the channels. On the die of run top-3 the longest branch is about 655 um. At SS the stall must reach
 every tile pin within 500 ps of the clock, and the tile then has the rest of the period to reach its
 clock-gate enables.
 
@@ -328,7 +328,7 @@ Floorplan
 ---------
 
 The tile outline, the die and the strip's placeable part are computed by the method given here.
-The figures that name run tile-3 or top-1 come from those runs in the run records. The other sizes
+The figures that name run tile-6 or top-3 come from those runs in the run records. The other sizes
 are planned values.
 
 Tile outline
@@ -346,20 +346,20 @@ synthesized flops, which are plain ``DFFHQNx1`` (0.2916 um2). The plan's estimat
 cells at a mean of about 0.14 um2 and 8,000 flops. The synthesized tile is far larger.
 
 =========================================  ==================  ======================
-Step                                       Estimate            Run tile-3 (N = 3)
+Step                                       Estimate            Run tile-6 (N = 3)
 =========================================  ==================  ======================
-Synthesized cells                          28,000, 3,920 um2   74,482, 9,688 um2
-Flops as scan flops, +0.0729 um2 each      8,000, +583 um2     10,453, +762 um2
-Clock tree and hold buffers, 10%           4,953 um2           11,495 um2
-Outline at 58%                             8,540 um2           19,820 um2
-Outline, snapped to rows and tracks        113.0 x 75.6 um     167.6 x 119.3 um
+Synthesized cells                          28,000, 3,920 um2   71,267, 9,237 um2
+Flops as scan flops, +0.0729 um2 each      8,000, +583 um2     9,672, +705 um2 
+Clock tree and hold buffers, 10%           4,953 um2           10,937 um2
+Outline at 58%                             8,540 um2           18,857 um2
+Outline, snapped to rows and tracks        113.0 x 75.6 um     163.7 x 116.4 um
 =========================================  ==================  ======================
 
 The aspect ratio is chosen so that the die comes out 1.25 times as wide as it is high (see Die
 below). The south edge carries ``bcast_in``, ``hit_out``, ``clk``, ``rst_n`` and ``stall``, about
 521 pins, and the north edge ``bcast_out`` and ``hit_in``, about 518. Each ``bcast_out`` pin sits
 exactly above its ``bcast_in`` bit and each ``hit_out`` pin exactly below its ``hit_in`` bit, so a
-column's chain wires cross a channel straight. At 167.6 um the edge has about 3,490 M5 tracks, of
+column's chain wires cross a channel straight. At 163.7 um the edge has about 3,410 M5 tracks, of
 which the pins use about a seventh. Scan pins are on the west edge. The tile uses M1 to M6, with
 supply pins on M6.
 
@@ -396,12 +396,12 @@ pins on their north and south edges. Top utilization is the top's cell area plus
 the placeable part of the strip, and it must be 52%.
 
 ==========================================  ===================  ==============
-Step                                        Estimate             Run top-1
+Step                                        Estimate             Run top-3
 ==========================================  ===================  ==============
-Top cells with their flops as scan flops    15,000, 2,537 um2    3,489 um2
-Clock tree and hold buffers, 10%            2,791 um2            3,838 um2
+Top cells with their flops as scan flops    15,000, 2,537 um2    3,490 um2
+Clock tree and hold buffers, 10%            2,791 um2            3,839 um2
 Four SRAMs, 4 x 16.72 x 42.0 um             2,809 um2            2,809 um2
-Placeable part at 52%                       10,770 um2           12,782 um2
+Placeable part at 52%                       10,770 um2           12,785 um2
 Width of the placeable part at 43.2 um      249 um               296 um
 ==========================================  ===================  ==============
 
@@ -436,8 +436,8 @@ whole rows and M5 tracks, and the channels come out slightly wider than 6 um.
 =======================  ==============================
 Item                     Value
 =======================  ==============================
-Tile                     167.6 x 119.3 um (run tile-3)
-Die                      696.8 x 557.6 um (run top-1)
+Tile                     163.7 x 116.4 um (run tile-6)
+Die                      681.3 x 545.7 um (run top-3)
 Row 0, south edge        y = 58 um
 Strip                    y = 4 to 47.2 um
 Routing band             y = 47.2 to 58 um
@@ -453,17 +453,17 @@ as built gives and where that figure comes from.
 Item                    Planned           As built
 ======================  ================  ==========================================================
 Contexts per tile (N)   4                 3, set in ``ciu_pkg``
-Tile cells              28,000            74,482 after synthesis (run tile-3)
-Tile flops              8,000             About 9,900 in the RTL (Yosys count), 10,453 after
-                                          synthesis of an earlier RTL snapshot (run tile-3)
-Tile outline            113.0 x 75.6 um   167.6 x 119.3 um (run tile-3)
-Tile utilization        58%               51.9% after placement, before scan insertion and the
-                                          clock tree (run tile-3)
-Top cells of its own    15,000            19,420 after synthesis (run top-1)
-Top flops               6,000             6,391 after synthesis (run top-1)
+Tile cells              28,000            71,267 after synthesis (run tile-6)
+Tile flops              8,000             9,672 after synthesis (run tile-6), 2,418 for each of
+                                          four planned chains
+Tile outline            113.0 x 75.6 um   163.7 x 116.4 um (run tile-6)
+Tile utilization        58%               52.5% after placement, before scan insertion and the
+                                          clock tree (run tile-6)
+Top cells of its own    15,000            19,422 after synthesis (run top-3)
+Top flops               6,000             6,402 after synthesis (run top-3)
 Top utilization         52%               50.8% after placement, before scan insertion and the
-                                          clock tree (run top-1)
-Die                     477.9 x 382.4 um  696.8 x 557.6 um (run top-1)
+                                          clock tree (run top-3)
+Die                     477.9 x 382.4 um  681.3 x 545.7 um (run top-3)
 ======================  ================  ==========================================================
 
 Layers
@@ -479,9 +479,9 @@ Budgets
 Item                        Budget
 ==========================  ===========================================================================
 Tile cells                  28,000 estimated
-Tile flops                  At most 10,000, about 9,900 in the RTL at N = 3 (Yosys count)
+Tile flops                  At most 10,000, 9,672 after synthesis at N = 3 (run tile-6)
 Top cells                   15,000 of its own, estimated
-Top flops                   At most 10,000, 6,391 after synthesis (run top-1)
+Top flops                   At most 10,000, 6,402 after synthesis (run top-3)
 Scan chains                 Four per tile and four at the top, at most 2,500 flops each
 Tile inputs                 Arrive 45% into the period, input delay 500 ps
 Tile outputs                Leave within 40% of the period, output delay 667 ps
@@ -533,5 +533,5 @@ broadcast paths at SS and FF, and the floorplan and scan targets (utilization, k
 macro orientation, chains and routing layers).
 
 N, the tile outline, the die and the strip's placeable part were recomputed by the method above
-from runs tile-3 and top-1. Recompute them the same way whenever a synthesis changes the cell or
+from runs tile-6 and top-3. Recompute them the same way whenever a synthesis changes the cell or
 flop count of a level.
