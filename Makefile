@@ -52,16 +52,18 @@ TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: all synth-tile gpl-tile place-tile abstract-tile synth-top place-top place picture ci FORCE
+.PHONY: all synth-tile gpl-tile place-tile grt-tile abstract-tile synth-top place-top grt-top place picture ci FORCE
 
 all: place abstract-tile picture
 
 synth-tile: $(TILE)/synth.v
 gpl-tile: $(TILE)/global_place.odb
 place-tile: $(TILE)/place.odb
+grt-tile: $(TILE)/global_route.odb
 abstract-tile: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_FF.lib
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
+grt-top: $(TOP)/global_route.odb
 place: place-tile place-top
 picture: runs/ciu_top_placed.png
 
@@ -119,6 +121,12 @@ $(TILE)/place.odb: $(TILE)/place.sha
 	@$(call run,ciu_tile placement,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl,$(TILE)/place.log)
 	@grep -E '^report:' $(TILE)/place.log
 
+$(TILE)/global_route.sha: $(TILE)/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TILE_SDC) $(CONSTRAINTS)
+$(TILE)/global_route.odb: $(TILE)/global_route.sha
+	@$(call run,ciu_tile global route,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl,$(TILE)/global_route.log)
+	@grep -E '^report:|Total|overflow' $(TILE)/global_route.log | tail -n 4
+
 # Tile views for the top, one corner a session
 $(TILE)/abstract.sha: $(TILE)/place.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEW_SDC)
@@ -160,6 +168,12 @@ $(TOP)/place.sha: $(TOP)/global_place.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.sha
 	@$(call run,ciu_top placement,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl,$(TOP)/place.log)
 	@grep -E '^report:' $(TOP)/place.log
+
+$(TOP)/global_route.sha: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS)
+$(TOP)/global_route.odb: $(TOP)/global_route.sha
+	@$(call run,ciu_top global route,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl,$(TOP)/global_route.log)
+	@grep -E '^report:|Total|overflow' $(TOP)/global_route.log | tail -n 4
 
 # Layout picture of the placed top
 runs/ciu_top_placed.png: $(TOP)/place.odb $(FLOW_DIR)/picture_boxes.py $(FLOW_DIR)/picture.py
