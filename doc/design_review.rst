@@ -109,7 +109,9 @@ records.
      - A routing band of about 10 um without cells under row 0. The units are placed around the
        SRAM row so that the ray bus does not cross it, utilization is counted over the placeable
        part of the strip, and the die is recomputed. A two-beat command bus is the fallback.
-     - Top global route with no overflow, and its congestion map in the run records
+     - Top global route with no overflow, and its per-layer congestion table in the run records:
+       run top-4 routes with no overflow; the long routed nets into the far columns still miss
+       setup (run top-5)
    * - R11
      - Each context beyond four adds about 1,150 flops, so N = 6 gives about 10,300 flops and more
        than 2,500 per chain. The first synthesis, at N = 4, gave 13,611 flops (run tile-1), 3,403

@@ -15,20 +15,8 @@ if {$level eq "ciu_tile"} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
-# Route
-global_route -verbose
-estimate_parasitics -global_routing
-
-# Repair with routed parasitics
-# Detours around the SRAM row lengthen nets beyond the placement estimate,
-# so slew and timing are repaired again and the changed nets rerouted.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
-detailed_placement
-global_connect
-check_supplies 0
-global_route -end_incremental -congestion_report_file $build_dir/global_route_congestion.rpt
+# Route and write the congested places
+global_route -verbose -congestion_report_file $build_dir/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 

@@ -31,3 +31,4 @@ top-3,2026-12-22,23de36e-dirty,ciu_top,synth,,,,,,5775.7,,19422,"6402 flops, 41 
 top-3,2026-12-22,23de36e-dirty,ciu_top,global_place,-0.117,-5.482,-0.005,,,3273.3,50.5,21647,die 681.264 x 545.670 um on the tile of tile-6
 top-3,2026-12-22,23de36e-dirty,ciu_top,place,0.016,0.000,-0.008,,,3316.5,50.8,21876,meets the placed target; 0.1% SLVT
 top-4,2026-12-22,2d63421-dirty,ciu_top,global_route,-2.039,-206.956,-0.008,0,,3316.5,50.8,21876,no overflow after 31 extra iterations; long nets into row 0 not yet repaired with routed parasitics
+top-5,2026-12-22,6297067,ciu_top,global_route,-0.354,-31.587,,0,,,,,repair with routed parasitics stopped in detailed placement (DPL-0036): 14 repeaters over the tiles found no row within the displacement limit

@@ -1,5 +1,5 @@
-Top run 4: first global route
-=============================
+Top runs 4 and 5: global route
+==============================
 
 This run took the placed top of run top-3 through global routing on M2 to M7,
 with a quarter of each layer's tracks left to the detailed router. It answers
@@ -40,9 +40,28 @@ far columns, for example::
     u_tile_r0_c2/bcast_in_data[118]           slew 8660 ps   arrival 3079 ps
 
 The routed net is several times longer than the placement estimate, and no
-repeater stands on it, because repair ran with placement parasitics only. The
-next run repairs slew, capacitance and setup with the routed parasitics and
-reroutes the changed nets.
+repeater stands on it, because repair ran with placement parasitics only.
+
+Run top-5: repair with routed parasitics
+----------------------------------------
+
+Run top-5 (commit 6297067) repaired slew, capacitance and setup with the
+routed parasitics inside an incremental global route. Repair worked, and
+detailed placement then stopped::
+
+    [INFO RSZ-0038] Inserted 752 buffers in 387 nets.
+       0* | ... | -1405.729 |   -48958.5 | ... |    164 | u_tile_r0_c3
+    final | ... |  -354.243 |   -31587.4 | ... |      5 | u_tile_r3_c3/
+    [INFO DPL-0034] Detailed placement failed on the following 14 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 14 cells are repeaters that repair put on the routed paths over the
+tiles, where the top has no rows; the nearest rows in a channel lie beyond the
+default displacement of 500 sites and 100 rows. The remaining setup misses end
+in the far row of tiles. The committed stage therefore routes without repair
+again, as in run top-4. The next attempt places repeaters only in the channels
+and the band (by placement blockages over the tiles for repair, or a larger
+displacement limit) and gives the far-row paths their own budget check.
 
 Not checked
 -----------

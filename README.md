@@ -22,7 +22,7 @@ is at the SS corner with ideal clocks, 5% derates and the specified uncertainty.
 |---|---|---|---|---|
 | Tile setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | -0.027 ns | tile-6 | 23de36e |
 | Top setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | +0.016 ns | top-3 | 23de36e |
-| Top global route | no overflow | no overflow, but -2.04 ns setup before repair with routed parasitics | top-4 | 2d63421 |
+| Top global route | no overflow | no overflow; setup -2.04 ns unrepaired (top-4), -0.35 ns after repair, whose legalization failed (top-5) | top-4, top-5 | 2d63421, 6297067 |
 | Hold at SS and FF | slack at least 0 | not measured yet (no clock tree, no hold repair) | | |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | bench, workload run | 091aad7 |
 | Hits lost or duplicated under back-pressure | none | none | bench, backpressure run | 091aad7 |
@@ -44,8 +44,8 @@ Closed: the specification and its review, the reference model, the full RTL at N
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
 and the flow of both levels through placement within 0.055 ns of the period.
 
-Open: scan insertion, clock trees, routing, GDS, hand-off views and every `signoff` check after
-placement. The tile outline
+Open: setup after global routing at the top (the long nets into the far columns), scan insertion,
+clock trees, detailed routing, GDS, hand-off views and every `signoff` check after placement. The tile outline
 (163.7 x 116.4 um) and the die (681.3 x 545.7 um) follow from the synthesis and are not frozen yet.
 Open items are listed in `signoff/pending`.
 
