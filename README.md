@@ -84,7 +84,9 @@ make ci
 
 This runs the reference model's tests, the `signoff` checks of the RTL and both testbenches, the
 tile flow through global placement, the early `signoff` checks of both levels and the floorplan
-check. It prints one line per step and ends with the count of steps passed and failed.
+check. It prints one line per step and ends with the count of steps passed and failed. The
+function and flow checks run side by side; a run from a clean checkout takes about 26 minutes, most
+of it the mutant draw of the top, which is over the aim of 20 minutes.
 
 A plain `make` runs the flow of both levels through placement, writes the tile's views for the top
 and draws the picture above. Each stage also has its own target, such as `make synth-tile`,
