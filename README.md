@@ -24,9 +24,9 @@ is at the SS corner with ideal clocks, 5% derates and the specified uncertainty.
 | Top setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | +0.016 ns | top-3 | 23de36e |
 | Top global route | no overflow | no overflow; setup -2.04 ns unrepaired (top-4), -0.35 ns after repair, whose legalization failed (top-5) | top-4, top-5 | 2d63421, 6297067 |
 | Hold at SS and FF | slack at least 0 | not measured yet (no clock tree, no hold repair) | | |
-| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | bench, workload run | 091aad7 |
-| Hits lost or duplicated under back-pressure | none | none | bench, backpressure run | 091aad7 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | aa59245 |
+| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 6297067 |
+| Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 6297067 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 6297067 |
 | Broadcast latency | at most 6 cycles | 5 edges from SRAM read to row 3 | top unit test, every segment | 33ab96f |
 | Narrowing step | at most 8 cycles per context | 8-stage loop, one step per context every 8 cycles (no measuring script yet) | | |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,267 after synthesis | tile-6 | 23de36e |
