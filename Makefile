@@ -22,6 +22,12 @@ export PERIOD_PS := 1111
 # Tile outline in um, width then height; empty takes it from the synthesis
 export TILE_OUTLINE ?=
 
+# Detailed routing threads; every other stage runs on four
+ROUTE_THREADS ?= 8
+
+# Cell layouts for the stream
+GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
 export FLOW_DIR := flow
 export BUILD_ROOT := $(BUILD)
 export MACRO_ORIENTATIONS := R0 R180 MX MY
@@ -52,18 +58,24 @@ TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: all synth-tile gpl-tile place-tile grt-tile abstract-tile synth-top place-top grt-top place picture ci FORCE
+.PHONY: all synth-tile gpl-tile place-tile cts-tile grt-tile route-tile tile abstract-tile synth-top place-top cts-top grt-top route-top top place picture ci FORCE
 
-all: place abstract-tile picture
+all: tile top picture
 
 synth-tile: $(TILE)/synth.v
 gpl-tile: $(TILE)/global_place.odb
 place-tile: $(TILE)/place.odb
+cts-tile: $(TILE)/clock_tree.odb
 grt-tile: $(TILE)/global_route.odb
-abstract-tile: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_FF.lib
+route-tile: $(TILE)/route.odb
+tile: $(TILE)/final.gds
+abstract-tile: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/clock_tree.odb
 grt-top: $(TOP)/global_route.odb
+route-top: $(TOP)/route.odb
+top: $(TOP)/final.gds
 place: place-tile place-top
 picture: runs/ciu_top_placed.png
 
@@ -74,17 +86,17 @@ $(TILE) $(TOP) $(BUILD)/lib:
 	mkdir -p $@
 
 # Kit libraries unpacked for ABC and OpenROAD
-$(BUILD)/lib/.unpacked: | $(BUILD)/lib
-	for file in $(PLATFORM_LIBRARIES)/asap7sc7p5t_*_{LVT,SLVT}_{SS,FF}_*; do \
+$(BUILD)/lib/.unpacked_SS_TT_FF: | $(BUILD)/lib
+	for file in $(PLATFORM_LIBRARIES)/asap7sc7p5t_*_{LVT,SLVT}_{SS,TT,FF}_*; do \
 	  name=$$(basename $$file .gz); \
 	  if [[ $$file == *.gz ]]; then zcat $$file > $(BUILD)/lib/$$name; else cp $$file $(BUILD)/lib/$$name; fi; \
 	done
 	touch $@
 
-# Tile stages
+# Tile synthesis, floorplan and pins
 $(TILE)/synth.sha: FORCE | $(TILE)
 	@$(STAMP) $@ $(FLOW_DIR)/synth.tcl $(TILE_RTL) PERIOD_PS=$(PERIOD_PS) KEEP_HIERARCHY=0
-$(TILE)/synth.v: $(TILE)/synth.sha $(BUILD)/lib/.unpacked
+$(TILE)/synth.v: $(TILE)/synth.sha | $(BUILD)/lib/.unpacked_SS_TT_FF
 	@$(call run,ciu_tile synthesis,$(TILE_ENV) RTL_FILES="$(TILE_RTL)" yosys -c $(FLOW_DIR)/synth.tcl,$(TILE)/synth.log)
 	@python3 $(FLOW_DIR)/synth_counts.py $(TILE)/synth_stat.json
 
@@ -109,40 +121,23 @@ $(TILE)/pdn.sha: $(TILE)/pins.odb FORCE
 $(TILE)/pdn.odb: $(TILE)/pdn.sha
 	@$(call run,ciu_tile power grid,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_tile.tcl,$(TILE)/pdn.log)
 
-$(TILE)/global_place.sha: $(TILE)/pdn.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TILE_SDC) $(CONSTRAINTS) $(TILE_PLACE)
-$(TILE)/global_place.odb: $(TILE)/global_place.sha
-	@$(call run,ciu_tile global placement,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/global_place.tcl,$(TILE)/global_place.log)
-	@grep -E '^(report|constraints|supplies|macros):' $(TILE)/global_place.log
-
-$(TILE)/place.sha: $(TILE)/global_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TILE_SDC) $(CONSTRAINTS)
-$(TILE)/place.odb: $(TILE)/place.sha
-	@$(call run,ciu_tile placement,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl,$(TILE)/place.log)
-	@grep -E '^report:' $(TILE)/place.log
-
-$(TILE)/global_route.sha: $(TILE)/place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TILE_SDC) $(CONSTRAINTS)
-$(TILE)/global_route.odb: $(TILE)/global_route.sha
-	@$(call run,ciu_tile global route,$(TILE_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl,$(TILE)/global_route.log)
-	@grep -E '^report:|Total|overflow' $(TILE)/global_route.log | tail -n 4
-
 # Tile views for the top, one corner a session
-$(TILE)/abstract.sha: $(TILE)/place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEW_SDC)
-$(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_FF.lib &: $(TILE)/abstract.sha
+$(TILE)/abstract.sha: $(TILE)/final.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/final.spef $(TILE_VIEW_SDC)
+$(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib &: $(TILE)/abstract.sha
 	@$(call run,ciu_tile abstract at SS,$(TILE_ENV) CORNER=SS VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_SS.log)
+	@$(call run,ciu_tile abstract at TT,$(TILE_ENV) CORNER=TT VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_TT.log)
 	@$(call run,ciu_tile abstract at FF,$(TILE_ENV) CORNER=FF VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_FF.log)
 
-# Top stages
+# Top synthesis and floorplan
 $(TOP)/synth.sha: FORCE | $(TOP)
 	@$(STAMP) $@ $(FLOW_DIR)/synth.tcl $(TOP_RTL) PERIOD_PS=$(PERIOD_PS) KEEP_HIERARCHY=1
-$(TOP)/synth.v: $(TOP)/synth.sha $(BUILD)/lib/.unpacked
+$(TOP)/synth.v: $(TOP)/synth.sha | $(BUILD)/lib/.unpacked_SS_TT_FF
 	@$(call run,ciu_top synthesis,$(TOP_ENV) RTL_FILES="$(TOP_RTL)" yosys -c $(FLOW_DIR)/synth.tcl,$(TOP)/synth.log)
 	@python3 $(FLOW_DIR)/synth_counts.py $(TOP)/synth_stat.json
 
 $(TOP)/netlist.sha: $(TOP)/synth.v $(TILE)/ciu_tile.lef FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib
+	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_FF.lib
 $(TOP)/netlist.odb: $(TOP)/netlist.sha
 	@$(call run,ciu_top link,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/link.tcl,$(TOP)/link.log)
 
@@ -157,23 +152,63 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	@$(call run,ciu_top power grid,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
 
-$(TOP)/global_place.sha: $(TOP)/pdn.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS) $(TOP_PLACE)
-$(TOP)/global_place.odb: $(TOP)/global_place.sha
-	@$(call run,ciu_top global placement,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/global_place.tcl,$(TOP)/global_place.log)
-	@grep -E '^(report|constraints|supplies|macros):' $(TOP)/global_place.log
+# Stages from the power grid to the views, the same at both levels. Each
+# stage is redone when the content of its inputs changes.
+define back_end
+$(1)/scan_swap.sha: $(1)/pdn.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/scan_swap.py $$<
+$(1)/scan_swap.odb: $(1)/scan_swap.sha
+	@$$(call run,$(2) scan flops,$$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py,$(1)/scan_swap.log)
+	@grep '^scan_swap: [0-9]' $(1)/scan_swap.log
 
-$(TOP)/place.sha: $(TOP)/global_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS)
-$(TOP)/place.odb: $(TOP)/place.sha
-	@$(call run,ciu_top placement,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl,$(TOP)/place.log)
-	@grep -E '^report:' $(TOP)/place.log
+$(1)/global_place.sha: $(1)/scan_swap.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE)
+$(1)/global_place.odb: $(1)/global_place.sha
+	@$$(call run,$(2) global placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_place.tcl,$(1)/global_place.log)
+	@grep -E '^(report|constraints|supplies|macros):' $(1)/global_place.log
 
-$(TOP)/global_route.sha: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS)
-$(TOP)/global_route.odb: $(TOP)/global_route.sha
-	@$(call run,ciu_top global route,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl,$(TOP)/global_route.log)
-	@grep -E '^report:|Total|overflow' $(TOP)/global_route.log | tail -n 4
+$(1)/scan_stitch.sha: $(1)/global_place.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/scan_stitch.py $$<
+$(1)/scan_stitch.odb: $(1)/scan_stitch.sha
+	@$$(call run,$(2) scan chains,$$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_stitch.py,$(1)/scan_stitch.log)
+	@grep '^scan_stitch: chain' $(1)/scan_stitch.log
+
+$(1)/place.sha: $(1)/scan_stitch.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/place.odb: $(1)/place.sha
+	@$$(call run,$(2) placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/place.tcl,$(1)/place.log)
+	@grep -E '^report:' $(1)/place.log
+
+$(1)/clock_tree.sha: $(1)/place.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/clock_tree.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/clock_tree.odb: $(1)/clock_tree.sha
+	@$$(call run,$(2) clock tree,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/clock_tree.tcl,$(1)/clock_tree.log)
+	@grep -E '^report:' $(1)/clock_tree.log
+
+$(1)/global_route.sha: $(1)/clock_tree.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/global_route.odb: $(1)/global_route.sha
+	@$$(call run,$(2) global route,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_route.tcl,$(1)/global_route.log)
+	@grep -E '^report:|Total|overflow' $(1)/global_route.log | tail -n 4
+
+$(1)/route.sha: $(1)/global_route.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/common.tcl $$< ROUTE_THREADS=$$(ROUTE_THREADS)
+$(1)/route.odb: $(1)/route.sha
+	@$$(call run,$(2) detailed route,$$($(3)_ENV) ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(FLOW_DIR)/route.tcl,$(1)/route.log)
+	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
+
+$(1)/final.sha: $(1)/route.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/final.sha
+	@$$(call run,$(2) fill and extraction,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/final.tcl,$(1)/final.log)
+	@grep -E '^report:' $(1)/final.log
+
+$(1)/final.gds: $(1)/final.def
+	@$$(call run,$(2) layout stream,$$($(3)_ENV) GDS_FILES="$$(GDS_FILES) $(4)" bash $$(FLOW_DIR)/stream.sh,$(1)/stream.log)
+endef
+$(eval $(call back_end,$(TILE),ciu_tile,TILE,))
+$(eval $(call back_end,$(TOP),ciu_top,TOP,$(TILE)/final.gds))
+$(TOP)/final.gds: $(TILE)/final.gds
 
 # Layout picture of the placed top
 runs/ciu_top_placed.png: $(TOP)/place.odb $(FLOW_DIR)/picture_boxes.py $(FLOW_DIR)/picture.py

@@ -13,7 +13,8 @@ from openroad import Design, Tech
 # Targets of the specification
 UTILIZATION_PCT = {"ciu_tile": 58.0, "ciu_top": 52.0}
 SCAN_FLOP_AREA_UM2 = 0.3645
-TREE_ALLOWANCE = 0.10
+# Buffers the floorplans allow for: tree and hold at the tile, and port and repair buffers too at the top
+TREE_ALLOWANCE = {"ciu_tile": 0.10, "ciu_top": 0.25}
 DIE_ASPECT = 1.25
 MAX_CHANNEL_UM = 10.0
 CHAINS_PER_LEVEL = 4
@@ -302,7 +303,31 @@ def output_net(instance):
     return None
 
 
-# Follow one chain from its scan input through scan flops, buffers and lockup latches
+# Follow one chain from its scan input to the next SI pin or the output port,
+# through buffers and lockup latches that repair may have put on the way
+def next_in_chain(net, output_name):
+    frontier = [net]
+    seen = set()
+    while frontier:
+        following = []
+        for current in frontier:
+            if current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            if any(other.getName() == output_name for other in current.getBTerms()):
+                return "port", None
+            for iterm in current.getITerms():
+                master = iterm.getInst().getMaster()
+                if iterm.isOutputSignal() or master.isBlock():
+                    continue
+                if master.getName().startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                    return "flop", iterm.getInst()
+                if is_buffer(master) or master.getName().startswith("DLL"):
+                    following.append(output_net(iterm.getInst()))
+        frontier = [net for net in following if net is not None]
+    return None, None
+
+
 def chain_length(input_name, output_name):
     bterm = block.findBTerm(input_name)
     net = bterm.getNet() if bterm else None
@@ -310,20 +335,13 @@ def chain_length(input_name, output_name):
     visited = set()
     while net is not None and net.getId() not in visited:
         visited.add(net.getId())
-        if any(other.getName() == output_name for other in net.getBTerms()):
+        kind, flop = next_in_chain(net, output_name)
+        if kind == "port":
             return flops
-        following = None
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster()
-            if iterm.isOutputSignal() or master.isBlock():
-                continue
-            if master.getName().startswith("SDF") and iterm.getMTerm().getName() == "SI":
-                flops += 1
-                following = output_net(iterm.getInst())
-                break
-            if is_buffer(master) or master.getName().startswith("DLL"):
-                following = output_net(iterm.getInst())
-        net = following
+        if kind is None:
+            return None
+        flops += 1
+        net = output_net(flop)
     return None
 
 
@@ -371,9 +389,9 @@ def cell_area(group, scan_flops):
 def check_utilization(group, extra_area, placeable):
     target = UTILIZATION_PCT[level]
     if arguments.floorplan_only:
-        planned = 100.0 * (cell_area(group, True) * (1.0 + TREE_ALLOWANCE) + extra_area) / placeable
+        planned = 100.0 * (cell_area(group, True) * (1.0 + TREE_ALLOWANCE[level]) + extra_area) / placeable
         result("utilization/planned", abs(planned - target) <= UTILIZATION_TOLERANCE_PCT,
-               f"{planned:.1f}% of {placeable:.0f} um2 with scan flops and {TREE_ALLOWANCE:.0%} for the tree, target {target:.0f}%")
+               f"{planned:.1f}% of {placeable:.0f} um2 with scan flops and {TREE_ALLOWANCE[level]:.0%} for buffers, target {target:.0f}%")
     else:
         placed = 100.0 * (cell_area(group, False) + extra_area) / placeable
         result("utilization/placed", placed <= target + UTILIZATION_TOLERANCE_PCT,

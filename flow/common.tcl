@@ -69,6 +69,27 @@ proc load_stage {stage corner} {
   read_timing $corner
 }
 
+# Both corners in one session, for hold repair at FF
+proc read_corners {} {
+  global sram_liberty level
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $sram_liberty
+    if {$level eq "ciu_top"} {
+      read_liberty -corner $corner $::env(TILE_LIB_$corner)
+    }
+  }
+}
+
+proc load_stage_corners {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_corners
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage pdn SS
+load_stage scan_swap SS
 
 # Constraints and their checks
 read_constraints

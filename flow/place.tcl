@@ -2,12 +2,17 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage global_place SS
+load_stage scan_stitch SS
 
 read_constraints
 set_parasitics
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_SL]
+estimate_parasitics -placement
+
+# Put a buffer at every port, so that ports see one cell and the scan
+# chains' new wires get a driver of their own
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

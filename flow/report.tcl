@@ -118,7 +118,7 @@ proc report_stage {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[string match TAPCELL* [$master getName]]} {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
     }
     incr cells

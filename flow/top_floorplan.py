@@ -123,8 +123,9 @@ def soft_blockage(x_low, y_low, x_high, y_high):
     blockage.setSoft()
 
 
-# Placeable part of the strip: the top's cells, flops as scan flops plus 10%
-# for the tree and hold buffers, and the SRAMs at 52% utilization
+# Placeable part of the strip: the top's cells, flops as scan flops plus 25%
+# for port, repair, tree and hold buffers, and the SRAMs at 52% utilization.
+# With 10% the placed strip came out at 55%.
 scan_flop_area = 0.3645
 cell_area = 0.0
 for inst in block.getInsts():
@@ -134,7 +135,7 @@ for inst in block.getInsts():
     cell_area += scan_flop_area if master.getName().startswith("DFF") else area_of(master)
 sram_area = 4 * area_of(sram_master)
 utilization = 0.52
-placeable_area = (cell_area * 1.1 + sram_area) / utilization
+placeable_area = (cell_area * 1.25 + sram_area) / utilization
 strip_top = core[1] + snap_up(strip, row_height)
 placeable_width = min(core[2] - core[0], max(row_width + 4.0, placeable_area / (strip_top - core[1])))
 placeable_west = max(core[0], die_width / 2 - placeable_width / 2)

@@ -1,0 +1,33 @@
+# Fill, extraction and hand-off views
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_stage_corners route
+
+# Fill the gaps in the rows
+set fill_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${cell}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+global_connect
+check_supplies 0
+check_placement -verbose
+
+# Extract with the kit's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# Timing with extracted wires
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_clock_skew
+report_stage final
+
+# Views
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+save_stage final
