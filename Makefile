@@ -44,6 +44,10 @@ TOP_DENSITY ?= 0.55
 
 TILE := $(BUILD)/ciu_tile
 TOP := $(BUILD)/ciu_top
+
+# Tile views that the top reads: the routed tile's, or in CI the early
+# ones from the tile's global placement ($(TILE)/early)
+TILE_VIEWS ?= $(TILE)
 STAMP = python3 $(FLOW_DIR)/stamp.py
 # The top keeps its units apart in synthesis so that placement and timing
 # reports name them; the tile is flattened, which saves 6% of its area.
@@ -53,7 +57,7 @@ TILE_PLACE = PLACE_DENSITY=$(TILE_DENSITY) STRICT_CONSTRAINTS=1
 TOP_PLACE = PLACE_DENSITY=$(TOP_DENSITY) STRICT_CONSTRAINTS=0
 TILE_ENV = LEVEL=ciu_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) KEEP_HIERARCHY=0 $(TILE_PLACE)
 TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(TOP_PLACE) \
-  TILE_LEF=$(TILE)/ciu_tile.lef TILE_LIB_SS=$(TILE)/ciu_tile_SS.lib TILE_LIB_FF=$(TILE)/ciu_tile_FF.lib
+  TILE_LEF=$(TILE_VIEWS)/ciu_tile.lef TILE_LIB_SS=$(TILE_VIEWS)/ciu_tile_SS.lib TILE_LIB_FF=$(TILE_VIEWS)/ciu_tile_FF.lib
 
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
@@ -124,10 +128,20 @@ $(TILE)/pdn.odb: $(TILE)/pdn.sha
 # Tile views for the top, one corner a session
 $(TILE)/abstract.sha: $(TILE)/final.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/final.spef $(TILE_VIEW_SDC)
+VIEW_ENV = $(TILE_ENV) VIEW_SDC_FILE=$(TILE_VIEW_SDC)
 $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib &: $(TILE)/abstract.sha
-	@$(call run,ciu_tile abstract at SS,$(TILE_ENV) CORNER=SS VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_SS.log)
-	@$(call run,ciu_tile abstract at TT,$(TILE_ENV) CORNER=TT VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_TT.log)
-	@$(call run,ciu_tile abstract at FF,$(TILE_ENV) CORNER=FF VIEW_SDC_FILE=$(TILE_VIEW_SDC) $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_FF.log)
+	@$(call run,ciu_tile abstract at SS,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_SS.log)
+	@$(call run,ciu_tile abstract at TT,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=TT $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_TT.log)
+	@$(call run,ciu_tile abstract at FF,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_FF.log)
+
+# Early views from the global placement, for the top's floorplan check
+$(TILE)/early:
+	mkdir -p $@
+$(TILE)/early/abstract.sha: $(TILE)/global_place.odb FORCE | $(TILE)/early
+	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEW_SDC)
+$(TILE)/early/ciu_tile.lef $(TILE)/early/ciu_tile_SS.lib $(TILE)/early/ciu_tile_FF.lib &: $(TILE)/early/abstract.sha
+	@$(call run,ciu_tile early view at SS,$(VIEW_ENV) ABSTRACT_STAGE=global_place VIEW_DIR=$(TILE)/early CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/early/abstract_SS.log)
+	@$(call run,ciu_tile early view at FF,$(VIEW_ENV) ABSTRACT_STAGE=global_place VIEW_DIR=$(TILE)/early CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/early/abstract_FF.log)
 
 # Top synthesis and floorplan
 $(TOP)/synth.sha: FORCE | $(TOP)
@@ -136,8 +150,8 @@ $(TOP)/synth.v: $(TOP)/synth.sha | $(BUILD)/lib/.unpacked_SS_TT_FF
 	@$(call run,ciu_top synthesis,$(TOP_ENV) RTL_FILES="$(TOP_RTL)" yosys -c $(FLOW_DIR)/synth.tcl,$(TOP)/synth.log)
 	@python3 $(FLOW_DIR)/synth_counts.py $(TOP)/synth_stat.json
 
-$(TOP)/netlist.sha: $(TOP)/synth.v $(TILE)/ciu_tile.lef FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_FF.lib
+$(TOP)/netlist.sha: $(TOP)/synth.v $(TILE_VIEWS)/ciu_tile.lef FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEWS)/ciu_tile.lef $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
 $(TOP)/netlist.odb: $(TOP)/netlist.sha
 	@$(call run,ciu_top link,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/link.tcl,$(TOP)/link.log)
 

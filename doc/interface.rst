@@ -109,6 +109,33 @@ Bits       Field            Format
 A ray that hits nothing in its batch returns a miss: t = ``0x7F800000`` (positive infinity),
 segment index ``0xFFFFFFFF`` and u = 0.
 
+South edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+The south edge carries the ray, fill and hit interfaces in the traversal unit's pin order, which
+the table gives from west to east. Every pin is a rectangle on M5, 0.024 um wide and 0.24 um deep,
+at the die's south edge (y = 0). Pins sit on every fourth M5 track, 0.192 um apart, and within a
+bus bit 0 is the westmost pin. The fill group is centred on the die, and the first pin of each
+group lies 3.984 um east of the last pin of the group before. The x positions are pin centres,
+read from the placed and globally routed top, whose die is 681.264 x 545.670 um.
+
+======================  ====  ===========  ==========  =====
+Port                    Bits  First x, um  Last x, um  Layer
+======================  ====  ===========  ==========  =====
+``ray_valid``           1     274.812      274.812     M5
+``ray_ready``           1     275.004      275.004     M5
+``ray_data``            256   275.196      324.156     M5
+``fill_valid``          1     328.140      328.140     M5
+``fill_ready``          1     328.332      328.332     M5
+``fill_strand_start``   1     328.524      328.524     M5
+``fill_point``          128   328.716      353.100     M5
+``hit_valid``           1     357.084      357.084     M5
+``hit_ready``           1     357.276      357.276     M5
+``hit_data``            96    357.468      375.708     M5
+======================  ====  ===========  ==========  =====
+
+This order is frozen at RTL freeze, together with the outline.
+
 Batches
 -------
 

@@ -324,6 +324,38 @@ The snapshot data register is left out of the compute reset, so a read that the 
 never cleared under it. The kit cells stand behind the wrappers ``ciu_clock_gate``
 (``ICGx1_ASAP7_75t_L``), ``ciu_sync`` (two flops), ``ciu_reset_sync`` and ``ciu_sram_256x64``.
 
+Scan chains
+~~~~~~~~~~~
+
+Scan flops are put in after synthesis, so the RTL has the scan ports and ties ``scan_out`` low.
+After the power grid, every ``DFFHQNx*`` is replaced by the ``SDFHx*`` of the same drive under its
+own name, with SE on ``scan_en``. SI stays on the flop's own data net until the chains are
+stitched, so that placement sees no floating pin. After global placement the flops are split by the
+clock port they shift on (the top's ``hclk`` registers form chain 3), then into bands of equal count
+from south to north, one chain a band. Within a chain the flops of one clock gate stay together, so
+that neighbours share a branch of the clock tree, and each group runs east along the lower half of
+its flops and back west along the upper half, so that both ends of a chain lie near the west edge.
+The buffer that held ``scan_out`` low now drives it from the last flop.
+
+``SDFH`` has QN only, so every stage inverts and a chain of odd length returns the shifted stream
+inverted. The two stages of every two-flop synchronizer stay plain flops, because a chain through a
+first stage would pass a metastable value on, and so do the two flops of ``ciu_reset_sync``, which
+have an asynchronous reset that no scan flop has. These 16 flops of the top are on no chain. The
+stitch writes ``scan_chains.json`` beside the database with every chain's flops in shift order.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12``
+root), with clock wires estimated on M5. The tile's tree starts at its ``clk`` pin and drives the six
+clock gates and the free-running registers. Its insertion delay goes into the tile's Liberty views
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the top's tree builder balances its own
+registers against the tiles' pins plus that delay. The SRAM clock pins are taken off the net before
+the top's tree is built and then put on the nearest leaf buffer of the register tree, because the
+tree builder would otherwise give them a macro tree of their own and clock them far from the
+registers that address them. Hold is repaired at SS and FF together after the tree, with
+``scan_en`` left free so that the shift paths into SI are repaired too.
+
 Floorplan
 ---------
 

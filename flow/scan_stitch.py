@@ -32,17 +32,20 @@ def driver_of(net):
 
 
 def clock_root(inst):
-    # Follow the clock pin back through gates and buffers to a port
+    # Follow the clock pin back through gates and buffers to a port, and
+    # note the first clock gate on the way
     net = inst.findITerm("CLK").getNet()
+    gate = ""
     while net is not None:
         bterms = list(net.getBTerms())
         if bterms:
-            return bterms[0].getName()
+            return bterms[0].getName(), gate
         driver = driver_of(net)
         if driver is None:
             break
         master_name = driver.getInst().getMaster().getName()
         if master_name.startswith("ICG"):
+            gate = gate or driver.getInst().getName()
             net = driver.getInst().findITerm("CLK").getNet()
         elif master_name.startswith(("BUF", "INV")):
             net = driver.getInst().findITerm("A").getNet()
@@ -67,16 +70,27 @@ def snake(flops):
     return sorted(lower, key=lambda flop: column_key(flop, False)) + sorted(upper, key=lambda flop: column_key(flop, True))
 
 
+def by_gate(flops):
+    # Keep the flops of one clock gate together, so that neighbours in a
+    # chain share a branch of the tree and need no hold buffers between
+    # them. Branches follow each other from west to east.
+    branches = {}
+    for flop in flops:
+        branches.setdefault(flop[3], []).append(flop)
+    order = sorted(branches.values(), key=lambda branch: sum(flop[1] for flop in branch) / len(branch))
+    return [flop for branch in order for flop in snake(branch)]
+
+
 # Scan flops by the clock port they shift on
 groups = {clock: [] for clock in chains_by_clock}
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("SDFH"):
         continue
-    clock = clock_root(inst)
+    clock, gate = clock_root(inst)
     if clock not in groups:
         sys.exit(f"scan_stitch: {inst.getName()} is clocked by {clock}, which has no chain")
     x, y = inst.getLocation()
-    groups[clock].append((inst, x, y))
+    groups[clock].append((inst, x, y, gate))
 
 # Split each clock's flops into bands of equal count, one chain a band
 chains = {}
@@ -86,7 +100,7 @@ for clock, flops in groups.items():
     for position, chain in enumerate(indexes):
         first = position * len(flops) // len(indexes)
         last = (position + 1) * len(flops) // len(indexes)
-        chains[chain] = (clock, snake(flops[first:last]))
+        chains[chain] = (clock, by_gate(flops[first:last]))
         print(f"scan_stitch: chain {chain} on {clock}: {last - first} flops")
         if last - first > longest_chain:
             sys.exit(f"scan_stitch: chain {chain} has {last - first} flops, more than {longest_chain}")
@@ -117,7 +131,7 @@ for chain in sorted(chains):
     clock, flops = chains[chain]
     previous = port_net(f"scan_in[{chain}]")
     names = []
-    for inst, x, y in flops:
+    for inst, x, y, gate in flops:
         inst.findITerm("SI").disconnect()
         inst.findITerm("SI").connect(previous)
         output = inst.findITerm("QN")
