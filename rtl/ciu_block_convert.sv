@@ -3,124 +3,169 @@
 module ciu_block_convert
   import ciu_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           reset,
-  input  logic                           in_valid,
-  input  logic [CONTEXT_INDEX_WIDTH-1:0] in_context,
-  input  logic [4:0][7:0]                in_exponent_f,
-  input  logic [2:0][7:0]                in_exponent_z,
-  input  logic [4:0][31:0]               value_f,
-  input  logic [2:0][31:0]               value_z,
-  input  logic [31:0]                    value_zmax,
-  output logic                           out_valid,
-  output logic [CONTEXT_INDEX_WIDTH-1:0] out_context,
-  output logic [4:0][FIXED_WIDTH-1:0]    out_f,
-  output logic [2:0][FIXED_WIDTH-1:0]    out_z,
-  output logic [EXPONENT_WIDTH-1:0]      out_ef,
-  output logic [EXPONENT_WIDTH-1:0]      out_ez,
-  output logic [FIXED_WIDTH-1:0]         out_zlim
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              in_valid,
+  input  logic [CONTEXT_INDEX_WIDTH-1:0]    in_context,
+  input  logic [4:0][7:0]                   in_exponent_f,
+  input  logic [2:0][7:0]                   in_exponent_z,
+  input  logic [31:0]                       in_zmax,
+  input  logic [4:0][SIGNIFICAND_WIDTH-1:0] value_f,
+  input  logic [2:0][SIGNIFICAND_WIDTH-1:0] value_z,
+  output logic                              out_valid,
+  output logic [CONTEXT_INDEX_WIDTH-1:0]    out_context,
+  output logic [NUM_CONTEXTS-1:0]           out_select,
+  output logic [4:0][FIXED_WIDTH-1:0]       out_f,
+  output logic [2:0][FIXED_WIDTH-1:0]       out_z,
+  output logic [EXPONENT_WIDTH-1:0]         out_ef,
+  output logic [EXPONENT_WIDTH-1:0]         out_ez,
+  output logic [FIXED_WIDTH-1:0]            out_zlim
 );
 
   localparam logic [FIXED_WIDTH-1:0] FIXED_LIMIT = {1'b0, {(FIXED_WIDTH-1){1'b1}}};
 
-  // Return floor(value * 2^(153 - block_exponent))
-  function automatic logic [FIXED_WIDTH-1:0] to_fixed(input logic [31:0] value, input logic [7:0] block_exponent);
-    logic [7:0]             distance;
-    logic [FIXED_WIDTH-1:0] scaled;
-    logic [FIXED_WIDTH-1:0] signed_value;
-    logic [FIXED_WIDTH-1:0] result;
-    distance = block_exponent - value[30:23];
-    scaled = {1'b0, 1'b1, value[22:0], 3'b000};
-    signed_value = value[31] ? (~scaled + 1'b1) : scaled;
-
-    // Shift right with floor; 27 places or more leave only the sign
-    if (distance >= 8'd27) begin
-      result = {FIXED_WIDTH{signed_value[FIXED_WIDTH-1]}};
-    end else begin
-      result = FIXED_WIDTH'($signed(signed_value) >>> distance[4:0]);
-    end
-
-    if (value[30:23] == 8'd0) begin
-      result = '0;
-    end
-    return result;
+  // Return a shift of 31 for distances of 32 or more; 27 places or more leave only the sign
+  function automatic logic [4:0] saturate(input logic [7:0] distance);
+    return (distance[7:5] != 3'd0) ? 5'd31 : distance[4:0];
   endfunction
 
-  // Return min(2^27 - 1, ceil(value * 2^(153 - block_exponent)))
-  function automatic logic [FIXED_WIDTH-1:0] to_limit(input logic [31:0] value, input logic [7:0] block_exponent);
-    logic signed [9:0]      shift;
-    logic [23:0]            significand;
-    logic [23:0]            rounded_up;
-    logic [4:0]             right;
-    logic [FIXED_WIDTH-1:0] result;
-    significand = {1'b1, value[22:0]};
-    shift = $signed({2'b00, value[30:23]}) + 10'sd3 - $signed({2'b00, block_exponent});
-    right = (-shift > 10'sd24) ? 5'd24 : 5'(-shift);
-    rounded_up = 24'((({1'b0, significand} + (25'd1 << right) - 25'd1)) >> right);
-
-    if (shift > 10'sd3) begin
-      result = FIXED_LIMIT;
-    end else if (shift >= 10'sd0) begin
-      result = FIXED_WIDTH'({significand, 3'b000} >> (2'd3 - shift[1:0]));
-    end else begin
-      result = FIXED_WIDTH'(rounded_up);
-    end
-
-    if (value[30:23] == 8'd0) begin
-      result = '0;
-    end
-    if (block_exponent == 8'd0) begin
-      result = FIXED_LIMIT;
-    end
-    return result;
-  endfunction
-
-  // Find the block exponents; a subnormal has field 0 and counts as zero
-  logic [7:0] f_maximum;
-  logic [7:0] z_maximum;
+  // Find the block exponents and the distance of each exponent below them. Every pairwise
+  // difference is formed at once, so the largest exponent is picked from their signs and each
+  // distance is read from the picked row. A subnormal has field 0 and counts as zero.
+  logic [4:0][4:0][8:0] f_difference;
+  logic [2:0][2:0][8:0] z_difference;
+  logic [2:0][8:0]      zmax_difference;
+  logic [4:0]           f_pick;
+  logic [2:0]           z_pick;
+  logic [7:0]           f_maximum;
+  logic [7:0]           z_maximum;
+  logic [4:0][7:0]      f_distance;
+  logic [2:0][7:0]      z_distance;
+  logic [8:0]           zmax_distance;
 
   always_comb begin
-    f_maximum = 8'd0;
-    for (int i = 0; i < 5; i++) begin
-      if (in_exponent_f[i] > f_maximum) begin
-        f_maximum = in_exponent_f[i];
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        f_difference[k][i] = {1'b0, in_exponent_f[k]} - {1'b0, in_exponent_f[i]};
       end
     end
-    z_maximum = 8'd0;
-    for (int i = 0; i < 3; i++) begin
-      if (in_exponent_z[i] > z_maximum) begin
-        z_maximum = in_exponent_z[i];
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        z_difference[k][i] = {1'b0, in_exponent_z[k]} - {1'b0, in_exponent_z[i]};
       end
+      zmax_difference[k] = {1'b0, in_exponent_z[k]} - {1'b0, in_zmax[30:23]};
+    end
+
+    // Pick the largest: above every lower index, at least every higher one
+    for (int k = 0; k < 5; k++) begin
+      f_pick[k] = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        if (i < k) begin
+          f_pick[k] = f_pick[k] & ~f_difference[k][i][8] & (f_difference[k][i] != 9'd0);
+        end else if (i > k) begin
+          f_pick[k] = f_pick[k] & ~f_difference[k][i][8];
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      z_pick[k] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        if (i < k) begin
+          z_pick[k] = z_pick[k] & ~z_difference[k][i][8] & (z_difference[k][i] != 9'd0);
+        end else if (i > k) begin
+          z_pick[k] = z_pick[k] & ~z_difference[k][i][8];
+        end
+      end
+    end
+
+    // Select the picked row
+    f_maximum = '0;
+    f_distance = '0;
+    for (int k = 0; k < 5; k++) begin
+      f_maximum = f_maximum | (f_pick[k] ? in_exponent_f[k] : '0);
+      for (int i = 0; i < 5; i++) begin
+        f_distance[i] = f_distance[i] | (f_pick[k] ? f_difference[k][i][7:0] : '0);
+      end
+    end
+    z_maximum = '0;
+    z_distance = '0;
+    zmax_distance = '0;
+    for (int k = 0; k < 3; k++) begin
+      z_maximum = z_maximum | (z_pick[k] ? in_exponent_z[k] : '0);
+      for (int i = 0; i < 3; i++) begin
+        z_distance[i] = z_distance[i] | (z_pick[k] ? z_difference[k][i][7:0] : '0);
+      end
+      zmax_distance = zmax_distance | (z_pick[k] ? zmax_difference[k] : '0);
     end
   end
 
   // Stage 1 register; the values stay in the coefficient buffer and are read again by context
   logic                           valid_1;
   logic [CONTEXT_INDEX_WIDTH-1:0] context_1;
+  logic [NUM_CONTEXTS-1:0]        select_1;
   logic [7:0]                     ef_1;
   logic [7:0]                     ez_1;
+  logic [4:0][4:0]                f_shift_1;
+  logic [2:0][4:0]                z_shift_1;
+  logic [4:0]                     zmax_shift_1;
+  logic [22:0]                    zmax_fraction_1;
+  logic                           zmax_zero_1;
+  logic                           zmax_limit_1;
 
   always_ff @(posedge clk) begin
     valid_1 <= in_valid & ~reset;
     context_1 <= in_context;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      select_1[c] <= in_context == CONTEXT_INDEX_WIDTH'(c);
+    end
     ef_1 <= f_maximum;
     ez_1 <= z_maximum;
-  end
-
-  // Convert to the block exponents
-  always_comb begin
     for (int i = 0; i < 5; i++) begin
-      out_f[i] = to_fixed(value_f[i], ef_1);
+      f_shift_1[i] <= saturate(f_distance[i]);
     end
     for (int i = 0; i < 3; i++) begin
-      out_z[i] = to_fixed(value_z[i], ez_1);
+      z_shift_1[i] <= saturate(z_distance[i]);
+    end
+    zmax_shift_1 <= saturate(zmax_distance[7:0]);
+    zmax_fraction_1 <= in_zmax[22:0];
+    zmax_zero_1 <= in_zmax[30:23] == 8'd0;
+    zmax_limit_1 <= zmax_distance[8] | (z_maximum == 8'd0);
+  end
+
+  // Shift the signed significands, which the buffer keeps in two's complement, with floor
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      out_f[i] = FIXED_WIDTH'($signed({value_f[i], 3'b000}) >>> f_shift_1[i]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      out_z[i] = FIXED_WIDTH'($signed({value_z[i], 3'b000}) >>> z_shift_1[i]);
+    end
+  end
+
+  // Round the depth limit up, adding one when a set bit falls off; the limit wins over a zero
+  logic [FIXED_WIDTH-2:0] zmax_scaled;
+  logic [FIXED_WIDTH-2:0] zmax_lost;
+  logic [FIXED_WIDTH-2:0] zmax_kept;
+  logic [FIXED_WIDTH-1:0] zlim;
+
+  always_comb begin
+    zmax_scaled = {1'b1, zmax_fraction_1, 3'b000};
+    zmax_lost = zmax_scaled & ~({(FIXED_WIDTH-1){1'b1}} << zmax_shift_1);
+    zmax_kept = zmax_scaled >> zmax_shift_1;
+    zlim = {1'b0, zmax_kept} + FIXED_WIDTH'(zmax_lost != '0);
+    if (zmax_zero_1) begin
+      zlim = '0;
+    end
+    if (zmax_limit_1) begin
+      zlim = FIXED_LIMIT;
     end
   end
 
   assign out_valid = valid_1;
   assign out_context = context_1;
+  assign out_select = select_1;
   assign out_ef = ef_1;
   assign out_ez = ez_1;
-  assign out_zlim = to_limit(value_zmax, ez_1);
+  assign out_zlim = zlim;
 
 endmodule

@@ -32,6 +32,7 @@ package ciu_pkg;
 
   // Narrowing number formats
   localparam int FIXED_WIDTH = 28;
+  localparam int SIGNIFICAND_WIDTH = 25;
   localparam int EXPONENT_WIDTH = 8;
   localparam int POSITION_WIDTH = 17;
 

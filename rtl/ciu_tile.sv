@@ -187,16 +187,17 @@ module ciu_tile
   );
 
   // Front end and coefficient buffer
-  logic                           converted_valid;
-  logic [CONTEXT_INDEX_WIDTH-1:0] converted_context;
-  logic                           coefficient_valid;
-  logic [CONTEXT_INDEX_WIDTH-1:0] coefficient_context;
-  logic [2:0]                     coefficient_index;
-  logic [31:0]                    coefficient_value;
-  logic [4:0][7:0]                stored_exponent_f;
-  logic [2:0][7:0]                stored_exponent_z;
-  logic [4:0][31:0]               stored_f;
-  logic [2:0][31:0]               stored_z;
+  logic                              converted_valid;
+  logic [CONTEXT_INDEX_WIDTH-1:0]    converted_context;
+  logic [NUM_CONTEXTS-1:0]           converted_select;
+  logic                              coefficient_valid;
+  logic [CONTEXT_INDEX_WIDTH-1:0]    coefficient_context;
+  logic [2:0]                        coefficient_index;
+  logic [31:0]                       coefficient_value;
+  logic [4:0][7:0]                   stored_exponent_f;
+  logic [2:0][7:0]                   stored_exponent_z;
+  logic [4:0][SIGNIFICAND_WIDTH-1:0] stored_f;
+  logic [2:0][SIGNIFICAND_WIDTH-1:0] stored_z;
 
   ciu_front_end u_front_end (
     .clk(front_clk),
@@ -221,7 +222,7 @@ module ciu_tile
     .exponent_context(entry_context),
     .exponent_f(stored_exponent_f),
     .exponent_z(stored_exponent_z),
-    .read_context(converted_context),
+    .read_select(converted_select),
     .read_f(stored_f),
     .read_z(stored_z)
   );
@@ -247,11 +248,12 @@ module ciu_tile
     .in_context(entry_context),
     .in_exponent_f(stored_exponent_f),
     .in_exponent_z(stored_exponent_z),
+    .in_zmax(zmax[entry_context]),
     .value_f(stored_f),
     .value_z(stored_z),
-    .value_zmax(zmax[converted_context]),
     .out_valid(converted_valid),
     .out_context(converted_context),
+    .out_select(converted_select),
     .out_f(converted_f),
     .out_z(converted_z),
     .out_ef(converted_ef),

@@ -25,11 +25,12 @@ module block_tb;
   logic [2:0] in_context = '0;
   logic [4:0][7:0] in_exponent_f = '0;
   logic [2:0][7:0] in_exponent_z = '0;
-  logic [4:0][31:0] value_f = '0;
-  logic [2:0][31:0] value_z = '0;
-  logic [31:0] value_zmax = '0;
+  logic [31:0] in_zmax = '0;
+  logic [4:0][SIGNIFICAND_WIDTH-1:0] value_f = '0;
+  logic [2:0][SIGNIFICAND_WIDTH-1:0] value_z = '0;
   logic out_valid;
   logic [2:0] out_context;
+  logic [NUM_CONTEXTS-1:0] out_select;
   logic [4:0][27:0] out_f;
   logic [2:0][27:0] out_z;
   logic [7:0] out_ef;
@@ -39,6 +40,16 @@ module block_tb;
   ciu_block_convert dut (.*);
 
   always #5 clk = ~clk;
+
+  // Return the form in which the coefficient buffer keeps a value: its signed significand
+  function automatic logic [SIGNIFICAND_WIDTH-1:0] stored(input logic [31:0] value);
+    int magnitude;
+    if (value[30:23] == 8'd0) begin
+      return '0;
+    end
+    magnitude = int'({1'b1, value[22:0]});
+    return SIGNIFICAND_WIDTH'(value[31] ? -magnitude : magnitude);
+  endfunction
 
   int errors = 0;
   int checked = 0;
@@ -60,14 +71,15 @@ module block_tb;
     reset <= 1'b0;
 
     // Drive on the falling edge, check one cycle later; the values stay put for that cycle, as
-    // they do in the coefficient buffer
+    // they do in the coefficient buffer, and reach it in the form the buffer keeps them
     for (int i = 0; i <= vector_count; i++) begin
       @(negedge clk);
       if (i > 0) begin
         vector_t expected;
         expected = vectors[i - 1];
         checked++;
-        if (!out_valid || out_context != 3'((i - 1) % 4) || out_f != expected.fixed_f || out_z != expected.fixed_z ||
+        if (!out_valid || out_context != 3'((i - 1) % 4) || out_select != NUM_CONTEXTS'(1 << ((i - 1) % 4)) ||
+            out_f != expected.fixed_f || out_z != expected.fixed_z ||
             out_ef != expected.ef || out_ez != expected.ez || out_zlim != expected.zlim) begin
           errors++;
           if (errors <= 10) begin
@@ -85,9 +97,13 @@ module block_tb;
         for (int k = 0; k < 3; k++) begin
           in_exponent_z[k] <= vectors[i].z[k][30:23];
         end
-        value_f <= vectors[i].f;
-        value_z <= vectors[i].z;
-        value_zmax <= vectors[i].zmax;
+        for (int k = 0; k < 5; k++) begin
+          value_f[k] <= stored(vectors[i].f[k]);
+        end
+        for (int k = 0; k < 3; k++) begin
+          value_z[k] <= stored(vectors[i].z[k]);
+        end
+        in_zmax <= vectors[i].zmax;
       end
     end
     $display("block: %0d checked, %0d mismatches", checked, errors);
