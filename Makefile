@@ -19,8 +19,9 @@ export BAND := 10.8
 export ASPECT := 1.25
 export PERIOD_PS := 1111
 
-# Tile outline in um, width then height; empty takes it from the synthesis
-export TILE_OUTLINE ?=
+# Tile outline in um, width then height, frozen with the RTL; empty takes it
+# from the synthesis
+export TILE_OUTLINE ?= 164.592 116.910
 
 # Detailed routing threads; every other stage runs on four
 ROUTE_THREADS ?= 8
@@ -45,9 +46,9 @@ TOP_DENSITY ?= 0.55
 TILE := $(BUILD)/ciu_tile
 TOP := $(BUILD)/ciu_top
 
-# Tile views that the top reads: the routed tile's, or in CI the early
-# ones from the tile's global placement ($(TILE)/early)
-TILE_VIEWS ?= $(TILE)
+# Tile views that the top is built on: those of the tile's global route, or
+# in CI the early ones of its global placement ($(TILE)/early)
+TILE_VIEWS ?= $(TILE)/global_route_views
 STAMP = python3 $(FLOW_DIR)/stamp.py
 # The top keeps its units apart in synthesis so that placement and timing
 # reports name them; the tile is flattened, which saves 6% of its area.
@@ -62,9 +63,9 @@ TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: all synth-tile gpl-tile place-tile cts-tile grt-tile route-tile tile abstract-tile synth-top place-top cts-top grt-top route-top top place picture ci FORCE
+.PHONY: all signoff views synth-tile gpl-tile place-tile cts-tile grt-tile route-tile tile abstract-tile synth-top place-top cts-top grt-top route-top top place picture ci FORCE
 
-all: tile top picture
+all: tile top views picture
 
 synth-tile: $(TILE)/synth.v
 gpl-tile: $(TILE)/global_place.odb
@@ -80,11 +81,16 @@ cts-top: $(TOP)/clock_tree.odb
 grt-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
 top: $(TOP)/final.gds
+views: abstract-tile $(TOP)/ciu_top.lef $(TOP)/ciu_top_SS.lib $(TOP)/ciu_top_FF.lib
 place: place-tile place-top
-picture: runs/ciu_top_placed.png
+picture: runs/ciu_top_placed.png runs/ciu_tile.png runs/ciu_top.png
 
 ci:
 	bash checks/ci.sh
+
+# Both levels to GDS, then the sign-off runs and the project's own checks
+signoff: all
+	bash checks/signoff.sh
 
 $(TILE) $(TOP) $(BUILD)/lib:
 	mkdir -p $@
@@ -134,14 +140,21 @@ $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu
 	@$(call run,ciu_tile abstract at TT,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=TT $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_TT.log)
 	@$(call run,ciu_tile abstract at FF,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_FF.log)
 
-# Early views from the global placement, for the top's floorplan check
-$(TILE)/early:
-	mkdir -p $@
-$(TILE)/early/abstract.sha: $(TILE)/global_place.odb FORCE | $(TILE)/early
-	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEW_SDC)
-$(TILE)/early/ciu_tile.lef $(TILE)/early/ciu_tile_SS.lib $(TILE)/early/ciu_tile_FF.lib &: $(TILE)/early/abstract.sha
-	@$(call run,ciu_tile early view at SS,$(VIEW_ENV) ABSTRACT_STAGE=global_place VIEW_DIR=$(TILE)/early CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/early/abstract_SS.log)
-	@$(call run,ciu_tile early view at FF,$(VIEW_ENV) ABSTRACT_STAGE=global_place VIEW_DIR=$(TILE)/early CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/early/abstract_FF.log)
+# Views from an earlier stage of the tile. The early ones, from the global
+# placement, serve CI's floorplan check of the top; those from the global
+# route, whose clock tree is the routed tile's, let the top be placed and
+# routed while the tile is detail-routed. Sign-off reads the routed views.
+define stage_views
+$(TILE)/$(1):
+	mkdir -p $$@
+$(TILE)/$(1)/abstract.sha: $(TILE)/$(2).odb FORCE | $(TILE)/$(1)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/abstract.tcl $$(FLOW_DIR)/common.tcl $$< $$(TILE_VIEW_SDC)
+$(TILE)/$(1)/ciu_tile.lef $(TILE)/$(1)/ciu_tile_SS.lib $(TILE)/$(1)/ciu_tile_FF.lib &: $(TILE)/$(1)/abstract.sha
+	@$$(call run,ciu_tile $(1) view at SS,$$(VIEW_ENV) ABSTRACT_STAGE=$(2) VIEW_DIR=$(TILE)/$(1) CORNER=SS $$(OPENROAD) $$(FLOW_DIR)/abstract.tcl,$(TILE)/$(1)/abstract_SS.log)
+	@$$(call run,ciu_tile $(1) view at FF,$$(VIEW_ENV) ABSTRACT_STAGE=$(2) VIEW_DIR=$(TILE)/$(1) CORNER=FF $$(OPENROAD) $$(FLOW_DIR)/abstract.tcl,$(TILE)/$(1)/abstract_FF.log)
+endef
+$(eval $(call stage_views,early,global_place))
+$(eval $(call stage_views,global_route_views,global_route))
 
 # Top synthesis and floorplan
 $(TOP)/synth.sha: FORCE | $(TOP)
@@ -165,6 +178,14 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl $<
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	@$(call run,ciu_top power grid,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
+
+# Top views for the chip, one corner a session
+TOP_VIEW_ENV = $(TOP_ENV) VIEW_SDC_FILE=constraints/ciu_top_views.sdc ABSTRACT_STAGE=final VIEW_DIR=$(TOP)
+$(TOP)/abstract.sha: $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TOP)/final.spef constraints/ciu_top_views.sdc
+$(TOP)/ciu_top.lef $(TOP)/ciu_top_SS.lib $(TOP)/ciu_top_FF.lib &: $(TOP)/abstract.sha
+	@$(call run,ciu_top abstract at SS,$(TOP_VIEW_ENV) CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TOP)/abstract_SS.log)
+	@$(call run,ciu_top abstract at FF,$(TOP_VIEW_ENV) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TOP)/abstract_FF.log)
 
 # Stages from the power grid to the views, the same at both levels. Each
 # stage is redone when the content of its inputs changes.
@@ -223,6 +244,10 @@ endef
 $(eval $(call back_end,$(TILE),ciu_tile,TILE,))
 $(eval $(call back_end,$(TOP),ciu_top,TOP,$(TILE)/final.gds))
 $(TOP)/final.gds: $(TILE)/final.gds
+
+# Pictures of the routed levels
+runs/%.png: $(BUILD)/%/final.gds $(FLOW_DIR)/picture_layout.py
+	@$(call run,$* picture,$(PYTHON_EXE) $(FLOW_DIR)/picture_layout.py $< $@,$(BUILD)/$*/picture_layout.log)
 
 # Layout picture of the placed top
 runs/ciu_top_placed.png: $(TOP)/place.odb $(FLOW_DIR)/picture_boxes.py $(FLOW_DIR)/picture.py

@@ -1,4 +1,4 @@
-# Tile abstract and timing view at one corner
+# Abstract and timing view of a level at one corner
 
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
@@ -11,7 +11,8 @@ load_stage $stage $corner
 read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extracted wires once routed; early views for floorplan checks estimate them
+# Extracted wires once routed; views of an earlier stage estimate them from
+# the placement
 if {$stage eq "final"} {
   read_spef $build_dir/final.spef
 } else {
@@ -19,11 +20,11 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ciu_tile_$corner -cell_name ciu_tile $view_dir/ciu_tile_$corner.lib
-puts "abstract: wrote $view_dir/ciu_tile_$corner.lib"
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+puts "abstract: wrote $view_dir/${level}_$corner.lib"
 
 # One corner writes the abstract
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/ciu_tile.lef
-  puts "abstract: wrote $view_dir/ciu_tile.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  puts "abstract: wrote $view_dir/$level.lef"
 }

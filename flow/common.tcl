@@ -100,11 +100,13 @@ proc set_parasitics {} {
   global platform_dir level
   source $platform_dir/setRC.tcl
 
-  # Tiles route on M2 to M6, the top up to M7
+  # Tiles route on M2 to M6, the top up to M7. The top's clock nets span the
+  # die, so they stay on M4 to M7, near the M5 resistance that its tree is
+  # built for.
   if {$level eq "ciu_tile"} {
     set_routing_layers -signal M2-M6 -clock M2-M6
   } else {
-    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
   }
 
   # M8 and M9 carry no resistance in the kit's setting, which stops the

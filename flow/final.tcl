@@ -4,10 +4,12 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 load_stage_corners route
 
-# Fill the gaps in the rows
+# Fill the gaps in the rows, each with cells of its neighbours' implant
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_L
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 global_connect

@@ -8,7 +8,7 @@ set_thread_count $::env(ROUTE_THREADS)
 if {$level eq "ciu_tile"} {
   set_routing_layers -signal M2-M6 -clock M2-M6
 } else {
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 # Route on the global route's guides
