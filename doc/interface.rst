@@ -117,21 +117,21 @@ the table gives from west to east. Every pin is a rectangle on M5, 0.024 um wide
 at the die's south edge (y = 0). Pins sit on every fourth M5 track, 0.192 um apart, and within a
 bus bit 0 is the westmost pin. The fill group is centred on the die, and the first pin of each
 group lies 3.984 um east of the last pin of the group before. The x positions are pin centres,
-read from the placed and globally routed top, whose die is 681.264 x 545.670 um.
+read from the top's floorplan on the frozen tile outline, whose die is 684.720 x 547.830 um.
 
 ======================  ====  ===========  ==========  =====
 Port                    Bits  First x, um  Last x, um  Layer
 ======================  ====  ===========  ==========  =====
-``ray_valid``           1     274.812      274.812     M5
-``ray_ready``           1     275.004      275.004     M5
-``ray_data``            256   275.196      324.156     M5
-``fill_valid``          1     328.140      328.140     M5
-``fill_ready``          1     328.332      328.332     M5
-``fill_strand_start``   1     328.524      328.524     M5
-``fill_point``          128   328.716      353.100     M5
-``hit_valid``           1     357.084      357.084     M5
-``hit_ready``           1     357.276      357.276     M5
-``hit_data``            96    357.468      375.708     M5
+``ray_valid``           1     276.540      276.540     M5
+``ray_ready``           1     276.732      276.732     M5
+``ray_data``            256   276.924      325.884     M5
+``fill_valid``          1     329.868      329.868     M5
+``fill_ready``          1     330.060      330.060     M5
+``fill_strand_start``   1     330.252      330.252     M5
+``fill_point``          128   330.444      354.828     M5
+``hit_valid``           1     358.812      358.812     M5
+``hit_ready``           1     359.004      359.004     M5
+``hit_data``            96    359.196      377.436     M5
 ======================  ====  ===========  ==========  =====
 
 This order is frozen at RTL freeze, together with the outline.

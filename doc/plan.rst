@@ -558,12 +558,35 @@ min(N, 4)/4 and holds it to 18, so at N = 3 the figure must be at most 24. The r
 whole-run figure with the pass boundaries included. The runs are described in
 `Verification <verification.rst>`__.
 
-The project's own scripts cover what the ``signoff`` command does not measure: utilization, SLVT
-share, skew and insertion delay across the hierarchy, broadcast latency, narrowing step length,
-scan shift through every chain, a four-state reset simulation, flat timing of the stall and
-broadcast paths at SS and FF, and the floorplan and scan targets (utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers).
+The project's own scripts cover what the ``signoff`` command does not measure, and ``make signoff``
+runs them after both levels' sign-off runs:
+
+=====================================  =======================================================
+Script                                 Measures
+=====================================  =======================================================
+``checks/targets.py``                  Utilization and SLVT share of a level's database
+``checks/clock_skew.tcl``              Insertion delay and skew across the hierarchy, and
+                                       between neighbouring tiles, at SS or FF, flat
+``checks/flat_timing.tcl``             Stall and broadcast paths and the worst paths of the
+                                       flat design at SS or FF
+``checks/rtl_targets.py``              Broadcast latency and narrowing step, by simulation of
+                                       the RTL
+``checks/scan_shift.py``               A pattern through every chain of the top, tiles included
+``checks/four_state.py``               Control outputs known after each reset, in Icarus
+``checks/check_floorplan.py``          Floorplan and scan targets (utilization, keep-outs, pin
+                                       sides, macro orientation, chains and routing layers)
+=====================================  =======================================================
 
 N, the tile outline, the die and the strip's placeable part were recomputed by the method above
 from runs tile-6 and top-3. Recompute them the same way whenever a synthesis changes the cell or
 flop count of a level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a3dfb69, which shortened the block conversion into the narrowing loop
+after the first routed tile missed setup there (run tile-7). From then on an RTL change needs a
+reason from a run report, a review finding or a failing test, and the run record that follows names
+it. The tile outline of the frozen RTL is 164.592 x 116.910 um (run tile-8) and is set in the
+Makefile (``TILE_OUTLINE``), and the south edge's pin order is given in
+`Interface <interface.rst>`__. Both are frozen with the RTL.

@@ -300,6 +300,52 @@ and the bench does not check it.
      - 8
      - peak, every position in turn
 
+Checks beyond the benches
+-------------------------
+
+These scripts check what the benches cannot, and ``make signoff`` runs them.
+
+``checks/rtl_targets.py`` binds three probes into the top bench's RTL
+(``tb/ciu_probe_broadcast.sv``, ``tb/ciu_probe_narrow.sv`` and
+``tb/ciu_probe_stall.sv``) and replays the workload, configuration and
+backpressure runs, and the workload and backpressure runs again with the stall
+register forced high for one to three cycles every 23 cycles. It reports the
+cycles from the SRAM read of a window's completing point to the command
+register and to each row's operand register (5 to row 3, limit 6), and the
+cycles between two narrowing steps of one context (8, limit 8). Stalled cycles
+are not counted. CI runs it, and runs it again with the limits tightened to 4
+and 7, which must fail.
+
+``checks/scan_shift.py`` builds the top's scan netlist with the tiles' (or the
+routed ones, ``--stage final``) in Verilator, with cell models generated from
+the SS Liberty and the project's own clock-gate model, holds ``scan_en`` high
+and shifts a pseudo-random pattern longer than the longest chain into all 68
+chains at once. Every ``scan_out`` must give the pattern back after as many
+cycles as its chain has flops in ``scan_chains.json``, inverted when that
+number is odd. With ``--broken`` it first moves one SI connection of chain 1,
+and must then fail. It checks each chain's length and inversion, not the order
+of its flops, and it runs without timing, so shift hold is left to the timing
+runs.
+
+``checks/four_state.py`` simulates the top and its 16 tiles from power-up
+in Icarus with every flop unknown. Both resets are applied and released,
+the design idles 300 cycles, writes and reads STEP_LIMIT and reads the RAYS
+counter, and then each reset is applied alone. From the first edge of each
+output's clock after power-up, ``ray_ready``, ``fill_ready``, ``hit_valid``,
+``hreadyout`` and ``hresp`` must be 0 or 1 at every sample, and the first three
+must be 0 while ``rst_n`` is low. It runs on the synthesized or routed
+netlists with the kit's cell models. Icarus 13 cannot compile the RTL itself
+(it refuses a variable index into an array of arrays followed by another
+select), so the RTL view is read through Yosys's elaboration instead
+(``--rtl-reader yosys``), which resolves unknowns like gates. The cases
+``tests/cases/four_state_no_bus_reset.args`` and
+``four_state_no_compute_reset.args`` each leave one reset out and must fail.
+
+Coverage is measured by ``signoff`` (``--only coverage``) in CI. On the RTL of
+commit a3dfb69 the tile bench covers 99.1% of the tile RTL's lines and 98.5%
+of its branches, and the top bench 99.2% and 98.8% of the whole RTL's. What stays uncovered is listed here under
+Not checked.
+
 Not checked
 -----------
 
@@ -324,3 +370,11 @@ These are not checked by the benches:
   checks only act in a four-state simulator.
 - R10 to R13 concern the floorplan, scan chains and clock tree, which no
   bench can show.
+- Uncovered lines: the unused case defaults in ``ciu_fp_iter``,
+  ``ciu_ahb_slave`` and ``ciu_sequencer``, the depth-zero branch of
+  ``ciu_retire`` (a case whose Zmin is exactly 0), and the slot exits that
+  fall into the next slot in ``ciu_slot_control`` (see above).
+- The stall starting while a pass runs, at the top. The top bench's own stall
+  sources never overlap a broadcast or a narrowing test, and the forced stalls
+  of ``checks/rtl_targets.py`` do so without being shown to hit every slot
+  phase.

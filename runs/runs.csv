@@ -32,3 +32,14 @@ top-3,2026-12-22,23de36e-dirty,ciu_top,global_place,-0.117,-5.482,-0.005,,,3273.
 top-3,2026-12-22,23de36e-dirty,ciu_top,place,0.016,0.000,-0.008,,,3316.5,50.8,21876,meets the placed target; 0.1% SLVT
 top-4,2026-12-22,2d63421-dirty,ciu_top,global_route,-2.039,-206.956,-0.008,0,,3316.5,50.8,21876,no overflow after 31 extra iterations; long nets into row 0 not yet repaired with routed parasitics
 top-5,2026-12-22,6297067,ciu_top,global_route,-0.354,-31.587,,0,,,,,repair with routed parasitics stopped in detailed placement (DPL-0036): 14 repeaters over the tiles found no row within the displacement limit
+tile-7,2026-12-22,2f389c1,ciu_tile,global_place,-0.304,-260.020,-0.010,,,10604.3,56.2,79395,scan flops in place; outline 163.728 x 116.370 um
+tile-7,2026-12-22,2f389c1,ciu_tile,place,-0.033,-2.390,0.011,,,10721.0,56.8,80728,four chains of 2418 stitched by location; port buffers
+tile-7,2026-12-22,2f389c1,ciu_tile,clock_tree,-0.055,-6.014,0.015,,,11330.7,60.0,87055,4940 hold buffers; flops clocked 283 to 338 ps at SS
+tile-7,2026-12-22,2f389c1,ciu_tile,global_route,-0.093,-24.206,0.006,0,,11372.1,60.2,87453,"954 endpoints still failing, all through the block conversion into the narrowing loop; detailed route not finished"
+top-6,2026-12-22,d44e6ac-dirty,ciu_top,place,-0.189,-3.731,0.027,,,3837.1,50.9,22362,trial on the tile's clock-tree views; strip sized with a 25% allowance
+top-6,2026-12-22,d44e6ac-dirty,ciu_top,clock_tree,-0.249,-4.929,0.007,,,4606.6,56.8,30853,"7508 hold buffers; top registers 998 to 1090 ps, tile pins 430 to 610 ps"
+top-6,2026-12-22,d44e6ac-dirty,ciu_top,global_route,-2.215,-695.448,-1.405,0,,,,,unrepaired; repair with routed parasitics stopped after 35 minutes
+tile-8,2026-12-22,a3dfb69,ciu_tile,global_place,-0.145,-80.495,-0.010,,,10429.9,54.7,76722,block conversion shortened; outline 164.592 x 116.910 um
+tile-8,2026-12-22,a3dfb69,ciu_tile,place,0.005,0.000,0.011,,,10525.3,55.2,77901,chains keep each clock gate's flops together
+tile-8,2026-12-22,a3dfb69,ciu_tile,clock_tree,0.004,0.000,0.015,,,11009.2,57.7,82523,3224 hold buffers
+tile-8,2026-12-22,a3dfb69,ciu_tile,global_route,0.001,0.000,0.006,0,,11028.5,57.8,82719,no overflow; 577867 um of wire
