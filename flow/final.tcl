@@ -16,6 +16,13 @@ global_connect
 check_supplies 0
 check_placement -verbose
 
+# Views, written before extraction: extract_parasitics drops the detailed
+# router's patches (the M2 and M3 pieces that meet via enclosure and corner
+# spacing), which left 13,952 V1.M2.EN.2 faults in the GDS of run tile-9
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+save_stage final
+
 # Extract with the kit's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -29,7 +36,3 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 report_stage final
 
-# Views
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
-save_stage final

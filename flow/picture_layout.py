@@ -1,4 +1,4 @@
-# Layout picture of a routed level
+# Layout picture of a routed level, drawn from its stream
 
 import os
 import sys
@@ -7,15 +7,43 @@ import klayout.lay as lay
 
 gds_path = sys.argv[1]
 png_path = sys.argv[2]
-layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyp")
 
-# Load the stream with the kit's layer colours, all levels of hierarchy shown
+# Metal layers of the stream (layer, datatype 0), lowest first, each in a
+# colour of its own with a light stipple so that the layers below show
+# through; the cell outline layer frames the level
+METALS = [
+    ("M1", 19, "#b0b0b0"),
+    ("M2", 20, "#4060ff"),
+    ("M3", 30, "#20a040"),
+    ("M4", 40, "#e08000"),
+    ("M5", 50, "#d02020"),
+    ("M6", 60, "#9030c0"),
+    ("M7", 70, "#00a0a0"),
+    ("M8", 80, "#806040"),
+    ("M9", 90, "#404040"),
+]
+OUTLINE_LAYER = 235
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(gds_path, True)
-view.load_layer_props(layer_properties)
+view.load_layout(gds_path, False)
+view.clear_layers()
+for name, layer, colour in METALS:
+    node = lay.LayerPropertiesNode()
+    node.source = f"{layer}/0@1"
+    node.name = name
+    node.fill_color = int(colour[1:], 16)
+    node.frame_color = int(colour[1:], 16)
+    node.dither_pattern = 5
+    view.insert_layer(view.end_layers(), node)
+outline = lay.LayerPropertiesNode()
+outline.source = f"{OUTLINE_LAYER}/0@1"
+outline.name = "outline"
+outline.frame_color = 0x000000
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 900, 740)
+view.save_image(png_path, 900, 660)
 print(f"picture: wrote {png_path} ({os.path.getsize(png_path)} bytes)")

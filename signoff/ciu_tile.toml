@@ -3,6 +3,9 @@
 include = "signoff/ciu_tile.limits.toml"
 design = "designs/ciu_tile.json"
 
+# Every tool's time-out times 2: 83,000 cells and 16 chains of scan
+patience = 2
+
 # Flow outputs
 [files]
 synth = "build/ciu_tile/synth.v"

@@ -3,6 +3,9 @@
 include = "signoff/ciu_top.limits.toml"
 design = "design.json"
 
+# Every tool's time-out times 4: the 16 tiles are read flat, about 460,000 cells
+patience = 4
+
 # Flow outputs
 [files]
 synth = "build/ciu_top/synth.v"
@@ -72,3 +75,15 @@ reason = "an asynchronous pin, asserted at once and released through ciu_reset_s
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock"]
 reason = "the slave answers single word transfers and has no use for burst, protection or lock"
+
+# Transfer type bit 0 and the upper write data
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ differ only in bit 0, and the slave takes both alike; no writable field lies above bit 15, and writes to unlisted bits are ignored (Interface, AHB-Lite registers)"
+
+# Ray word bits that the interface holds at zero
+[[allow]]
+what = "unread_input"
+names = ["ray_data[241]", "ray_data[242]", "ray_data[243]", "ray_data[244]", "ray_data[245]", "ray_data[246]", "ray_data[247]", "ray_data[248]", "ray_data[249]", "ray_data[250]", "ray_data[251]", "ray_data[252]", "ray_data[253]", "ray_data[254]", "ray_data[255]"]
+reason = "bits 255 to 241 of the ray word must be zero (Interface, Ray word), so no register takes them"
