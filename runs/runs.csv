@@ -43,3 +43,20 @@ tile-8,2026-12-22,a3dfb69,ciu_tile,global_place,-0.145,-80.495,-0.010,,,10429.9,
 tile-8,2026-12-22,a3dfb69,ciu_tile,place,0.005,0.000,0.011,,,10525.3,55.2,77901,chains keep each clock gate's flops together
 tile-8,2026-12-22,a3dfb69,ciu_tile,clock_tree,0.004,0.000,0.015,,,11009.2,57.7,82523,3224 hold buffers
 tile-8,2026-12-22,a3dfb69,ciu_tile,global_route,0.001,0.000,0.006,0,,11028.5,57.8,82719,no overflow; 577867 um of wire
+tile-8,2026-12-22,a3dfb69,ciu_tile,route,,,,0,0,11028.5,57.8,82719,"52 min on 8 threads, peak 24 GB; database lost with its machine"
+tile-8,2026-12-22,a3dfb69,ciu_tile,final,-0.003,-0.003,-0.006,,,11028.5,57.8,82719,extracted; database lost with its machine
+top-7,2026-12-22,a3dfb69-dirty,ciu_top,global_route,,,,2,,4459.5,55.7,28985,"GRT-0116: 2 overflows on M6 after 50 extra iterations at adjustment 0.25; stopped"
+tile-9,2026-12-22,3af189c,ciu_tile,synth,,,,,,9296.8,,71721,"frozen RTL a3dfb69; 9772 flops, 6 clock gates"
+tile-9,2026-12-22,3af189c,ciu_tile,global_place,-0.145,-80.495,-0.010,,,10429.9,54.7,76722,equal to tile-8
+tile-9,2026-12-22,3af189c,ciu_tile,place,0.005,0.000,0.011,,,10525.3,55.2,77901,four chains of 2443
+tile-9,2026-12-22,3af189c,ciu_tile,clock_tree,0.004,0.000,0.015,,,11009.2,57.7,82523,3224 hold buffers
+tile-9,2026-12-22,3af189c,ciu_tile,global_route,0.001,0.000,0.006,0,,11028.5,57.8,82719,no overflow; 577867 um of wire
+tile-9,2026-12-22,3af189c,ciu_tile,route,,,,0,0,11028.5,57.8,82719,"4 iterations, 76 min on 8 threads, peak 24.1 GB; 444393 um, 876048 vias"
+tile-9,2026-12-22,db820f7,ciu_tile,final,-0.003,-0.003,-0.006,,,11028.5,57.8,82719,extracted; views written before extraction
+top-8,2026-12-22,3af189c,ciu_top,synth,,,,,,5775.7,,19422,"6402 flops, 41 clock gates"
+top-8,2026-12-22,3af189c,ciu_top,global_place,-0.179,-2.101,0.003,,,3728.3,50.1,21540,die 684.720 x 547.830 um on the tile views of tile-9's global route
+top-8,2026-12-22,3af189c,ciu_top,place,-0.227,-5.468,0.021,,,3831.0,50.8,22350,"chains of 2093, 2093, 2094 and 106"
+top-8,2026-12-22,3af189c,ciu_top,clock_tree,-0.239,-5.284,0.003,,,4459.5,55.7,28985,hold buffers at estimated wires
+top-8,2026-12-22,3af189c,ciu_top,global_route,-0.772,-111.689,-0.223,0,,4459.5,55.7,28985,no overflow at adjustment 0.15; not repaired with routed wires
+top-8,2026-12-22,3af189c,ciu_top,route,,,,0,0,4459.5,55.7,28985,"8 iterations, 149 min on 8 threads, peak 12.3 GB; 696671 um, 400017 vias"
+top-8,2026-12-22,db820f7,ciu_top,final,-0.784,-49.057,-0.173,,,4459.5,55.7,28985,extracted; scan_in paths and top register tree spread
