@@ -8,15 +8,15 @@ macro holds 48 rays at a time. At step limit 8 it runs 16 ray-segment tests per 
 figure that the top bench's workload run measured. Its behaviour at the ports is specified in
 `Interface <interface.rst>`__ and its design in `Design specification <plan.rst>`__.
 
-The design is not signed off yet. Until it is, every size and figure below is a planned value
-unless it names the run that measured it, and the sign-off table at the end says what has been run.
+The design is not signed off yet. Every figure below that names no run is a planned value, and the
+sign-off table at the end gives the result of the whole ``signoff`` run of each level.
 
 Outline and layers
 ------------------
 
-The macro is a rectangle 1.25 times as wide as it is high. The latest placement of the top (run
-top-3) gives 681.3 x 545.7 um, on a tile outline of 163.7 x 116.4 um (run tile-6). The outline is
-frozen, with the pin order, at RTL freeze.
+The macro is a rectangle 1.25 times as wide as it is high: 684.720 x 547.830 um (375,112 um2), on
+a tile outline of 164.592 x 116.910 um (19,242 um2). Both are frozen with the RTL and the pin order,
+and both were routed at that size (runs tile-9 and top-8).
 
 =============  =========================================================================
 Layers         Use inside the macro
@@ -114,8 +114,8 @@ Clock      Functional mode     Uncertainty, setup and hold   Scan shift
 
 The two clocks are asynchronous, and every crossing between them is inside the macro. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF. The clock skew inside the macro, tiles
-included, is at most 100 ps. The macro's clock insertion delay is in its Liberty views and is not
-measured yet.
+included, is at most 100 ps. The macro's clock insertion delay is in its Liberty views (``ciu_top_SS.lib`` and
+``ciu_top_FF.lib``, run top-8).
 
 In scan shift you hold ``scan_en`` at 1 and run both clocks at 10 ns, and every clock gate opens.
 The macro has 68 chains of at most 2,500 flops each. Chains 0 to 3 belong to the top, chain 3 is
@@ -162,18 +162,25 @@ Sign-off status
 ---------------
 
 The design is signed off when every level is rebuilt from a clean checkout, the ``signoff``
-command gives SIGNOFF PASS at both levels, and the project's own scripts pass.
+command gives SIGNOFF PASS at both levels, and the project's own scripts pass. The table gives the
+whole ``signoff`` runs on runs tile-9 and top-8 and the project's own checks on the same databases;
+the top's run had not ended. Each miss and its cause stand in ``signoff/pending``.
 
 =======================================  =============  =============
 Check                                    ``ciu_tile``   ``ciu_top``
 =======================================  =============  =============
-Testbench, coverage and mutants          not run yet    not run yet
-Equivalence                              not run yet    not run yet
-Clock-domain crossings                   not run yet    not run yet
-Timing at SS and FF, both modes          not run yet    not run yet
-Placement, routing and antennas          not run yet    not run yet
-Power grid and static IR drop            not run yet    not run yet
-DRC and LVS                              not run yet    not run yet
-Floorplan and scan targets               not run yet    not run yet
-Flat timing of stall and broadcast       n/a            not run yet
+Testbench, coverage and mutants          pass           pass
+Gate-level simulation of the layout      pass           fail
+Equivalence with the synthesis           pass           fail
+Equivalence with the RTL                 pass           fail
+Clock-domain crossings                   pass           fail
+Timing at SS and FF, both modes          fail (-6 ps)   fail
+Clocks, slew and port skew               pass           fail
+Slew and capacitance                     fail           fail
+Placement, routing and LVS trace         pass           pass
+Power grid and static IR drop            pass           not finished
+DRC                                      pass           not finished
+Scan shift, all 68 chains                n/a            pass
+Four-state reset, routed netlists        n/a            pass
+Flat timing of stall and broadcast       n/a            not finished
 =======================================  =============  =============

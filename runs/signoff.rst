@@ -54,3 +54,72 @@ The slew miss is a fault of the flow: ``flow/scan_swap.py`` connects every scan 
 ``scan_en`` net, and placement repairs the design with ``scan_en`` held at 0 by case analysis, under
 which the net carries no slew, so it is never buffered. The next run from placement leaves
 ``scan_en`` free during ``repair_design``.
+
+Top, run top-8
+--------------
+
+``signoff run signoff/ciu_top.toml -j 4 --record`` was started on the routed top and the routed
+tile's views. A first start with ``-j 8`` was ended by the kernel's out-of-memory killer (its own
+process at 12 GB, with a 25 GB equivalence proof and other runs beside it). When the session
+stopped, the second run had judged every check but ``drc`` (220 windows done after 37 minutes),
+``ir`` and ``power``, and had given no verdict. Its results so far:
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+design       PASS    14 of 14
+structure    PASS    7 of 7, with 40 unread inputs listed under [[allow]]
+bench        PASS    10 of 10
+coverage     PASS    3 of 3
+mutants      PASS    2 of 2
+macros       PASS    11 of 11
+placement    PASS    4 of 4
+size         PASS    2 of 2
+grid         PASS    7 of 7
+parasitics   PASS    3 of 3
+corners      PASS    11 of 11
+constrained  PASS    19 of 19
+exceptions   PASS    3 of 3
+sdc          PASS    21 of 21
+routing      PASS    6 of 6
+lvs          PASS    7 of 7 (metal and vias traced to the cells' pins)
+crossings    FAIL    155 crossings unlisted; three entries match nothing (registers named _N_)
+electrical   FAIL    slew: 6,970 SE pins, up to 7,742 ns; capacitance: one placement buffer, 92.9 fF
+slack        FAIL    setup -0.823 ns at SS (326 endpoints, scan_in ports); output setup -0.462 ns;
+                     hold -0.177 ns at FF (4,841 endpoints); output hold -0.001 ns
+gatesim      FAIL    every test of the final netlist, every seed: records without a hit
+equiv        FAIL    clock pins of SRAMs 0 and 1 differ from the synthesized netlist
+clocks       FAIL    port-register skew 105 to 115 ps (at most 55.6); clock slew 74.3 ps at TT
+rtl          FAIL    36 of 133 outputs and 1,142 of 4,893 registers differ from the RTL
+drc          --      not finished
+ir, power    --      not finished
+===========  ======  ===============================================================================
+
+The gate-level failure has a cause found in the clock-tree log: ``flow/clock_tree.tcl`` hung the
+clock pins of SRAMs 0 and 1 on ``clknet_leaf_26_command_clk``, a leaf behind the command register's
+clock gate, because it takes the nearest leaf of any branch; SRAMs 2 and 3 went on a leaf of the
+ungated tree. Each miss stands in ``signoff/pending`` with its cause.
+
+Own checks
+----------
+
+Run by hand, one step of ``checks/signoff.sh`` at a time, on the databases above:
+
+=====================================  ======  ==================================================
+Step                                   Result  Figure
+=====================================  ======  ==================================================
+``checks/targets.py``, tile            PASS    utilization 57.8% (at most 58%), SLVT 1.8%
+``checks/targets.py``, top             PASS    utilization 50.8% (at most 52%), SLVT 0.9%
+``checks/scan_shift.py``, final        PASS    76 passed: all 68 chains, tiles' 2,443 flops each
+``checks/scan_shift.py --broken``      PASS    fails as it must on chain 1 (75 passed, 1 failed)
+``checks/four_state.py``, netlists     PASS    26 passed, in 681 s of Icarus
+``checks/rtl_targets.py``              PASS    in CI on commit 3af189c: 5 cycles to row 3, 8-cycle step
+``checks/flat_timing.tcl`` at SS      FAIL    stall setup -500.7 ps, row 0 -116.6 ps, row 2 hold
+                                               -1.8 ps, whole design -962.5 / -188.9 ps; FF not run
+``checks/clock_skew.tcl`` SS and FF    --      not run
+``four_state_no_bus_reset`` case       --      not run on this build
+=====================================  ======  ==================================================
+
+The flat-timing run at SS warned that the tile's SPEF names ``hit_in_ready`` and
+``bcast_out_valid`` with nets that the tile instances do not connect; this was not yet read.

@@ -69,13 +69,19 @@ tile pin clocked 498 ps in.
 Cause
 -----
 
-The tree builder puts the 16 tiles and the 41 clock gates on one macro tree, and the other
-registers on trees that it delays to meet the tiles' insertion delay from their views. The delay
-chains differ between branches by up to 270 ps, and the register tree ends 100 to 300 ps after the
-tiles' registers. The hold repair of the clock-tree stage worked on estimated wires and does not
-see the spread that the routed clock nets give. The top's clock needs a structure of its own: a
-balanced tree to the 16 tile pins and one register tree, delayed by the tiles' insertion delay and
-no more.
+The tree builder put the 16 tiles and the 41 clock gates on one macro tree and the other registers
+on trees that it delayed to meet the tiles' insertion delay from their views. The routed result
+spreads the top's registers from 513 to 786 ps at FF on the worst hold path alone, and the hold
+repair of the clock-tree stage, on estimated wires, saw none of it (hold +0.003 ns there, -0.223 ns
+at global route). The top's clock needs a structure of its own: a balanced tree to the 16 tile pins
+and one register tree, delayed by the tiles' insertion delay and no more.
+
+The clock-tree stage also hung the clock pins of SRAMs 0 and 1 on ``clknet_leaf_26_command_clk``,
+a leaf behind the command register's clock gate: ``flow/clock_tree.tcl`` takes the nearest leaf of
+any branch. The sign-off run found it as a gate-level failure of every test; see
+`Sign-off runs <signoff.rst>`__.
+
+The ``scan_en`` net reaches 6,386 SE pins without a buffer, as in the tile (run tile-9).
 
 Sign-off
 --------

@@ -7,47 +7,61 @@ test narrows the segment's parameter interval by subdivision and interval Newton
 point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRAMs and the control
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
-**The design is not signed off.** Both levels are placed; scan insertion, clock trees, routing,
-GDS and the full `signoff` runs are still to come.
+**The design is not signed off.** Both levels are routed to GDS from the frozen RTL (commit a3dfb69).
+The whole `signoff` run of the tile gives SIGNOFF FAIL on slack and slew alone; the whole run of
+the top fails on timing, clocks, crossings and, through a clock-tree fault at two SRAMs, on its
+gate-level simulation, and its DRC had not finished. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run report, a
+review finding or a failing test.
 
-![Placed top level, run top-3](runs/ciu_top_placed.png)
+![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
 
 ## Targets and results
 
 Each figure names the run that measured it and the commit the run was made from. Flow runs are
-listed in `runs/runs.csv`, with records of the runs that decided something beside it. Placed timing
-is at the SS corner with ideal clocks, 5% derates and the specified uncertainty.
+listed in `runs/runs.csv`, with a record of each run that decided something beside it, and the
+sign-off runs in `runs/signoff.rst`. Timing is at SS for setup and at SS and FF for hold, with
+extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | -0.027 ns | tile-6 | 23de36e |
-| Top setup at SS, placed | WNS no worse than -0.055 ns at placement, 0 at sign-off | +0.016 ns | top-3 | 23de36e |
-| Top global route | no overflow | no overflow; setup -2.04 ns unrepaired (top-4), -0.35 ns after repair, whose legalization failed (top-5) | top-4, top-5 | 2d63421, 6297067 |
-| Hold at SS and FF | slack at least 0 | not measured yet (no clock tree, no hold repair) | | |
-| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 6297067 |
-| Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 6297067 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 6297067 |
-| Broadcast latency | at most 6 cycles | 5 edges from SRAM read to row 3 | top unit test, every segment | 33ab96f |
-| Narrowing step | at most 8 cycles per context | 8-stage loop, one step per context every 8 cycles (no measuring script yet) | | |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,267 after synthesis | tile-6 | 23de36e |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis | top-3 | 23de36e |
-| Utilization | tile 58%, top 52% | tile 52.5% placed (outline sized for 58% with scan flops), top 50.8% | tile-6, top-3 | 23de36e |
-| Flops per scan chain | at most 2,500 | tile 9,672 flops, 2,418 per planned chain; top 6,402 (chains not stitched yet) | tile-6, top-3 | 23de36e |
-| SLVT share | at most 25% of cells | tile 3.4%, top 0.1% | tile-6, top-3 | 23de36e |
-| Clock skew across the hierarchy | at most 100 ps | not measured yet | | |
-| Static IR drop per rail | 1% in the tile, 2% in the top | not measured yet | | |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | not measured yet | | |
+| Tile setup, signed off | slack at least 0 | -0.003 ns, 1 of 19,550 endpoints | tile-9, `signoff` | db820f7 |
+| Tile hold at FF, signed off | slack at least 0 | -0.006 ns, 2 endpoints (both modes) | tile-9, `signoff` | db820f7 |
+| Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
+| Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
+| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-9, top-8 | db820f7 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `checks/clock_skew.tcl` | db820f7 |
+| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
+| Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
+| Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
+| Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
+| Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 82,719 routed | tile-9 | db820f7 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
+| Utilization | tile 58%, top 52% | tile 57.8%, top 50.8% | tile-9, top-8, `checks/targets.py` | db820f7 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-9, top-8 | db820f7 |
+| SLVT share | at most 25% of cells | tile 1.8%, top 0.9% | tile-9, top-8, `checks/targets.py` | db820f7 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.25% on each rail; top not finished | tile-9, top-8, `signoff` | db820f7 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
+
+Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
+684.720 x 547.830 um (375,112 um2).
 
 ## Status
 
 Closed: the specification and its review, the reference model, the full RTL at N = 3, both
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
-and the flow of both levels through placement within 0.055 ns of the period.
+scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes), the
+tile's clock tree, detailed routing of both levels with no violation, GDS, the hand-off views and
+RTL freeze.
 
-Open: setup after global routing at the top (the long nets into the far columns), scan insertion,
-clock trees, detailed routing, GDS, hand-off views and every `signoff` check after placement. The tile outline
-(163.7 x 116.4 um) and the die (681.3 x 545.7 um) follow from the synthesis and are not frozen yet.
-Open items are listed in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: the top's clock structure (register tree spread,
+skew, hold), its scan port paths, the SRAM clock pins of SRAMs 0 and 1 on a gated leaf (the top's
+gate-level simulation fails on it), the unbuffered `scan_en` net at both levels, register names at
+the top that the crossing check cannot match, the tile's last 3 ps of setup and 6 ps of hold, the
+top's DRC, IR and power checks, which had not ended, and the project's flat timing and skew scripts on
+the routed levels, which were not run to the end. An ECO stage on the routed databases does not
+exist yet.
 
 ## Documents
 
@@ -82,18 +96,29 @@ Run the continuous-integration checks from the repository root:
 make ci
 ```
 
-This runs the reference model's tests, the `signoff` checks of the RTL and both testbenches, the
-tile flow through global placement, the early `signoff` checks of both levels and the floorplan
-check. It prints one line per step and ends with the count of steps passed and failed. The
-function and flow checks run side by side; a run from a clean checkout takes about 26 minutes, most
-of it the mutant draw of the top, which is over the aim of 20 minutes.
+This runs the reference model's tests, the `signoff` checks of the RTL and both testbenches with
+coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
+placement, the early `signoff` checks of both levels and the floorplan check. It prints one line per
+step and ends with the count of steps passed and failed. The function and flow checks run side by
+side; a run from a clean checkout of commit 3af189c took 29 minutes with two routing runs beside it,
+over the aim of 20 minutes, most of it the mutant draw of the top.
 
-A plain `make` runs the flow of both levels through placement, writes the tile's views for the top
-and draws the picture above. Each stage also has its own target, such as `make synth-tile`,
-`make gpl-tile`, `make place-tile`, `make synth-top` and `make place-top`. Build outputs go to
-`build/`.
+A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
+its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
+own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile/` and
+`build/ciu_top/`. The top is placed and routed on the views of the tile's global route
+(`build/ciu_tile/global_route_views/`), so that it can start while the tile is detail-routed; its
+sign-off reads the routed tile's views. Runs tile-9 and top-8 took about four and a half hours side by side
+on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Each stage has its own target, such as `make
+synth-tile`, `make place-tile`, `make route-tile`, `make tile`, `make place-top` and `make top`, and
+a stage is redone only when the content of its inputs changes.
 
-To run one level's sign-off by hand, use for example:
+`make signoff` builds both levels and then runs `checks/signoff.sh`: the whole `signoff` run of
+the tile and of the top (each counts only on SIGNOFF PASS), flat timing and clock skew across the
+hierarchy at SS and FF, utilization and SLVT share of both levels, the scan shift through all 68
+chains with a broken chain that must fail, the four-state reset simulation of the routed netlists
+with a missing reset that must fail, and the broadcast and narrowing-step check. To run one level's
+sign-off by hand, use for example:
 
 ```
 signoff run signoff/ciu_top.toml
