@@ -19,7 +19,7 @@ review finding or a failing test.
 
 Each figure names the run that measured it and the commit the run was made from. Flow runs are
 listed in `runs/runs.csv`, with a record of each run that decided something beside it, and the
-sign-off runs in `runs/signoff.rst`. Timing is at SS for setup and at SS and FF for hold, with
+sign-off runs in `runs/signoff.rst`. The commit is the one whose files rebuild the figure. Timing is at SS for setup and at SS and FF for hold, with
 extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
@@ -29,7 +29,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-9, top-8 | db820f7 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `checks/clock_skew.tcl` | db820f7 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `signoff` clocks check and the final stage's `report_clock_skew` | db820f7 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
