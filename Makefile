@@ -59,11 +59,17 @@ TOP_PLACE = PLACE_DENSITY=$(TOP_DENSITY) STRICT_CONSTRAINTS=0
 TILE_ENV = LEVEL=ciu_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) KEEP_HIERARCHY=0 $(TILE_PLACE)
 TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(TOP_PLACE) \
   TILE_LEF=$(TILE_VIEWS)/ciu_tile.lef TILE_LIB_SS=$(TILE_VIEWS)/ciu_tile_SS.lib TILE_LIB_FF=$(TILE_VIEWS)/ciu_tile_FF.lib
+# The top's clock tree matches the tiles' register latency that the views give,
+# and starts from the top's tile tree
+TILE_CLOCK_INPUTS :=
+TILE_CLOCK_START := place
+TOP_CLOCK_START := clock_tiles
+TOP_CLOCK_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.latency $(TILE_VIEWS)/ciu_tile_FF.latency
 
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: all signoff views synth-tile gpl-tile place-tile cts-tile grt-tile route-tile tile abstract-tile synth-top place-top cts-top grt-top route-top top place picture ci FORCE
+.PHONY: all signoff views synth-tile gpl-tile place-tile cts-tile grt-tile route-tile eco-tile tile abstract-tile synth-top place-top cts-top grt-top route-top eco-top top place picture ci FORCE
 
 all: tile top views picture
 
@@ -73,6 +79,7 @@ place-tile: $(TILE)/place.odb
 cts-tile: $(TILE)/clock_tree.odb
 grt-tile: $(TILE)/global_route.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 tile: $(TILE)/final.gds
 abstract-tile: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib
 synth-top: $(TOP)/synth.v
@@ -80,6 +87,7 @@ place-top: $(TOP)/place.odb
 cts-top: $(TOP)/clock_tree.odb
 grt-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 top: $(TOP)/final.gds
 views: abstract-tile $(TOP)/ciu_top.lef $(TOP)/ciu_top_SS.lib $(TOP)/ciu_top_FF.lib
 place: place-tile place-top
@@ -135,7 +143,7 @@ $(TILE)/pdn.odb: $(TILE)/pdn.sha
 $(TILE)/abstract.sha: $(TILE)/final.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $< $(TILE)/final.spef $(TILE_VIEW_SDC)
 VIEW_ENV = $(TILE_ENV) VIEW_SDC_FILE=$(TILE_VIEW_SDC)
-$(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib &: $(TILE)/abstract.sha
+$(TILE)/ciu_tile.lef $(TILE)/ciu_tile_SS.lib $(TILE)/ciu_tile_TT.lib $(TILE)/ciu_tile_FF.lib $(TILE)/ciu_tile_SS.latency $(TILE)/ciu_tile_FF.latency &: $(TILE)/abstract.sha
 	@$(call run,ciu_tile abstract at SS,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_SS.log)
 	@$(call run,ciu_tile abstract at TT,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=TT $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_TT.log)
 	@$(call run,ciu_tile abstract at FF,$(VIEW_ENV) ABSTRACT_STAGE=final VIEW_DIR=$(TILE) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl,$(TILE)/abstract_FF.log)
@@ -149,7 +157,7 @@ $(TILE)/$(1):
 	mkdir -p $$@
 $(TILE)/$(1)/abstract.sha: $(TILE)/$(2).odb FORCE | $(TILE)/$(1)
 	@$$(STAMP) $$@ $$(FLOW_DIR)/abstract.tcl $$(FLOW_DIR)/common.tcl $$< $$(TILE_VIEW_SDC)
-$(TILE)/$(1)/ciu_tile.lef $(TILE)/$(1)/ciu_tile_SS.lib $(TILE)/$(1)/ciu_tile_FF.lib &: $(TILE)/$(1)/abstract.sha
+$(TILE)/$(1)/ciu_tile.lef $(TILE)/$(1)/ciu_tile_SS.lib $(TILE)/$(1)/ciu_tile_FF.lib $(TILE)/$(1)/ciu_tile_SS.latency $(TILE)/$(1)/ciu_tile_FF.latency &: $(TILE)/$(1)/abstract.sha
 	@$$(call run,ciu_tile $(1) view at SS,$$(VIEW_ENV) ABSTRACT_STAGE=$(2) VIEW_DIR=$(TILE)/$(1) CORNER=SS $$(OPENROAD) $$(FLOW_DIR)/abstract.tcl,$(TILE)/$(1)/abstract_SS.log)
 	@$$(call run,ciu_tile $(1) view at FF,$$(VIEW_ENV) ABSTRACT_STAGE=$(2) VIEW_DIR=$(TILE)/$(1) CORNER=FF $$(OPENROAD) $$(FLOW_DIR)/abstract.tcl,$(TILE)/$(1)/abstract_FF.log)
 endef
@@ -178,6 +186,13 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl $<
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	@$(call run,ciu_top power grid,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
+
+# Top clock tree to the tile pins, ahead of the register tree
+$(TOP)/clock_tiles.sha: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/clock_tiles.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS)
+$(TOP)/clock_tiles.odb: $(TOP)/clock_tiles.sha
+	@$(call run,ciu_top tile clock tree,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/clock_tiles.tcl,$(TOP)/clock_tiles.log)
+	@grep -E '^clock_tiles:' $(TOP)/clock_tiles.log
 
 # Top views for the chip, one corner a session
 TOP_VIEW_ENV = $(TOP_ENV) VIEW_SDC_FILE=constraints/ciu_top_views.sdc ABSTRACT_STAGE=final VIEW_DIR=$(TOP)
@@ -214,10 +229,10 @@ $(1)/place.odb: $(1)/place.sha
 	@$$(call run,$(2) placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/place.tcl,$(1)/place.log)
 	@grep -E '^report:' $(1)/place.log
 
-$(1)/clock_tree.sha: $(1)/place.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/clock_tree.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/clock_tree.sha: $(1)/$$($(3)_CLOCK_START).odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/clock_tree.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_CLOCK_INPUTS)
 $(1)/clock_tree.odb: $(1)/clock_tree.sha
-	@$$(call run,$(2) clock tree,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/clock_tree.tcl,$(1)/clock_tree.log)
+	@$$(call run,$(2) clock tree,$$($(3)_ENV) CLOCK_START=$$($(3)_CLOCK_START) $$(OPENROAD) $$(FLOW_DIR)/clock_tree.tcl,$(1)/clock_tree.log)
 	@grep -E '^report:' $(1)/clock_tree.log
 
 $(1)/global_route.sha: $(1)/clock_tree.odb FORCE
@@ -232,7 +247,13 @@ $(1)/route.odb: $(1)/route.sha
 	@$$(call run,$(2) detailed route,$$($(3)_ENV) ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(FLOW_DIR)/route.tcl,$(1)/route.log)
 	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
 
-$(1)/final.sha: $(1)/route.odb FORCE
+$(1)/eco.sha: $(1)/route.odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+$(1)/eco.odb: $(1)/eco.sha
+	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py,$(1)/eco.log)
+	@grep -E '^eco(_apply)?:' $(1)/eco.log
+
+$(1)/final.sha: $(1)/eco.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/final.sha
 	@$$(call run,$(2) fill and extraction,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/final.tcl,$(1)/final.log)

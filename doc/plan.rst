@@ -348,13 +348,24 @@ Clock trees
 
 Each level's tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12``
 root), with clock wires estimated on M5. The tile's tree starts at its ``clk`` pin and drives the six
-clock gates and the free-running registers. Its insertion delay goes into the tile's Liberty views
-(``min_clock_tree_path`` and ``max_clock_tree_path``), and the top's tree builder balances its own
-registers against the tiles' pins plus that delay. The SRAM clock pins are taken off the net before
-the top's tree is built and then put on the nearest leaf buffer of the register tree, because the
-tree builder would otherwise give them a macro tree of their own and clock them far from the
-registers that address them. Hold is repaired at SS and FF together after the tree, with
-``scan_en`` left free so that the shift paths into SI are repaired too.
+clock gates and the free-running registers; the tree builder balances the gated branches against
+the free ones. The tile's views record its registers' mean clock latency from the pin at each
+corner (``ciu_tile_SS.latency`` and ``ciu_tile_FF.latency``, beside the Liberty).
+
+The top splits ``clk`` at the port into two roots, each a tree of its own: ``clk_core_root`` for
+the top's registers and 41 clock gates, and ``clk_tiles_root`` for the 16 tile clock pins. The tree
+builder leaves the tiles' latency out of its balance (``-no_insertion_delay``). A chain of
+``BUFx4`` delay buffers then goes in front of the earlier root, one buffer at a time, until the
+top's mean register arrival at SS is within one buffer's delay of the tile pins' mean arrival plus
+the tiles' register latency, so that the top's registers and the tiles' registers are clocked
+together. The clock-tree log prints both arrivals at SS and FF.
+
+The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
+leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder
+would otherwise give them a macro tree of their own and clock them far from the registers that
+address them. Hold is repaired at SS and FF together after the tree, with ``scan_en`` left free so
+that the shift paths into SI are repaired too; placement leaves ``scan_en`` free as well, so that
+its net gets a buffer tree.
 
 Floorplan
 ---------

@@ -20,6 +20,16 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# The registers' mean clock latency from the clock pin, which the top's
+# clock tree adds to its arrival at the pin
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set latency [mean_clock_arrival clk]
+set handle [open $view_dir/${level}_$corner.latency w]
+puts $handle [format %.1f $latency]
+close $handle
+puts [format "abstract: mean register clock latency %.1f ps at $corner" $latency]
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 puts "abstract: wrote $view_dir/${level}_$corner.lib"
 

@@ -1,8 +1,15 @@
 # Clock tree and hold repair
+#
+# Both levels: one register tree for clk, built by the tree builder with the
+# clock gates, and the SRAM clock pins hung on leaves of its ungated part.
+# The top starts from its tile tree (flow/clock_tiles.tcl) and delays the
+# root of one of the two trees until the top's registers are clocked when the
+# tiles' registers are: at the tile pins' arrival plus the tiles' own mean
+# register latency, which the tile views give (ciu_tile_CORNER.latency).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage_corners place
+load_stage_corners $::env(CLOCK_START)
 
 read_constraints
 set_parasitics
@@ -13,23 +20,105 @@ set block [ord::get_db_block]
 # more than twice what M5 has.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the net, so that the tree builder does not
-# put them on a macro tree of their own
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
+# Take the clock pins of a master off their net
+proc detach_clock_pins {master_pattern pin_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm $pin_name]
+      lappend pins $iterm
+      $iterm disconnect
+    }
   }
+  return $pins
 }
 
-# Build the tree from LVT buffers
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+# Take the SRAM clock pins off the net, so that the tree builder does not put
+# them on a macro tree of their own
+set sram_clock_pins [detach_clock_pins fakeram* clk]
 
-# Hang each SRAM clock pin on the nearest leaf buffer of the register tree
-proc nearest_leaf_net {iterm} {
+# The top keeps its tile tree out of the tree builder's sight: the tile root
+# comes off the port while the register tree is built, under a root of its
+# own, clk_core_root, in front of which a delay chain can go
+set clock_net [$block findNet clk]
+if {$level eq "ciu_top"} {
+  set tile_root [$block findInst clk_tiles_root]
+  if {$tile_root eq "NULL"} {
+    error "clock_tree: no clk_tiles_root in the tile tree's database"
+  }
+  [$tile_root findITerm A] disconnect
+  set core_net [odb::dbNet_create $block clk_core]
+  $core_net setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $core_net
+  }
+  set core_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_core_root]
+  $core_root setLocation {*}[$tile_root getLocation]
+  $core_root setPlacementStatus PLACED
+  [$core_root findITerm A] connect $clock_net
+  [$core_root findITerm Y] connect $core_net
+  global_connect
+}
+
+# Build the trees from LVT buffers. The tree builder balances the gated
+# branches against the free ones.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The tile tree joins the port again
+if {$level eq "ciu_top"} {
+  if {[[$core_root findITerm A] getNet] eq "NULL"} {
+    [$core_root findITerm A] connect $clock_net
+    puts "clock_tree: clk_core_root/A reconnected to the clock port"
+  }
+  [$tile_root findITerm A] connect $clock_net
+  set tile_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ciu_tile"} {
+      lappend tile_clock_pins [$inst findITerm clk]
+    }
+  }
+  foreach root [list $core_root $tile_root] {
+    puts "clock_tree: [$root getName]/A on [[[$root findITerm A] getNet] getName]"
+  }
+
+  # Long wires of the tile tree
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
+# A clock net is gated when a clock gate lies between it and the port
+proc is_gated {net} {
+  for {set depth 0} {$depth < 400} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock_tree: [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      error "clock_tree: [$net getName] is driven by $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock_tree: no port within 400 levels above [$net getName]"
+}
+
+# The nearest leaf buffer of the register tree whose branch no clock gate
+# cuts off
+proc nearest_ungated_leaf {iterm} {
   set block [ord::get_db_block]
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -40,8 +129,7 @@ proc nearest_leaf_net {iterm} {
     if {![string match clkbuf* [$inst getName]]} {
       continue
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
+    set net [[$inst findITerm Y] getNet]
     set leaf 0
     foreach sink [$net getITerms] {
       if {[string match *DF* [[[$sink getInst] getMaster] getName]]} {
@@ -49,7 +137,7 @@ proc nearest_leaf_net {iterm} {
         break
       }
     }
-    if {!$leaf} {
+    if {!$leaf || [is_gated $net]} {
       continue
     }
     set box [$inst getBBox]
@@ -62,22 +150,114 @@ proc nearest_leaf_net {iterm} {
   return $best_net
 }
 foreach iterm $sram_clock_pins {
-  set net [nearest_leaf_net $iterm]
+  set net [nearest_ungated_leaf $iterm]
   if {$net eq "NULL"} {
-    error "clock_tree: no leaf buffer for [[$iterm getInst] getName]"
+    error "clock_tree: no ungated leaf buffer for [[$iterm getInst] getName]"
   }
   $iterm connect $net
   puts "clock_tree: [[$iterm getInst] getName]/clk on [$net getName]"
 }
 
-# Legalize the tree buffers
-detailed_placement
-estimate_parasitics -placement
-
 # Port budgets follow the tree, so read the constraints again
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at the tiles' pins, in ps at one corner
+proc mean_tile_pin_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $pins {
+    set pin [sta::find_pin [[$iterm getInst] getName]/clk]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk $corner]} {
+      error "clock_tree: no arrival of clk at [get_full_name $pin] at $corner: $arrivals"
+    }
+    set sum [expr {$sum + [dict get $arrivals clk $corner]}]
+  }
+  return [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
+}
+
+# Top: delay the early tree's root by a chain of buffers until the top's
+# registers are clocked within one buffer's delay of the tiles' registers,
+# judged at SS, where setup binds
+proc tile_latency {corner} {
+  set file [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]
+  set handle [open $file]
+  set value [string trim [read $handle]]
+  close $handle
+  return $value
+}
+proc clock_offset {tile_pins corner} {
+  set registers [mean_clock_arrival clk $corner]
+  set tiles [expr {[mean_tile_pin_arrival $tile_pins $corner] + [tile_latency $corner]}]
+  return [list $registers $tiles [expr {$registers - $tiles}]]
+}
+proc delay_root {root_inst index} {
+  set block [ord::get_db_block]
+  set input [$root_inst findITerm A]
+  set upstream [$input getNet]
+  set name clk_delay_$index
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation {*}[$root_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  global_connect
+  return $buffer
+}
+if {$level eq "ciu_top"} {
+  set first [clock_offset $tile_clock_pins SS]
+  puts [format "clock_tree: at SS registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}$first]
+  set early [expr {[lindex $first 2] > 0 ? $tile_root : $core_root}]
+  set previous [expr {abs([lindex $first 2])}]
+  set converged 0
+  for {set index 0} {$index < 80} {incr index} {
+    set early [delay_root $early $index]
+    estimate_parasitics -placement
+    set offset [clock_offset $tile_clock_pins SS]
+    set remaining [expr {abs([lindex $offset 2])}]
+    if {[lindex $offset 2] * [lindex $first 2] > 0} {
+      set previous $remaining
+      continue
+    }
+    # The offset changed sign: keep the last buffer only if it brought the
+    # two closer
+    if {$remaining > $previous} {
+      set upstream [[$early findITerm A] getNet]
+      set downstream [[$early findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$downstream getITerms] {
+        if {[$iterm getInst] ne $early} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $early
+      odb::dbNet_destroy $downstream
+      foreach iterm $loads {
+        $iterm connect $upstream
+      }
+      estimate_parasitics -placement
+    }
+    set converged 1
+    break
+  }
+  if {!$converged} {
+    error "clock_tree: 80 delay buffers did not bring the two trees together"
+  }
+  foreach corner {SS FF} {
+    puts [format "clock_tree: at $corner registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}[clock_offset $tile_clock_pins $corner]]
+  }
+}
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
 
 # Leave scan_en free, so that the shift paths into the SI pins get hold
 # repair as well. Sign-off times each mode with its own case analysis.

@@ -114,3 +114,15 @@ proc set_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Constraints once the clock tree is built: propagated clocks, and scan_en
+# left free so that repair sees the shift paths too
+proc read_tree_constraints {} {
+  global dont_use_cells
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_parasitics
+  set_dont_use $dont_use_cells
+}

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage_corners route
+load_stage_corners eco
 
 # Fill the gaps in the rows, each with cells of its neighbours' implant
 set fill_cells {}

@@ -4,12 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 load_stage_corners clock_tree
 
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_parasitics
-set_dont_use $dont_use_cells
+read_tree_constraints
 
 # Leave a quarter of every layer's tracks to the detailed router in the
 # tile. At the top that left 2 overflows on M6 after 50 extra iterations of
@@ -34,17 +29,30 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/global_route_unrepaired_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/global_route_unrepaired_hold.rpt
 
-# Repair the tile with routed parasitics, then route again. Incremental
-# routing during repair_design stalled the tile for over 20 minutes, so the
-# repair works on the routed estimate and the route is redone after it. The
-# top is routed as placed: its repair with routed parasitics had not ended
-# after 35 minutes (run top-6).
+# Repair with routed parasitics, then route again. Incremental routing
+# during repair_design stalled the tile for over 20 minutes, so the repair
+# works on the routed estimate and the route is redone after it.
+# The margins cover what the extracted wires took from the routed estimate
+# in run tile-9: 4 ps of setup, and 12 ps of hold on two input ports. A hold
+# margin of 25 ps put 8,036 endpoints under repair, so the few misses left
+# after extraction go to the ECO stage.
 if {$level eq "ciu_tile"} {
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 15
   detailed_placement
   global_connect
   global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt
+} else {
+  # The top's long wires run along the channels between the tile rows, and
+  # placement's estimate missed their detours: run top-8 routed the scan
+  # wires to the far tiles unrepaired, with slews up to 1.8 ns. Repeaters
+  # that land over a tile move to the nearest channel, at most 100 um away.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  detailed_placement -max_displacement {100 100}
+  global_connect
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt {*}$congestion_option
 }
 
 check_supplies 0

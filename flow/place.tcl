@@ -8,6 +8,12 @@ read_constraints
 set_parasitics
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_SL]
+
+# Leave scan_en free, so that buffer_ports gives it a buffer and
+# repair_design a tree: under its case analysis both skip the net, which
+# left 9,824 SE pins of run tile-9 at up to 355 ns of slew. Sign-off times
+# each mode with its own case analysis.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Put a buffer at every port, so that ports see one cell and the scan

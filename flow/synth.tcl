@@ -42,6 +42,37 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $level {*}$flatten_option -noabc -run fine:
 opt -purge
 
+# The top names each flop after the register bit it drives, so that the
+# crossings check finds its synchronizers and held registers by name after
+# layout; the purge after mapping otherwise leaves only numbered names.
+# Brackets become underscores (config_hold[3] is config_hold_3_): the SPEF
+# that OpenROAD writes escapes them in instance names, and reading it back
+# left the pins of 1,918 such flops of run tile-10 without parasitics. The
+# tile keeps numbered names, as it has no crossing to name: with the names,
+# the rtl check of run tile-10 found 120 flops whose next state differs from
+# the RTL register of the same name, while equiv proved the layout equal to
+# the synthesized netlist and the check had passed on numbered names (run
+# tile-9), so a flop named after a wire it drives is not always the RTL's
+# register of that name.
+if {$keep_hierarchy} {
+  yosys rename -wire -move-to-cell t:\$_*DFF*
+  tee -q -o $build_dir/flop_names.txt select -list t:\$_*DFF*
+  set handle [open $build_dir/flop_names.txt]
+  set flop_names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach entry $flop_names {
+    set slash [string last / $entry]
+    set module [string range $entry 0 [expr {$slash - 1}]]
+    set cell [string range $entry [expr {$slash + 1}] end]
+    if {[string first \[ $cell] < 0} {
+      continue
+    }
+    yosys cd $module
+    yosys rename $cell [string map {\[ _ \] _} $cell]
+    yosys cd
+  }
+}
+
 # Map flops to DFFHQN, whose scan twin is SDFH
 set dont_use_options {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*} {

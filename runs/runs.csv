@@ -60,3 +60,10 @@ top-8,2026-12-22,3af189c,ciu_top,clock_tree,-0.239,-5.284,0.003,,,4459.5,55.7,28
 top-8,2026-12-22,3af189c,ciu_top,global_route,-0.772,-111.689,-0.223,0,,4459.5,55.7,28985,no overflow at adjustment 0.15; not repaired with routed wires
 top-8,2026-12-22,3af189c,ciu_top,route,,,,0,0,4459.5,55.7,28985,"8 iterations, 149 min on 8 threads, peak 12.3 GB; 696671 um, 400017 vias"
 top-8,2026-12-22,db820f7,ciu_top,final,-0.784,-49.057,-0.173,,,4459.5,55.7,28985,extracted; scan_in paths and top register tree spread
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,synth,,,,,,9267.9,,71419,"flops named after their register bits; 9772 flops, 6 clock gates"
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,global_place,-0.205,-135.890,-0.010,,,10454.9,54.8,77105,
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,place,0.003,0.000,0.011,,,10646.0,55.8,78537,scan_en free during repair_design: 234 buffers in 10 nets
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,clock_tree,0.006,0.000,0.015,,,11189.2,58.7,83961,
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,global_route,0.004,0.000,0.012,0,,11238.0,58.9,84506,repair margins 10 ps setup and 15 ps hold; 596686 um
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,route,,,,0,0,11238.0,58.9,84506,"44 min on 8 threads, peak 24.0 GB; 461259 um, 894731 vias"
+tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,final,0.012,0.000,0.005,,,11238.0,58.9,84506,"ECO: one LVT to SLVT swap; 1918 nets without full parasitics after the SPEF round trip (bracket names)"

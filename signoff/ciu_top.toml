@@ -40,16 +40,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis; the RTL ties scan_out low"
 
-# Configuration words, held from request to acknowledge
+# Configuration words, held from request to acknowledge. Synthesis names
+# each bit's flop after the register with underscores for the brackets
+# (config_hold_3_), hence the wildcard.
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc.config_hold"]
+from = ["u_config_cdc.config_hold_*"]
 reason = "held stable while the request is high; clk takes them on the synchronized request"
 
 # Counter select into clk and snapshot back into hclk
 [[crossing]]
 scheme = "qualified"
-from = ["u_counter_cdc.select_hold", "u_counter_cdc.snapshot"]
+from = ["u_counter_cdc.select_hold_*", "u_counter_cdc.snapshot_*"]
 reason = "held through the four-phase snapshot handshake; taken on the synchronized request in clk and the synchronized acknowledge in hclk"
 
 # Four-phase request and acknowledge levels

@@ -1,0 +1,74 @@
+# Timing ECO on the routed database
+#
+# Times the routed level on wires extracted with the kit's rules, at SS and
+# FF, and chooses threshold-flavor swaps for the setup misses, which leave
+# every wire in place. This session only writes the swaps to eco_swaps.txt:
+# the swaps that the repair makes here also drop the wires of the cells'
+# nets (four nets of run tile-10 came out open), so flow/eco_apply.py makes
+# them on the routed database in a session of its own.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_stage_corners route
+set block [ord::get_db_block]
+
+read_tree_constraints
+
+# Extracted wires, as the final stage extracts them
+proc extract {} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
+extract
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_before_hold.rpt
+
+set swaps_file [open $build_dir/eco_swaps.txt w]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing to repair"
+  close $swaps_file
+  return
+}
+
+# Swap threshold flavors only: LVT and SLVT cells share their layout but
+# for the implant, so the routed wires can stay as they are. A first form of
+# this stage that resized and buffered, with incremental global routing and
+# a detailed route of the touched nets, broke the connectivity of thousands
+# of routed nets (checkConnectivity, run tile-10).
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# Cell swaps mark their nets for the global router, which must be set up
+# first or the swap crashes (run tile-10); no net is routed again
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: $name is a new cell"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    if {[string map {_ASAP7_75t_SL _ASAP7_75t_L} $new] ne [string map {_ASAP7_75t_SL _ASAP7_75t_L} $old]} {
+      error "eco: $name changed from $old to $new, more than its flavor"
+    }
+    incr swapped
+    puts "eco: $name $old to $new"
+    puts $swaps_file "$name $new"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "eco: the cell count changed"
+}
+puts "eco: $swapped cells swapped to another threshold flavor"
+close $swaps_file
+puts [format "eco: estimated after the swaps, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
