@@ -352,13 +352,20 @@ clock gates and the free-running registers; the tree builder balances the gated 
 the free ones. The tile's views record its registers' mean clock latency from the pin at each
 corner (``ciu_tile_SS.latency`` and ``ciu_tile_FF.latency``, beside the Liberty).
 
-The top splits ``clk`` at the port into two roots, each a tree of its own: ``clk_core_root`` for
-the top's registers and 41 clock gates, and ``clk_tiles_root`` for the 16 tile clock pins. The tree
-builder leaves the tiles' latency out of its balance (``-no_insertion_delay``). A chain of
-``BUFx4`` delay buffers then goes in front of the earlier root, one buffer at a time, until the
-top's mean register arrival at SS is within one buffer's delay of the tile pins' mean arrival plus
-the tiles' register latency, so that the top's registers and the tiles' registers are clocked
-together. The clock-tree log prints both arrivals at SS and FF.
+The top builds two trees from the ``clk`` port. A stage of its own (``flow/clock_tiles.tcl``) puts
+two root buffers on the port, ``clk_core_root`` in front of the top's registers and 41 clock gates
+and ``clk_tiles_root`` in front of the 16 tile clock pins, and has the tree builder buffer the tile
+net alone, with its buffers kept off the tiles, while the core root is off the port. Each tile pin
+that is early then gets ``BUFx2`` delay buffers in front of it, one a round, legalized and timed
+again each round, until every pin is within 8 ps of the latest at SS. The tree builder runs once a
+session, so the clock-tree stage builds the core tree with the tile root off the port and the
+gated branches balanced, and puts the tile root back. A chain of ``BUFx4`` delay buffers then goes
+in front of the earlier root, one buffer at a time, until the top's mean register arrival at SS is
+within one buffer's delay of the tile pins' mean arrival plus the tiles' register latency, so that
+the top's registers and the tiles' registers are clocked together on average. The clock-tree log
+prints both arrivals at SS and FF. Pins are moved with ``insert_buffer``, ``connect_pin`` and
+``disconnect_pin``, which keep the timing graph in step with the database. Run top-9 met the match
+at SS but not at FF, where the two stay 122 ps apart; see its record.
 
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder

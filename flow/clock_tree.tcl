@@ -38,27 +38,25 @@ proc detach_clock_pins {master_pattern pin_name} {
 set sram_clock_pins [detach_clock_pins fakeram* clk]
 
 # The top keeps its tile tree out of the tree builder's sight: the tile root
-# comes off the port while the register tree is built, under a root of its
-# own, clk_core_root, in front of which a delay chain can go
+# comes off the port while the tree of clk_core_root, the root of the top's
+# registers and clock gates, is built. Both roots come from the tile-tree
+# stage; the timing graph's own commands move the pins, since pins moved
+# through the database alone stayed on their old net in the timing graph.
 set clock_net [$block findNet clk]
 if {$level eq "ciu_top"} {
-  set tile_root [$block findInst clk_tiles_root]
-  if {$tile_root eq "NULL"} {
-    error "clock_tree: no clk_tiles_root in the tile tree's database"
+  set tile_root NULL
+  set core_root NULL
+  foreach inst [$block getInsts] {
+    if {[string match clk_tiles_root* [$inst getName]]} {
+      set tile_root $inst
+    } elseif {[string match clk_core_root* [$inst getName]]} {
+      set core_root $inst
+    }
   }
-  [$tile_root findITerm A] disconnect
-  set core_net [odb::dbNet_create $block clk_core]
-  $core_net setSigType CLOCK
-  foreach iterm [$clock_net getITerms] {
-    $iterm disconnect
-    $iterm connect $core_net
+  if {$tile_root eq "NULL" || $core_root eq "NULL"} {
+    error "clock_tree: no clk_tiles_root or clk_core_root in the tile-tree stage's database"
   }
-  set core_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_core_root]
-  $core_root setLocation {*}[$tile_root getLocation]
-  $core_root setPlacementStatus PLACED
-  [$core_root findITerm A] connect $clock_net
-  [$core_root findITerm Y] connect $core_net
-  global_connect
+  disconnect_pin clk [get_pins [$tile_root getName]/A]
 }
 
 # Build the trees from LVT buffers. The tree builder balances the gated
@@ -69,10 +67,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_
 # The tile tree joins the port again
 if {$level eq "ciu_top"} {
   if {[[$core_root findITerm A] getNet] eq "NULL"} {
-    [$core_root findITerm A] connect $clock_net
-    puts "clock_tree: clk_core_root/A reconnected to the clock port"
+    connect_pin clk [get_pins [$core_root getName]/A]
+    puts "clock_tree: [$core_root getName]/A reconnected to the clock port"
   }
-  [$tile_root findITerm A] connect $clock_net
+  connect_pin clk [get_pins [$tile_root getName]/A]
   set tile_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ciu_tile"} {
@@ -83,17 +81,15 @@ if {$level eq "ciu_top"} {
     puts "clock_tree: [$root getName]/A on [[[$root findITerm A] getNet] getName]"
   }
 
-  # Long wires of the tile tree
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  repair_clock_nets
 }
 
-# A clock net is gated when a clock gate lies between it and the port
-proc is_gated {net} {
+# The clock port that a clock net comes from through buffers alone, or
+# "gated" where a clock gate lies between them
+proc clock_source {net} {
   for {set depth 0} {$depth < 400} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
     }
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -106,7 +102,10 @@ proc is_gated {net} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return 1
+      if {![info exists ::gated_example]} {
+        set ::gated_example "[$net getName] behind [$driver getName] ($master)"
+      }
+      return gated
     }
     if {![string match BUF* $master] && ![string match INV* $master]} {
       error "clock_tree: [$net getName] is driven by $master"
@@ -116,8 +115,9 @@ proc is_gated {net} {
   error "clock_tree: no port within 400 levels above [$net getName]"
 }
 
-# The nearest leaf buffer of the register tree whose branch no clock gate
-# cuts off
+# The nearest leaf buffer of the clk register tree whose branch no clock
+# gate cuts off; run top-9 first hung all four SRAMs on a leaf of the hclk
+# tree
 proc nearest_ungated_leaf {iterm} {
   set block [ord::get_db_block]
   set pin_box [$iterm getBBox]
@@ -126,18 +126,26 @@ proc nearest_ungated_leaf {iterm} {
   set best_net NULL
   set best_distance 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     set leaf 0
     foreach sink [$net getITerms] {
-      if {[string match *DF* [[[$sink getInst] getMaster] getName]]} {
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
         set leaf 1
         break
       }
     }
-    if {!$leaf || [is_gated $net]} {
+    if {!$leaf} {
+      continue
+    }
+    set source [clock_source $net]
+    dict incr ::leaf_sources $source
+    if {$source ne "clk"} {
       continue
     }
     set box [$inst getBBox]
@@ -149,10 +157,11 @@ proc nearest_ungated_leaf {iterm} {
   }
   return $best_net
 }
+set ::leaf_sources {}
 foreach iterm $sram_clock_pins {
   set net [nearest_ungated_leaf $iterm]
   if {$net eq "NULL"} {
-    error "clock_tree: no ungated leaf buffer for [[$iterm getInst] getName]"
+    error "clock_tree: no ungated leaf buffer of clk for [[$iterm getInst] getName]; leaves by source: $::leaf_sources; a gated one: [expr {[info exists ::gated_example] ? $::gated_example : {none}}]"
   }
   $iterm connect $net
   puts "clock_tree: [[$iterm getInst] getName]/clk on [$net getName]"
@@ -195,21 +204,16 @@ proc clock_offset {tile_pins corner} {
   return [list $registers $tiles [expr {$registers - $tiles}]]
 }
 proc delay_root {root_inst index} {
+  # insert_buffer keeps the timing graph up to date; buffers made through
+  # the database alone left the arrivals unchanged
   set block [ord::get_db_block]
-  set input [$root_inst findITerm A]
-  set upstream [$input getNet]
-  set name clk_delay_$index
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  $buffer setLocation {*}[$root_inst getLocation]
-  $buffer setPlacementStatus PLACED
-  $input disconnect
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
-  $input connect $net
+  set location [$root_inst getLocation]
+  set units [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$root_inst getName]/A] \
+    -buffer_name clk_delay_$index -net_name clk_delay_${index}_net \
+    -location [list [expr {double([lindex $location 0]) / $units}] [expr {double([lindex $location 1]) / $units}]]]
   global_connect
-  return $buffer
+  return [$block findInst [get_full_name $buffer]]
 }
 if {$level eq "ciu_top"} {
   set first [clock_offset $tile_clock_pins SS]
@@ -218,9 +222,10 @@ if {$level eq "ciu_top"} {
   set previous [expr {abs([lindex $first 2])}]
   set converged 0
   for {set index 0} {$index < 80} {incr index} {
-    set early [delay_root $early $index]
+    set last [delay_root $early $index]
     estimate_parasitics -placement
     set offset [clock_offset $tile_clock_pins SS]
+    puts [format "clock_tree: delay buffer $index before [$early getName]: registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}$offset]
     set remaining [expr {abs([lindex $offset 2])}]
     if {[lindex $offset 2] * [lindex $first 2] > 0} {
       set previous $remaining
@@ -229,19 +234,12 @@ if {$level eq "ciu_top"} {
     # The offset changed sign: keep the last buffer only if it brought the
     # two closer
     if {$remaining > $previous} {
-      set upstream [[$early findITerm A] getNet]
-      set downstream [[$early findITerm Y] getNet]
-      set loads {}
-      foreach iterm [$downstream getITerms] {
-        if {[$iterm getInst] ne $early} {
-          lappend loads $iterm
-        }
+      # remove_buffers strips every buffer when its argument matches
+      # nothing, so name the one buffer that exists
+      if {$last eq "NULL" || [llength [get_cells [$last getName]]] != 1} {
+        error "clock_tree: the last delay buffer is missing"
       }
-      odb::dbInst_destroy $early
-      odb::dbNet_destroy $downstream
-      foreach iterm $loads {
-        $iterm connect $upstream
-      }
+      remove_buffers [get_cells [$last getName]]
       estimate_parasitics -placement
     }
     set converged 1

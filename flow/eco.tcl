@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 #
 # Times the routed level on wires extracted with the kit's rules, at SS and
-# FF, and chooses threshold-flavor swaps for the setup misses, which leave
+# FF, and chooses threshold-flavor swaps for the setup and slew misses, which leave
 # every wire in place. This session only writes the swaps to eco_swaps.txt:
 # the swaps that the repair makes here also drop the wires of the cells'
 # nets (four nets of run tile-10 came out open), so flow/eco_apply.py makes
@@ -30,11 +30,6 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/eco_bef
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_before_hold.rpt
 
 set swaps_file [open $build_dir/eco_swaps.txt w]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: nothing to repair"
-  close $swaps_file
-  return
-}
 
 # Swap threshold flavors only: LVT and SLVT cells share their layout but
 # for the implant, so the routed wires can stay as they are. A first form of
@@ -49,6 +44,40 @@ foreach inst [$block getInsts] {
 # first or the swap crashes (run tile-10); no net is routed again
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+
+# Slew: the LVT driver of each net with a pin over its slew limit takes the
+# SLVT flavor, whose stronger drive sharpens the edge (run tile-11 had 47
+# pins up to 0.355 ns against 0.32 ns, most on one 90-load net); three
+# rounds at most
+proc slew_violations {} {
+  set text [capture {report_check_types -max_slew -violators}]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set violations [slew_violations]
+  puts "eco: slew round $round, [llength $violations] pins over the limit"
+  set drivers {}
+  foreach pin $violations {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[string match *_ASAP7_75t_L $master]} {
+      replace_cell [get_cells $name] [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -71,4 +100,4 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts "eco: $swapped cells swapped to another threshold flavor"
 close $swaps_file
-puts [format "eco: estimated after the swaps, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: estimated after the swaps, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [slew_violations]]]

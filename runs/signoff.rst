@@ -1,9 +1,61 @@
 Sign-off runs
 =============
 
-The whole ``signoff run`` of each level, with ``--record``, on the databases of runs tile-9 and
-top-8 and the configuration of commit db820f7. ``runs/signoff.csv`` holds the figures that the runs
-recorded. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
+that the last run recorded (run tile-11). The tile's runs tile-10 and tile-11 are on the flow of the
+commits that record them; the earlier runs tile-9 and top-8 are on the configuration of commit
+db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Tile, run tile-11
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 8 --record`` on the final database of run tile-11, with the
+ECO's slew swaps. A first run on the same routing, before those swaps, had run beside the ECO's
+second pass, which replaced the database under it; its figures are not used.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+design       PASS    14 of 14
+structure    PASS    6 of 6
+bench        PASS    8 of 8
+coverage     PASS    3 of 3
+equiv        PASS    5 of 5
+crossings    PASS    2 of 2
+placement    PASS    4 of 4
+size         PASS    2 of 2
+grid         PASS    7 of 7
+parasitics   PASS    3 of 3
+corners      PASS    11 of 11
+lvs          PASS    7 of 7
+power        PASS    3 of 3
+routing      PASS    6 of 6
+exceptions   PASS    3 of 3
+constrained  PASS    19 of 19
+clocks       PASS    10 of 10
+sdc          PASS    20 of 20
+slack        PASS    30 of 30
+electrical   FAIL    slew: 38 pins over 0.32 ns at SS (up to 0.347 ns), 39 at TT, 44 at FF (up to
+                     0.376 ns), both modes, nearly all on the 90 loads of ``net14002``
+ir           PASS    2 of 2
+===========  ======  ===============================================================================
+
+The checks gatesim, mutants, rtl and drc had not ended when this table was written.
+
+Tile, run tile-10
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 8 --record`` ran twice, once on the first form of the ECO
+(swaps in the timing session) and once after the ECO was moved to a session of its own. The first
+run failed lvs (four nets opened by the swaps) and passed gatesim; the second passed lvs, drc and
+routing. Both passed lock, placement, size, structure, design, grid, equiv, crossings, corners,
+coverage, bench, exceptions, constrained, clocks and sdc; in both, slack and electrical failed only
+on the pending rows of run tile-9, which then matched nothing. Both failed parasitics (1,918 nets:
+flops named with brackets lose their pins' parasitics in the SPEF round trip), and power and ir
+stopped on the same SPEF; the second failed rtl (120 named flops differ from the RTL registers of
+the same names). The run record, `Tile run 10 <tile-10.rst>`__, gives the causes; run tile-11
+carries the fixes.
 
 Tile, run tile-9
 ----------------

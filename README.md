@@ -7,11 +7,13 @@ test narrows the segment's parameter interval by subdivision and interval Newton
 point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRAMs and the control
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
-**The design is not signed off.** Both levels are routed to GDS from the frozen RTL (commit a3dfb69).
-The whole `signoff` run of the tile gives SIGNOFF FAIL on slack and slew alone; the whole run of
-the top fails on timing, clocks, crossings and, through a clock-tree fault at two SRAMs, on its
-gate-level simulation, and its DRC had not finished. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run report, a
-review finding or a failing test.
+**The design is not signed off.** The tile is routed to GDS from the frozen RTL (commit a3dfb69) in
+run tile-11, and its whole `signoff` run fails on slew alone (38 pins of one net a little over the
+limit), which stands in `signoff/pending`. The top's last routed run is top-8, whose whole `signoff`
+run fails on timing, clocks, crossings and, through a clock-tree fault at two SRAMs, on its
+gate-level simulation. Run top-9 tried the top's new clock structure of two trees up to global
+routing; it is not routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
+change needs a reason from a run report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
 
@@ -24,11 +26,11 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | -0.003 ns, 1 of 19,550 endpoints | tile-9, `signoff` | db820f7 |
-| Tile hold at FF, signed off | slack at least 0 | -0.006 ns, 2 endpoints (both modes) | tile-9, `signoff` | db820f7 |
+| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-11, `signoff` | this commit |
+| Tile hold, signed off | slack at least 0 | +0.006 ns | tile-11, `signoff` | this commit |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-9, top-8 | db820f7 |
+| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-11, top-8 | this commit, db820f7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `signoff` clocks check and the final stage's `report_clock_skew` | db820f7 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
@@ -36,11 +38,11 @@ extracted wires, 5% derates and the specified uncertainty.
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 82,719 routed | tile-9 | db820f7 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,003 routed | tile-11 | this commit |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
-| Utilization | tile 58%, top 52% | tile 57.8%, top 50.8% | tile-9, top-8, `checks/targets.py` | db820f7 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-9, top-8 | db820f7 |
-| SLVT share | at most 25% of cells | tile 1.8%, top 0.9% | tile-9, top-8, `checks/targets.py` | db820f7 |
+| Utilization | tile 58%, top 52% | tile 58.7%, over the target (`checks/targets.py` fails it); top 50.8% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-11, top-8 | this commit, db820f7 |
+| SLVT share | at most 25% of cells | tile 1.9%, top 0.9% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.25% on each rail; top not finished | tile-9, top-8, `signoff` | db820f7 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
 
@@ -51,17 +53,18 @@ Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and
 
 Closed: the specification and its review, the reference model, the full RTL at N = 3, both
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
-scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes), the
-tile's clock tree, detailed routing of both levels with no violation, GDS, the hand-off views and
-RTL freeze.
+scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes on runs
+tile-9 and top-8), the tile's clock tree and the buffer tree of its `scan_en`, detailed routing of
+both levels with no violation, GDS, the hand-off views, RTL freeze, and the tile's setup and hold at
+sign-off (run tile-11, after a threshold-swap ECO on the routed database).
 
-Open, each with its figure in `signoff/pending`: the top's clock structure (register tree spread,
-skew, hold), its scan port paths, the SRAM clock pins of SRAMs 0 and 1 on a gated leaf (the top's
-gate-level simulation fails on it), the unbuffered `scan_en` net at both levels, register names at
-the top that the crossing check cannot match, the tile's last 3 ps of setup and 6 ps of hold, the
-top's DRC, IR and power checks, which had not ended, and the project's flat timing and skew scripts on
-the routed levels, which were not run to the end. An ECO stage on the routed databases does not
-exist yet.
+Open, each with its figure in `signoff/pending`: the tile's last slew misses on one 90-load net;
+the top's clock structure, which run top-9 matched to the tiles at SS but not at FF (122 ps apart)
+and whose register tree spreads by 260 ps; the top's routing, sign-off and views on that structure
+(the last routed top is run top-8, on the older flow); the top's DRC, IR and power checks, which
+had not ended on run top-8; and the project's flat timing and skew scripts on the routed levels.
+The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en` net and the register
+names for the crossing check are in the top's flow now, but no routed top carries them yet.
 
 ## Documents
 
@@ -109,8 +112,12 @@ own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile
 `build/ciu_top/`. The top is placed and routed on the views of the tile's global route
 (`build/ciu_tile/global_route_views/`), so that it can start while the tile is detail-routed; its
 sign-off reads the routed tile's views. Runs tile-9 and top-8 took about four and a half hours side by side
-on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Each stage has its own target, such as `make
-synth-tile`, `make place-tile`, `make route-tile`, `make tile`, `make place-top` and `make top`, and
+on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Between
+detailed routing and fill, a timing ECO stage (`flow/eco.tcl`, `flow/eco_apply.py`) times the routed
+level on extracted wires and repairs setup by threshold-flavor swaps alone, which leave every wire in
+place. The top builds its tile clock tree in a stage of its own (`flow/clock_tiles.tcl`) ahead of the
+register tree. Each stage has its own target, such as `make synth-tile`, `make place-tile`,
+`make route-tile`, `make eco-tile`, `make tile`, `make place-top`, `make cts-top` and `make top`, and
 a stage is redone only when the content of its inputs changes.
 
 `make signoff` builds both levels and then runs `checks/signoff.sh`: the whole `signoff` run of
