@@ -10,8 +10,10 @@ Tile, run tile-11
 -----------------
 
 ``signoff run signoff/ciu_tile.toml -j 8 --record`` on the final database of run tile-11, with the
-ECO's slew swaps. A first run on the same routing, before those swaps, had run beside the ECO's
-second pass, which replaced the database under it; its figures are not used.
+ECO's slew swaps, ended ``SIGNOFF FAIL ciu_tile (not signed off): 25 passed; failed: electrical``
+in 1,283 s. With the slew row in ``signoff/pending``, ``signoff run signoff/ciu_tile.toml --only
+electrical`` gives OPEN. A first run on the same routing, before those swaps, had run beside the
+ECO's second pass, which replaced the database under it; its figures are not used.
 
 ===========  ======  ===============================================================================
 Check        Result  Figure
@@ -35,13 +37,18 @@ exceptions   PASS    3 of 3
 constrained  PASS    19 of 19
 clocks       PASS    10 of 10
 sdc          PASS    20 of 20
-slack        PASS    30 of 30
+slack        PASS    30 of 30: setup +0.011 ns, hold +0.006 ns
 electrical   FAIL    slew: 38 pins over 0.32 ns at SS (up to 0.347 ns), 39 at TT, 44 at FF (up to
                      0.376 ns), both modes, nearly all on the 90 loads of ``net14002``
-ir           PASS    2 of 2
+ir           PASS    2 of 2: 0.26% on the worst rail (1.823 mV)
+gatesim      PASS    10 of 10
+drc          PASS    3 of 3
+mutants      PASS    2 of 2
+rtl          PASS    6 of 6
 ===========  ======  ===============================================================================
 
-The checks gatesim, mutants, rtl and drc had not ended when this table was written.
+The recorded figures: setup slack +0.0110 ns, hold slack +0.0059 ns, 40,144 timed endpoints, power
+29.08 mW at TT, 450,750 um of wire, 11,197 um2 of cells.
 
 Tile, run tile-10
 -----------------

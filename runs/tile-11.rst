@@ -54,4 +54,9 @@ TT and 161.9 ps at FF (291.9 and 188.5 ps in the views of the global route).
 Sign-off
 --------
 
-See `Sign-off runs <signoff.rst>`__.
+The whole ``signoff run signoff/ciu_tile.toml -j 8 --record`` ended ``SIGNOFF FAIL``: 25 checks
+passed, among them slack (setup +0.011 ns, hold +0.006 ns), lvs, parasitics, power, ir, rtl, drc
+and gatesim, and electrical failed on the slew of ``net14002``'s loads, which stands in
+``signoff/pending``; ``--only electrical`` then gives OPEN. ``checks/targets.py`` fails the
+utilization (58.7% against at most 58%) and passes the SLVT share (1.9%). See
+`Sign-off runs <signoff.rst>`__ for the table.

@@ -67,8 +67,13 @@ top's mean register arrival. The register tree itself is not tight either: ``rep
 gives 616.6 ps of setup skew at SS, from ``u_stall_control`` clocked 1,572 ps in to the pin of
 ``u_tile_r0_c3`` at 988 ps.
 
-Global routing of this database had started when this record was written; its result is not
-part of the record.
+Global routing of this database ended without overflow, with 856,535 um of wire. Timed on the
+routed wires before repair, the worst setup slack is -885.0 ps (TNS -84.7 ns) and the worst hold
+slack -55.0 ps. The worst setup path runs from ``scan_in[18]`` into ``u_tile_r0_c3``: the port's
+input delay counts from a top register clocked 1,392.5 ps in, the wire runs some 500 um along the
+channels through the hold buffers that the clock-tree stage put on it, and the tile captures on a
+pin clocked 989.7 ps in. The repair with routed parasitics that follows in the stage had not ended
+when this record was written, and is not part of it.
 
 Open for the top's clock: a tile tree that scales like the register tree (fewer delay cells), a
 match that holds at SS and FF, a register tree without the 260 ps tail, and then routing.

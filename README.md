@@ -27,7 +27,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-11, `signoff` | this commit |
-| Tile hold, signed off | slack at least 0 | +0.006 ns | tile-11, `signoff` | this commit |
+| Tile hold, signed off | slack at least 0 | +0.006 ns (worst of SS, TT and FF, both modes) | tile-11, `signoff` | this commit |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-11, top-8 | this commit, db820f7 |
@@ -43,7 +43,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Utilization | tile 58%, top 52% | tile 58.7%, over the target (`checks/targets.py` fails it); top 50.8% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-11, top-8 | this commit, db820f7 |
 | SLVT share | at most 25% of cells | tile 1.9%, top 0.9% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.25% on each rail; top not finished | tile-9, top-8, `signoff` | db820f7 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-11, top-8, `signoff` | this commit, db820f7 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
