@@ -73,8 +73,11 @@ Sign-off
   are those of flops whose new names hold brackets, such as ``converted_context[0]``: the SPEF
   names these instances escaped (``converted_context\[0\]``), and the pins of such instances stay
   unannotated when it is read back. The slack figures above and the sign-off's slack on these nets
-  therefore count no wire. The synthesis now turns the brackets into underscores; the next tile run
-  carries that change.
+  therefore count no wire.
+- FAIL rtl: 120 differences from the RTL in 64 random runs, all on named flops such as
+  ``u_front_end.u_dot3.multiply[1].u_multiply.carry_row_1[0]`` in cycle 0, while equiv proved the
+  layout equal to the synthesized netlist; run tile-9, with numbered names, had passed rtl.
+- PASS on drc and routing in the second run, after the ECO was moved to a session of its own.
 
-The remaining checks of the run (mutants, rtl, routing and drc) had not ended when this record
-was written.
+The tile's synthesis therefore keeps numbered flop names again (run tile-11); the top names its
+flops with underscores in place of the brackets.
