@@ -67,14 +67,14 @@ tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,clock_tree,0.006,0.000,0.015,,,11189.2
 tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,global_route,0.004,0.000,0.012,0,,11238.0,58.9,84506,repair margins 10 ps setup and 15 ps hold; 596686 um
 tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,route,,,,0,0,11238.0,58.9,84506,"44 min on 8 threads, peak 24.0 GB; 461259 um, 894731 vias"
 tile-10,2026-12-23,9bc3abc-dirty,ciu_tile,final,0.012,0.000,0.005,,,11238.0,58.9,84506,"ECO: one LVT to SLVT swap; 1918 nets without full parasitics after the SPEF round trip (bracket names)"
-tile-11,2026-12-23,this commit,ciu_tile,synth,,,,,,9296.8,,71721,numbered flop names again; same netlist size as tile-9
-tile-11,2026-12-23,this commit,ciu_tile,global_place,-0.145,-80.495,-0.010,,,10429.9,54.7,76722,
-tile-11,2026-12-23,this commit,ciu_tile,place,0.005,0.000,0.011,,,10616.5,55.7,78110,scan_en buffered
-tile-11,2026-12-23,this commit,ciu_tile,clock_tree,0.000,0.000,0.015,,,11129.6,58.4,83159,
-tile-11,2026-12-23,this commit,ciu_tile,global_route,-0.006,-0.006,0.011,0,,11197.3,58.7,84003,586009 um
-tile-11,2026-12-23,this commit,ciu_tile,route,,,,0,0,11197.3,58.7,84003,"53 min on 8 threads, peak 23.7 GB; 450751 um, 886975 vias"
-tile-11,2026-12-23,this commit,ciu_tile,final,0.011,0.000,0.005,,,11197.3,58.7,84003,"ECO: 4 setup and 1 slew driver swapped to SLVT"
-top-9,2026-12-23,this commit,ciu_top,synth,,,,,,5778.5,,19454,flops named after their registers with underscores
-top-9,2026-12-23,this commit,ciu_top,global_place,-0.198,-2.630,0.005,,,3728.1,50.0,21542,on the global-route views of tile-10
-top-9,2026-12-23,this commit,ciu_top,place,-0.237,-6.182,0.027,,,3887.0,51.3,22480,
-top-9,2026-12-23,this commit,ciu_top,clock_tree,-0.358,-40.200,-0.031,,,4965.6,59.5,34954,"two trees; tile pins within 15.3 ps at SS; registers matched at SS, 122 ps early at FF"
+tile-11,2026-12-23,1b8de34,ciu_tile,synth,,,,,,9296.8,,71721,numbered flop names again; same netlist size as tile-9
+tile-11,2026-12-23,1b8de34,ciu_tile,global_place,-0.145,-80.495,-0.010,,,10429.9,54.7,76722,
+tile-11,2026-12-23,1b8de34,ciu_tile,place,0.005,0.000,0.011,,,10616.5,55.7,78110,scan_en buffered
+tile-11,2026-12-23,1b8de34,ciu_tile,clock_tree,0.000,0.000,0.015,,,11129.6,58.4,83159,
+tile-11,2026-12-23,1b8de34,ciu_tile,global_route,-0.006,-0.006,0.011,0,,11197.3,58.7,84003,586009 um
+tile-11,2026-12-23,1b8de34,ciu_tile,route,,,,0,0,11197.3,58.7,84003,"53 min on 8 threads, peak 23.7 GB; 450751 um, 886975 vias"
+tile-11,2026-12-23,1b8de34,ciu_tile,final,0.011,0.000,0.005,,,11197.3,58.7,84003,"ECO: 4 setup and 1 slew driver swapped to SLVT"
+top-9,2026-12-23,1b8de34,ciu_top,synth,,,,,,5778.5,,19454,flops named after their registers with underscores
+top-9,2026-12-23,1b8de34,ciu_top,global_place,-0.198,-2.630,0.005,,,3728.1,50.0,21542,on the global-route views of tile-10
+top-9,2026-12-23,1b8de34,ciu_top,place,-0.237,-6.182,0.027,,,3887.0,51.3,22480,
+top-9,2026-12-23,1b8de34,ciu_top,clock_tree,-0.358,-40.200,-0.031,,,4965.6,59.5,34954,"two trees; tile pins within 15.3 ps at SS; registers matched at SS, 122 ps early at FF"

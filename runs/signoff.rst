@@ -2,8 +2,8 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last run recorded (run tile-11). The tile's runs tile-10 and tile-11 are on the flow of the
-commits that record them; the earlier runs tile-9 and top-8 are on the configuration of commit
+that the last run recorded (run tile-11). Run tile-10 is on the flow described in its record and run
+tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
 Tile, run tile-11

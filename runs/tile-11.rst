@@ -2,7 +2,7 @@ Tile run 11: numbered flop names again, and the ECO in a session of its own
 ==========================================================================
 
 This run took the tile of the frozen RTL (commit a3dfb69) from synthesis to GDS and its hand-off
-views with ``make tile abstract-tile``, on the flow of the commit that records it, and then through
+views with ``make tile abstract-tile``, on the flow of commit 1b8de34, and then through
 the whole ``signoff run signoff/ciu_tile.toml -j 8 --record``. Every stage ran on four threads and
 detailed routing on eight. Against run tile-10 the tile's synthesis keeps numbered flop names again
 (its netlist has the same 71,721 cells as run tile-9's), and the ECO makes its threshold-flavor

@@ -8,7 +8,7 @@ top's clock structure of two trees: one to the 16 tile clock pins (``flow/clock_
 one to the top's registers and clock gates, with a delay chain in front of the earlier root. Its
 synthesis names the flops after their register bits with underscores for the brackets. Every stage
 ran on four threads. The clock-tree stage was run several times while the structure was worked
-out; the figures below are from its last form, the one this commit holds. One earlier form hung
+out; the figures below are from its last form, the one of commit 1b8de34. One earlier form hung
 all four SRAM clock pins on a leaf of the ``hclk`` tree, since it took any leaf that no clock gate
 cut off; the stage now takes only leaves that trace back to the ``clk`` port, and the last form put
 the SRAMs on two leaves of the ``clk`` register tree (``delaynet_74_clk`` and ``delaynet_51_clk``).

@@ -26,11 +26,11 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-11, `signoff` | this commit |
-| Tile hold, signed off | slack at least 0 | +0.006 ns (worst of SS, TT and FF, both modes) | tile-11, `signoff` | this commit |
+| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-11, `signoff` | 1b8de34 |
+| Tile hold, signed off | slack at least 0 | +0.006 ns (worst of SS, TT and FF, both modes) | tile-11, `signoff` | 1b8de34 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-11, top-8 | this commit, db820f7 |
+| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-11, top-8 | 1b8de34, db820f7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `signoff` clocks check and the final stage's `report_clock_skew` | db820f7 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
@@ -38,12 +38,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,003 routed | tile-11 | this commit |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,003 routed | tile-11 | 1b8de34 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
-| Utilization | tile 58%, top 52% | tile 58.7%, over the target (`checks/targets.py` fails it); top 50.8% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-11, top-8 | this commit, db820f7 |
-| SLVT share | at most 25% of cells | tile 1.9%, top 0.9% | tile-11, top-8, `checks/targets.py` | this commit, db820f7 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-11, top-8, `signoff` | this commit, db820f7 |
+| Utilization | tile 58%, top 52% | tile 58.7%, over the target (`checks/targets.py` fails it); top 50.8% | tile-11, top-8, `checks/targets.py` | 1b8de34, db820f7 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-11, top-8 | 1b8de34, db820f7 |
+| SLVT share | at most 25% of cells | tile 1.9%, top 0.9% | tile-11, top-8, `checks/targets.py` | 1b8de34, db820f7 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-11, top-8, `signoff` | 1b8de34, db820f7 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
