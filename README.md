@@ -103,8 +103,10 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels and the floorplan check. It prints one line per
 step and ends with the count of steps passed and failed. The function and flow checks run side by
-side; a run from a clean checkout of commit 3af189c took 29 minutes with two routing runs beside it,
-over the aim of 20 minutes, most of it the mutant draw of the top.
+side; a run from a clean checkout of commit 1b8de34 with an empty HOME passed all 14 steps in about
+40 minutes with the tile's sign-off and the top's global route beside it (29 minutes for commit
+3af189c with two routing runs beside it), over the aim of 20 minutes; the longest step is the top's
+function checks (1,709 s), most of it its mutant draw.
 
 A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
 its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
