@@ -46,9 +46,11 @@ TOP_DENSITY ?= 0.55
 TILE := $(BUILD)/ciu_tile
 TOP := $(BUILD)/ciu_top
 
-# Tile views that the top is built on: those of the tile's global route, or
-# in CI the early ones of its global placement ($(TILE)/early)
-TILE_VIEWS ?= $(TILE)/global_route_views
+# Tile views that the top is built on: those of the routed tile, the ones
+# handed off; those of the tile's global route ($(TILE)/global_route_views)
+# to start the top while the tile is routed; or in CI the early ones of its
+# global placement ($(TILE)/early)
+TILE_VIEWS ?= $(TILE)
 STAMP = python3 $(FLOW_DIR)/stamp.py
 # The top keeps its units apart in synthesis so that placement and timing
 # reports name them; the tile is flattened, which saves 6% of its area.
@@ -65,6 +67,10 @@ TILE_CLOCK_INPUTS :=
 TILE_CLOCK_START := place
 TOP_CLOCK_START := clock_tiles
 TOP_CLOCK_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.latency $(TILE_VIEWS)/ciu_tile_FF.latency
+# The top's timing stages read the tiles' timing views, so their content is
+# part of each such stage's inputs
+TILE_TIMING_INPUTS :=
+TOP_TIMING_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
 
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
@@ -189,7 +195,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 
 # Top clock tree to the tile pins, ahead of the register tree
 $(TOP)/clock_tiles.sha: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/clock_tiles.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS)
+	@$(STAMP) $@ $(FLOW_DIR)/clock_tiles.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS) $(TOP_TIMING_INPUTS)
 $(TOP)/clock_tiles.odb: $(TOP)/clock_tiles.sha
 	@$(call run,ciu_top tile clock tree,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/clock_tiles.tcl,$(TOP)/clock_tiles.log)
 	@grep -E '^clock_tiles:' $(TOP)/clock_tiles.log
@@ -212,7 +218,7 @@ $(1)/scan_swap.odb: $(1)/scan_swap.sha
 	@grep '^scan_swap: [0-9]' $(1)/scan_swap.log
 
 $(1)/global_place.sha: $(1)/scan_swap.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE) $$($(3)_TIMING_INPUTS)
 $(1)/global_place.odb: $(1)/global_place.sha
 	@$$(call run,$(2) global placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_place.tcl,$(1)/global_place.log)
 	@grep -E '^(report|constraints|supplies|macros):' $(1)/global_place.log
@@ -224,19 +230,19 @@ $(1)/scan_stitch.odb: $(1)/scan_stitch.sha
 	@grep '^scan_stitch: chain' $(1)/scan_stitch.log
 
 $(1)/place.sha: $(1)/scan_stitch.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
 $(1)/place.odb: $(1)/place.sha
 	@$$(call run,$(2) placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/place.tcl,$(1)/place.log)
 	@grep -E '^report:' $(1)/place.log
 
 $(1)/clock_tree.sha: $(1)/$$($(3)_CLOCK_START).odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/clock_tree.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_CLOCK_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/clock_tree.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_CLOCK_INPUTS) $$($(3)_TIMING_INPUTS)
 $(1)/clock_tree.odb: $(1)/clock_tree.sha
 	@$$(call run,$(2) clock tree,$$($(3)_ENV) CLOCK_START=$$($(3)_CLOCK_START) $$(OPENROAD) $$(FLOW_DIR)/clock_tree.tcl,$(1)/clock_tree.log)
 	@grep -E '^report:' $(1)/clock_tree.log
 
 $(1)/global_route.sha: $(1)/clock_tree.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
 $(1)/global_route.odb: $(1)/global_route.sha
 	@$$(call run,$(2) global route,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_route.tcl,$(1)/global_route.log)
 	@grep -E '^report:|Total|overflow' $(1)/global_route.log | tail -n 4
@@ -248,13 +254,13 @@ $(1)/route.odb: $(1)/route.sha
 	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
 
 $(1)/eco.sha: $(1)/route.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
 $(1)/eco.odb: $(1)/eco.sha
 	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py,$(1)/eco.log)
 	@grep -E '^eco(_apply)?:' $(1)/eco.log
 
 $(1)/final.sha: $(1)/eco.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/final.sha
 	@$$(call run,$(2) fill and extraction,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/final.tcl,$(1)/final.log)
 	@grep -E '^report:' $(1)/final.log

@@ -352,20 +352,36 @@ clock gates and the free-running registers; the tree builder balances the gated 
 the free ones. The tile's views record its registers' mean clock latency from the pin at each
 corner (``ciu_tile_SS.latency`` and ``ciu_tile_FF.latency``, beside the Liberty).
 
-The top builds two trees from the ``clk`` port. A stage of its own (``flow/clock_tiles.tcl``) puts
-two root buffers on the port, ``clk_core_root`` in front of the top's registers and 41 clock gates
-and ``clk_tiles_root`` in front of the 16 tile clock pins, and has the tree builder buffer the tile
-net alone, with its buffers kept off the tiles, while the core root is off the port. Each tile pin
-that is early then gets ``BUFx2`` delay buffers in front of it, one a round, legalized and timed
-again each round, until every pin is within 8 ps of the latest at SS. The tree builder runs once a
-session, so the clock-tree stage builds the core tree with the tile root off the port and the
-gated branches balanced, and puts the tile root back. A chain of ``BUFx4`` delay buffers then goes
-in front of the earlier root, one buffer at a time, until the top's mean register arrival at SS is
-within one buffer's delay of the tile pins' mean arrival plus the tiles' register latency, so that
-the top's registers and the tiles' registers are clocked together on average. The clock-tree log
-prints both arrivals at SS and FF. Pins are moved with ``insert_buffer``, ``connect_pin`` and
-``disconnect_pin``, which keep the timing graph in step with the database. Run top-9 met the match
-at SS but not at FF, where the two stay 122 ps apart; see its record.
+The top builds two trees from the ``clk`` port that share a trunk. A stage of its own
+(``flow/clock_tiles.tcl``) builds an H-tree of ``BUFx24`` buffers to the 16 tile clock pins, placed
+in the channels: the pins lie on the tiles' south edges, so each row's four pins lie along one
+horizontal channel (row 0's along the band). Each row has two leaves, between the pins of columns 0
+and 1 and of columns 2 and 3, each behind a drop buffer, a repeater halfway to each drop buffer and a
+row node at the row's centre. Rows 0 and 1 (2 and 3) meet at a pair node in the vertical channel
+between columns 1 and 2, through a repeater where each branch turns into its row's channel, and the
+two pair nodes meet, each through a repeater, at the centre in the same channel. Row 0's branches
+run in channel 1 beside row 1's, and its drop buffers feed its leaves in the band across the tiles,
+because the global router took branches along the band above the SRAMs round by channel 1 of its
+own accord. A trunk with a repeater every 95 um or less runs from the port along the band, up the
+vertical channel between columns 0 and 1 and along channel 1 to the centre's channel. Every node
+drives two equal branches. The stage then trims: a tile pin whose lag behind the untrimmed tree's
+latest pin, the mean of its lags at SS and FF, is over 8 ps gets a ``BUFx2`` delay buffer, one a
+round, legalized and timed again each round. The root of the top's registers and 41 clock gates,
+``clk_core_root``, hangs on the trunk's last net beside the centre, so that the derates weigh only
+on what lies past that point. The tree builder is not used for the H-tree: on the port net with the
+16 pins alone it gave one level of two leaves with 981 um of wire a sink on average, and the tile
+pins 450 to 753 ps in at SS. Global routing puts the top's clock nets on M5 to M7.
+
+The clock-tree stage then builds the register tree under ``clk_core_root`` with the gated branches
+balanced, with the H-tree's root off the port and ``clk_core_root`` on the port alone while the tree
+builder runs, so that the tree builder does not see the H-tree, and puts both back. A chain
+of ``BUFx4`` delay buffers then goes in front of the earlier of the two branches past the trunk
+(``clk_core_root`` or the centre), one buffer at a time, for as long as each buffer lowers the
+larger of the two offsets, at SS and at FF, between the top's mean register arrival and the tile
+pins' mean arrival plus the tiles' register latency. Wires scale less from SS to FF than cells do,
+so the two cannot meet at both corners. The clock-tree log prints both arrivals at SS and FF. Pins
+are moved with ``insert_buffer``, ``connect_pin`` and ``disconnect_pin``, which keep the timing
+graph in step with the database.
 
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder

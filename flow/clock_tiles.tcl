@@ -1,17 +1,38 @@
 # Top: clock tree to the 16 tile clock pins
 #
-# The tile pins get a root buffer of their own, clk_tiles_root, on the clock
-# port, and the tree builder buffers its net alone, with its buffers kept
-# off the tiles. The tree builder runs once a session, so the register tree
-# follows in the clock-tree stage under clk_core_root, which this stage puts
-# in front of the registers and clock gates, and which stays off the port
-# while this tree is built and repaired.
+# The tile pins get an H-tree of their own, placed by this stage in the
+# channels, and the top's registers and clock gates get a root buffer,
+# clk_core_root, under which the clock-tree stage builds their tree.
 #
-# The tree builder's tree reaches the tiles unevenly, by column and row
-# (243 ps at SS in run top-9). Each pin that is early then gets delay
-# buffers in front of it, one a round, legalized and timed again each round,
-# until it is within 8 ps of the latest pin's arrival after legalization.
-# Chains stacked in one go and legalized once moved and left 190 ps.
+# The tree builder is not used for the tile pins. Run on a net that a
+# buffer made by insert_buffer drives, it skips the net (CTS-0105, run
+# top-9, whose tile "tree" was then the root buffer and the long-wire
+# repair alone: 357 to 796 ps at SS). Run on the port net with the 16 pins
+# alone, it gave one level of two leaves with 981 um of wire a sink on
+# average, and 450 to 753 ps at SS.
+#
+# The tiles stand in a 4 x 4 array with their clock pins on their south
+# edges, so each row's pins lie along one horizontal channel (row 0's along
+# the band). The tree, from the leaves up:
+#   leaf   one a row and half, between the pins of columns 0 and 1 (2 and 3)
+#   middle halfway from the row's centre to each leaf
+#   row    at the row's centre, in its channel
+#   drop   in front of each leaf; row 0's branches run in channel 1, and
+#          its drop buffers feed the leaves across the tile
+#   turn   where the branch to a row node leaves the vertical channel
+#   pair   in the vertical channel between columns 1 and 2, level with the
+#          middle of rows 0 and 1 (2 and 3)
+#   pair   a repeater halfway from the centre to each pair node
+#   centre in the same channel, halfway between the pair nodes
+# and a trunk from the clock port along the band, up the vertical channel
+# between columns 0 and 1 and along channel 1 to the centre's channel. Each node drives two equal branches. No wire segment is longer
+# than about 95 um. The registers' root, clk_core_root, hangs on the
+# trunk's last net, beside the centre.
+#
+# Whatever spread is left is trimmed: each pin that is early gets a delay
+# buffer, one a round, legalized and timed again each round, until it lags
+# the untrimmed tree's latest pin by 8 ps or less, taken as the mean of its
+# lags at SS and at FF, since wires and cells scale apart from SS to FF.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -21,94 +42,219 @@ read_constraints
 set_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
+# The strongest buffer: its input is hardly larger than BUFx12's (2.3 fF
+# against 1.2 fF at SS), which the branches' wires (up to 30 fF) dwarf
+set tree_cell BUFx24_ASAP7_75t_L
 
-# Two roots on the port, made by insert_buffer, which keeps the netlist's
-# hierarchy in step: the pins of run top-9 that were moved through the
-# database alone stayed on the port net in the timing graph. clk_core_root
-# takes the registers and clock gates, clk_tiles_root the 16 tile pins.
+# The port net's loads: the 16 tile pins, and the registers and clock gates
 set clock_net [$block findNet clk]
-set tile_pins {}
 set core_loads {}
+array set tile_pin {}
 foreach iterm [$clock_net getITerms] {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  if {[[[$iterm getInst] getMaster] getName] eq "ciu_tile"} {
-    lappend tile_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "ciu_tile"} {
+    if {![regexp {^u_tile_r([0-3])_c([0-3])$} [$inst getName] -> row column]} {
+      error "clock_tiles: tile [$inst getName] is not named by row and column"
+    }
+    set tile_pin($row,$column) $iterm
   } else {
-    lappend core_loads $pin
+    lappend core_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
 }
-if {[llength $tile_pins] != 16} {
-  error "clock_tiles: [llength $tile_pins] tile clock pins on the port net, expected 16"
+if {[array size tile_pin] != 16} {
+  error "clock_tiles: [array size tile_pin] tile clock pins on the port net, expected 16"
 }
-set units [$block getDbUnitsPerMicron]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_location [list [expr {double([$port_box xMax]) / $units + 2.0}] [expr {double([$port_box yMin]) / $units}]]
-# insert_buffer appends a number to the names given (clk_core_root10545)
-set core_root [$block findInst [get_full_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk -load_pins $core_loads -buffer_name clk_core_root -net_name clk_core -location $root_location]]]
-set tile_root [$block findInst [get_full_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk -load_pins [lmap iterm $tile_pins {get_pins [[$iterm getInst] getName]/clk}] -buffer_name clk_tiles_root -net_name clk_tiles -location $root_location]]]
-if {$core_root eq "NULL" || $tile_root eq "NULL"} {
-  error "clock_tiles: the root buffers were not made"
-}
-set tile_net_name [[[$tile_root findITerm Y] getNet] getName]
-puts "clock_tiles: roots [$core_root getName] and [$tile_root getName], tile net $tile_net_name"
-global_connect
 
-# The registers leave the port for this stage, so that the long-wire repair
-# does not buffer their net as well (run top-9)
+# Geometry, in um: pin centres, the rows' channel lines and the vertical
+# channel between columns 1 and 2
+proc centre {box} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set pin_x($column) [lindex [centre [$tile_pin(0,$column) getBBox]] 0]
+}
+for {set row 0} {$row < 4} {incr row} {
+  set line_y($row) [expr {[lindex [centre [$tile_pin($row,0) getBBox]] 1] - 3.0}]
+}
+set column_1 [[$tile_pin(0,1) getInst] getBBox]
+set column_2 [[$tile_pin(0,2) getInst] getBBox]
+set channel_x [expr {([$column_1 xMax] + [$column_2 xMin]) / 2.0 / $units}]
+set row_x [expr {($pin_x(0) + $pin_x(3)) / 2.0}]
+
+# Root of the registers and clock gates, in the band above the strip, off
+# the clock while this stage runs
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {double([$core_box xMin]) / $units + 1.0}]
+set root_y [expr {double([$port_box yMin]) / $units + 1.0}]
+set core_root [$block findInst [get_full_name [insert_buffer -buffer_cell $tree_cell -net clk -load_pins $core_loads -buffer_name clk_core_root -net_name clk_core -location [list $channel_x $line_y(0)]]]]
+if {$core_root eq "NULL"} {
+  error "clock_tiles: the root buffer of the registers was not made"
+}
 disconnect_pin clk [get_pins [$core_root getName]/A]
 
-# Buffer the tile net alone, then its long wires
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $tile_net_name -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -obstruction_aware -dont_use_dummy_load
-if {[[$tile_root findITerm A] getNet] eq "NULL"} {
-  connect_pin clk [get_pins [$tile_root getName]/A]
-  puts "clock_tiles: [$tile_root getName]/A reconnected to the clock port"
+# One tree buffer in front of the given pins, checked to drive them alone:
+# insert_buffer has split the loads of one call among clones before
+set ::tree_buffers {}
+proc tree_buffer {pins name x y} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $::tree_cell -net clk -load_pins $pins -buffer_name $name -net_name ${name}_net -location [list $x $y]]]]
+  if {$inst eq "NULL"} {
+    error "clock_tiles: buffer $name was not made"
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] != [llength $pins] + 1} {
+    error "clock_tiles: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] pins, not the [llength $pins] given"
+  }
+  lappend ::tree_buffers $inst
+  return [get_pins [$inst getName]/A]
 }
+
+# Row 0's branches run in channel 1 with row 1's, and a drop buffer above
+# each of its leaves feeds the leaf in the band over the tile (on M7). In
+# the band the global router took row 0's branches round by channel 1 of
+# its own accord (the band above the SRAMs is crowded), and row 0's pins
+# came 630 ps after the others at SS. The other rows have their drop
+# buffers beside their leaves, so that the rows differ by the drop's wire
+# alone, which the trim below takes up; with no drop buffer in rows 1 to 3
+# the trim matched SS and left 38 ps at FF.
+set branch_y(0) $line_y(1)
+for {set row 1} {$row < 4} {incr row} {
+  set branch_y($row) $line_y($row)
+}
+for {set row 0} {$row < 4} {incr row} {
+  set y $branch_y($row)
+  set middles {}
+  foreach half {0 1} {
+    set left [expr {2 * $half}]
+    set leaf_x [expr {($pin_x($left) + $pin_x([expr {$left + 1}])) / 2.0}]
+    set pins [lmap column [list $left [expr {$left + 1}]] {get_pins [[$tile_pin($row,$column) getInst] getName]/clk}]
+    set leaf [tree_buffer $pins clk_tiles_leaf_${row}_$half $leaf_x $line_y($row)]
+    set leaf [tree_buffer [list $leaf] clk_tiles_drop_${row}_$half $leaf_x $y]
+    lappend middles [tree_buffer [list $leaf] clk_tiles_middle_${row}_$half [expr {($leaf_x + $row_x) / 2.0}] $y]
+  }
+  set row_input($row) [tree_buffer $middles clk_tiles_row_$row $row_x $y]
+}
+set centre_y [expr {($line_y(0) + $line_y(1) + $line_y(2) + $line_y(3)) / 4.0}]
+set repeaters {}
+foreach pair {0 1} {
+  set low [expr {2 * $pair}]
+  set high [expr {$low + 1}]
+  set pair_y [expr {($line_y($low) + $line_y($high)) / 2.0}]
+  # A repeater where each branch turns from the vertical channel into its
+  # row's channel: without it the pair node's slew at the row nodes was
+  # 138 ps at SS
+  set turns [lmap row [list $low $high] {tree_buffer [list $row_input($row)] clk_tiles_turn_$row $channel_x $branch_y($row)}]
+  set pair_input [tree_buffer $turns clk_tiles_pair_$pair $channel_x $pair_y]
+  lappend repeaters [tree_buffer [list $pair_input] clk_tiles_repeater_$pair $channel_x [expr {($pair_y + $centre_y) / 2.0}]]
+}
+set input [tree_buffer $repeaters clk_tiles_centre $channel_x $centre_y]
+set centre_pin $input
+
+# Trunk from the centre back to the port: down the vertical channel to
+# channel 1, west along it to the vertical channel between columns 0 and 1,
+# down that to the band, west along the band, and down to the root beside
+# the port, with a repeater every 95 um or less. Along the band above the
+# SRAMs the global router took the trunk round by channel 1 (529 um of wire
+# for a 95 um segment), so the trunk leaves the band before the SRAMs.
+set column_0 [[$tile_pin(0,0) getInst] getBBox]
+set west_channel_x [expr {([$column_0 xMax] + [$column_1 xMin]) / 2.0 / $units}]
+set path [list [list $channel_x $centre_y] [list $channel_x $line_y(1)] [list $west_channel_x $line_y(1)] \
+  [list $west_channel_x $line_y(0)] [list $root_x $line_y(0)] [list $root_x $root_y]]
+set length 0.0
+foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+  set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+set segments [expr {int(ceil($length / 95.0))}]
+proc along {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {$distance <= $step} {
+      set f [expr {$step > 0 ? $distance / $step : 0.0}]
+      return [list [expr {[lindex $from 0] + $f * ([lindex $to 0] - [lindex $from 0])}] [expr {[lindex $from 1] + $f * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $path end]
+}
+for {set k 1} {$k < $segments} {incr k} {
+  lassign [along $path [expr {$length * $k / $segments}]] x y
+  set input [tree_buffer [list $input] clk_tiles_trunk_$k $x $y]
+}
+set tile_root_pin [tree_buffer [list $input] clk_tiles_root $root_x $root_y]
+set tile_root [lindex $::tree_buffers end]
+puts [format "clock_tiles: [llength $::tree_buffers] tree buffers, trunk %.1f um in $segments segments, root [$tile_root getName]" $length]
+global_connect
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Arrival of clk at a tile pin, in ps at SS
-proc tile_arrival {iterm} {
+# Arrival of clk at a tile pin, in ps at one corner
+proc tile_arrival {iterm corner} {
   set pin [sta::find_pin [[$iterm getInst] getName]/clk]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals clk SS]} {
-    error "clock_tiles: no arrival of clk at [get_full_name $pin]"
+  if {![dict exists $arrivals clk $corner]} {
+    error "clock_tiles: no arrival of clk at [get_full_name $pin] at $corner"
   }
-  return [sta::time_sta_ui [dict get $arrivals clk SS]]
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
+set tile_pins [lmap key [lsort [array names tile_pin]] {set tile_pin($key)}]
+# Arrivals at the tile pins, a dict by corner of lists in pin order
 proc tile_arrivals {tile_pins label} {
   sta::worst_slack_cmd max
-  set times [lmap iterm $tile_pins {tile_arrival $iterm}]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts [format "clock_tiles: $label tile pins at SS from %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
-  return $times
+  set arrivals {}
+  foreach corner {SS FF} {
+    set times [lmap iterm $tile_pins {tile_arrival $iterm $corner}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "clock_tiles: $label tile pins at $corner from %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+    dict set arrivals $corner $times
+  }
+  return $arrivals
 }
+
+# Each pin's lag behind the latest arrivals of the untrimmed tree, the mean
+# of its lags at SS and FF. The targets stay fixed: measured from the latest
+# pin of each round, the two corners' latest pins differ, and the trim ran
+# away (272 buffers in 30 rounds).
+proc tile_lags {arrivals targets} {
+  return [lmap ss [dict get $arrivals SS] ff [dict get $arrivals FF] {
+    expr {(([dict get $targets SS] - $ss) + ([dict get $targets FF] - $ff)) / 2.0}
+  }]
+}
+proc report_tree_slew {} {
+  set worst 0.0
+  foreach inst $::tree_buffers {
+    foreach name {A Y} {
+      set worst [expr {max($worst, [get_property [get_pins [$inst getName]/$name] slew_max])}]
+    }
+  }
+  puts [format "clock_tiles: worst slew on the tree buffers' pins %.1f ps at the slowest corner" $worst]
+}
+
+set arrivals [tile_arrivals $tile_pins "tree legalized:"]
+set targets [dict create SS [tcl::mathfunc::max {*}[dict get $arrivals SS]] FF [tcl::mathfunc::max {*}[dict get $arrivals FF]]]
+set lags [tile_lags $arrivals $targets]
+report_tree_slew
 
 # One delay buffer between a tile pin and its net, just below the pin
 proc delay_pin {iterm index} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set box [$iterm getBBox]
+  lassign [centre [$iterm getBBox]] x y
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$iterm getInst] getName]/clk] \
-    -buffer_name clk_tile_delay_$index -net_name clk_tile_delay_${index}_net \
-    -location [list [expr {double([$box xMin]) / $units}] [expr {max(double([$box yMin]) / $units - 3.0, 0.0)}]]
+    -buffer_name clk_tile_delay_$index -net_name clk_tile_delay_${index}_net -location [list $x [expr {$y - 1.5}]]
 }
-
-set times [tile_arrivals $tile_pins "tree built and legalized:"]
-set target [tcl::mathfunc::max {*}$times]
 set index 0
 for {set round 0} {$round < 30} {incr round} {
   set added 0
-  foreach iterm $tile_pins time $times {
-    if {$target - $time > 8.0} {
+  foreach iterm $tile_pins lag $lags {
+    if {$lag > 8.0} {
       delay_pin $iterm $index
       incr index
       incr added
@@ -120,13 +266,17 @@ for {set round 0} {$round < 30} {incr round} {
   detailed_placement
   global_connect
   estimate_parasitics -placement
-  set times [tile_arrivals $tile_pins "round $round, $added buffers:"]
+  set lags [tile_lags [tile_arrivals $tile_pins "round $round, $added buffers:"] $targets]
 }
 puts "clock_tiles: $index delay buffers in front of the tile pins"
 tile_arrivals $tile_pins "trimmed:"
 
-# Registers back on the port
-connect_pin clk [get_pins [$core_root getName]/A]
+# The registers' root joins the trunk at the centre's input, so that the
+# two trees share the trunk: the derates then weigh only on what lies past
+# that point, the H-tree on one side and the register tree on the other.
+set tap_net [get_full_name [get_nets -of_objects $centre_pin]]
+connect_pin $tap_net [get_pins [$core_root getName]/A]
+puts "clock_tiles: [$core_root getName] on $tap_net, with [get_full_name $centre_pin]"
 check_supplies 0
 check_placement -verbose
 

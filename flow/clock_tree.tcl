@@ -2,10 +2,11 @@
 #
 # Both levels: one register tree for clk, built by the tree builder with the
 # clock gates, and the SRAM clock pins hung on leaves of its ungated part.
-# The top starts from its tile tree (flow/clock_tiles.tcl) and delays the
-# root of one of the two trees until the top's registers are clocked when the
-# tiles' registers are: at the tile pins' arrival plus the tiles' own mean
-# register latency, which the tile views give (ciu_tile_CORNER.latency).
+# The top starts from its tile tree (flow/clock_tiles.tcl) and delays one
+# of the two branches past the shared trunk until the top's registers are
+# clocked when the tiles' registers are: at the tile pins' arrival plus the
+# tiles' own mean register latency, which the tile views give
+# (ciu_tile_CORNER.latency).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -37,50 +38,58 @@ proc detach_clock_pins {master_pattern pin_name} {
 # them on a macro tree of their own
 set sram_clock_pins [detach_clock_pins fakeram* clk]
 
-# The top keeps its tile tree out of the tree builder's sight: the tile root
-# comes off the port while the tree of clk_core_root, the root of the top's
-# registers and clock gates, is built. Both roots come from the tile-tree
-# stage; the timing graph's own commands move the pins, since pins moved
-# through the database alone stayed on their old net in the timing graph.
+# The top's H-tree to the tile pins comes from the tile-tree stage, with
+# clk_core_root, the root of the top's registers and clock gates, on its
+# trunk. The tree builder must not see the H-tree: where it did (run
+# top-10's first form), it buffered the nets of two loads and put a chain of
+# 20 delay buffers on the trunk's last net, in front of clk_core_root, to
+# balance that root against the tiles. So while the register tree is built
+# the tile root is off the port and clk_core_root on it alone; the tree
+# builder skips the port net, which then has one load, and builds below the
+# root, which counts as the netlist's own (a BUFx12 root made by
+# insert_buffer had its nets skipped, CTS-0105, in run top-9). After the
+# tree, both go back to where the tile-tree stage put them.
 set clock_net [$block findNet clk]
 if {$level eq "ciu_top"} {
-  set tile_root NULL
   set core_root NULL
+  set centre NULL
+  set tile_root NULL
   foreach inst [$block getInsts] {
-    if {[string match clk_tiles_root* [$inst getName]]} {
-      set tile_root $inst
-    } elseif {[string match clk_core_root* [$inst getName]]} {
+    if {[string match clk_core_root* [$inst getName]]} {
       set core_root $inst
+    } elseif {[string match clk_tiles_centre* [$inst getName]]} {
+      set centre $inst
+    } elseif {[string match clk_tiles_root* [$inst getName]]} {
+      set tile_root $inst
     }
   }
-  if {$tile_root eq "NULL" || $core_root eq "NULL"} {
-    error "clock_tree: no clk_tiles_root or clk_core_root in the tile-tree stage's database"
+  if {$centre eq "NULL" || $core_root eq "NULL" || $tile_root eq "NULL"} {
+    error "clock_tree: no clk_tiles_root, clk_tiles_centre or clk_core_root in the tile-tree stage's database"
   }
+  $core_root setSourceType NETLIST
+  set tap_net [get_full_name [get_nets -of_objects [get_pins [$core_root getName]/A]]]
   disconnect_pin clk [get_pins [$tile_root getName]/A]
-}
-
-# Build the trees from LVT buffers. The tree builder balances the gated
-# branches against the free ones.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-
-# The tile tree joins the port again
-if {$level eq "ciu_top"} {
-  if {[[$core_root findITerm A] getNet] eq "NULL"} {
-    connect_pin clk [get_pins [$core_root getName]/A]
-    puts "clock_tree: [$core_root getName]/A reconnected to the clock port"
-  }
-  connect_pin clk [get_pins [$tile_root getName]/A]
+  disconnect_pin $tap_net [get_pins [$core_root getName]/A]
+  connect_pin clk [get_pins [$core_root getName]/A]
   set tile_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ciu_tile"} {
       lappend tile_clock_pins [$inst findITerm clk]
     }
   }
-  foreach root [list $core_root $tile_root] {
+}
+
+# Build the trees from LVT buffers. The tree builder balances the gated
+# branches against the free ones.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+if {$level eq "ciu_top"} {
+  disconnect_pin clk [get_pins [$core_root getName]/A]
+  connect_pin $tap_net [get_pins [$core_root getName]/A]
+  connect_pin clk [get_pins [$tile_root getName]/A]
+  foreach root [list $core_root $centre $tile_root] {
     puts "clock_tree: [$root getName]/A on [[[$root findITerm A] getNet] getName]"
   }
-
 }
 
 # The clock port that a clock net comes from through buffers alone, or
@@ -189,8 +198,10 @@ proc mean_tile_pin_arrival {pins corner} {
 }
 
 # Top: delay the early tree's root by a chain of buffers until the top's
-# registers are clocked within one buffer's delay of the tiles' registers,
-# judged at SS, where setup binds
+# registers are clocked when the tiles' registers are. Wires scale less from
+# SS to FF than cells do, so the two trees cannot meet at both corners; the
+# chain is made as long as brings the larger of the two offsets, at SS and
+# at FF, to its least.
 proc tile_latency {corner} {
   set file [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]
   set handle [open $file]
@@ -202,6 +213,17 @@ proc clock_offset {tile_pins corner} {
   set registers [mean_clock_arrival clk $corner]
   set tiles [expr {[mean_tile_pin_arrival $tile_pins $corner] + [tile_latency $corner]}]
   return [list $registers $tiles [expr {$registers - $tiles}]]
+}
+proc worst_offset {tile_pins label} {
+  set worst 0.0
+  set signs {}
+  foreach corner {SS FF} {
+    set offset [clock_offset $tile_pins $corner]
+    puts [format "clock_tree: $label at $corner registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}$offset]
+    set worst [expr {max($worst, abs([lindex $offset 2]))}]
+    lappend signs [lindex $offset 2]
+  }
+  return [list $worst [expr {([lindex $signs 0] + [lindex $signs 1]) / 2.0}]]
 }
 proc delay_root {root_inst index} {
   # insert_buffer keeps the timing graph up to date; buffers made through
@@ -216,40 +238,40 @@ proc delay_root {root_inst index} {
   return [$block findInst [get_full_name $buffer]]
 }
 if {$level eq "ciu_top"} {
-  set first [clock_offset $tile_clock_pins SS]
-  puts [format "clock_tree: at SS registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}$first]
-  set early [expr {[lindex $first 2] > 0 ? $tile_root : $core_root}]
-  set previous [expr {abs([lindex $first 2])}]
+  lassign [worst_offset $tile_clock_pins "tree built:"] previous mean
+  set early [expr {$mean > 0 ? $centre : $core_root}]
   set converged 0
   for {set index 0} {$index < 80} {incr index} {
     set last [delay_root $early $index]
     estimate_parasitics -placement
-    set offset [clock_offset $tile_clock_pins SS]
-    puts [format "clock_tree: delay buffer $index before [$early getName]: registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}$offset]
-    set remaining [expr {abs([lindex $offset 2])}]
-    if {[lindex $offset 2] * [lindex $first 2] > 0} {
-      set previous $remaining
+    lassign [worst_offset $tile_clock_pins "delay buffer $index before [$early getName]:"] worst mean
+    if {$worst < $previous} {
+      set previous $worst
       continue
     }
-    # The offset changed sign: keep the last buffer only if it brought the
-    # two closer
-    if {$remaining > $previous} {
-      # remove_buffers strips every buffer when its argument matches
-      # nothing, so name the one buffer that exists
-      if {$last eq "NULL" || [llength [get_cells [$last getName]]] != 1} {
-        error "clock_tree: the last delay buffer is missing"
-      }
-      remove_buffers [get_cells [$last getName]]
-      estimate_parasitics -placement
+    # The last buffer brought the larger offset no lower: take it out.
+    # remove_buffers strips every buffer when its argument matches nothing,
+    # so name the one buffer that exists.
+    if {$last eq "NULL" || [llength [get_cells [$last getName]]] != 1} {
+      error "clock_tree: the last delay buffer is missing"
     }
+    remove_buffers [get_cells [$last getName]]
+    estimate_parasitics -placement
     set converged 1
     break
   }
   if {!$converged} {
     error "clock_tree: 80 delay buffers did not bring the two trees together"
   }
+  puts "clock_tree: $index delay buffers before [$early getName]"
+  worst_offset $tile_clock_pins "matched:"
   foreach corner {SS FF} {
-    puts [format "clock_tree: at $corner registers %.1f ps, tile registers %.1f ps, offset %.1f ps" {*}[clock_offset $tile_clock_pins $corner]]
+    set times {}
+    foreach iterm $tile_clock_pins {
+      set pin [sta::find_pin [[$iterm getInst] getName]/clk]
+      lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+    }
+    puts [format "clock_tree: tile pins at $corner from %.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }
 

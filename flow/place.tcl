@@ -21,7 +21,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout. The tile's nets of many loads are split
+# here: in run tile-11, net14002, 88 loads behind one BUFx10 from this
+# repair, read 228 ps of slew at SS on the global route's estimate and
+# 347 ps once extracted, against the limit of 320 ps.
+if {$level eq "ciu_tile"} {
+  set_max_fanout 32 [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 
