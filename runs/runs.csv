@@ -78,3 +78,10 @@ top-9,2026-12-23,1b8de34,ciu_top,synth,,,,,,5778.5,,19454,flops named after thei
 top-9,2026-12-23,1b8de34,ciu_top,global_place,-0.198,-2.630,0.005,,,3728.1,50.0,21542,on the global-route views of tile-10
 top-9,2026-12-23,1b8de34,ciu_top,place,-0.237,-6.182,0.027,,,3887.0,51.3,22480,
 top-9,2026-12-23,1b8de34,ciu_top,clock_tree,-0.358,-40.200,-0.031,,,4965.6,59.5,34954,"two trees; tile pins within 15.3 ps at SS; registers matched at SS, 122 ps early at FF"
+tile-12,2026-12-23,9983452,ciu_tile,place,0.006,0.000,0.011,,,10730.4,56.3,79297,fanout limit of 32 in placement
+tile-12,2026-12-23,9983452,ciu_tile,clock_tree,0.010,0.000,0.014,,,11214.1,58.8,83924,
+tile-12,2026-12-23,9983452,ciu_tile,global_route,0.004,0.000,0.011,0,,11262.0,59.1,84447,repair_design before the timing repair
+tile-12,2026-12-23,9983452,ciu_tile,final,0.012,0.000,0.003,0,0,11262.0,59.1,84447,"ECO: 3 setup swaps to SLVT; no pin over the slew limit"
+top-10,2026-12-23,9983452,ciu_top,global_place,-0.179,-2.144,0.004,,,3728.1,50.0,21536,on the routed views of tile-11
+top-10,2026-12-23,9983452,ciu_top,place,-0.226,-5.605,0.027,,,3898.3,51.3,22504,
+top-10,2026-12-23,9983452,ciu_top,clock_tree,-0.260,-17.834,0.008,,,4566.7,56.5,29670,"H-tree to the tile pins; registers 27.0 ps late at SS, 40.4 ps early at FF"

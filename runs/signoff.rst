@@ -2,9 +2,51 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last run recorded (run tile-11). Run tile-10 is on the flow described in its record and run
+that the last run recorded (run tile-12). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Tile, run tile-12
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 8 --record`` on the final database of run tile-12 (flow of
+commit 9983452) ended ``SIGNOFF OPEN ciu_tile (not signed off): 25 passed; open: rtl`` in 823 s.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+design       PASS    14 of 14
+structure    PASS    6 of 6
+bench        PASS    8 of 8
+coverage     PASS    3 of 3
+equiv        PASS    5 of 5
+crossings    PASS    2 of 2
+placement    PASS    4 of 4
+size         PASS    2 of 2
+grid         PASS    7 of 7
+parasitics   PASS    3 of 3
+corners      PASS    11 of 11
+lvs          PASS    7 of 7
+power        PASS    3 of 3
+routing      PASS    6 of 6
+exceptions   PASS    3 of 3
+constrained  PASS    19 of 19
+clocks       PASS    10 of 10
+sdc          PASS    20 of 20
+slack        PASS    30 of 30: setup +0.012 ns, hold +0.003 ns
+electrical   PASS    13 of 13
+ir           PASS    2 of 2: 0.25% on VDD (1.76 mV), 0.23% on VSS
+gatesim      PASS    10 of 10
+drc          PASS    3 of 3
+mutants      PASS    2 of 2
+rtl          OPEN    4 of 5: 502 of 4,870 registers' next states differ (``hit_out_data[16]`` and up),
+                     through 5,064 numbered flops that the check pairs with no RTL register; see
+                     ``signoff/pending``
+===========  ======  ===============================================================================
+
+The recorded figures: setup slack +0.0117 ns, hold slack +0.0033 ns, 40,144 timed endpoints, power
+29.14 mW at TT, 454,223 um of wire, 11,262 um2 of cells.
 
 Tile, run tile-11
 -----------------

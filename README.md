@@ -8,11 +8,13 @@ point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRA
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
 **The design is not signed off.** The tile is routed to GDS from the frozen RTL (commit a3dfb69) in
-run tile-11, and its whole `signoff` run fails on slew alone (38 pins of one net a little over the
-limit), which stands in `signoff/pending`. The top's last routed run is top-8, whose whole `signoff`
-run fails on timing, clocks, crossings and, through a clock-tree fault at two SRAMs, on its
-gate-level simulation. Run top-9 tried the top's new clock structure of two trees up to global
-routing; it is not routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
+run tile-12, and its whole `signoff` run ends OPEN: 25 checks pass, timing and slew among them, and
+the rtl check stays open on 502 registers whose next states it cannot pair through the tile's
+numbered flops (run tile-11 passed it on the same synthesized netlist; the cause is not yet found).
+The top's last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
+and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-10 took the top's
+new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, to
+global routing; it is not routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
 change needs a reason from a run report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
@@ -26,24 +28,24 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-11, `signoff` | 1b8de34 |
-| Tile hold, signed off | slack at least 0 | +0.006 ns (worst of SS, TT and FF, both modes) | tile-11, `signoff` | 1b8de34 |
+| Tile setup, signed off | slack at least 0 | +0.012 ns at SS | tile-12, `signoff` | 9983452 |
+| Tile hold, signed off | slack at least 0 | +0.003 ns (worst of SS, TT and FF, both modes) | tile-12, `signoff` | 9983452 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-11, top-8 | 1b8de34, db820f7 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS | top-8, `signoff` clocks check and the final stage's `report_clock_skew` | db820f7 |
+| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-12, top-8 | 9983452, db820f7 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-10, not routed: tile pins within 62 ps at SS and 98 ps at FF on the global route, top registers 27 ps late at SS and 40 ps early at FF against the tiles' on the placement's estimate | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-10, stage logs | db820f7, 9983452 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,003 routed | tile-11 | 1b8de34 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,447 routed | tile-12 | 9983452 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
-| Utilization | tile 58%, top 52% | tile 58.7%, over the target (`checks/targets.py` fails it); top 50.8% | tile-11, top-8, `checks/targets.py` | 1b8de34, db820f7 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-11, top-8 | 1b8de34, db820f7 |
-| SLVT share | at most 25% of cells | tile 1.9%, top 0.9% | tile-11, top-8, `checks/targets.py` | 1b8de34, db820f7 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-11, top-8, `signoff` | 1b8de34, db820f7 |
+| Utilization | tile 58%, top 52% | tile 59.1%, over the target (`checks/targets.py` fails it); top 50.8% | tile-12, top-8, `checks/targets.py` | 9983452, db820f7 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-12, top-8 | 9983452, db820f7 |
+| SLVT share | at most 25% of cells | tile 2.0%, top 0.9% | tile-12, top-8, `checks/targets.py` | 9983452, db820f7 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.25% on the worst rail; top not finished | tile-12, top-8, `signoff` | 9983452, db820f7 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
@@ -55,16 +57,19 @@ Closed: the specification and its review, the reference model, the full RTL at N
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
 scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes on runs
 tile-9 and top-8), the tile's clock tree and the buffer tree of its `scan_en`, detailed routing of
-both levels with no violation, GDS, the hand-off views, RTL freeze, and the tile's setup and hold at
-sign-off (run tile-11, after a threshold-swap ECO on the routed database).
+both levels with no violation, GDS, the hand-off views, RTL freeze, and the tile's setup, hold and
+slew at sign-off (run tile-12, after a threshold-swap ECO on the routed database).
 
-Open, each with its figure in `signoff/pending`: the tile's last slew misses on one 90-load net;
-the top's clock structure, which run top-9 matched to the tiles at SS but not at FF (122 ps apart)
-and whose register tree spreads by 260 ps; the top's routing, sign-off and views on that structure
-(the last routed top is run top-8, on the older flow); the top's DRC, IR and power checks, which
-had not ended on run top-8; and the project's flat timing and skew scripts on the routed levels.
-The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en` net and the register
-names for the crossing check are in the top's flow now, but no routed top carries them yet.
+Open, each with its figure in `signoff/pending`: the tile's rtl check (502 registers, cause not yet
+found) and its utilization (59.1% against 58%); the top's clock, whose H-tree (run top-10) holds
+the tile pins within a few picoseconds on the placement's estimate but 62 ps at SS and 98 ps at FF
+once routed globally, so that the trim has to be made on the routed wires; the top's long-wire
+repair after global routing, which stalled or crashed in run top-10; the top's routing, sign-off and
+views on that structure (the last routed top is run top-8, on the older flow); the top's DRC, IR and
+power checks, which had not ended on run top-8; and the project's flat timing and skew scripts on
+the routed levels. The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en`
+net and the register names for the crossing check are in the top's flow now, but no routed top
+carries them yet.
 
 ## Documents
 
@@ -103,22 +108,23 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels and the floorplan check. It prints one line per
 step and ends with the count of steps passed and failed. The function and flow checks run side by
-side; a run from a clean checkout of commit 1b8de34 with an empty HOME passed all 14 steps in about
-40 minutes with the tile's sign-off and the top's global route beside it (29 minutes for commit
-3af189c with two routing runs beside it), over the aim of 20 minutes; the longest step is the top's
-function checks (1,709 s), most of it its mutant draw.
+side; a run from a clean checkout of commit 9983452 with an empty HOME passed all 14 steps in 1,705 s
+(about 28 minutes) with the tile's sign-off and two of the top's routing sessions beside it (about
+40 minutes for commit 1b8de34), over the aim of 20 minutes; the longest step is the top's function
+checks (1,302 s), most of it its mutant draw.
 
 A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
 its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
 own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile/` and
-`build/ciu_top/`. The top is placed and routed on the views of the tile's global route
-(`build/ciu_tile/global_route_views/`), so that it can start while the tile is detail-routed; its
-sign-off reads the routed tile's views. Runs tile-9 and top-8 took about four and a half hours side by side
+`build/ciu_top/`. The top is placed and routed on the routed tile's views (`build/ciu_tile/`); with
+`TILE_VIEWS=build/ciu_tile/global_route_views` it starts on those of the tile's global route while
+the tile is detail-routed, and its sign-off reads the routed tile's views. The content of the views
+is part of the inputs of the top's timing stages. Runs tile-9 and top-8 took about four and a half hours side by side
 on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Between
 detailed routing and fill, a timing ECO stage (`flow/eco.tcl`, `flow/eco_apply.py`) times the routed
 level on extracted wires and repairs setup by threshold-flavor swaps alone, which leave every wire in
-place. The top builds its tile clock tree in a stage of its own (`flow/clock_tiles.tcl`) ahead of the
-register tree. Each stage has its own target, such as `make synth-tile`, `make place-tile`,
+place. The top builds an H-tree to the tile clock pins in a stage of its own (`flow/clock_tiles.tcl`) ahead
+of the register tree, which shares its trunk. Each stage has its own target, such as `make synth-tile`, `make place-tile`,
 `make route-tile`, `make eco-tile`, `make tile`, `make place-top`, `make cts-top` and `make top`, and
 a stage is redone only when the content of its inputs changes.
 
