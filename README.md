@@ -30,6 +30,8 @@ extracted wires, 5% derates and the specified uncertainty.
 |---|---|---|---|---|
 | Tile setup, signed off | slack at least 0 | +0.012 ns at SS | tile-12, `signoff` | 9983452 |
 | Tile hold, signed off | slack at least 0 | +0.003 ns (worst of SS, TT and FF, both modes) | tile-12, `signoff` | 9983452 |
+| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, rtl open (502 of 4,870 registers' next states not matched to the RTL, cause not yet found) | tile-12, `signoff` | 9983452 |
+| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-12, top-8 | 9983452, db820f7 |
