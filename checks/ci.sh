@@ -12,11 +12,14 @@ step_prefix=ci
 source checks/steps.sh
 
 # Function lane: model, RTL, benches, coverage, mutants and RTL targets
+# The top's function checks take the longest (1,302 s of a 1,705 s run of
+# commit 9983452, after the tile's), so they run beside the rest of the lane
 function_lane() {
+    run_step top_function 90 signoff run signoff/ciu_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/signoff/top_function &
+    local top_pid=$!
     run_step model 10 python3 -m unittest discover -s model/tests -t model
     run_step tile_yosys_reading 30 python3 tests/unit/tile/run_unit.py --reading yosys --only narrow block retire --build build/ci/unit_yosys
     run_step tile_function 60 signoff run signoff/ciu_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff/tile_function
-    run_step top_function 90 signoff run signoff/ciu_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff/top_function
     run_step rtl_targets 20 python3 checks/rtl_targets.py --build build/ci/rtl_targets --rebuild
 
     # Refuse a tightened limit, reusing the build of the step before
@@ -29,6 +32,7 @@ function_lane() {
         grep -q "broadcast read to row 3 .* FAIL$" build/ci/rtl_targets_tight_limit.out &&
         grep -q "cycles between two steps of one context .* FAIL$" build/ci/rtl_targets_tight_limit.out &&
         grep -q "^[0-9]* passed, 2 failed$" build/ci/rtl_targets_tight_limit.out'
+    wait "$top_pid"
 }
 
 # Flow lane: tile through global placement, early checks, floorplan checks

@@ -35,42 +35,51 @@ if {$level eq "ciu_top"} {
 read_slang {*}$slang_options {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
-# Generic synthesis, carry chains as Kogge-Stone trees
-synth -top $level {*}$flatten_option -run :fine
+# Generic synthesis, carry chains as Kogge-Stone trees, state machines as
+# the RTL encodes them
+synth -top $level {*}$flatten_option -nofsm -run :fine
 opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $level {*}$flatten_option -noabc -run fine:
+synth -top $level {*}$flatten_option -nofsm -noabc -run fine:
 opt -purge
 
-# The top names each flop after the register bit it drives, so that the
-# crossings check finds its synchronizers and held registers by name after
-# layout; the purge after mapping otherwise leaves only numbered names.
-# Brackets become underscores (config_hold[3] is config_hold_3_): the SPEF
-# that OpenROAD writes escapes them in instance names, and reading it back
-# left the pins of 1,918 such flops of run tile-10 without parasitics. The
-# tile keeps numbered names, as it has no crossing to name: with the names,
-# the rtl check of run tile-10 found 120 flops whose next state differs from
-# the RTL register of the same name, while equiv proved the layout equal to
-# the synthesized netlist and the check had passed on numbered names (run
-# tile-9), so a flop named after a wire it drives is not always the RTL's
-# register of that name.
-if {$keep_hierarchy} {
-  yosys rename -wire -move-to-cell t:\$_*DFF*
-  tee -q -o $build_dir/flop_names.txt select -list t:\$_*DFF*
-  set handle [open $build_dir/flop_names.txt]
-  set flop_names [split [string trim [read $handle]] \n]
-  close $handle
-  foreach entry $flop_names {
-    set slash [string last / $entry]
-    set module [string range $entry 0 [expr {$slash - 1}]]
-    set cell [string range $entry [expr {$slash + 1}] end]
-    if {[string first \[ $cell] < 0} {
-      continue
-    }
-    yosys cd $module
-    yosys rename $cell [string map {\[ _ \] _} $cell]
-    yosys cd
+# Each flop is named after the register bit it drives, so that the rtl
+# check pairs it with its RTL register by name and the crossings check finds
+# the top's synchronizers and held registers after layout; the purge after
+# mapping otherwise leaves only numbered names. On numbered names the rtl
+# check paired 5,064 flops of the tile with no RTL register and found 502
+# registers whose next state differs, on the synthesized netlist of runs
+# tile-11 and tile-12 as well as on their layouts.
+#  - Brackets become underscores (config_hold[3] is config_hold_3_): the
+#    SPEF that OpenROAD writes escapes them in instance names, and reading it
+#    back left the pins of 1,918 such flops of run tile-10 without parasitics.
+#  - A flop of an unpacked array keeps a numbered name: Yosys names it by
+#    row and packed bit (point[0][126] for point[0][3][30]), which the check
+#    does not read as the RTL register's name.
+#  - State machines keep the RTL's encoding (-nofsm above): recoded, the
+#    ray setup unit's state register became five flops named state_0_ to
+#    state_4_, which the check paired with the RTL's three state bits.
+set ::unnamed_flops 0
+splitnets
+yosys rename -wire -move-to-cell t:\$_*DFF*
+tee -q -o $build_dir/flop_names.txt select -list t:\$_*DFF*
+set handle [open $build_dir/flop_names.txt]
+set flop_names [split [string trim [read $handle]] \n]
+close $handle
+foreach entry $flop_names {
+  set slash [string last / $entry]
+  set module [string range $entry 0 [expr {$slash - 1}]]
+  set cell [string range $entry [expr {$slash + 1}] end]
+  if {[string first \[ $cell] < 0} {
+    continue
   }
+  yosys cd $module
+  if {[string first \]\[ $cell] >= 0} {
+    yosys rename $cell [format {$unnamed_flop_%d} [incr ::unnamed_flops]]
+  } else {
+    yosys rename $cell [string map {\[ _ \] _} $cell]
+  }
+  yosys cd
 }
 
 # Map flops to DFFHQN, whose scan twin is SDFH
