@@ -82,6 +82,12 @@ tile-12,2026-12-23,9983452,ciu_tile,place,0.006,0.000,0.011,,,10730.4,56.3,79297
 tile-12,2026-12-23,9983452,ciu_tile,clock_tree,0.010,0.000,0.014,,,11214.1,58.8,83924,
 tile-12,2026-12-23,9983452,ciu_tile,global_route,0.004,0.000,0.011,0,,11262.0,59.1,84447,repair_design before the timing repair
 tile-12,2026-12-23,9983452,ciu_tile,final,0.012,0.000,0.003,0,0,11262.0,59.1,84447,"ECO: 3 setup swaps to SLVT; no pin over the slew limit"
+tile-13,2026-12-23,f9ce2ea,ciu_tile,synth,,,,,,9264.8,,71468,"flops named after their RTL registers, array flops numbered, -nofsm; 9770 flops"
+tile-13,2026-12-23,f9ce2ea,ciu_tile,global_place,-0.221,-122.608,-0.010,,,10530.9,55.2,78212,
+tile-13,2026-12-23,f9ce2ea,ciu_tile,place,-0.015,-0.015,0.011,,,10839.1,56.9,80870,
+tile-13,2026-12-23,f9ce2ea,ciu_tile,clock_tree,0.008,0.000,0.015,,,11340.5,59.5,85790,
+tile-13,2026-12-23,f9ce2ea,ciu_tile,global_route,-0.014,-0.018,0.013,0,,11393.5,59.8,86373,
+tile-13,2026-12-23,f9ce2ea,ciu_tile,final,0.011,0.000,0.008,0,0,11393.5,59.8,86373,"ECO: 13 setup swaps to SLVT; whole signoff run SIGNOFF PASS"
 top-10,2026-12-23,9983452,ciu_top,global_place,-0.179,-2.144,0.004,,,3728.1,50.0,21536,on the routed views of tile-11
 top-10,2026-12-23,9983452,ciu_top,place,-0.226,-5.605,0.027,,,3898.3,51.3,22504,
 top-10,2026-12-23,9983452,ciu_top,clock_tree,-0.260,-17.834,0.008,,,4566.7,56.5,29670,"H-tree to the tile pins; registers 27.0 ps late at SS, 40.4 ps early at FF"

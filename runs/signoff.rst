@@ -2,9 +2,52 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last run recorded (run tile-12). Run tile-10 is on the flow described in its record and run
+that the last run recorded (run tile-13). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Tile, run tile-13
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 8 --record`` on the final database of run tile-13 (flow of
+commit f9ce2ea, flops named after their RTL registers) ended ``SIGNOFF PASS ciu_tile: 26 passed;
+not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`` in 827 s. The run
+before it on the same database passed the same 26 checks' items but failed rtl on its pending row
+``ciu_tile:rtl:registers``, which then matched nothing; the row was removed.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+design       PASS    14 of 14
+structure    PASS    6 of 6
+bench        PASS    8 of 8
+coverage     PASS    3 of 3: lines 99.1%, branches 98.5%
+mutants      PASS    2 of 2: 86.7% of all, 80.0% of control
+equiv        PASS    5 of 5
+rtl          PASS    6 of 6: 213 of 30,117 points rest on 20,000 random cycles
+gatesim      PASS    10 of 10
+crossings    PASS    2 of 2
+placement    PASS    4 of 4
+size         PASS    2 of 2
+grid         PASS    7 of 7
+parasitics   PASS    3 of 3
+corners      PASS    11 of 11
+lvs          PASS    7 of 7
+power        PASS    3 of 3: 29.13 mW at TT
+ir           PASS    2 of 2: 0.26% on VDD (1.80 mV), 0.24% on VSS
+routing      PASS    6 of 6
+drc          PASS    3 of 3
+exceptions   PASS    3 of 3
+constrained  PASS    19 of 19
+clocks       PASS    10 of 10: skew 43.1 ps, port skew 22.6 ps
+sdc          PASS    20 of 20
+slack        PASS    30 of 30: setup +0.011 ns at SS, hold +0.008 ns at FF
+electrical   PASS    13 of 13
+===========  ======  ===============================================================================
+
+The recorded figures: setup slack +0.0108 ns, hold slack +0.0079 ns, 40,136 timed endpoints, power
+29.13 mW at TT, 467,117 um of wire, 11,393.5 um2 of cells.
 
 Tile, run tile-12
 -----------------
