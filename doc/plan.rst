@@ -383,6 +383,14 @@ so the two cannot meet at both corners. The clock-tree log prints both arrivals 
 are moved with ``insert_buffer``, ``connect_pin`` and ``disconnect_pin``, which keep the timing
 graph in step with the database.
 
+Both settings are made again on the routed wires, in the global-route stage, since the placement's
+estimate does not hold there: routed, the H-tree is faster than the register tree. After the first
+global route each tile pin whose lag behind the latest pin, the mean of its lags at SS and FF, is
+over 8 ps gets as many ``BUFx2`` delay buffers as that lag holds 13 ps, and the chain in front of
+the early branch is made shorter or longer by the count of ``BUFx4`` (24.1 ps at SS, 14.0 ps at FF)
+that brings the larger of the two offsets, as the trim leaves them, to its least. The level is then
+routed again, seen as routed, repaired, and routed a third time.
+
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder
 would otherwise give them a macro tree of their own and clock them far from the registers that

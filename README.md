@@ -7,14 +7,12 @@ test narrows the segment's parameter interval by subdivision and interval Newton
 point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRAMs and the control
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
-**The design is not signed off.** The tile is routed to GDS from the frozen RTL (commit a3dfb69) in
-run tile-12, and its whole `signoff` run ends OPEN: 25 checks pass, timing and slew among them, and
-the rtl check stays open on 502 registers whose next states it cannot pair through the tile's
-numbered flops (run tile-11 passed it on the same synthesized netlist; the cause is not yet found).
-The top's last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
-and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-10 took the top's
-new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, to
-global routing; it is not routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
+**The design is not signed off.** The tile is signed off: routed to GDS from the frozen RTL (commit
+a3dfb69) in run tile-13, its whole `signoff` run ends SIGNOFF PASS with 26 checks. The top is not:
+its last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
+and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-11 took the top's
+new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, set
+again on the routed wires, through global routing; it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
 change needs a reason from a run report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
@@ -28,13 +26,13 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.012 ns at SS | tile-12, `signoff` | 9983452 |
-| Tile hold, signed off | slack at least 0 | +0.003 ns (worst of SS, TT and FF, both modes) | tile-12, `signoff` | 9983452 |
-| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, rtl open (502 of 4,870 registers' next states not matched to the RTL, cause not yet found) | tile-12, `signoff` | 9983452 |
+| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, `signoff` | f9ce2ea |
+| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, `signoff` | f9ce2ea |
+| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, `signoff` | f9ce2ea |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-12, top-8 | 9983452, db820f7 |
+| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-13, top-8 | f9ce2ea, db820f7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-10, not routed: tile pins within 62 ps at SS and 98 ps at FF on the global route, top registers 27 ps late at SS and 40 ps early at FF against the tiles' on the placement's estimate | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-10, stage logs | db820f7, 9983452 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
@@ -42,12 +40,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,721 after synthesis, 84,447 routed | tile-12 | 9983452 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 | f9ce2ea |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
-| Utilization | tile 58%, top 52% | tile 59.1%, over the target (`checks/targets.py` fails it); top 50.8% | tile-12, top-8, `checks/targets.py` | 9983452, db820f7 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,443; top 2,093, 2,093, 2,094 and 106 | tile-12, top-8 | 9983452, db820f7 |
-| SLVT share | at most 25% of cells | tile 2.0%, top 0.9% | tile-12, top-8, `checks/targets.py` | 9983452, db820f7 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.25% on the worst rail; top not finished | tile-12, top-8, `signoff` | 9983452, db820f7 |
+| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.8% | tile-13, top-8, `checks/targets.py` | f9ce2ea, db820f7 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,094 and 106 | tile-13, top-8 | f9ce2ea, db820f7 |
+| SLVT share | at most 25% of cells | tile 2.9%, top 0.9% | tile-13, top-8, `checks/targets.py` | f9ce2ea, db820f7 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-13, top-8, `signoff` | f9ce2ea, db820f7 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
@@ -60,14 +58,12 @@ testbenches (every run passes, bit-exact with the model), the constraints of bot
 scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes on runs
 tile-9 and top-8), the tile's clock tree and the buffer tree of its `scan_en`, detailed routing of
 both levels with no violation, GDS, the hand-off views, RTL freeze, and the tile's setup, hold and
-slew at sign-off (run tile-12, after a threshold-swap ECO on the routed database).
+slew at sign-off, and the tile's whole sign-off (run tile-13, SIGNOFF PASS, after a threshold-swap
+ECO on the routed database).
 
-Open, each with its figure in `signoff/pending`: the tile's rtl check (502 registers, cause not yet
-found) and its utilization (59.1% against 58%); the top's clock, whose H-tree (run top-10) holds
-the tile pins within a few picoseconds on the placement's estimate but 62 ps at SS and 98 ps at FF
-once routed globally, so that the trim has to be made on the routed wires; the top's long-wire
-repair after global routing, which stalled or crashed in run top-10; the top's routing, sign-off and
-views on that structure (the last routed top is run top-8, on the older flow); the top's DRC, IR and
+Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
+top's detailed routing, sign-off and views on its new clock structure (the last routed top is run
+top-8, on the older flow); the top's DRC, IR and
 power checks, which had not ended on run top-8; and the project's flat timing and skew scripts on
 the routed levels. The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en`
 net and the register names for the crossing check are in the top's flow now, but no routed top
