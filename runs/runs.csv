@@ -91,3 +91,7 @@ tile-13,2026-12-23,f9ce2ea,ciu_tile,final,0.011,0.000,0.008,0,0,11393.5,59.8,863
 top-10,2026-12-23,9983452,ciu_top,global_place,-0.179,-2.144,0.004,,,3728.1,50.0,21536,on the routed views of tile-11
 top-10,2026-12-23,9983452,ciu_top,place,-0.226,-5.605,0.027,,,3898.3,51.3,22504,
 top-10,2026-12-23,9983452,ciu_top,clock_tree,-0.260,-17.834,0.008,,,4566.7,56.5,29670,"H-tree to the tile pins; registers 27.0 ps late at SS, 40.4 ps early at FF"
+top-11,2026-12-23,f9ce2ea,ciu_top,synth,,,,,,5775.1,,19445,"flops named after their RTL registers, -nofsm; 6394 flops"
+top-11,2026-12-23,f9ce2ea,ciu_top,global_place,-0.162,-1.797,0.006,,,3722.6,50.0,21532,on the routed views of tile-12
+top-11,2026-12-23,f9ce2ea,ciu_top,place,-0.213,-5.648,0.030,,,3902.1,51.4,22542,
+top-11,2026-12-23,f9ce2ea,ciu_top,clock_tree,-0.285,-9.307,0.012,,,4579.3,56.6,29836,"16 delay buffers before clk_core_root; registers 28.8 ps late at SS, 41.2 ps early at FF on the placement's estimate"

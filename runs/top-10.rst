@@ -100,5 +100,5 @@ routing and sign-off. The long wires need repair before global routing ends (for
 broadcast nets from the command register to row 0, an ``INVx4`` driving 152 fF over some 500 um), and
 the timing repair on the routed estimate a move sequence without the unbuffer move.
 
-The picture ``runs/ciu_top_placed.png`` is of this run's placement (``flow/picture_boxes.py`` and
-``flow/picture.py``); ``runs/ciu_top.png`` is still of run top-8, the last routed top.
+The picture ``runs/ciu_top_placed.png`` was of this run's placement until run top-11 replaced it;
+``runs/ciu_top.png`` is still of run top-8, the last routed top.

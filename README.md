@@ -106,10 +106,11 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels and the floorplan check. It prints one line per
 step and ends with the count of steps passed and failed. The function and flow checks run side by
-side; a run from a clean checkout of commit 9983452 with an empty HOME passed all 14 steps in 1,705 s
-(about 28 minutes) with the tile's sign-off and two of the top's routing sessions beside it (about
-40 minutes for commit 1b8de34), over the aim of 20 minutes; the longest step is the top's function
-checks (1,302 s), most of it its mutant draw.
+side, and the top's function checks beside the rest of the function lane. A run from a clean
+checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
+with one of the top's global-route sessions beside it, over the aim of 20 minutes; the top's
+function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
+for commit 9983452, whose lane ran them after the tile's).
 
 A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
 its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
