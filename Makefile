@@ -72,6 +72,11 @@ TOP_CLOCK_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.latency $(TILE_VIEWS)/ciu_tile_FF.l
 TILE_TIMING_INPUTS :=
 TOP_TIMING_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
 
+# The top's last global route runs in a session of its own, on the database
+# that the global-route stage repaired
+TILE_LAST_ROUTE :=
+TOP_LAST_ROUTE = $(FLOW_DIR)/global_route_final.tcl
+
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
@@ -242,10 +247,11 @@ $(1)/clock_tree.odb: $(1)/clock_tree.sha
 	@grep -E '^report:' $(1)/clock_tree.log
 
 $(1)/global_route.sha: $(1)/clock_tree.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/clock_report.tcl $$($(3)_LAST_ROUTE) $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
 $(1)/global_route.odb: $(1)/global_route.sha
 	@$$(call run,$(2) global route,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_route.tcl,$(1)/global_route.log)
-	@grep -E '^report:|Total|overflow' $(1)/global_route.log | tail -n 4
+	@$$(if $$($(3)_LAST_ROUTE),$$(call run,$(2) last global route,$$($(3)_ENV) $$(OPENROAD) $$($(3)_LAST_ROUTE),$(1)/global_route_final.log))
+	@grep -hE '^report:|Total|overflow' $(1)/global_route.log $$(if $$($(3)_LAST_ROUTE),$(1)/global_route_final.log) | tail -n 4
 
 $(1)/route.sha: $(1)/global_route.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/common.tcl $$< ROUTE_THREADS=$$(ROUTE_THREADS)

@@ -42,43 +42,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# The top's tile pins on the routed clock wires, at SS and FF: a dict by
-# corner of arrivals in the order of the pins
-proc tile_pin_arrivals {pins label} {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach corner {SS FF} {
-    set times {}
-    foreach pin $pins {
-      lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
-    }
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts [format "global_route: $label tile pins at $corner from %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
-    dict set arrivals $corner $times
-  }
-  return $arrivals
-}
-
-# The top's registers against the tiles' registers: the mean arrival at the
-# top's registers less the tile pins' mean arrival plus the tiles' own
-# latency from their views
-proc tile_latency {corner} {
-  set handle [open [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]]
-  set value [string trim [read $handle]]
-  close $handle
-  return $value
-}
-proc report_register_offset {pins label} {
-  set arrivals [tile_pin_arrivals $pins $label]
-  foreach corner {SS FF} {
-    set times [dict get $arrivals $corner]
-    set tiles [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times] + [tile_latency $corner]}]
-    set registers [mean_clock_arrival clk $corner]
-    puts [format "global_route: $label at $corner top registers %.1f ps, tile registers %.1f ps, offset %.1f ps" $registers $tiles [expr {$registers - $tiles}]]
-  }
-  return $arrivals
-}
+source $::env(FLOW_DIR)/clock_report.tcl
 
 if {$level eq "ciu_top"} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -249,26 +213,20 @@ if {$level eq "ciu_tile"} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 20
   detailed_placement -max_displacement {100 100}
   global_connect
-  # The repaired database, kept in case the last route stops
-  write_db $build_dir/global_route_repaired.odb
-  # In run top-11 this third route ran 49 extra iterations without clearing
-  # its overflow, then dropped the non-default rule of a clock net, started
-  # its iterations again and stopped at the 27th (GRT-0183, heap underflow
-  # in 3D maze routing). If it stops so, it is routed once more with a
-  # tenth of every layer's tracks left to the detailed router, not 15%.
-  if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt {*}$route_options} message]} {
-    puts "global_route: the last route stopped ($message); routing again with a layer adjustment of 0.10"
-    set_global_routing_layer_adjustment M2-M7 0.10
-    global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt {*}$route_options
-  }
+  # The last route runs in a session of its own (flow/global_route_final.tcl)
+  # on the repaired database. In run top-11 this third route, in this
+  # session, ran 49 extra iterations without clearing its overflow, dropped
+  # the non-default rule of a clock net, began again and stopped at the 27th
+  # (GRT-0183, heap underflow in 3D maze routing); routed again in the same
+  # session it stopped at the 28th (GRT-0171), while a session of its own on
+  # the same database routed it without overflow.
+  save_stage global_route_repaired
+  exit
 }
 
 check_supplies 0
 check_placement -verbose
 estimate_parasitics -global_routing
-if {$level eq "ciu_top"} {
-  report_register_offset $tile_clock_pins "routed again:"
-}
 report_stage global_route
 
 save_stage global_route
