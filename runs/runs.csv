@@ -95,3 +95,4 @@ top-11,2026-12-23,f9ce2ea,ciu_top,synth,,,,,,5775.1,,19445,"flops named after th
 top-11,2026-12-23,f9ce2ea,ciu_top,global_place,-0.162,-1.797,0.006,,,3722.6,50.0,21532,on the routed views of tile-12
 top-11,2026-12-23,f9ce2ea,ciu_top,place,-0.213,-5.648,0.030,,,3902.1,51.4,22542,
 top-11,2026-12-23,f9ce2ea,ciu_top,clock_tree,-0.285,-9.307,0.012,,,4579.3,56.6,29836,"16 delay buffers before clk_core_root; registers 28.8 ps late at SS, 41.2 ps early at FF on the placement's estimate"
+top-11,2026-12-23,87c498b,ciu_top,global_route,-0.164,-5.368,-0.001,0,,4671.2,57.3,30241,"clock set on the routed wires: tile pins within 15.4 ps (SS) and 27.2 ps (FF), registers +13.2/-30.8 ps against the tiles'; last route in a session of its own"

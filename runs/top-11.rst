@@ -2,7 +2,8 @@ Top run 11: the clock set again on the routed wires, to global routing
 ======================================================================
 
 This run took the top of the frozen RTL (commit a3dfb69) from synthesis to global routing with
-``make TILE_VIEWS=build/views/tile-12 grt-top``, on the synthesis of commit f9ce2ea (flops named
+``make TILE_VIEWS=build/views/tile-12 grt-top`` (flow of commit 64b7bb6) and the last route by
+``flow/global_route_final.tcl`` of commit 87c498b, on the synthesis of commit f9ce2ea (flops named
 after their RTL registers, state machines in the RTL's encoding) and the routed views of run
 tile-12, copied to a folder of their own so that the tile's run tile-13 could be made beside it. The
 views of runs tile-12 and tile-13 have the same LEF, and their register latencies differ by 2 ps.
@@ -62,9 +63,16 @@ without clearing its overflow, dropped the non-default rule of a clock net
 (``clknet_1_0_0_clk_core10581_regs``), began its iterations again and stopped at the 27th with
 GRT-0183 (heap underflow in 3D maze routing), so the stage saved no database. The stage now keeps
 the repaired database (``global_route_repaired.odb``) and routes once more at a layer adjustment of
-0.10 if the third route stops.
+0.10 if the third route stops. That retry, in the same session, stopped too, at its 28th extra
+iteration (GRT-0171, an invalid index in the router's grid). A session of its own on the saved
+repaired database, at a layer adjustment of 0.10, then routed it, and is now the stage's last step
+(``flow/global_route_final.tcl``, commit 87c498b): no overflow after 26 extra iterations, 845,615 um
+of wire, 16 minutes.
 
-THIRD_ROUTE
+On that route the worst setup slack is -164 ps (TNS -5.4 ns), on ``fill_strand_start`` into the
+fill writer, and the worst hold slack -1 ps; the tile pins lie within 15.4 ps at SS and 27.2 ps at
+FF, and the top's registers come 13.2 ps after the tiles' registers at SS and 30.8 ps before them
+at FF. The stage ends with 30,241 cells, 57.3% of the strip's placeable part and 1.7% SLVT.
 
 The picture ``runs/ciu_top_placed.png`` is of this run's placement (``flow/picture_boxes.py`` and
 ``flow/picture.py``); ``runs/ciu_top.png`` is still of run top-8, the last routed top.

@@ -12,7 +12,8 @@ a3dfb69) in run tile-13, its whole `signoff` run ends SIGNOFF PASS with 26 check
 its last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
 and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-11 took the top's
 new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, set
-again on the routed wires, through global routing; it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
+again on the routed wires, through global routing (no overflow, setup -0.164 ns, hold -0.001 ns
+before detailed routing); it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
 change needs a reason from a run report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
@@ -33,7 +34,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-13, top-8 | f9ce2ea, db820f7 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-10, not routed: tile pins within 62 ps at SS and 98 ps at FF on the global route, top registers 27 ps late at SS and 40 ps early at FF against the tiles' on the placement's estimate | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-10, stage logs | db820f7, 9983452 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
