@@ -33,6 +33,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.164 ns, hold -0.001 ns; not detail-routed | top-11, stage log | 87c498b |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-13, top-8 | f9ce2ea, db820f7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
@@ -109,7 +110,8 @@ placement, the early `signoff` checks of both levels and the floorplan check. It
 step and ends with the count of steps passed and failed. The function and flow checks run side by
 side, and the top's function checks beside the rest of the function lane. A run from a clean
 checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
-with one of the top's global-route sessions beside it, over the aim of 20 minutes; the top's
+with one of the top's global-route sessions beside it, and commit 87c498b in 1,531 s beside
+another, both over the aim of 20 minutes; the top's
 function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
 for commit 9983452, whose lane ran them after the tile's).
 
