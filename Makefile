@@ -23,8 +23,11 @@ export PERIOD_PS := 1111
 # from the synthesis
 export TILE_OUTLINE ?= 164.592 116.910
 
-# Detailed routing threads; every other stage runs on four
-ROUTE_THREADS ?= 8
+# Detailed routing threads of each level, pinned so that a run repeats
+# exactly; every other stage runs on four. The tile's router peaks at about
+# 24 GB on six threads.
+TILE_ROUTE_THREADS ?= 6
+TOP_ROUTE_THREADS ?= 12
 
 # Cell layouts for the stream
 GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -254,9 +257,9 @@ $(1)/global_route.odb: $(1)/global_route.sha
 	@grep -hE '^report:|Total|overflow' $(1)/global_route.log $$(if $$($(3)_LAST_ROUTE),$(1)/global_route_final.log) | tail -n 4
 
 $(1)/route.sha: $(1)/global_route.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/common.tcl $$< ROUTE_THREADS=$$(ROUTE_THREADS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/common.tcl $$< ROUTE_THREADS=$$($(3)_ROUTE_THREADS)
 $(1)/route.odb: $(1)/route.sha
-	@$$(call run,$(2) detailed route,$$($(3)_ENV) ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD) $$(FLOW_DIR)/route.tcl,$(1)/route.log)
+	@$$(call run,$(2) detailed route,$$($(3)_ENV) ROUTE_THREADS=$$($(3)_ROUTE_THREADS) $$(OPENROAD) $$(FLOW_DIR)/route.tcl,$(1)/route.log)
 	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
 
 $(1)/eco.sha: $(1)/route.odb FORCE

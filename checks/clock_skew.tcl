@@ -79,6 +79,18 @@ foreach group $order {
   set mean_of($group) $mean
   puts [format "%-16s %7d %8.1f %8.1f %8.1f" $group [llength $names] $low $mean $high]
 }
+# The top's registers by unit, which shows where the register tree spreads
+if {[dict exists $groups "top registers"]} {
+  set units {}
+  foreach name [dict get $groups "top registers"] {
+    set head [lindex [split $name /] 0]
+    dict lappend units [expr {[string match u_* $head] ? $head : "(top)"}] $name
+  }
+  foreach unit [lsort [dict keys $units]] {
+    lassign [statistics [dict get $units $unit]] low mean high
+    puts [format "  %-22s %7d %8.1f %8.1f %8.1f" $unit [llength [dict get $units $unit]] $low $mean $high]
+  }
+}
 set missing {}
 foreach group $order {
   if {![dict exists $groups $group]} {
