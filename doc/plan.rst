@@ -395,8 +395,14 @@ The SRAM clock pins are taken off the net before the trees are built and then pu
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder
 would otherwise give them a macro tree of their own and clock them far from the registers that
 address them. Hold is repaired at SS and FF together after the tree, with ``scan_en`` left free so
-that the shift paths into SI are repaired too; placement leaves ``scan_en`` free as well, so that
-its net gets a buffer tree.
+that the shift paths into SI are repaired too. At the top the repair may use the kit's delay cells
+``HB1xp67`` to ``HB4xp67`` as well, which the dont-use list bars elsewhere: every input port's hold
+check at FF counts from the reference register's clock path, which shares most of the tree with the
+capturing register's but gets no reconvergence credit for it, so the 5% derates on about 800 ps of
+clock latency ask about 110 ps of each input bit (``ray_data[7]`` at FF in run top-11), and
+``BUFx2`` chains of up to 13 cells a bit crowded the south pins so that run top-11 could not be
+detail-routed. The tile keeps ``BUFx2``. Placement leaves ``scan_en`` free as well, so that its net
+gets a buffer tree.
 
 Floorplan
 ---------

@@ -286,7 +286,7 @@ estimate_parasitics -placement
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_hold -hold_margin 15 -max_buffer_percent 40
 
 # Legalize
 detailed_placement

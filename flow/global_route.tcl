@@ -210,7 +210,7 @@ if {$level eq "ciu_tile"} {
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  repair_hold -hold_margin 10 -max_buffer_percent 20
   detailed_placement -max_displacement {100 100}
   global_connect
   # The last route runs in a session of its own (flow/global_route_final.tcl)
