@@ -96,3 +96,6 @@ top-11,2026-12-23,f9ce2ea,ciu_top,global_place,-0.162,-1.797,0.006,,,3722.6,50.0
 top-11,2026-12-23,f9ce2ea,ciu_top,place,-0.213,-5.648,0.030,,,3902.1,51.4,22542,
 top-11,2026-12-23,f9ce2ea,ciu_top,clock_tree,-0.285,-9.307,0.012,,,4579.3,56.6,29836,"16 delay buffers before clk_core_root; registers 28.8 ps late at SS, 41.2 ps early at FF on the placement's estimate"
 top-11,2026-12-23,87c498b,ciu_top,global_route,-0.164,-5.368,-0.001,0,,4671.2,57.3,30241,"clock set on the routed wires: tile pins within 15.4 ps (SS) and 27.2 ps (FF), registers +13.2/-30.8 ps against the tiles'; last route in a session of its own"
+top-11,2026-12-23,fef8b4d,ciu_top,route,,,,,4312,,,,"stopped after 3 h 6 min on 12 threads in iteration 9: 4,312 violations after iteration 8 (28,067 after iteration 0); M2 and M3 guides at 100% beside the ray pins, among BUFx2 hold chains"
+top-12,2026-12-23,b0835e9,ciu_top,clock_tree,-0.285,-33.669,0.001,,,4361.2,54.9,25893,"hold repair with HB delay cells: 2,390 hold cells (2,377 HB4xp67) against 6,333 BUFx2 in top-11"
+top-12,2026-12-23,b0835e9,ciu_top,global_route,-0.089,-5.584,0.009,0,,4429.5,55.4,26214,"793,154 um; no guide bin over 90% (M2 86% at most); tile pins within 15.4 ps (SS) and 27.2 ps (FF), registers +12.8/-31.1 ps against the tiles'"

@@ -1,5 +1,5 @@
-Top run 11: the clock set again on the routed wires, to global routing
-======================================================================
+Top run 11: the clock set again on the routed wires, to a detailed route that did not converge
+=============================================================================================
 
 This run took the top of the frozen RTL (commit a3dfb69) from synthesis to global routing with
 ``make TILE_VIEWS=build/views/tile-12 grt-top`` (flow of commit 64b7bb6) and the last route by
@@ -7,7 +7,7 @@ This run took the top of the frozen RTL (commit a3dfb69) from synthesis to globa
 after their RTL registers, state machines in the RTL's encoding) and the routed views of run
 tile-12, copied to a folder of their own so that the tile's run tile-13 could be made beside it. The
 views of runs tile-12 and tile-13 have the same LEF, and their register latencies differ by 2 ps.
-Every stage ran on four threads. The run did not reach detailed routing in this session.
+Every stage but the detailed route ran on four threads.
 
 Results by stage
 ----------------
@@ -77,5 +77,27 @@ at FF. The stage ends with 30,241 cells, 57.3% of the strip's placeable part and
 The picture ``runs/ciu_top_placed.png`` is of this run's placement (``flow/picture_boxes.py`` and
 ``flow/picture.py``); ``runs/ciu_top.png`` is still of run top-8, the last routed top.
 
-Open for the top: the broadcast paths to row 0's far column (-237 ps after repair), detailed
-routing, ECO, final stage, views and the whole top sign-off on this structure.
+Detailed route, stopped
+-----------------------
+
+``make TILE_VIEWS=build/views/tile-12 route-top`` (commit fef8b4d, twelve threads) did not
+converge, and was stopped after 3 hours 6 minutes, in its tenth iteration, so it saved no database.
+The violations after iterations 0 to 8 were 28,067, 10,526, 9,521, 5,700, 5,094, 4,773, 4,563,
+4,515 and 4,312, spread over M2 to M6 (end-of-line keep-out, shorts and spacing most of all); an
+iteration took 13 to 28 minutes, and from the fourth on a single thread ran for most of it. The
+peak was 13.4 GB.
+
+The global route's guides (``flow/guide_usage.py`` on ``global_route.odb``, bins of 10 um) showed
+where: M2 and M3 at 100% of their tracks and M4 at 95% in the bin at x 280, y 10 um, with 1,757
+signal pins and cells over 81% of its area, next to the ray pins of the south edge (x 276 to 326 um),
+and M2 at 85 to 88% in the bins at x 360 beside the fill and hit pins. No bin above the strip
+passed 92%. The cells there were hold buffers: the clock-tree stage had put 6,333 ``BUFx2`` hold
+buffers into the top, 4,458 of them at its top level, in chains of up to 13 on each input bit
+between the pins and their registers. Each input's hold check at FF counts from the reference
+register's clock, whose path shares all but the last branches with the capturing register's but
+gets no reconvergence credit, so the 5% derates ask about 110 ps of each bit: on the placement's
+estimate, ``ray_data[7]`` launches at 764 ps and its register captures at 874 ps, both behind
+``clkbuf_leaf_9_clk_core``. The same chains cost the setup of the fill inputs at SS (-164 ps).
+
+Run top-12 repeats the run from the clock-tree stage with the kit's delay cells freed for the
+top's hold repair.

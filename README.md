@@ -12,8 +12,11 @@ a3dfb69) in run tile-13, its whole `signoff` run ends SIGNOFF PASS with 26 check
 its last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
 and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-11 took the top's
 new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, set
-again on the routed wires, through global routing (no overflow, setup -0.164 ns, hold -0.001 ns
-before detailed routing); it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
+again on the routed wires, through global routing, but its detailed route did not converge (4,312
+violations after nine iterations, stopped): chains of `BUFx2` hold buffers on the input ports filled
+M2 and M3 beside the south pins. Run top-12 repeats it with delay cells for the top's hold repair
+and reached global routing with no overflow, setup -0.089 ns and hold +0.009 ns, and no layer over
+90% of its tracks in any 10 um bin; it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
 change needs a reason from a run report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
@@ -33,7 +36,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.164 ns, hold -0.001 ns; not detail-routed | top-11, stage log | 87c498b |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.089 ns, hold +0.009 ns, 793,154 um; not detail-routed (run top-11's detailed route, on -0.164 ns, stopped with 4,312 violations) | top-12, stage log; top-11 | b0835e9; fef8b4d |
 | Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-13, top-8 | f9ce2ea, db820f7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
@@ -65,7 +68,7 @@ ECO on the routed database).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's detailed routing, sign-off and views on its new clock structure (the last routed top is run
-top-8, on the older flow); the top's DRC, IR and
+top-8, on the older flow; run top-12's global route is ready for it); the top's DRC, IR and
 power checks, which had not ended on run top-8; and the project's flat timing and skew scripts on
 the routed levels. The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en`
 net and the register names for the crossing check are in the top's flow now, but no routed top
@@ -115,7 +118,8 @@ another, both over the aim of 20 minutes; the top's
 function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
 for commit 9983452, whose lane ran them after the tile's).
 
-A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
+Detailed routing runs on 6 threads for the tile and 12 for the top (`TILE_ROUTE_THREADS`,
+`TOP_ROUTE_THREADS`), pinned so that a run repeats. A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
 its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
 own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile/` and
 `build/ciu_top/`. The top is placed and routed on the routed tile's views (`build/ciu_tile/`); with
