@@ -113,8 +113,8 @@ placement, the early `signoff` checks of both levels and the floorplan check. It
 step and ends with the count of steps passed and failed. The function and flow checks run side by
 side, and the top's function checks beside the rest of the function lane. A run from a clean
 checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
-with one of the top's global-route sessions beside it, and commit 87c498b in 1,531 s beside
-another, both over the aim of 20 minutes; the top's
+with one of the top's global-route sessions beside it, commit 87c498b in 1,531 s beside
+another, and commit 758288a in 1,682 s with no run beside it, all over the aim of 20 minutes; the top's
 function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
 for commit 9983452, whose lane ran them after the tile's).
 
