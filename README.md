@@ -37,7 +37,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
 | Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
 | Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.089 ns, hold +0.009 ns, 793,154 um; not detail-routed (run top-11's detailed route, on -0.164 ns, stopped with 4,312 violations) | top-12, stage log; top-11 | b0835e9; fef8b4d |
-| Routing | no overflow, no violation | both levels: no overflow, no detailed-route violation | tile-13, top-8 | f9ce2ea, db820f7 |
+| Routing | no overflow, no violation | tile-13 and top-8: no overflow, no detailed-route violation; open for the top's current flow: run top-11's detailed route stopped with 4,312 violations after nine iterations, run top-12's global route has no overflow and is not detail-routed | tile-13, top-8, top-11, top-12 | f9ce2ea, db820f7, fef8b4d, b0835e9 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
