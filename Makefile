@@ -54,6 +54,12 @@ TOP := $(BUILD)/ciu_top
 # to start the top while the tile is routed; or in CI the early ones of its
 # global placement ($(TILE)/early)
 TILE_VIEWS ?= $(TILE)
+
+# Tile views that the top is linked and placed on. The global route's views
+# let the top be placed while the tile is detail-routed; its clock tree and
+# every later stage read $(TILE_VIEWS), since the global route's latency is
+# about 19 ps off the routed tile's at SS and FF (run tile-14).
+TILE_PLACE_VIEWS ?= $(TILE_VIEWS)
 STAMP = python3 $(FLOW_DIR)/stamp.py
 # The top keeps its units apart in synthesis so that placement and timing
 # reports name them; the tile is flattened, which saves 6% of its area.
@@ -62,8 +68,11 @@ STAMP = python3 $(FLOW_DIR)/stamp.py
 TILE_PLACE = PLACE_DENSITY=$(TILE_DENSITY) STRICT_CONSTRAINTS=1
 TOP_PLACE = PLACE_DENSITY=$(TOP_DENSITY) STRICT_CONSTRAINTS=0
 TILE_ENV = LEVEL=ciu_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) KEEP_HIERARCHY=0 $(TILE_PLACE)
-TOP_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(TOP_PLACE) \
-  TILE_LEF=$(TILE_VIEWS)/ciu_tile.lef TILE_LIB_SS=$(TILE_VIEWS)/ciu_tile_SS.lib TILE_LIB_FF=$(TILE_VIEWS)/ciu_tile_FF.lib
+TOP_BASE_ENV = LEVEL=ciu_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) KEEP_HIERARCHY=1 $(TOP_PLACE)
+tile_view_env = TILE_LEF=$(1)/ciu_tile.lef TILE_LIB_SS=$(1)/ciu_tile_SS.lib TILE_LIB_FF=$(1)/ciu_tile_FF.lib
+TOP_ENV = $(TOP_BASE_ENV) $(call tile_view_env,$(TILE_VIEWS))
+TOP_PLACEMENT_ENV = $(TOP_BASE_ENV) $(call tile_view_env,$(TILE_PLACE_VIEWS))
+TILE_PLACEMENT_ENV = $(TILE_ENV)
 # The top's clock tree matches the tiles' register latency that the views give,
 # and starts from the top's tile tree
 TILE_CLOCK_INPUTS :=
@@ -74,6 +83,8 @@ TOP_CLOCK_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.latency $(TILE_VIEWS)/ciu_tile_FF.l
 # part of each such stage's inputs
 TILE_TIMING_INPUTS :=
 TOP_TIMING_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
+TILE_PLACEMENT_TIMING_INPUTS :=
+TOP_PLACEMENT_TIMING_INPUTS = $(TILE_PLACE_VIEWS)/ciu_tile_SS.lib $(TILE_PLACE_VIEWS)/ciu_tile_FF.lib
 
 # The top's last global route runs in a session of its own, on the database
 # that the global-route stage repaired
@@ -185,24 +196,24 @@ $(TOP)/synth.v: $(TOP)/synth.sha | $(BUILD)/lib/.unpacked_SS_TT_FF
 	@$(call run,ciu_top synthesis,$(TOP_ENV) RTL_FILES="$(TOP_RTL)" yosys -c $(FLOW_DIR)/synth.tcl,$(TOP)/synth.log)
 	@python3 $(FLOW_DIR)/synth_counts.py $(TOP)/synth_stat.json
 
-$(TOP)/netlist.sha: $(TOP)/synth.v $(TILE_VIEWS)/ciu_tile.lef FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE_VIEWS)/ciu_tile.lef $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
+$(TOP)/netlist.sha: $(TOP)/synth.v $(TILE_PLACE_VIEWS)/ciu_tile.lef FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/link.tcl $(FLOW_DIR)/common.tcl $< $(TILE_PLACE_VIEWS)/ciu_tile.lef $(TILE_PLACE_VIEWS)/ciu_tile_SS.lib $(TILE_PLACE_VIEWS)/ciu_tile_FF.lib
 $(TOP)/netlist.odb: $(TOP)/netlist.sha
-	@$(call run,ciu_top link,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/link.tcl,$(TOP)/link.log)
+	@$(call run,ciu_top link,$(TOP_PLACEMENT_ENV) $(OPENROAD) $(FLOW_DIR)/link.tcl,$(TOP)/link.log)
 
 $(TOP)/floorplan.sha: $(TOP)/netlist.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top_floorplan.py $< CHANNEL=$(CHANNEL) MARGIN=$(MARGIN) STRIP=$(STRIP) BAND=$(BAND) ASPECT=$(ASPECT)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
-	@$(call run,ciu_top floorplan,$(TOP_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/top_floorplan.py,$(TOP)/floorplan.log)
+	@$(call run,ciu_top floorplan,$(TOP_PLACEMENT_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/top_floorplan.py,$(TOP)/floorplan.log)
 	@grep '^top_floorplan' $(TOP)/floorplan.log
 
 $(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl $<
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
-	@$(call run,ciu_top power grid,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
+	@$(call run,ciu_top power grid,$(TOP_PLACEMENT_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
 
 # Top clock tree to the tile pins, ahead of the register tree
-$(TOP)/clock_tiles.sha: $(TOP)/place.odb FORCE
+$(TOP)/clock_tiles.sha: $(TOP)/place.odb $(TILE_VIEWS)/ciu_tile_SS.lib FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/clock_tiles.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $< $(TOP_SDC) $(CONSTRAINTS) $(TOP_TIMING_INPUTS)
 $(TOP)/clock_tiles.odb: $(TOP)/clock_tiles.sha
 	@$(call run,ciu_top tile clock tree,$(TOP_ENV) $(OPENROAD) $(FLOW_DIR)/clock_tiles.tcl,$(TOP)/clock_tiles.log)
@@ -222,25 +233,25 @@ define back_end
 $(1)/scan_swap.sha: $(1)/pdn.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/scan_swap.py $$<
 $(1)/scan_swap.odb: $(1)/scan_swap.sha
-	@$$(call run,$(2) scan flops,$$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py,$(1)/scan_swap.log)
+	@$$(call run,$(2) scan flops,$$($(3)_PLACEMENT_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py,$(1)/scan_swap.log)
 	@grep '^scan_swap: [0-9]' $(1)/scan_swap.log
 
 $(1)/global_place.sha: $(1)/scan_swap.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE) $$($(3)_TIMING_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE) $$($(3)_PLACEMENT_TIMING_INPUTS)
 $(1)/global_place.odb: $(1)/global_place.sha
-	@$$(call run,$(2) global placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_place.tcl,$(1)/global_place.log)
+	@$$(call run,$(2) global placement,$$($(3)_PLACEMENT_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_place.tcl,$(1)/global_place.log)
 	@grep -E '^(report|constraints|supplies|macros):' $(1)/global_place.log
 
 $(1)/scan_stitch.sha: $(1)/global_place.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/scan_stitch.py $$<
 $(1)/scan_stitch.odb: $(1)/scan_stitch.sha
-	@$$(call run,$(2) scan chains,$$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_stitch.py,$(1)/scan_stitch.log)
+	@$$(call run,$(2) scan chains,$$($(3)_PLACEMENT_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_stitch.py,$(1)/scan_stitch.log)
 	@grep '^scan_stitch: chain' $(1)/scan_stitch.log
 
 $(1)/place.sha: $(1)/scan_stitch.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACEMENT_TIMING_INPUTS)
 $(1)/place.odb: $(1)/place.sha
-	@$$(call run,$(2) placement,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/place.tcl,$(1)/place.log)
+	@$$(call run,$(2) placement,$$($(3)_PLACEMENT_ENV) $$(OPENROAD) $$(FLOW_DIR)/place.tcl,$(1)/place.log)
 	@grep -E '^report:' $(1)/place.log
 
 $(1)/clock_tree.sha: $(1)/$$($(3)_CLOCK_START).odb FORCE
@@ -287,4 +298,4 @@ runs/%.png: $(BUILD)/%/final.gds $(FLOW_DIR)/picture_layout.py
 
 # Layout picture of the placed top
 runs/ciu_top_placed.png: $(TOP)/place.odb $(FLOW_DIR)/picture_boxes.py $(FLOW_DIR)/picture.py
-	@$(call run,ciu_top picture,$(TOP_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/picture_boxes.py && $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(TOP)/picture.json $@,$(TOP)/picture.log)
+	@$(call run,ciu_top picture,$(TOP_PLACEMENT_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/picture_boxes.py && $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(TOP)/picture.json $@,$(TOP)/picture.log)

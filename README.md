@@ -122,10 +122,12 @@ Detailed routing runs on 6 threads for the tile and 12 for the top (`TILE_ROUTE_
 `TOP_ROUTE_THREADS`), pinned so that a run repeats. A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
 its LEF and its Liberty at SS and FF (and the tile's at TT), each corner written in a session of its
 own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile/` and
-`build/ciu_top/`. The top is placed and routed on the routed tile's views (`build/ciu_tile/`); with
-`TILE_VIEWS=build/ciu_tile/global_route_views` it starts on those of the tile's global route while
-the tile is detail-routed, and its sign-off reads the routed tile's views. The content of the views
-is part of the inputs of the top's timing stages. Runs tile-9 and top-8 took about four and a half hours side by side
+`build/ciu_top/`. The top is placed and routed on the routed tile's views (`build/ciu_tile/`). With
+`TILE_PLACE_VIEWS=build/ciu_tile/global_route_views` it is linked and placed on the views of the
+tile's global route while the tile is detail-routed, and its clock tree and every later stage wait
+for the routed views, because the global route's clock latency is about 19 ps off the routed
+tile's (run tile-14). The top's sign-off reads the routed tile's views. The content of the views is
+part of the inputs of the top's timing stages. Runs tile-9 and top-8 took about four and a half hours side by side
 on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Between
 detailed routing and fill, a timing ECO stage (`flow/eco.tcl`, `flow/eco_apply.py`) times the routed
 level on extracted wires and repairs setup by threshold-flavor swaps alone, which leave every wire in
