@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
 # Cell swaps mark their nets for the global router, which must be set up
 # first or the swap crashes (run tile-10); no net is routed again
 global_route -start_incremental
+
+# Keep the delay cells of the hold repair: the vt_swap move took an
+# HB4xp67 to a BUFx4 at the top (run top-13), which undoes its hold fix
+set delay_cells [get_cells -quiet -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
+puts "eco: [llength $delay_cells] delay cells kept"
+if {[llength $delay_cells] > 0} {
+  set_dont_touch $delay_cells
+}
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
 # Slew: the LVT driver of each net with a pin over its slew limit takes the
