@@ -99,3 +99,15 @@ top-11,2026-12-23,87c498b,ciu_top,global_route,-0.164,-5.368,-0.001,0,,4671.2,57
 top-11,2026-12-23,fef8b4d,ciu_top,route,,,,,4312,,,,"stopped after 3 h 6 min on 12 threads in iteration 9: 4,312 violations after iteration 8 (28,067 after iteration 0); M2 and M3 guides at 100% beside the ray pins, among BUFx2 hold chains"
 top-12,2026-12-23,b0835e9,ciu_top,clock_tree,-0.285,-33.669,0.001,,,4361.2,54.9,25893,"hold repair with HB delay cells: 2,390 hold cells (2,377 HB4xp67) against 6,333 BUFx2 in top-11"
 top-12,2026-12-23,b0835e9,ciu_top,global_route,-0.089,-5.584,0.009,0,,4429.5,55.4,26214,"793,154 um; no guide bin over 90% (M2 86% at most); tile pins within 15.4 ps (SS) and 27.2 ps (FF), registers +12.8/-31.1 ps against the tiles'"
+tile-14,2026-12-24,f539d93,ciu_tile,synth,,,,,,9264.8,,71468,"rebuilt from an empty build folder; equal to tile-13"
+tile-14,2026-12-24,f539d93,ciu_tile,global_place,-0.221,-122.608,-0.010,,,10530.9,55.2,78212,
+tile-14,2026-12-24,f539d93,ciu_tile,place,-0.015,-0.015,0.011,,,10839.1,56.9,80870,
+tile-14,2026-12-24,f539d93,ciu_tile,clock_tree,0.008,0.000,0.015,,,11340.5,59.5,85790,
+tile-14,2026-12-24,f539d93,ciu_tile,global_route,-0.014,-0.018,0.013,0,,11393.5,59.8,86373,"603,676 um; views of this stage: latency 289.5 ps at SS and 187.3 ps at FF"
+tile-14,2026-12-24,f539d93,ciu_tile,route,,,,0,0,11393.5,59.8,86373,"50 min on 6 threads, peak 23.5 GB; 467,117 um, 903,846 vias, as in tile-13"
+tile-14,2026-12-24,f539d93,ciu_tile,final,0.011,0.000,0.008,0,0,11393.5,59.8,86373,"ECO: the 13 swaps of tile-13; latency 270.5 ps at SS and 169.8 ps at FF; whole signoff run SIGNOFF PASS"
+top-13,2026-12-24,f539d93,ciu_top,synth,,,,,,5775.1,,19445,"6394 flops, 41 clock gates"
+top-13,2026-12-24,f539d93,ciu_top,global_place,-0.131,-21.417,0.005,,,3723.7,50.0,21516,on the global-route views of tile-14
+top-13,2026-12-24,f539d93,ciu_top,place,-0.241,-5.218,0.028,,,3899.0,51.4,22510,
+top-13,2026-12-24,157adb7,ciu_top,clock_tree,-0.282,-40.391,-0.019,,,4373.5,55.0,26032,"on the routed views of tile-14; 2,565 hold cells; registers 33.4 ps late at SS, 38.6 ps early at FF on the placement's estimate"
+top-13,2026-12-24,157adb7,ciu_top,global_route,-0.157,-4.646,0.008,0,,4445.1,55.6,26355,"790,654 um; tile pins within 15.6 ps (SS) and 27.3 ps (FF), registers +15.8/-29.9 ps against the tiles'; worst paths from tile scan outputs on M2 wires of the last route"

@@ -2,9 +2,20 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last run recorded (run tile-13). Run tile-10 is on the flow described in its record and run
+that the last run recorded (runs tile-13 and tile-14, which are equal). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Tile, run tile-14
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 4 --record`` on the final database of run tile-14, the tile
+rebuilt from an empty build folder on the flow of commit f539d93, ended ``SIGNOFF PASS ciu_tile: 26
+passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`` in 1,344 s
+on four jobs, beside the top's global route. Every recorded figure equals run tile-13's, so
+``runs/signoff.csv`` did not change: setup slack +0.0108 ns at SS, hold slack +0.0079 ns at FF,
+40,136 timed endpoints, power 29.13 mW at TT, IR drop 0.26% on VDD, 467,117 um of wire. The table of
+run tile-13 below holds for this run too.
 
 Tile, run tile-13
 -----------------
@@ -245,8 +256,8 @@ clock pins of SRAMs 0 and 1 on ``clknet_leaf_26_command_clk``, a leaf behind the
 clock gate, because it takes the nearest leaf of any branch; SRAMs 2 and 3 went on a leaf of the
 ungated tree. Each miss stands in ``signoff/pending`` with its cause.
 
-Own checks
-----------
+Own checks, runs tile-9 and top-8
+---------------------------------
 
 Run by hand, one step of ``checks/signoff.sh`` at a time, on the databases above:
 
@@ -259,7 +270,7 @@ Step                                   Result  Figure
 ``checks/scan_shift.py --broken``      PASS    fails as it must on chain 1 (75 passed, 1 failed)
 ``checks/four_state.py``, netlists     PASS    26 passed, in 681 s of Icarus
 ``checks/rtl_targets.py``              PASS    in CI on commit 3af189c: 5 cycles to row 3, 8-cycle step
-``checks/flat_timing.tcl`` at SS      FAIL    stall setup -500.7 ps, row 0 -116.6 ps, row 2 hold
+``checks/flat_timing.tcl`` at SS       FAIL    stall setup -500.7 ps, row 0 -116.6 ps, row 2 hold
                                                -1.8 ps, whole design -962.5 / -188.9 ps; FF not run
 ``checks/clock_skew.tcl`` SS and FF    --      not run
 ``four_state_no_bus_reset`` case       --      not run on this build

@@ -8,18 +8,16 @@ point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRA
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
 **The design is not signed off.** The tile is signed off: routed to GDS from the frozen RTL (commit
-a3dfb69) in run tile-13, its whole `signoff` run ends SIGNOFF PASS with 26 checks. The top is not:
-its last routed run is top-8, whose whole `signoff` run fails on timing, clocks, crossings
-and, through a clock-tree fault at two SRAMs, on its gate-level simulation. Run top-11 took the top's
-new clock structure, an H-tree to the tile pins that shares its trunk with the register tree, set
-again on the routed wires, through global routing, but its detailed route did not converge (4,312
-violations after nine iterations, stopped): chains of `BUFx2` hold buffers on the input ports filled
-M2 and M3 beside the south pins. Run top-12 repeats it with delay cells for the top's hold repair
-and reached global routing with no overflow, setup -0.089 ns and hold +0.009 ns, and no layer over
-90% of its tracks in any 10 um bin; it is not detail-routed. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL
-change needs a reason from a run report, a review finding or a failing test.
+a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-13 and again in run
+tile-14, which rebuilt it from an empty build folder with the same figures. The top is routed to GDS
+on the tile's final views in run top-13, with no detailed-route violation, and its whole `signoff`
+run is not clean: setup misses on the scan ports of the far tiles (-0.272 ns at SS), 22 hold misses
+of up to 8 ps on `hit_ready`, 132 pins over the slew limit and a 4.6% VSS drop in one channel row.
+The clock structure, the SRAM clocks and the register names of run top-8's misses now pass. Every
+miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
+report, a review finding or a failing test.
 
-![Routed top level with its 16 tiles, run top-8](runs/ciu_top.png)
+![Routed top level with its 16 tiles, run top-13](runs/ciu_top.png)
 
 ## Targets and results
 
@@ -30,14 +28,14 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, `signoff` | f9ce2ea |
-| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, `signoff` | f9ce2ea |
-| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, `signoff` | f9ce2ea |
+| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
+| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
+| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
-| Top setup, signed off | slack at least 0 | -0.823 ns at SS, 326 endpoints, all from the `scan_in` ports into the tiles | top-8, `signoff` | db820f7 |
-| Top hold, signed off | slack at least 0 | -0.177 ns at FF, 4,841 endpoints | top-8, `signoff` | db820f7 |
-| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.089 ns, hold +0.009 ns, 793,154 um; not detail-routed (run top-11's detailed route, on -0.164 ns, stopped with 4,312 violations) | top-12, stage log; top-11 | b0835e9; fef8b4d |
-| Routing | no overflow, no violation | tile-13 and top-8: no overflow, no detailed-route violation; open for the top's current flow: run top-11's detailed route stopped with 4,312 violations after nine iterations, run top-12's global route has no overflow and is not detail-routed | tile-13, top-8, top-11, top-12 | f9ce2ea, db820f7, fef8b4d, b0835e9 |
+| Top setup, signed off | slack at least 0 | -0.272 ns at SS, 26 endpoints, all from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.232 ns on 19 `scan_out` ports | top-13, `signoff` | 5797d2b |
+| Top hold, signed off | slack at least 0 | -0.008 ns at FF, 22 endpoints, all from `hit_ready` into the hit FIFO | top-13, `signoff` | 5797d2b |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.157 ns (scan ports), hold +0.008 ns, 790,654 um | top-13, stage log | 157adb7 |
+| Routing | no overflow, no violation | tile-14 and top-13: no overflow, no detailed-route violation (the top's in eight iterations, 1 h 4 min on 12 threads) | tile-14, top-13 | f539d93, 157adb7 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
@@ -45,13 +43,13 @@ extracted wires, 5% derates and the specified uncertainty.
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 | f9ce2ea |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,422 after synthesis, 28,985 routed | top-8 | db820f7 |
-| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.8% | tile-13, top-8, `checks/targets.py` | f9ce2ea, db820f7 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,094 and 106 | tile-13, top-8 | f9ce2ea, db820f7 |
-| SLVT share | at most 25% of cells | tile 2.9%, top 0.9% | tile-13, top-8, `checks/targets.py` | f9ce2ea, db820f7 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top not finished | tile-13, top-8, `signoff` | f9ce2ea, db820f7 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -500.7 ps, broadcast row 0 -116.6 ps, row 2 hold -1.8 ps; FF not run | top-8, `checks/flat_timing.tcl` | db820f7 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,355 routed | top-13 | 5797d2b |
+| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.7% | tile-14, top-13, `checks/targets.py` | f539d93, 5797d2b |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-13 | f539d93, 5797d2b |
+| SLVT share | at most 25% of cells | tile 2.9%, top 2.2% | tile-14, top-13, `checks/targets.py` | f539d93, 5797d2b |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top VSS 4.56% (31.9 mV) in one channel row at the east edge, VDD within the limit | tile-14, top-13, `signoff` | f539d93, 5797d2b |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -74.4 ps, broadcast row 0 setup -132.1 ps, rows 1 to 3 met, hold met in every group (whole design -410.5 ps setup, +21.5 ps hold); FF: FFPLACEHOLDER | top-13, `checks/flat_timing.tcl` | 5797d2b |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
 684.720 x 547.830 um (375,112 um2).
@@ -60,19 +58,18 @@ Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and
 
 Closed: the specification and its review, the reference model, the full RTL at N = 3, both
 testbenches (every run passes, bit-exact with the model), the constraints of both modes and levels,
-scan insertion (4 chains a tile, 4 at the top; the scan shift through all 68 chains passes on runs
-tile-9 and top-8), the tile's clock tree and the buffer tree of its `scan_en`, detailed routing of
-both levels with no violation, GDS, the hand-off views, RTL freeze, and the tile's setup, hold and
-slew at sign-off, and the tile's whole sign-off (run tile-13, SIGNOFF PASS, after a threshold-swap
-ECO on the routed database).
+scan insertion (4 chains a tile, 4 at the top), the clock trees of both levels and the top's H-tree
+to the tile pins, detailed routing of both levels with no violation, GDS, the hand-off views, RTL
+freeze, the tile's whole sign-off (runs tile-13 and tile-14, SIGNOFF PASS, after a threshold-swap
+ECO on the routed database), and at the top the checks that run top-8 failed on the clock
+structure, the SRAM clocks and the register names (clocks, gatesim, equiv and crossings pass in
+run top-13).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
-top's detailed routing, sign-off and views on its new clock structure (the last routed top is run
-top-8, on the older flow; run top-12's global route is ready for it); the top's DRC, IR and
-power checks, which had not ended on run top-8; and the project's flat timing and skew scripts on
-the routed levels. The SRAM clock pins on ungated leaves of the `clk` tree, the buffered `scan_en`
-net and the register names for the crossing check are in the top's flow now, but no routed top
-carries them yet.
+top's setup on the scan ports of the far tiles, whose channel wires partly lie on M2 after the last
+global route, with the slew misses on the same kind of wire; 22 hold misses of up to 8 ps on
+`hit_ready`; the VSS drop in one channel row, whose M6 straps have no via to the M7 mesh at the
+east edge; and the flat-timing misses on the stall path and row 0's broadcast.
 
 ## Documents
 
@@ -127,8 +124,9 @@ own, with `final.def`, `final.v` and `final.spef` beside them in `build/ciu_tile
 tile's global route while the tile is detail-routed, and its clock tree and every later stage wait
 for the routed views, because the global route's clock latency is about 19 ps off the routed
 tile's (run tile-14). The top's sign-off reads the routed tile's views. The content of the views is
-part of the inputs of the top's timing stages. Runs tile-9 and top-8 took about four and a half hours side by side
-on 15 cores; detailed routing took 76 minutes for the tile (peak 24 GB) and 149 for the top. Between
+part of the inputs of the top's timing stages. Runs tile-14 and top-13 took 3 hours 35 minutes
+from an empty build folder to the top's views, side by side on 15 cores; detailed routing took 50
+minutes for the tile (6 threads, peak 23.5 GB) and 64 for the top (12 threads, peak 12.4 GB). Between
 detailed routing and fill, a timing ECO stage (`flow/eco.tcl`, `flow/eco_apply.py`) times the routed
 level on extracted wires and repairs setup by threshold-flavor swaps alone, which leave every wire in
 place. The top builds an H-tree to the tile clock pins in a stage of its own (`flow/clock_tiles.tcl`) ahead
