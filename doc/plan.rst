@@ -401,7 +401,9 @@ check at FF counts from the reference register's clock path, which shares most o
 capturing register's but gets no reconvergence credit for it, so the 5% derates on about 800 ps of
 clock latency ask about 110 ps of each input bit (``ray_data[7]`` at FF in run top-11), and
 ``BUFx2`` chains of up to 13 cells a bit crowded the south pins so that run top-11 could not be
-detail-routed. The tile keeps ``BUFx2``. Placement leaves ``scan_en`` free as well, so that its net
+detail-routed. With the delay cells the top of run top-13 was detail-routed with no violation in
+eight iterations, and the timing ECO leaves them out of its threshold swaps. The tile keeps
+``BUFx2``. Placement leaves ``scan_en`` free as well, so that its net
 gets a buffer tree.
 
 Floorplan

@@ -111,3 +111,5 @@ top-13,2026-12-24,f539d93,ciu_top,global_place,-0.131,-21.417,0.005,,,3723.7,50.
 top-13,2026-12-24,f539d93,ciu_top,place,-0.241,-5.218,0.028,,,3899.0,51.4,22510,
 top-13,2026-12-24,157adb7,ciu_top,clock_tree,-0.282,-40.391,-0.019,,,4373.5,55.0,26032,"on the routed views of tile-14; 2,565 hold cells; registers 33.4 ps late at SS, 38.6 ps early at FF on the placement's estimate"
 top-13,2026-12-24,157adb7,ciu_top,global_route,-0.157,-4.646,0.008,0,,4445.1,55.6,26355,"790,654 um; tile pins within 15.6 ps (SS) and 27.3 ps (FF), registers +15.8/-29.9 ps against the tiles'; worst paths from tile scan outputs on M2 wires of the last route"
+top-13,2026-12-24,157adb7,ciu_top,route,,,,0,0,4445.1,55.6,26355,"8 iterations, 64 min on 12 threads, peak 12.4 GB; 705,222 um, 434,923 vias"
+top-13,2026-12-24,5797d2b,ciu_top,final,-0.272,-4.051,-0.013,0,0,4445.1,55.6,26355,"ECO: 206 flavor swaps with the delay cells kept; scan-port setup, 132 slew pins; skew 107.4 ps at SS across the hierarchy"

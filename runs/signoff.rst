@@ -2,9 +2,83 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last run recorded (runs tile-13 and tile-14, which are equal). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-14 and top-13; tile-13 and tile-14 are equal). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Top, run top-13
+---------------
+
+``signoff run signoff/ciu_top.toml -j 8 --record`` on the final database of run top-13 (flow of
+commit 5797d2b, on the tile of run tile-14), started alone after the flat timing at SS; the
+project's clock-skew and flat-timing runs at FF went beside its DRC. It ended ``SIGNOFF FAIL ciu_top
+(not signed off): 21 passed; failed: gatesim, equiv, rtl, crossings, ir, slack, clocks; open:
+electrical`` in about 1 hour 48 minutes, most of it the DRC. The recorded figures: setup slack
+-0.2723 ns, hold slack -0.0084 ns, 42,614 timed endpoints, power 497.5 mW at TT (each tile counted
+with its own 29.13 mW), 705,223 um of wire, clock skew 76.4 ps and port skew 45.6 ps. Against run top-8, equiv,
+crossings, gatesim, clocks and rtl now pass every item of their own; they failed only on the
+pending rows of run top-8 that then matched nothing, which were removed. The misses that remain
+stand in ``signoff/pending`` with the figures below.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+size         PASS    2 of 2
+placement    PASS    4 of 4
+structure    PASS    7 of 7
+design       PASS    14 of 14
+equiv        FAIL    6 of 7; only the pending row ``ciu_top:equiv:macros``, which matched nothing
+parasitics   PASS    3 of 3
+electrical   OPEN    1 of 13: slew 132 pins over 0.32 ns at SS (up to 0.691 ns), capacitance 1 pin
+                     (94.7 fF against 92.16 fF), in both modes and at every corner
+slack        FAIL    34 of 43: setup -0.272 ns at SS (26 endpoints, scan inputs), output setup
+                     -0.232 ns (19 scan outputs), hold -0.008 ns at FF (22 endpoints on
+                     ``hit_ready``), and the pending row ``output_hold``, which matched nothing
+corners      PASS    11 of 11
+crossings    FAIL    7 of 8; only the pending row, which matched nothing
+grid         PASS    7 of 7
+bench        PASS    10 of 10
+clocks       FAIL    16 of 18; only the pending rows ``port_skew`` and ``slew``, which matched
+                     nothing
+constrained  PASS    19 of 19
+exceptions   PASS    3 of 3
+sdc          PASS    21 of 21
+macros       PASS    11 of 11
+coverage     PASS    3 of 3
+gatesim      FAIL    12 of 13; only the pending row, which matched nothing
+power        PASS    4 of 4
+ir           FAIL    1 of 2: VSS 4.56% (31.9 mV) against 2% in one channel row at the east edge
+routing      PASS    6 of 6
+lvs          PASS    7 of 7
+rtl          FAIL    6 of 7; only the pending row, which matched nothing
+mutants      PASS    2 of 2
+drc          PASS    3 of 3, on 759 of the die's 3,795 windows, in 6,447 s
+levels       PASS    1 of 1
+===========  ======  ===============================================================================
+
+Own checks, runs tile-14 and top-13
+-----------------------------------
+
+Run by hand, one step of ``checks/signoff.sh`` at a time, on the databases above:
+
+=====================================  ======  ==================================================
+Step                                   Result  Figure
+=====================================  ======  ==================================================
+``checks/targets.py``, tile            FAIL    utilization 59.8% (at most 58%), SLVT 2.9%
+``checks/targets.py``, top             PASS    utilization 50.7% (at most 52%), SLVT 2.2%
+``checks/flat_timing.tcl`` at SS       FAIL    3 of 6: stall setup -74.4 ps, row 0 setup
+                                               -132.1 ps, whole design setup -410.5 ps
+``checks/flat_timing.tcl`` at FF       FAIL    4 of 6: row 0 hold -4.9 ps, whole design setup
+                                               -214.9 ps and hold -7.4 ps
+``checks/clock_skew.tcl`` at SS        FAIL    1 of 4: skew 107.4 ps, neighbours 48.1 ps and
+                                               59.2 ps on chain hops
+``checks/clock_skew.tcl`` at FF        FAIL    1 of 4: skew 114.9 ps, neighbours 52.2 ps and
+                                               62.9 ps on chain hops
+``checks/scan_shift.py``, final        PASS    76 passed: all 68 chains, the tiles' 2,442 and 2,443 flops
+                                               each, in 4.5 minutes
+``checks/four_state.py``, netlists     PASS    26 passed, in 646 s of Icarus
+=====================================  ======  ==================================================
 
 Tile, run tile-14
 -----------------

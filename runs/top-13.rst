@@ -142,6 +142,11 @@ is ``scan_in[66]`` into ``u_tile_r3_c3``, whose input delay counts from the mean
 every register of the die rather than over the top's own, which costs it 138 ps more than the
 flow's report shows.
 
+At FF the stall path and rows 1 to 3 pass. Row 0's broadcast misses hold by 4.9 ps (the command
+register's bit 11 into ``u_tile_r0_c1``), and the whole design by 7.4 ps (``u_tile_r1_c1``'s hit
+output into ``u_tile_r0_c1``'s hit arbiter); both end in the tile whose registers come latest (see
+the skew below). The scan input ``scan_in[66]`` misses setup by 214.9 ps at FF too.
+
 The SPEF reader warns that ``hit_in_ready`` and ``bcast_out_valid`` of the four row-3 tiles are
 not connected to their nets. Both are tile outputs that the top leaves open in row 3 (the plan
 ties row 3's ``hit_in_valid`` low and leaves its ``bcast_out`` open), so the warnings touch no
@@ -150,16 +155,16 @@ timed path.
 Skew across the hierarchy
 -------------------------
 
-``checks/clock_skew.tcl`` at SS on the same netlists and wires passes the insertion-delay check
-and fails the three skew checks:
+``checks/clock_skew.tcl`` at SS and FF on the same netlists and wires passes the insertion-delay
+check and fails the three skew checks at both corners:
 
-============================================  ==========  =========  ======
-Check                                         Measured    Limit      Result
-============================================  ==========  =========  ======
-skew across the hierarchy                     107.4 ps    100 ps     FAIL
-neighbour skew at mean arrival                48.1 ps     40 ps      FAIL
-neighbour skew on chain hops                  59.2 ps     40 ps      FAIL
-============================================  ==========  =========  ======
+============================================  ========  ========  =========  ======
+Check                                         SS        FF        Limit      Result
+============================================  ========  ========  =========  ======
+skew across the hierarchy                     107.4 ps  114.9 ps  100 ps     FAIL
+neighbour skew at mean arrival                48.1 ps   52.2 ps   40 ps      FAIL
+neighbour skew on chain hops                  59.2 ps   62.9 ps   40 ps      FAIL
+============================================  ========  ========  =========  ======
 
 The tiles' registers reach their mean arrival at 964 to 1,028 ps. Tiles ``u_tile_r0_c0`` and
 ``u_tile_r0_c1`` are the latest (1,028 ps), 43 and 48 ps after the tiles above them, and the other
@@ -168,3 +173,30 @@ early, so the global-route stage put one ``BUFx2`` in front of each; on the extr
 western pins are late instead. The top's registers average 991.8 ps, within the tiles' range.
 The tile pins are balanced on the global route's wires, which this run shows to be about 45 ps off
 at the west end of row 0; a trim on the extracted wires, in the ECO stage, is the next step.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/ciu_top.toml -j 8 --record`` (see `Sign-off runs <signoff.rst>`__)
+passes lock, size, placement, structure, design, parasitics, corners, grid, bench, constrained,
+exceptions, sdc, macros, coverage, power, routing, lvs and mutants. Equiv, crossings, clocks,
+gatesim and rtl, which run top-8 failed through the SRAM clocks on a gated leaf, the register tree's
+spread and the numbered register names, pass every item of their own now and failed only on their
+old pending rows, which matched nothing and were removed. The misses left are setup on the scan
+ports (-0.272 ns), hold on ``hit_ready`` (-0.008 ns at FF, 22 endpoints), 132 slew pins and one
+capacitance pin on channel wires, and the VSS drop of 4.56% in one channel row.
+DRC passes on 759 of the die's 3,795 windows. The run ended ``SIGNOFF FAIL``, 21 checks passed, in
+about 1 hour 48 minutes on eight jobs.
+
+The project's scan shift passes through all 68 chains (76 checks, 4.5 minutes), and its four-state
+simulation of both routed netlists in Icarus leaves no control output unknown after reset (26
+checks, 646 s).
+
+Next steps
+----------
+
+- Balance the tile pins again on the extracted wires, in the ECO stage, so that the western tiles
+  of row 0 lose the 45 ps that the global route's estimate gave them.
+- Keep the scan ports' channel wires off M2 in the last global route, or repair after it, so that
+  the scan paths of columns 2 and 3 meet 40% of the period.
+- Find why the channel rows' M6 straps get no via to the M7 mesh at the east edge.

@@ -31,12 +31,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
 | Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
 | Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
-| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical, clocks, crossings, gatesim, equiv and rtl (12 rows in `signoff/pending`); DRC, IR and power had not ended | top-8, `signoff` | db820f7 |
+| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses on slack, electrical and ir (rows in `signoff/pending`); clocks, gatesim, equiv, crossings and rtl failed only on run top-8's pending rows, which matched nothing and are removed; DRC passes on 759 of 3,795 windows | top-13, `signoff` | 5797d2b |
 | Top setup, signed off | slack at least 0 | -0.272 ns at SS, 26 endpoints, all from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.232 ns on 19 `scan_out` ports | top-13, `signoff` | 5797d2b |
 | Top hold, signed off | slack at least 0 | -0.008 ns at FF, 22 endpoints, all from `hit_ready` into the hit FIFO | top-13, `signoff` | 5797d2b |
 | Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.157 ns (scan ports), hold +0.008 ns, 790,654 um | top-13, stage log | 157adb7 |
 | Routing | no overflow, no violation | tile-14 and top-13: no overflow, no detailed-route violation (the top's in eight iterations, 1 h 4 min on 12 threads) | tile-14, top-13 | f539d93, 157adb7 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | not measured by the own script (run stopped); `signoff` gives 105 to 115 ps of port-register skew against 55.6 ps, and `report_clock_skew` 714 ps at SS; run top-11, not detail-routed: on its second global route, with the clock set on the routed wires, tile pins within 15 ps at SS and 27 ps at FF, top registers 15 ps late at SS and 31 ps early at FF against the tiles' | top-8, `signoff` clocks check and the final stage's `report_clock_skew`; top-11, stage log | db820f7, 64b7bb6 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | 107.4 ps at SS and 114.9 ps at FF; neighbours 48.1 and 52.2 ps apart (`u_tile_r0_c1` and `u_tile_r1_c1`), the two western row-0 tiles late on the extracted wires | top-13, `checks/clock_skew.tcl` | 5797d2b |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
@@ -49,7 +49,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-13 | f539d93, 5797d2b |
 | SLVT share | at most 25% of cells | tile 2.9%, top 2.2% | tile-14, top-13, `checks/targets.py` | f539d93, 5797d2b |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top VSS 4.56% (31.9 mV) in one channel row at the east edge, VDD within the limit | tile-14, top-13, `signoff` | f539d93, 5797d2b |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -74.4 ps, broadcast row 0 setup -132.1 ps, rows 1 to 3 met, hold met in every group (whole design -410.5 ps setup, +21.5 ps hold); FF: FFPLACEHOLDER | top-13, `checks/flat_timing.tcl` | 5797d2b |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -74.4 ps, broadcast row 0 setup -132.1 ps, rows 1 to 3 met, hold met in every group (whole design -410.5 ps setup, +21.5 ps hold); FF: stall and rows 1 to 3 met, row 0 hold -4.9 ps, whole design -214.9 ps setup (scan port) and -7.4 ps hold, both holds into `u_tile_r0_c1` | top-13, `checks/flat_timing.tcl` | 5797d2b |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
 684.720 x 547.830 um (375,112 um2).
