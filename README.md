@@ -69,7 +69,9 @@ Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% a
 top's setup on the scan ports of the far tiles, whose channel wires partly lie on M2 after the last
 global route, with the slew misses on the same kind of wire; 22 hold misses of up to 8 ps on
 `hit_ready`; the VSS drop in one channel row, whose M6 straps have no via to the M7 mesh at the
-east edge; and the flat-timing misses on the stall path and row 0's broadcast.
+east edge; the skew across the hierarchy (107.4 ps at SS, 114.9 ps at FF, against 100 ps), whose
+tile pins are balanced on the global route's wires; and the flat-timing misses on the stall path
+and row 0's broadcast. CI runs over its aim of 20 minutes.
 
 ## Documents
 
@@ -111,7 +113,8 @@ step and ends with the count of steps passed and failed. The function and flow c
 side, and the top's function checks beside the rest of the function lane. A run from a clean
 checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
 with one of the top's global-route sessions beside it, commit 87c498b in 1,531 s beside
-another, and commit 758288a in 1,682 s with no run beside it, all over the aim of 20 minutes; the top's
+another, commit 758288a in 1,682 s with no run beside it, and commit 61365ed in 1,528 s with no run
+beside it, all over the aim of 20 minutes; the top's
 function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
 for commit 9983452, whose lane ran them after the tile's).
 
