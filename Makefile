@@ -91,6 +91,11 @@ TOP_PLACEMENT_TIMING_INPUTS = $(TILE_PLACE_VIEWS)/ciu_tile_SS.lib $(TILE_PLACE_V
 TILE_LAST_ROUTE :=
 TOP_LAST_ROUTE = $(FLOW_DIR)/global_route_final.tcl
 
+# The top's ECO stage goes on, after the threshold-flavor swaps, with a
+# repair on the extracted wires whose changed nets are routed again
+TILE_ECO_ROUTE :=
+TOP_ECO_ROUTE = $(FLOW_DIR)/eco_route.tcl
+
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
@@ -208,9 +213,10 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	@grep '^top_floorplan' $(TOP)/floorplan.log
 
 $(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/common.tcl $<
+	@$(STAMP) $@ $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/rail_vias.py $(FLOW_DIR)/common.tcl $<
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
-	@$(call run,ciu_top power grid,$(TOP_PLACEMENT_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl,$(TOP)/pdn.log)
+	@$(call run,ciu_top power grid,$(TOP_PLACEMENT_ENV) $(OPENROAD) $(FLOW_DIR)/pdn_top.tcl && $(TOP_PLACEMENT_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/rail_vias.py,$(TOP)/pdn.log)
+	@grep '^rail_vias:' $(TOP)/pdn.log
 
 # Top clock tree to the tile pins, ahead of the register tree
 $(TOP)/clock_tiles.sha: $(TOP)/place.odb $(TILE_VIEWS)/ciu_tile_SS.lib FORCE
@@ -274,10 +280,10 @@ $(1)/route.odb: $(1)/route.sha
 	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
 
 $(1)/eco.sha: $(1)/route.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS) $$($(3)_ECO_ROUTE) $$(if $$($(3)_ECO_ROUTE),$$(FLOW_DIR)/clock_report.tcl ROUTE_THREADS=$$($(3)_ROUTE_THREADS))
 $(1)/eco.odb: $(1)/eco.sha
-	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py,$(1)/eco.log)
-	@grep -E '^eco(_apply)?:' $(1)/eco.log
+	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py $$(if $$($(3)_ECO_ROUTE),&& $$($(3)_ENV) ROUTE_THREADS=$$($(3)_ROUTE_THREADS) $$(OPENROAD) $$($(3)_ECO_ROUTE)),$(1)/eco.log)
+	@grep -E '^eco(_apply|_route)?:' $(1)/eco.log
 
 $(1)/final.sha: $(1)/eco.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)

@@ -45,6 +45,14 @@ flow_lane() {
     run_step top_grid_build 30 make TILE_VIEWS=build/ciu_tile/early build/ciu_top/pdn.odb
     run_step top_floorplan 10 openroad -python -exit checks/check_floorplan.py --level ciu_top --database build/ciu_top/pdn.odb --floorplan-only
 
+    # Refuse a grid with a rail that no via stack feeds
+    run_step rail_vias_unfed 10 bash -c '
+        BUILD_DIR=build/ciu_top OUT_DIR=build/ci openroad -python -exit tests/cases/rail_vias_unfed.py || exit 2
+        BUILD_DIR=build/ci RAIL_STAGE=rail_unfed openroad -python -exit flow/rail_vias.py > build/ci/rail_vias_unfed.out 2>&1
+        status=$?
+        cat build/ci/rail_vias_unfed.out
+        test "$status" -eq 1 && grep -q "^rail_vias: FAIL, 1 rail segments" build/ci/rail_vias_unfed.out'
+
     # Refuse wrong settings
     run_step floorplan_wrong_settings 10 bash -c '
         openroad -python -exit checks/check_floorplan.py --level ciu_tile --database build/ciu_tile/global_place.odb \
@@ -64,7 +72,7 @@ pids=()
 for lane in $lanes; do
     case $lane in
         function) expected=$((expected + 6)) ;;
-        flow) expected=$((expected + 8)) ;;
+        flow) expected=$((expected + 9)) ;;
         *) echo "ci: unknown lane $lane"; exit 1 ;;
     esac
     "${lane}_lane" &

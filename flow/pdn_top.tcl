@@ -31,8 +31,16 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: their M6 supply pins meet the M7 straps
-define_pdn_grid -name tile -macro -cells ciu_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# Tiles: their M6 supply pins meet the M7 straps. The core grid keeps
+# 1.0 um from a tile's west and east edges and 0.8 um from its north and
+# south edges: with 1.0 um all round, the M5 straps of the channels between
+# tile rows stopped short of each channel's outermost rail, 1.02 to 1.1 um
+# from the tile, and pdngen left those rails without via stacks (run
+# top-13: the rail at y 425.79 um had none east of x 512 um and read 4.56%
+# of VSS drop at sign-off). The 0.8 um left between a strap's end and the
+# tile still lets the router leave the tile's M5 pins that lie under a
+# strap. flow/rail_vias.py checks every rail after this stage.
+define_pdn_grid -name tile -macro -cells ciu_tile -voltage_domains CORE -halo {1.0 0.8}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply stripes meet the M5 straps

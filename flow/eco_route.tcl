@@ -1,0 +1,363 @@
+# Top: repair ECO on the routed database, with routing of the changed nets
+#
+# Runs after the threshold-flavor swaps of the timing ECO (flow/eco.tcl and
+# flow/eco_apply.py), on eco.odb and the wires that flow/eco.tcl extracted
+# (eco.spef; the swaps leave every wire in place). Two faults of run top-13
+# need more than flavor swaps:
+# - The tile clock pins were trimmed on the global route's estimate. On the
+#   extracted wires the pins of u_tile_r0_c0 and u_tile_r0_c1 came 58 ps
+#   after their BUFx2 trim buffer's input and about 45 ps after the median
+#   pin, and the flat skew check failed across the hierarchy (107.4 ps at
+#   SS against 100 ps) and between neighbours (48.1 ps against 40 ps).
+# - Long channel wires to the far tiles took more delay once extracted than
+#   the global route's estimate that the repair had worked on: setup
+#   -0.272 ns from the scan_in ports, -0.232 ns to the scan_out ports, 132
+#   pins over the slew limit, and hold -0.008 ns on hit_ready.
+# This stage sets the tile clock pins on the extracted wires, then repairs
+# slew, capacitance, setup and hold with buffers and sizing on them. Cells
+# that the stage does not add or change stay where they are; the wires of
+# every net whose pins changed are dropped and routed again by the global
+# and detailed routers, and the result replaces eco.odb.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+load_stage_corners eco
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+read_tree_constraints
+
+proc read_extracted {} {
+  global build_dir
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+}
+proc report_slack {label} {
+  puts [format "eco_route: %s, setup %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+read_extracted
+report_slack "extracted, before"
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_before_electrical.rpt
+
+# Each net's pins, and each cell's master and place, before the changes
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list "port [$bterm getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# --- Tile clock pins on the extracted wires -------------------------------
+#
+# Each tile pin is driven by the H-tree's leaf through a chain of BUFx2 delay
+# buffers (clk_tile_delay_*, from the tile-tree stage, and clk_tile_trim_*,
+# from the global route's trim). An edit takes out the chain's last buffer,
+# the one that drives the pin; gives it a stronger master of its threshold
+# flavor; or puts one more BUFx2 in front of it. Taking it out moves the pin
+# to the arrival at that buffer's input. A stronger master is timed on the
+# extracted wires, in place and then put back. One more BUFx2 moves the pin
+# by the median delay of a chain stage between two BUFx2 at that corner.
+# The edits are chosen one at a time: each the one that most reduces the
+# larger of the two corners' spread of pin arrivals plus the pins' root mean
+# square distance from the mean, and that leaves the spread no larger, while
+# one reduces that sum by more than 1 ps.
+set tile_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_pins u_tile_*/clk]]
+proc arrival {pin corner} {
+  sta::worst_slack_cmd max
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+}
+proc pin_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [get_pins -of_objects $net -filter "direction == output"]
+}
+proc chain_buffer {name} {
+  return [expr {[string match clk_tile_delay_* $name] || [string match clk_tile_trim_* $name]}]
+}
+set stronger {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set chain_stage [dict create SS {} FF {}]
+set pin_data [dict create]
+foreach pin $tile_pins {
+  set tile [get_full_name [get_cells -of_objects $pin]]
+  set driver [get_cells -of_objects [pin_driver $pin]]
+  set driver_name [get_full_name $driver]
+  dict set pin_data $tile driver $driver_name
+  dict set pin_data $tile removable [chain_buffer $driver_name]
+  set driver_input [get_pins -of_objects $driver -filter "direction == input"]
+  foreach corner {SS FF} {
+    dict set pin_data $tile $corner [arrival $pin $corner]
+    dict set pin_data $tile ${corner}_without [arrival $driver_input $corner]
+  }
+  # The pin's arrival with each stronger master in the driver's place
+  set sizes [dict create]
+  set master [get_property $driver ref_name]
+  if {[chain_buffer $driver_name] && [regexp {^BUFx2_ASAP7_75t_(S?L)$} $master -> flavor]} {
+    foreach candidate $stronger {
+      set candidate [string map [list _75t_L _75t_$flavor] $candidate]
+      replace_cell $driver $candidate
+      dict set sizes $candidate [dict create SS [arrival $pin SS] FF [arrival $pin FF]]
+    }
+    replace_cell $driver $master
+  }
+  dict set pin_data $tile sizes $sizes
+  # Stage delays between two chain buffers, input to input
+  set cell $driver
+  while {1} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set upstream [get_cells -of_objects [pin_driver $input]]
+    if {![chain_buffer [get_full_name $upstream]]} {
+      break
+    }
+    set upstream_input [get_pins -of_objects $upstream -filter "direction == input"]
+    foreach corner {SS FF} {
+      dict lappend chain_stage $corner [expr {[arrival $input $corner] - [arrival $upstream_input $corner]}]
+    }
+    set cell $upstream
+  }
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count == 0} {
+    error "eco_route: no chain stage to measure"
+  }
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+set stage_delay [dict create SS [median [dict get $chain_stage SS]] FF [median [dict get $chain_stage FF]]]
+puts [format "eco_route: a BUFx2 chain stage takes %.1f ps at SS and %.1f ps at FF (median of %d stages)" \
+  [dict get $stage_delay SS] [dict get $stage_delay FF] [llength [dict get $chain_stage SS]]]
+
+proc spread {times} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set values [dict values [dict get $times $corner]]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $worst
+}
+# The root mean square of each pin's distance from the corner's mean, over
+# both corners: two late pins need two edits, and the first alone does not
+# reduce the spread
+proc deviation {times} {
+  set sum 0.0
+  set count 0
+  foreach corner {SS FF} {
+    set values [dict values [dict get $times $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    foreach value $values {
+      set sum [expr {$sum + ($value - $mean) ** 2}]
+      incr count
+    }
+  }
+  return [expr {sqrt($sum / $count)}]
+}
+proc report_pins {label times} {
+  set ss [dict values [dict get $times SS]]
+  set ff [dict values [dict get $times FF]]
+  puts [format "eco_route: %s: tile pins at SS from %.1f to %.1f ps, at FF from %.1f to %.1f ps" $label \
+    [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
+}
+set times [dict create SS {} FF {}]
+dict for {tile data} $pin_data {
+  foreach corner {SS FF} {
+    dict set times $corner $tile [dict get $data $corner]
+  }
+}
+report_pins "extracted" $times
+set edits [dict create]
+while {1} {
+  set now_spread [spread $times]
+  set now [expr {$now_spread + [deviation $times]}]
+  set best_gain 1.0
+  set best {}
+  dict for {tile data} $pin_data {
+    if {[dict exists $edits $tile]} {
+      continue
+    }
+    set options [dict create add [dict create SS [expr {[dict get $data SS] + [dict get $stage_delay SS]}] \
+      FF [expr {[dict get $data FF] + [dict get $stage_delay FF]}]]]
+    if {[dict get $data removable]} {
+      dict set options remove [dict create SS [dict get $data SS_without] FF [dict get $data FF_without]]
+    }
+    dict for {master result} [dict get $data sizes] {
+      dict set options $master $result
+    }
+    dict for {option result} $options {
+      set trial $times
+      foreach corner {SS FF} {
+        dict set trial $corner $tile [dict get $result $corner]
+      }
+      set trial_spread [spread $trial]
+      set gain [expr {$now - $trial_spread - [deviation $trial]}]
+      if {$trial_spread <= $now_spread + 0.01 && $gain > $best_gain} {
+        set best_gain $gain
+        set best [list $tile $option $trial]
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best tile option times
+  dict set edits $tile $option
+  puts [format "eco_route: $tile/clk: %s, to a spread of %.1f ps and a deviation of %.1f ps" \
+    [expr {$option eq "add" ? "one more BUFx2" : ($option eq "remove" ? "take out [dict get $pin_data $tile driver]" : "[dict get $pin_data $tile driver] to $option")}] [spread $times] [deviation $times]]
+}
+report_pins "estimated after the edits" $times
+
+# Buffers are put in in placement's mode of the estimate, as in the
+# global-route stage; the extracted wires are read again after
+estimate_parasitics -placement
+set added_index 0
+dict for {tile option} $edits {
+  set driver_name [dict get $pin_data $tile driver]
+  if {$option eq "remove"} {
+    # remove_buffers strips every buffer when its argument matches nothing
+    if {[llength [get_cells $driver_name]] != 1} {
+      error "eco_route: buffer $driver_name is missing"
+    }
+    remove_buffers [get_cells $driver_name]
+  } elseif {$option ne "add"} {
+    replace_cell [get_cells $driver_name] $option
+  } else {
+    set location [[$block findInst $driver_name] getLocation]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver_name/A] \
+      -buffer_name clk_tile_eco_$added_index -net_name clk_tile_eco_${added_index}_net \
+      -location [list [expr {double([lindex $location 0]) / $units}] [expr {double([lindex $location 1]) / $units + 0.27}]]
+    incr added_index
+  }
+}
+read_extracted
+report_register_offset $tile_pins "eco, clock set:"
+
+# --- Repair on the extracted wires -----------------------------------------
+#
+# The extracted wires stand for the nets that keep their pins; the resizer
+# estimates the nets that it changes in placement's mode, on the layers of
+# flow/common.tcl.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_design -slew_margin 5 -cap_margin 5
+report_slack "after the slew and capacitance repair"
+
+# Long wires on the paths that miss or nearly miss setup get repeaters
+# every ECO_MAX_WIRE um (150 by default), whatever the resizer estimates of
+# them: in run top-13 the scan_in wire to u_tile_r3_c3, 460 um on M6 and
+# M7, took 362 ps from its last repeater to the tile pin on the extracted
+# wires, and the setup repair did not split it. Splitting every wire over
+# 150 um put 2,018 buffers on 1,047 nets of that run; only the nets whose
+# driver has less than ECO_CRITICAL_SLACK ps of setup slack (100 by
+# default) are split here, and every other net is held for that repair.
+set max_wire [expr {[info exists ::env(ECO_MAX_WIRE)] ? $::env(ECO_MAX_WIRE) : 150}]
+set critical_slack [expr {[info exists ::env(ECO_CRITICAL_SLACK)] ? $::env(ECO_CRITICAL_SLACK) : 100}]
+sta::worst_slack_cmd max
+set held {}
+set critical 0
+foreach net [get_nets -hierarchical *] {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set slack ""
+  if {[llength $drivers] == 1} {
+    set slack [get_property $drivers slack_max]
+  }
+  if {[string is double -strict $slack] && $slack < $critical_slack} {
+    incr critical
+  } else {
+    lappend held $net
+  }
+}
+puts "eco_route: [llength $held] nets held, $critical nets with under $critical_slack ps of setup slack open to the long-wire repair"
+set_dont_touch $held
+repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire
+unset_dont_touch $held
+report_slack "after the long-wire repair"
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+report_slack "after setup repair"
+repair_hold -hold_margin $hold_margin -max_buffer_percent 2
+report_slack "after hold repair"
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_estimated_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/eco_route_estimated_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_route_estimated_hold.rpt
+
+# --- Legalize the new and changed cells around the others -----------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $cells_before $name] 1] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# --- Route the changed nets -----------------------------------------------
+set pins_after [net_pins $block]
+set changed 0
+dict for {name list} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "eco_route: $changed nets to route again, $added cells more than before"
+if {[info exists ::env(ECO_ROUTE_DRY)]} {
+  exit
+}
+# The global router routes the nets that have no wire and leaves the wires
+# of the others. The incremental route (global_route -start_incremental and
+# -end_incremental round the changes) was tried first on run top-13's
+# database: remove_buffers and the resizer's unbuffer move stopped it at
+# once (GRT-0703, no route segment at a pin), and without them its maze
+# routing of 1,009 changed nets had not ended after 25 minutes on one
+# thread.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.10
+global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/eco_route_congestion.rpt \
+  -allow_congestion -resistance_aware -critical_nets_percentage 10
+if {[info exists ::env(ECO_ROUTE_GLOBAL_ONLY)]} {
+  exit
+}
+
+# The detailed router on the layers of flow/route.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route: $violations detailed-route violations"
+if {$violations > 0} {
+  error "eco_route: the detailed route left $violations violations"
+}
+
+save_stage eco
