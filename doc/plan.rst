@@ -391,6 +391,16 @@ the early branch is made shorter or longer by the count of ``BUFx4`` (24.1 ps at
 that brings the larger of the two offsets, as the trim leaves them, to its least. The level is then
 routed again, seen as routed, repaired, and routed a third time.
 
+The tile pins are set a third time on the extracted wires, after detailed routing, in the top's ECO
+step (``flow/eco_route.tcl``): on run top-13's extracted wires the pins of ``u_tile_r0_c0`` and
+``u_tile_r0_c1`` came 58 ps after their trim buffer's input and about 45 ps after the median pin.
+Each edit takes out the buffer that drives a pin, gives it a stronger ``BUFx`` of its flavor, or puts
+one more ``BUFx2`` in front of it, chosen one at a time while the larger of the two corners' spread
+of pin arrivals plus the pins' root mean square distance from the mean falls by more than 1 ps and
+the spread does not grow. The same step then repairs slew, setup and hold on the extracted wires,
+with repeaters every 150 um on the long wires of nets with less than 100 ps of setup slack, and
+routes the changed nets again.
+
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder
 would otherwise give them a macro tree of their own and clock them far from the registers that
@@ -552,7 +562,10 @@ Layers
 ~~~~~~
 
 Tiles use M1 to M6 and have their supply pins on M6. The top's signals use up to M7, and its supply
-mesh is on M8 and M9, reaching the tiles through M7.
+mesh is on M8 and M9, reaching the tiles through M7. The top's M5 and M6 straps stop 1.0 um from a
+tile's west and east edges and 0.8 um from its north and south edges, so that they reach the
+outermost rail of each channel; every rail is checked for a via stack at least every 12 um after the
+grid is built (``flow/rail_vias.py``).
 
 Budgets
 -------

@@ -113,3 +113,9 @@ top-13,2026-12-24,157adb7,ciu_top,clock_tree,-0.282,-40.391,-0.019,,,4373.5,55.0
 top-13,2026-12-24,157adb7,ciu_top,global_route,-0.157,-4.646,0.008,0,,4445.1,55.6,26355,"790,654 um; tile pins within 15.6 ps (SS) and 27.3 ps (FF), registers +15.8/-29.9 ps against the tiles'; worst paths from tile scan outputs on M2 wires of the last route"
 top-13,2026-12-24,157adb7,ciu_top,route,,,,0,0,4445.1,55.6,26355,"8 iterations, 64 min on 12 threads, peak 12.4 GB; 705,222 um, 434,923 vias"
 top-13,2026-12-24,5797d2b,ciu_top,final,-0.272,-4.051,-0.013,0,0,4445.1,55.6,26355,"ECO: 206 flavor swaps with the delay cells kept; scan-port setup, 132 slew pins; skew 107.4 ps at SS across the hierarchy"
+top-14,2026-12-24,0670570,ciu_top,global_place,-0.123,-10.526,0.005,,,3724.8,50.0,21528,"grid with 0.8 um north and south of the tiles; every rail fed within 5.4 um"
+top-14,2026-12-24,0670570,ciu_top,place,-0.185,-5.195,0.027,,,3895.8,51.4,22506,
+top-14,2026-12-24,0670570,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9,25920,1305 hold buffers
+top-14,2026-12-24,0670570,ciu_top,global_route,-0.078,-8.719,0.012,0,,4434.4,55.5,26283,"793,703 um"
+top-14,2026-12-24,0670570,ciu_top,route,,,,0,0,4434.4,55.5,26283,"9 passes, 67 min on 12 threads, peak 13.1 GB"
+top-14,2026-12-24,0670570,ciu_top,final,-0.212,-4.474,0.002,0,0,4481.8,55.8,26452,"ECO: 300 flavor swaps, tile pins set on extracted wires, 169 cells, 565 nets routed again (44 min); skew 103.9 ps at SS"

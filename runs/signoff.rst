@@ -6,6 +6,16 @@ that the last runs recorded (runs tile-14 and top-13; tile-13 and tile-14 are eq
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
+Top, run top-14
+---------------
+
+``signoff run signoff/ciu_top.toml -j 8 --record`` on the final database of run top-14 (commit
+0670570): SIGNOFF FAIL, 25 checks passed, drc passing in 5,954 s. Failed: slack (setup -0.205 ns
+at SS from the scan inputs, -0.212 ns to the scan outputs, and the hold row, which matched nothing),
+ir (its VSS row matched nothing: both rails pass), clocks (clock slew 68.97 ps against 60 ps at TT
+on 8 pins of one register-tree leaf). Open: electrical (41 slew and 2 capacitance pins). The hold
+and ir rows are removed and the others brought to this run; see `run top-14 <top-14.rst>`__.
+
 Top, run top-13
 ---------------
 

@@ -10,14 +10,13 @@ logic, and 16 copies of one hardened logic tile with three ray contexts each.
 **The design is not signed off.** The tile is signed off: routed to GDS from the frozen RTL (commit
 a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-13 and again in run
 tile-14, which rebuilt it from an empty build folder with the same figures. The top is routed to GDS
-on the tile's final views in run top-13, with no detailed-route violation, and its whole `signoff`
-run is not clean: setup misses on the scan ports of the far tiles (-0.272 ns at SS), 22 hold misses
-of up to 8 ps on `hit_ready`, 132 pins over the slew limit and a 4.6% VSS drop in one channel row.
-The clock structure, the SRAM clocks and the register names of run top-8's misses now pass. Every
-miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
+on the tile's final views in run top-14, with no detailed-route violation, and its whole `signoff`
+run is not clean: setup misses on the scan ports of the far tiles (-0.212 ns at SS), 41 pins over
+the slew limit, and clock slew over its limit at TT on one leaf of the register tree. Hold and IR
+drop pass at the top since run top-14. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
 report, a review finding or a failing test.
 
-![Routed top level with its 16 tiles, run top-13](runs/ciu_top.png)
+![Routed top level with its 16 tiles, run top-14](runs/ciu_top.png)
 
 ## Targets and results
 
@@ -31,12 +30,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
 | Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
 | Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
-| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses on slack, electrical and ir (rows in `signoff/pending`); clocks, gatesim, equiv, crossings and rtl failed only on run top-8's pending rows, which matched nothing and are removed; DRC passes on 759 of 3,795 windows | top-13, `signoff` | 5797d2b |
-| Top setup, signed off | slack at least 0 | -0.272 ns at SS, 26 endpoints, all from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.232 ns on 19 `scan_out` ports | top-13, `signoff` | 5797d2b |
-| Top hold, signed off | slack at least 0 | -0.008 ns at FF, 22 endpoints, all from `hit_ready` into the hit FIFO | top-13, `signoff` | 5797d2b |
-| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.157 ns (scan ports), hold +0.008 ns, 790,654 um | top-13, stage log | 157adb7 |
-| Routing | no overflow, no violation | tile-14 and top-13: no overflow, no detailed-route violation (the top's in eight iterations, 1 h 4 min on 12 threads) | tile-14, top-13 | f539d93, 157adb7 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | 107.4 ps at SS and 114.9 ps at FF; neighbours 48.1 and 52.2 ps apart (`u_tile_r0_c1` and `u_tile_r1_c1`), the two western row-0 tiles late on the extracted wires | top-13, `checks/clock_skew.tcl` | 5797d2b |
+| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, power among them); misses on slack (setup) and clocks (clock slew at TT), electrical open; the ir and hold rows matched nothing and are removed | top-14, `signoff` | 0670570 |
+| Top setup, signed off | slack at least 0 | -0.205 ns at SS on 45 endpoints from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.212 ns on 20 `scan_out` ports | top-14, `signoff` | 0670570 |
+| Top hold, signed off | slack at least 0 | met (+0.005 ns) | top-14, `signoff` | 0670570 |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um | top-14, stage log | 0670570 |
+| Routing | no overflow, no violation | tile-14 and top-14: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44) | tile-14, top-14 | f539d93, 0670570 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | 103.9 ps at SS and 103.0 ps at FF; neighbours at mean arrival 16.3 and 36.7 ps (pass), on chain hops 27.4 ps at SS (pass) and 48.8 ps at FF (fail) | top-14, `checks/clock_skew.tcl` | 0670570 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
@@ -44,12 +43,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,355 routed | top-13 | 5797d2b |
-| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.7% | tile-14, top-13, `checks/targets.py` | f539d93, 5797d2b |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed | top-14 | 0670570 |
+| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.7% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-13 | f539d93, 5797d2b |
-| SLVT share | at most 25% of cells | tile 2.9%, top 2.2% | tile-14, top-13, `checks/targets.py` | f539d93, 5797d2b |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top VSS 4.56% (31.9 mV) in one channel row at the east edge, VDD within the limit | tile-14, top-13, `signoff` | f539d93, 5797d2b |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -74.4 ps, broadcast row 0 setup -132.1 ps, rows 1 to 3 met, hold met in every group (whole design -410.5 ps setup, +21.5 ps hold); FF: stall and rows 1 to 3 met, row 0 hold -4.9 ps, whole design -214.9 ps setup (scan port) and -7.4 ps hold, both holds into `u_tile_r0_c1` | top-13, `checks/flat_timing.tcl` | 5797d2b |
+| SLVT share | at most 25% of cells | tile 2.9%, top 3.0% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-14, `checks/flat_timing.tcl` | 0670570 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
 684.720 x 547.830 um (375,112 um2).
@@ -66,12 +65,11 @@ structure, the SRAM clocks and the register names (clocks, gatesim, equiv and cr
 run top-13).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
-top's setup on the scan ports of the far tiles, whose channel wires partly lie on M2 after the last
-global route, with the slew misses on the same kind of wire; 22 hold misses of up to 8 ps on
-`hit_ready`; the VSS drop in one channel row, whose M6 straps have no via to the M7 mesh at the
-east edge; the skew across the hierarchy (107.4 ps at SS, 114.9 ps at FF, against 100 ps), whose
-tile pins are balanced on the global route's wires; and the flat-timing misses on the stall path
-and row 0's broadcast. CI runs over its aim of 20 minutes.
+top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
+repeaters on the extracted wires, with the slew misses on the same kind of wire; clock slew at TT on
+one leaf of the top's register tree; the skew across the hierarchy (103.9 ps at SS, 103.0 ps at FF,
+against 100 ps) and between neighbours on chain hops at FF; and the flat-timing misses on the stall
+path and row 0's broadcast. CI runs over its aim of 20 minutes.
 
 ## Documents
 
@@ -108,7 +106,7 @@ make ci
 
 This runs the reference model's tests, the `signoff` checks of the RTL and both testbenches with
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
-placement, the early `signoff` checks of both levels and the floorplan check. It prints one line per
+placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail check with a grid it must refuse (15 steps since commit 0670570; the runs below had 14). It prints one line per
 step and ends with the count of steps passed and failed. The function and flow checks run side by
 side, and the top's function checks beside the rest of the function lane. A run from a clean
 checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
@@ -132,7 +130,10 @@ from an empty build folder to the top's views, side by side on 15 cores; detaile
 minutes for the tile (6 threads, peak 23.5 GB) and 64 for the top (12 threads, peak 12.4 GB). Between
 detailed routing and fill, a timing ECO stage (`flow/eco.tcl`, `flow/eco_apply.py`) times the routed
 level on extracted wires and repairs setup by threshold-flavor swaps alone, which leave every wire in
-place. The top builds an H-tree to the tile clock pins in a stage of its own (`flow/clock_tiles.tcl`) ahead
+place. At the top the stage goes on with `flow/eco_route.tcl`: it sets the tile clock pins on the
+extracted wires, repairs slew, setup and hold with buffers and sizing, and routes the changed nets
+again. After the top's power grid, `flow/rail_vias.py` checks that every rail has a via stack at
+least every 12 um. The top builds an H-tree to the tile clock pins in a stage of its own (`flow/clock_tiles.tcl`) ahead
 of the register tree, which shares its trunk. Each stage has its own target, such as `make synth-tile`, `make place-tile`,
 `make route-tile`, `make eco-tile`, `make tile`, `make place-top`, `make cts-top` and `make top`, and
 a stage is redone only when the content of its inputs changes.
