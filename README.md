@@ -45,7 +45,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed | top-14 | 0670570 |
 | Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.7% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-13 | f539d93, 5797d2b |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-14 | f539d93, 0670570 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 3.0% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-14, `checks/flat_timing.tcl` | 0670570 |
@@ -62,7 +62,8 @@ to the tile pins, detailed routing of both levels with no violation, GDS, the ha
 freeze, the tile's whole sign-off (runs tile-13 and tile-14, SIGNOFF PASS, after a threshold-swap
 ECO on the routed database), and at the top the checks that run top-8 failed on the clock
 structure, the SRAM clocks and the register names (clocks, gatesim, equiv and crossings pass in
-run top-13).
+run top-13; in run top-14 gatesim, equiv and crossings pass and clocks fails only on clock slew at
+TT), and at the top hold and the IR drop of both rails (run top-14).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
