@@ -15,6 +15,8 @@ at SS from the scan inputs, -0.212 ns to the scan outputs, and the hold row, whi
 ir (its VSS row matched nothing: both rails pass), clocks (clock slew 68.97 ps against 60 ps at TT
 on 8 pins of one register-tree leaf). Open: electrical (41 slew and 2 capacitance pins). The hold
 and ir rows are removed and the others brought to this run; see `run top-14 <top-14.rst>`__.
+With those rows, ``signoff run signoff/ciu_top.toml -j 4 --only slack,electrical,clocks,ir`` on the
+same database gives slack, clocks and electrical OPEN and ir PASS (SIGNOFF PARTIAL).
 
 Top, run top-13
 ---------------
