@@ -397,9 +397,16 @@ step (``flow/eco_route.tcl``): on run top-13's extracted wires the pins of ``u_t
 Each edit takes out the buffer that drives a pin, gives it a stronger ``BUFx`` of its flavor, or puts
 one more ``BUFx2`` in front of it, chosen one at a time while the larger of the two corners' spread
 of pin arrivals plus the pins' root mean square distance from the mean falls by more than 1 ps and
-the spread does not grow. The same step then repairs slew, setup and hold on the extracted wires,
-with repeaters every 150 um on the long wires of nets with less than 100 ps of setup slack, and
-routes the changed nets again.
+the spread does not grow. The same step then repairs slew, setup and hold on the extracted wires
+and routes the changed nets again. In the current flow the nets with less than
+100 ps of setup slack are chosen on the extracted wires before any repair (run top-14 chose them
+after the slew repair, which estimates the nets it changes, and left two 180 um segments of its
+worst path whole), they get repeaters every 120 um (150 before), the slew and capacitance repair
+keeps 20% of margin (5% before), and setup is repaired to 10 ps (5 before). The step also reads
+the wire capacitance of every routed net over 50 um on the extracted wires and on the placement's
+estimate, and estimates the nets that it changes with the kit's capacitance per um times the ratio
+when that is over 1; on run tile-15's extracted wires the ratio was 0.993 (1,207 nets), so there
+the kit's figure stands. These settings have not yet been run at the top.
 
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder

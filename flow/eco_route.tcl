@@ -41,6 +41,68 @@ read_extracted
 report_slack "extracted, before"
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_before_electrical.rpt
 
+# --- The estimate's wire capacitance against the extraction ----------------
+#
+# The resizer estimates each net that it changes from the placement, with
+# the kit's capacitance per um. In run top-14 the repeaters that this stage
+# put on channel wires came out 41 pins over the slew limit once extracted
+# (up to 0.493 ns against 0.32 ns): the estimate had read their loads low.
+# The wire capacitance of the long routed nets (a half perimeter over
+# ECO_SAMPLE_LENGTH um, 50 by default) is read here on the extracted wires,
+# and again on the placement's estimate below; the estimate of the changed
+# nets then takes the kit's capacitance per um times the ratio of the two
+# sums, when that is over 1. On the tile's extracted wires of run tile-15
+# the ratio was 0.993 over 1,207 nets.
+proc wire_capacitance {net_name} {
+  set text [capture {report_net -digits 4 $net_name}]
+  if {![regexp {Wire capacitance: ([0-9.eE+]+)(?:-([0-9.eE+]+))?} $text -> low high]} {
+    error "eco_route: no wire capacitance in the report of $net_name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+# The sum over the sample, of the nets that the timer finds by name
+proc sample_capacitance {names} {
+  set sum 0.0
+  set found {}
+  foreach name $names {
+    if {![catch {wire_capacitance $name} value]} {
+      set sum [expr {$sum + $value}]
+      lappend found $name
+    }
+  }
+  return [list $sum $found]
+}
+set sample_length [expr {[info exists ::env(ECO_SAMPLE_LENGTH)] ? $::env(ECO_SAMPLE_LENGTH) : 50}]
+set sample {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+  if {$length > $sample_length} {
+    lappend sample [$net getName]
+  }
+}
+lassign [sample_capacitance $sample] extracted_capacitance found
+if {[llength $found] < 100} {
+  error "eco_route: [llength $found] of [llength $sample] nets over $sample_length um found by name, under 100 to sample"
+}
+puts "eco_route: [llength $found] of [llength $sample] nets over $sample_length um sampled"
+set sample $found
+
 # Each net's pins, and each cell's master and place, before the changes
 proc net_pins {block} {
   set pins [dict create]
@@ -229,6 +291,27 @@ report_pins "estimated after the edits" $times
 # Buffers are put in in placement's mode of the estimate, as in the
 # global-route stage; the extracted wires are read again after
 estimate_parasitics -placement
+lassign [sample_capacitance $sample] estimated_capacitance found
+if {[llength $found] != [llength $sample]} {
+  error "eco_route: the sample lost nets between the extraction and the estimate"
+}
+if {$estimated_capacitance <= 0.0} {
+  error "eco_route: the estimate gives the sampled nets no wire capacitance"
+}
+set capacitance_ratio [expr {$extracted_capacitance / $estimated_capacitance}]
+puts [format "eco_route: wire capacitance of %d nets over %s um: %.1f fF extracted, %.1f fF estimated, ratio %.3f" \
+  [llength $sample] $sample_length $extracted_capacitance $estimated_capacitance $capacitance_ratio]
+if {$capacitance_ratio > 1.0} {
+  set handle [open $platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> kit_resistance kit_capacitance]} {
+    error "eco_route: no signal wire setting in the kit's setRC.tcl"
+  }
+  set_wire_rc -signal -resistance $kit_resistance -capacitance [expr {$kit_capacitance * $capacitance_ratio}]
+  estimate_parasitics -placement
+  puts [format "eco_route: changed nets estimated at %.4f fF per um (the kit's %.4f)" [expr {$kit_capacitance * $capacitance_ratio}] $kit_capacitance]
+}
 set added_index 0
 dict for {tile option} $edits {
   set driver_name [dict get $pin_data $tile driver]
@@ -256,24 +339,29 @@ report_register_offset $tile_pins "eco, clock set:"
 # The extracted wires stand for the nets that keep their pins; the resizer
 # estimates the nets that it changes in placement's mode, on the layers of
 # flow/common.tcl.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_design -slew_margin 5 -cap_margin 5
-report_slack "after the slew and capacitance repair"
+# Slew and capacitance margins in percent: in run top-14, with 5, the
+# repeaters that the repair put in read up to 54% over the slew limit once
+# extracted
+set electrical_margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 20}]
 
 # Long wires on the paths that miss or nearly miss setup get repeaters
-# every ECO_MAX_WIRE um (150 by default), whatever the resizer estimates of
+# every ECO_MAX_WIRE um (120 by default), whatever the resizer estimates of
 # them: in run top-13 the scan_in wire to u_tile_r3_c3, 460 um on M6 and
 # M7, took 362 ps from its last repeater to the tile pin on the extracted
 # wires, and the setup repair did not split it. Splitting every wire over
 # 150 um put 2,018 buffers on 1,047 nets of that run; only the nets whose
 # driver has less than ECO_CRITICAL_SLACK ps of setup slack (100 by
 # default) are split here, and every other net is held for that repair.
-set max_wire [expr {[info exists ::env(ECO_MAX_WIRE)] ? $::env(ECO_MAX_WIRE) : 150}]
+# The slack is read on the extracted wires, before any repair: run top-14
+# read it after the slew repair, which estimates the nets that it changes,
+# and two channel segments of its worst path (180 um each, 112 and 127 ps
+# once extracted) were left whole.
+set max_wire [expr {[info exists ::env(ECO_MAX_WIRE)] ? $::env(ECO_MAX_WIRE) : 120}]
 set critical_slack [expr {[info exists ::env(ECO_CRITICAL_SLACK)] ? $::env(ECO_CRITICAL_SLACK) : 100}]
 sta::worst_slack_cmd max
-set held {}
-set critical 0
+set critical_nets [dict create]
 foreach net [get_nets -hierarchical *] {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   set slack ""
@@ -281,14 +369,24 @@ foreach net [get_nets -hierarchical *] {
     set slack [get_property $drivers slack_max]
   }
   if {[string is double -strict $slack] && $slack < $critical_slack} {
-    incr critical
-  } else {
+    dict set critical_nets [[sta::sta_to_db_net $net] getName] 1
+  }
+}
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+report_slack "after the slew and capacitance repair"
+# Every net that was there before the slew repair and is not critical is
+# held; the nets that the repair made are open. Nets go by their database
+# names, which escape the brackets of bus bits, as the timer's do not.
+set held {}
+foreach net [get_nets -hierarchical *] {
+  set name [[sta::sta_to_db_net $net] getName]
+  if {![dict exists $critical_nets $name] && [dict exists $pins_before $name]} {
     lappend held $net
   }
 }
-puts "eco_route: [llength $held] nets held, $critical nets with under $critical_slack ps of setup slack open to the long-wire repair"
+puts "eco_route: [llength $held] nets held, [dict size $critical_nets] nets with under $critical_slack ps of setup slack on the extracted wires, and the nets that the slew repair made, open to the long-wire repair"
 set_dont_touch $held
-repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire
 unset_dont_touch $held
 report_slack "after the long-wire repair"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

@@ -70,7 +70,7 @@ top's setup on the scan ports of the far tiles, whose channel segments take over
 repeaters on the extracted wires, with the slew misses on the same kind of wire; clock slew at TT on
 one leaf of the top's register tree; the skew across the hierarchy (103.9 ps at SS, 103.0 ps at FF,
 against 100 ps) and between neighbours on chain hops at FF; and the flat-timing misses on the stall
-path and row 0's broadcast. CI runs over its aim of 20 minutes.
+path and row 0's broadcast.
 
 ## Documents
 
@@ -107,15 +107,15 @@ make ci
 
 This runs the reference model's tests, the `signoff` checks of the RTL and both testbenches with
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
-placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail check with a grid it must refuse (15 steps since commit 0670570; the runs below had 14). It prints one line per
+placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail check with a grid it must refuse (15 steps since commit 0670570). It prints one line per
 step and ends with the count of steps passed and failed. The function and flow checks run side by
-side, and the top's function checks beside the rest of the function lane. A run from a clean
-checkout of commit 64b7bb6 with an empty HOME passed all 14 steps in 1,331 s (about 22 minutes),
-with one of the top's global-route sessions beside it, commit 87c498b in 1,531 s beside
-another, commit 758288a in 1,682 s with no run beside it, and commit 61365ed in 1,528 s with no run
-beside it, all over the aim of 20 minutes; the top's
-function checks alone take that long (1,331 s on six jobs), most of it their mutant draw (1,705 s
-for commit 9983452, whose lane ran them after the tile's).
+side, and the top's function checks beside the rest of the function lane. CI's run of commit
+85e8975 on a clean checkout passed in 1,139 s, within the aim of 20 minutes. Earlier runs of 14
+steps from a clean checkout took longer: commit 64b7bb6 with an empty HOME 1,331 s, with one of
+the top's global-route sessions beside it, commit 87c498b 1,531 s beside another, commit 758288a
+1,682 s and commit 61365ed 1,528 s with no run beside them; the top's function checks alone take
+most of that (1,331 s on six jobs), chiefly their mutant draw (1,705 s for commit 9983452, whose
+lane ran them after the tile's).
 
 Detailed routing runs on 6 threads for the tile and 12 for the top (`TILE_ROUTE_THREADS`,
 `TOP_ROUTE_THREADS`), pinned so that a run repeats. A plain `make` takes both levels from synthesis to GDS and writes the hand-off views: for each level
