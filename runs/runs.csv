@@ -119,3 +119,13 @@ top-14,2026-12-24,0670570,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9
 top-14,2026-12-24,0670570,ciu_top,global_route,-0.078,-8.719,0.012,0,,4434.4,55.5,26283,"793,703 um"
 top-14,2026-12-24,0670570,ciu_top,route,,,,0,0,4434.4,55.5,26283,"9 passes, 67 min on 12 threads, peak 13.1 GB"
 top-14,2026-12-24,0670570,ciu_top,final,-0.212,-4.474,0.002,0,0,4481.8,55.8,26452,"ECO: 300 flavor swaps, tile pins set on extracted wires, 169 cells, 565 nets routed again (44 min); skew 103.9 ps at SS"
+tile-15,2026-12-24,85e8975,ciu_tile,synth,,,,,,9264.8,,71468,"rebuilt from an empty build folder on a slower machine; equal to tile-14"
+tile-15,2026-12-24,85e8975,ciu_tile,global_place,-0.221,-122.608,-0.010,,,10530.9,55.2,78212,
+tile-15,2026-12-24,85e8975,ciu_tile,place,-0.015,-0.015,0.011,,,10839.1,56.9,80870,
+tile-15,2026-12-24,85e8975,ciu_tile,clock_tree,0.008,0.000,0.015,,,11340.5,59.5,85790,
+tile-15,2026-12-24,85e8975,ciu_tile,global_route,-0.014,-0.018,0.013,0,,11393.5,59.8,86373,"603,676 um; views of this stage: latency 289.5 ps at SS and 187.3 ps at FF"
+tile-15,2026-12-24,85e8975,ciu_tile,route,,,,0,0,11393.5,59.8,86373,"2 h 1 min on 6 threads (50 min in tile-14), peak 23.5 GB; 467,117 um, 903,846 vias, as in tile-14"
+tile-15,2026-12-24,85e8975,ciu_tile,final,0.011,0.000,0.008,0,0,11393.5,59.8,86373,"ECO: the 13 swaps of tile-14; latency 270.5 ps at SS and 169.8 ps at FF"
+top-15,2026-12-24,d096f1e,ciu_top,global_place,-0.123,-10.526,0.005,,,3724.8,50.0,21528,"on the routed views of tile-15; equal to top-14"
+top-15,2026-12-24,d096f1e,ciu_top,place,-0.185,-5.195,0.027,,,3895.8,51.4,22506,
+top-15,2026-12-24,d096f1e,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9,25920,

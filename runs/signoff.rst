@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last runs recorded (runs tile-14 and top-13; tile-13 and tile-14 are equal). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-15 and top-14; tile-13, tile-14 and tile-15 are equal). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
@@ -91,6 +91,16 @@ Step                                   Result  Figure
                                                each, in 4.5 minutes
 ``checks/four_state.py``, netlists     PASS    26 passed, in 646 s of Icarus
 =====================================  ======  ==================================================
+
+Tile, run tile-15
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 4 --record`` on the final database of run tile-15, the tile
+rebuilt from an empty build folder on a slower machine at commit 85e8975, ended ``SIGNOFF PASS
+ciu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults,
+record`` in 2,929 s on four jobs (1,344 s for run tile-14), beside the top's clock tree and global
+route of run top-15. Every recorded figure equals run tile-14's, so ``runs/signoff.csv`` did not
+change. Each check passed as in run tile-14 (drc in 2,678 s of the run, mutants last at 2,929 s).
 
 Tile, run tile-14
 -----------------

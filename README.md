@@ -8,8 +8,9 @@ point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRA
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
 **The design is not signed off.** The tile is signed off: routed to GDS from the frozen RTL (commit
-a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-13 and again in run
-tile-14, which rebuilt it from an empty build folder with the same figures. The top is routed to GDS
+a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-13 and again in runs
+tile-14 and tile-15, which rebuilt it from an empty build folder with the same figures (tile-15 on a
+new machine that routes about 2.4 times slower). The top is routed to GDS
 on the tile's final views in run top-14, with no detailed-route violation, and its whole `signoff`
 run is not clean: setup misses on the scan ports of the far tiles (-0.212 ns at SS), 41 pins over
 the slew limit, and clock slew over its limit at TT on one leaf of the register tree. Hold and IR
@@ -27,9 +28,9 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
-| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
-| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13 and tile-14, `signoff` | f9ce2ea, f539d93 |
+| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
+| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
+| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, power among them); misses on slack (setup) and clocks (clock slew at TT), electrical open; the ir and hold rows matched nothing and are removed | top-14, `signoff` | 0670570 |
 | Top setup, signed off | slack at least 0 | -0.205 ns at SS on 45 endpoints from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.212 ns on 20 `scan_out` ports | top-14, `signoff` | 0670570 |
 | Top hold, signed off | slack at least 0 | met (+0.005 ns) | top-14, `signoff` | 0670570 |
@@ -44,7 +45,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed | top-14 | 0670570 |
-| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it); top 50.7% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
+| Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it; the kit's delay cells for its hold repair gave 59.5% at global route in a trial of run tile-15); top 50.7% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-14 | f539d93, 0670570 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 3.0% | tile-14, top-14, `checks/targets.py` | f539d93, 0670570 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
@@ -64,6 +65,13 @@ ECO on the routed database), and at the top the checks that run top-8 failed on 
 structure, the SRAM clocks and the register names (clocks, gatesim, equiv and crossings pass in
 run top-13; in run top-14 gatesim, equiv and crossings pass and clocks fails only on clock slew at
 TT), and at the top hold and the IR drop of both rails (run top-14).
+
+Run top-15 rebuilt the top on the tile of run tile-15 with the flow of commit d096f1e: global
+placement, placement and clock tree gave run top-14's figures; its detailed routing, the changed
+ECO step and the top's sign-off did not fit in the same session on the slower machine, so every
+top figure above is still run top-14's. The ECO step of commit d096f1e (long-wire repair on nets
+chosen on the extracted wires, wider margins, a capacitance check of the estimate) has run only on
+the tile's extracted wires (run tile-15).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
