@@ -129,3 +129,4 @@ tile-15,2026-12-24,85e8975,ciu_tile,final,0.011,0.000,0.008,0,0,11393.5,59.8,863
 top-15,2026-12-24,d096f1e,ciu_top,global_place,-0.123,-10.526,0.005,,,3724.8,50.0,21528,"on the routed views of tile-15; equal to top-14"
 top-15,2026-12-24,d096f1e,ciu_top,place,-0.185,-5.195,0.027,,,3895.8,51.4,22506,
 top-15,2026-12-24,d096f1e,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9,25920,
+top-15,2026-12-24,d096f1e,ciu_top,global_route,-0.078,-8.719,0.012,0,,4434.4,55.5,26283,"793,703 um, equal to top-14; detailed routing not run: it did not fit in the session on this machine"

@@ -64,3 +64,38 @@ stopped with EST-0104 (inconsistent parasitics state). That part was taken out; 
 slew row stays open.
 
 The changed step has not yet run at the top.
+
+The top beside it: run top-15
+-----------------------------
+
+The top was rebuilt beside the tile's sign-off with the default views (``make
+build/ciu_top/route.odb`` after the tile's views), every stage on four threads. Global placement,
+placement, clock tree and global route gave run top-14's figures again: global route -0.078 ns,
+hold +0.012 ns, 26,283 cells, 55.5%, 793,703 um with no overflow. Its detailed routing (67
+minutes on twelve threads in run top-14, so about 2 hours 40 minutes on this machine) was stopped at
+its start, since it could not end within the session; the ECO step of commit d096f1e, the final
+stage and the top's sign-off wait for the next run on this global route.
+
+Reading of the top's worst scan path
+------------------------------------
+
+``report_checks -from scan_in[67]`` on run top-15's global-route database, with the placement's
+estimate at SS (the kit's 32 ohm and 0.17 fF per um), gives -55.1 ps on the path into
+``u_tile_r3_c3/scan_in[3]``, and shows where its time goes:
+
+- The input delay counts from the mean register arrival, 1,310.7 ps at the reference register, and
+  the tile pin's clock arrives at 954 ps plus the period, so the port-to-pin path has 388 ps.
+- The top's part takes 443 ps from the input delay to the pin, of which three channel segments of about 180 um take 94, 80 and 68
+  ps of wire delay with 285, 244 and 208 ps of slew, although their drivers are ``BUFx12f`` and
+  ``BUFx16f``: at this length the wire's resistance sets the delay, so shorter segments are the
+  cure, not stronger drivers.
+- The tile's view asks for 110.9 ps of setup at that pin. On the tile's own extracted wires the
+  path from ``scan_in[3]`` to its chain's first SI pin holds an input buffer and six hold buffers
+  (173 ps at SS), put in by the tile's hold repair for its constraint on ``scan_in``, a minimum
+  input delay of 0 from the tile's mean register arrival. At the top the port's earliest data
+  reach the tile pin some 600 ps after the pin's clock, so those buffers cost the top's setup and
+  buy it no hold margin.
+
+Both are for the next runs: repeaters every 60 to 80 um on the scan channel wires, and a tile
+minimum input delay on ``scan_in`` that follows from the top's budget, which needs a tile run and
+its sign-off again.

@@ -67,7 +67,7 @@ run top-13; in run top-14 gatesim, equiv and crossings pass and clocks fails onl
 TT), and at the top hold and the IR drop of both rails (run top-14).
 
 Run top-15 rebuilt the top on the tile of run tile-15 with the flow of commit d096f1e: global
-placement, placement and clock tree gave run top-14's figures; its detailed routing, the changed
+placement, placement, clock tree and global route gave run top-14's figures; its detailed routing, the changed
 ECO step and the top's sign-off did not fit in the same session on the slower machine, so every
 top figure above is still run top-14's. The ECO step of commit d096f1e (long-wire repair on nets
 chosen on the extracted wires, wider margins, a capacitance check of the estimate) has run only on
