@@ -34,8 +34,8 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, power among them); misses on slack (setup) and clocks (clock slew at TT), electrical open; the ir and hold rows matched nothing and are removed | top-14, `signoff` | 0670570 |
 | Top setup, signed off | slack at least 0 | -0.205 ns at SS on 45 endpoints from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.212 ns on 20 `scan_out` ports | top-14, `signoff` | 0670570 |
 | Top hold, signed off | slack at least 0 | met (+0.005 ns) | top-14, `signoff` | 0670570 |
-| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um | top-14, stage log | 0670570 |
-| Routing | no overflow, no violation | tile-14 and top-14: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44) | tile-14, top-14 | f539d93, 0670570 |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um (run top-15 gave the same) | top-14 and top-15, stage log | 0670570, d096f1e |
+| Routing | no overflow, no violation | tile-14, tile-15 and top-14: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44; the tile's in 2 hours 1 minute on the slower machine of run tile-15) | tile-14, tile-15, top-14 | f539d93, 85e8975, 0670570 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | 103.9 ps at SS and 103.0 ps at FF; neighbours at mean arrival 16.3 and 36.7 ps (pass), on chain hops 27.4 ps at SS (pass) and 48.8 ps at FF (fail) | top-14, `checks/clock_skew.tcl` | 0670570 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
