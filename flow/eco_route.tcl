@@ -288,6 +288,86 @@ while {1} {
 }
 report_pins "estimated after the edits" $times
 
+# --- Clock buffers of the register tree that drive heavy loads ----------
+#
+# The clock-slew limit binds at TT (60 ps); this stage times SS and FF. In
+# run top-14 one leaf of the register tree, a BUFx8 with eight flops and
+# the clock pins of two SRAMs (25 fF each, 57 fF in all and 4 fF of wire),
+# read 101 ps at SS and 68.97 ps at TT. A net so loaded is limited by its
+# driver, not by its wire, so a stronger buffer of the same flavor cures
+# it. Each tree buffer (clkbuf_*) whose loads read over ECO_CLOCK_SLEW ps at
+# SS (80 by default, about 55 ps at TT by run top-14's ratio of 0.68) gets
+# the weakest of the stronger masters below that brings its loads under
+# that, or else the one that brings them lowest; each is timed in place on
+# the extracted wires and put back, and the hold repair below sees the
+# choice.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 80}]
+proc load_slew {net} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set clock_masters {BUFx12f BUFx16f BUFx24}
+set clock_sizes [dict create]
+foreach db_net [sta::find_all_clk_nets] {
+  set net [get_nets -quiet [$db_net getName]]
+  if {[llength $net] != 1} {
+    continue
+  }
+  set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver_pin] != 1} {
+    continue
+  }
+  set driver [get_cells -of_objects $driver_pin]
+  set driver_name [get_full_name $driver]
+  set master [get_property $driver ref_name]
+  if {![string match clkbuf_* $driver_name] || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(S?L)$} $master -> drive flavor]} {
+    continue
+  }
+  set slew [load_slew $net]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set best {}
+  set best_slew $slew
+  foreach candidate $clock_masters {
+    regexp {x([0-9]+)} $candidate -> candidate_drive
+    if {$candidate_drive <= $drive} {
+      continue
+    }
+    replace_cell $driver ${candidate}_ASAP7_75t_$flavor
+    set trial [load_slew $net]
+    if {$trial < $best_slew} {
+      set best ${candidate}_ASAP7_75t_$flavor
+      set best_slew $trial
+    }
+    if {$trial <= $clock_slew_limit} {
+      break
+    }
+  }
+  replace_cell $driver $master
+  if {$best ne ""} {
+    dict set clock_sizes $driver_name $best
+    puts [format "eco_route: clock buffer %s (%s) loads at %.1f ps at SS, to %s: %.1f ps" $driver_name $master $slew $best $best_slew]
+  } else {
+    puts [format "eco_route: clock buffer %s (%s) loads at %.1f ps at SS, no stronger master lowers it" $driver_name $master $slew]
+  }
+}
+puts "eco_route: [dict size $clock_sizes] clock buffers of the register tree to stronger masters"
+# The stronger masters go in here, before the resizer's first estimate: put
+# in after it, on the tile's extracted wires of run tile-15, they stopped
+# the slew repair with EST-0104 (inconsistent parasitics state); here the
+# same three swaps on that database went through every repair
+dict for {name master} $clock_sizes {
+  replace_cell [get_cells $name] $master
+}
+
 # Buffers are put in in placement's mode of the estimate, as in the
 # global-route stage; the extracted wires are read again after
 estimate_parasitics -placement
