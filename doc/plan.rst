@@ -406,7 +406,13 @@ keeps 20% of margin (5% before), and setup is repaired to 10 ps (5 before). The 
 the wire capacitance of every routed net over 50 um on the extracted wires and on the placement's
 estimate, and estimates the nets that it changes with the kit's capacitance per um times the ratio
 when that is over 1; on run tile-15's extracted wires the ratio was 0.993 (1,207 nets), so there
-the kit's figure stands. These settings have not yet been run at the top.
+the kit's figure stands, and on run top-15's it was 1.222 (2,248 nets), so the top's changed nets
+were estimated at 0.2117 fF per um. Before any repair the step also gives each buffer of the
+register tree whose loads read over 80 ps of slew at SS (about 55 ps at TT, where sign-off holds
+clock pins to 60 ps) the weakest stronger ``BUFx`` of its flavor that brings them under that,
+each timed in place on the extracted wires: in run top-15 the leaf that drives the clock pins of
+SRAMs 2 and 3 went from ``BUFx8`` to ``BUFx12f``, 101.1 to 71.8 ps at SS, and two other buffers
+were changed likewise.
 
 The SRAM clock pins are taken off the net before the trees are built and then put on the nearest
 leaf buffer of the top's register tree whose branch passes no clock gate, because the tree builder

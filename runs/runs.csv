@@ -130,3 +130,5 @@ top-15,2026-12-24,d096f1e,ciu_top,global_place,-0.123,-10.526,0.005,,,3724.8,50.
 top-15,2026-12-24,d096f1e,ciu_top,place,-0.185,-5.195,0.027,,,3895.8,51.4,22506,
 top-15,2026-12-24,d096f1e,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9,25920,
 top-15,2026-12-24,d096f1e,ciu_top,global_route,-0.078,-8.719,0.012,0,,4434.4,55.5,26283,"793,703 um, equal to top-14; detailed routing not run: it did not fit in the session on this machine"
+top-15,2026-12-24,d096f1e,ciu_top,route,,,,0,0,4434.4,55.5,26283,"9 passes with the violation counts of top-14, 2 h 35 min on 12 threads on the slower machine, peak 13.2 GB, 706,969 um"
+top-15,2026-12-25,5500e74,ciu_top,final,-0.209,-6.715,0.006,0,0,4587.0,56.7,26754,"ECO: 300 flavor swaps, the tile-pin edits of top-14, 3 register-tree clock buffers sized, 471 cells more, 1,552 nets routed again (1 h 41 min on 12 threads); estimate scaled by 1.222"

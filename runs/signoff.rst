@@ -6,6 +6,17 @@ that the last runs recorded (runs tile-15 and top-14; tile-13, tile-14 and tile-
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
+Top, run top-15 (three checks, not a whole run)
+-----------------------------------------------
+
+``signoff run signoff/ciu_top.toml -j 4 --only slack,clocks,electrical --out
+build/signoff_top15_timing`` on the final database of run top-15 (flow of commit 5500e74), not
+recorded: slack OPEN (setup -0.175 ns at SS from the scan inputs, -0.209 ns to the scan outputs,
+hold +0.008 ns at FF), clocks FAIL and electrical FAIL, each only on a pending row under which
+nothing failed any more (clock slew at TT and capacitance), so both rows are removed; electrical
+keeps 9 slew pins at SS under its row. See `run top-15 <top-15.rst>`__. The whole run on this
+database has not been made.
+
 Top, run top-14
 ---------------
 

@@ -11,13 +11,14 @@ logic, and 16 copies of one hardened logic tile with three ray contexts each.
 a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-13 and again in runs
 tile-14 and tile-15, which rebuilt it from an empty build folder with the same figures (tile-15 on a
 new machine that routes about 2.4 times slower). The top is routed to GDS
-on the tile's final views in run top-14, with no detailed-route violation, and its whole `signoff`
-run is not clean: setup misses on the scan ports of the far tiles (-0.212 ns at SS), 41 pins over
-the slew limit, and clock slew over its limit at TT on one leaf of the register tree. Hold and IR
-drop pass at the top since run top-14. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
+on the tile's final views in runs top-14 and top-15, with no detailed-route violation. Its whole
+`signoff` run (run top-14) is not clean, and on run top-15 the checks slack, clocks and electrical
+leave setup misses on the scan ports of the far tiles (-0.209 ns at SS) and 9 pins over the slew
+limit; clock slew, which run top-14 failed at TT, passes. Hold and IR drop pass at the top since
+run top-14. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
 report, a review finding or a failing test.
 
-![Routed top level with its 16 tiles, run top-14](runs/ciu_top.png)
+![Routed top level with its 16 tiles, run top-15](runs/ciu_top.png)
 
 ## Targets and results
 
@@ -32,10 +33,10 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, power among them); misses on slack (setup) and clocks (clock slew at TT), electrical open; the ir and hold rows matched nothing and are removed | top-14, `signoff` | 0670570 |
-| Top setup, signed off | slack at least 0 | -0.205 ns at SS on 45 endpoints from the `scan_in` ports into the tiles of columns 2 and 3; outputs -0.212 ns on 20 `scan_out` ports | top-14, `signoff` | 0670570 |
-| Top hold, signed off | slack at least 0 | met (+0.005 ns) | top-14, `signoff` | 0670570 |
+| Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports (run top-14: -0.205 and -0.212 ns) | top-15, `signoff --only slack,clocks,electrical` | 5500e74 |
+| Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff --only slack,clocks,electrical` | 5500e74 |
 | Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um (run top-15 gave the same) | top-14 and top-15, stage log | 0670570, d096f1e |
-| Routing | no overflow, no violation | tile-14, tile-15 and top-14: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44; the tile's in 2 hours 1 minute on the slower machine of run tile-15) | tile-14, tile-15, top-14 | f539d93, 85e8975, 0670570 |
+| Routing | no overflow, no violation | tile-14, tile-15, top-14 and top-15: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44; on the slower machine of runs tile-15 and top-15 the tile's in 2 hours 1 minute and the top's in 2 hours 35 minutes) | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | 103.9 ps at SS and 103.0 ps at FF; neighbours at mean arrival 16.3 and 36.7 ps (pass), on chain hops 27.4 ps at SS (pass) and 48.8 ps at FF (fail) | top-14, `checks/clock_skew.tcl` | 0670570 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
 | Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
@@ -66,17 +67,24 @@ structure, the SRAM clocks and the register names (clocks, gatesim, equiv and cr
 run top-13; in run top-14 gatesim, equiv and crossings pass and clocks fails only on clock slew at
 TT), and at the top hold and the IR drop of both rails (run top-14).
 
-Run top-15 rebuilt the top on the tile of run tile-15 with the flow of commit d096f1e: global
-placement, placement, clock tree and global route gave run top-14's figures; its detailed routing, the changed
-ECO step and the top's sign-off did not fit in the same session on the slower machine, so every
-top figure above is still run top-14's. The ECO step of commit d096f1e (long-wire repair on nets
-chosen on the extracted wires, wider margins, a capacitance check of the estimate) has run only on
-the tile's extracted wires (run tile-15).
+Run top-15 rebuilt the top on the tile of run tile-15: global placement, placement, clock tree,
+global route and detailed routing (flow of commit d096f1e) gave run top-14's figures, and its ECO
+step (commit 5500e74) chose the nets for long-wire repair on the extracted wires, estimated the
+changed nets with 22% more capacitance per um (the ratio of extracted to estimated capacitance on
+its 2,248 long nets) and gave three register-tree clock buffers stronger masters, among them the
+leaf that drives SRAMs 2 and 3 (101.1 to 71.8 ps of slew at SS). Its final stage gives setup
+-0.209 ns and hold +0.006 ns. `signoff --only slack,clocks,electrical` on it: slack OPEN (the scan
+port misses only), electrical with 9 slew pins against run top-14's 41 and none over the capacitance
+limit, and clocks passing every item, the clock slew at TT that run top-14 failed among them. Its whole `signoff` run has not been made; the whole run of record is run
+top-14's. The scan port misses did not yield to repeaters: the tile's view takes 561 ps from its
+clock pin to `scan_out`, and the channel of about 550 um to the west edge another 560 ps, against
+some 370 ps that the port's budget leaves it (`runs/top-15.rst`).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
-repeaters on the extracted wires, with the slew misses on the same kind of wire; clock slew at TT on
-one leaf of the top's register tree; the skew across the hierarchy (103.9 ps at SS, 103.0 ps at FF,
+repeaters on the extracted wires, with the slew misses on the same kind of wire (run top-15: the
+tile's own part of the scan output paths and the channel's length, which a retiming flop at the top
+beside each tile's scan pins is to cure); the skew across the hierarchy (103.9 ps at SS, 103.0 ps at FF,
 against 100 ps) and between neighbours on chain hops at FF; and the flat-timing misses on the stall
 path and row 0's broadcast.
 
