@@ -14,8 +14,9 @@ build/signoff_top15_timing`` on the final database of run top-15 (flow of commit
 recorded: slack OPEN (setup -0.175 ns at SS from the scan inputs, -0.209 ns to the scan outputs,
 hold +0.008 ns at FF), clocks FAIL and electrical FAIL, each only on a pending row under which
 nothing failed any more (clock slew at TT and capacitance), so both rows are removed; electrical
-keeps 9 slew pins at SS under its row. See `run top-15 <top-15.rst>`__. The whole run on this
-database has not been made.
+keeps 9 slew pins at SS under its row. With those rows removed the same command (``--out
+build/signoff_top15_timing2``) gives SIGNOFF PARTIAL: slack and electrical OPEN, clocks PASS. See
+`run top-15 <top-15.rst>`__. The whole run on this database has not been made.
 
 Top, run top-14
 ---------------

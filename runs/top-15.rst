@@ -95,10 +95,27 @@ build/signoff_top15_timing`` on the final database, with the pending rows of run
   (run top-14: 68.97 ps against 60 ps on the leaf that drives SRAMs 2 and 3); the one failure is
   the pending clock-slew row, under which nothing fails any more, and it is removed.
 
-With the two stale rows removed, the same command on the same database gives OPENRESULT
+With the two stale rows removed, the same command on the same database (``--out
+build/signoff_top15_timing2``) gives SIGNOFF PARTIAL: slack OPEN (37 of 42 items), electrical OPEN
+(7 of 13) and clocks PASS (16 of 16).
 
 The worst scan input path takes 532 ps from the input delay to the tile pin, 496 of them from the
 port through seven repeaters, two of whose stages take 118 and 79 ps.
+
+Own checks
+----------
+
+``checks/clock_skew.tcl`` at SS on both routed netlists with the 16 tiles' extracted wires (1,010
+s, 13.2 GB) passes every item: insertion delay in 18 groups, skew across the hierarchy 99.0 ps (at
+most 100; 103.9 ps in run top-14), neighbours at mean arrival 14.7 ps and on chain hops 27.2 ps (at
+most 40). At FF it fails three of four: across the hierarchy 102.0 ps (103.0 ps in run top-14),
+neighbours at mean arrival 40.9 ps between ``u_tile_r0_c2`` and ``u_tile_r1_c2`` (36.7 ps, passing,
+in run top-14) and on chain hops 50.2 ps (48.8 ps). The tile-pin edits are those of run top-14;
+the stronger clock buffers move only their own sinks. Flat timing, the scan shift and the
+four-state simulation were not run on this run.
+
+``checks/targets.py`` on the final database: utilization 50.8% (at most 52%) and SLVT 2.8%, both
+passing.
 
 Next steps
 ----------
