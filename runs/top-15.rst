@@ -111,8 +111,12 @@ most 100; 103.9 ps in run top-14), neighbours at mean arrival 14.7 ps and on cha
 most 40). At FF it fails three of four: across the hierarchy 102.0 ps (103.0 ps in run top-14),
 neighbours at mean arrival 40.9 ps between ``u_tile_r0_c2`` and ``u_tile_r1_c2`` (36.7 ps, passing,
 in run top-14) and on chain hops 50.2 ps (48.8 ps). The tile-pin edits are those of run top-14;
-the stronger clock buffers move only their own sinks. Flat timing, the scan shift and the
-four-state simulation were not run on this run.
+the stronger clock buffers move only their own sinks.
+
+``checks/flat_timing.tcl`` at SS (1,560 s, 20.3 GB): stall setup -134.2 ps (-91.1 ps in run
+top-14), broadcast row 0 -58.1 ps (-87.9 ps), rows 1 to 3 met, the whole design -222.0 ps on a scan
+port, hold met in every group (+34.5 ps over the whole design). Why the stall path lost 43 ps is not
+yet read. Flat timing at FF, the scan shift and the four-state simulation were not run on this run.
 
 ``checks/targets.py`` on the final database: utilization 50.8% (at most 52%) and SLVT 2.8%, both
 passing.

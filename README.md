@@ -50,7 +50,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-14 | f539d93, 0670570 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 2.8% (3.0% in run top-14) | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-14, `checks/flat_timing.tcl` | 0670570 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | run top-15 at SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met (FF not run). Run top-14 at SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-15 and top-14, `checks/flat_timing.tcl` | 5500e74, 0670570 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
 684.720 x 547.830 um (375,112 um2).
