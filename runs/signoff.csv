@@ -16,17 +16,17 @@ ciu_top,bench_contexts,3
 ciu_top,bench_cycles,5731
 ciu_top,bench_cycles_per_16_tests,24
 ciu_top,bench_run_cycles_per_16_tests,50.09
-ciu_top,cell_area_um2,4481.85
+ciu_top,cell_area_um2,4587
 ciu_top,core_area_um2,365192
 ciu_top,die_area_um2,375110
 ciu_top,excepted_endpoints,396
 ciu_top,exceptions,14
-ciu_top,hold_slack_ns,0.005422
+ciu_top,hold_slack_ns,0.008288
 ciu_top,max_delays_ns,11.111
 ciu_top,period_ns,1.111
-ciu_top,power_mw,497.544
-ciu_top,setup_slack_ns,-0.212398
+ciu_top,power_mw,497.559
+ciu_top,setup_slack_ns,-0.209438
 ciu_top,synth_cells,19445
 ciu_top,test_cycles,18
 ciu_top,timed_endpoints,42614
-ciu_top,wire_length_um,705394
+ciu_top,wire_length_um,690130

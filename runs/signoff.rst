@@ -2,21 +2,92 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last runs recorded (runs tile-15 and top-14; tile-13, tile-14 and tile-15 are equal). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-15 and top-15; tile-13, tile-14 and tile-15 are equal). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
-Top, run top-15 (three checks, not a whole run)
------------------------------------------------
+Top, run top-15
+---------------
 
-``signoff run signoff/ciu_top.toml -j 4 --only slack,clocks,electrical --out
-build/signoff_top15_timing`` on the final database of run top-15 (flow of commit 5500e74), not
-recorded: slack OPEN (setup -0.175 ns at SS from the scan inputs, -0.209 ns to the scan outputs,
-hold +0.008 ns at FF), clocks FAIL and electrical FAIL, each only on a pending row under which
-nothing failed any more (clock slew at TT and capacitance), so both rows are removed; electrical
-keeps 9 slew pins at SS under its row. With those rows removed the same command (``--out
-build/signoff_top15_timing2``) gives SIGNOFF PARTIAL: slack and electrical OPEN, clocks PASS. See
-`run top-15 <top-15.rst>`__. The whole run on this database has not been made.
+``signoff run signoff/ciu_top.toml -j 8 --record`` on the final database of run top-15 (flow of
+commit 5500e74, records of commit 66b25cf), beside the flow runs of run top-16 and the project's
+own checks below: ``SIGNOFF OPEN ciu_top (not signed off): 27 passed;
+open: slack, electrical`` in 3 hours 43 minutes, most of it the DRC (13,385 s). Every check that
+fails does so only on items under a row of ``signoff/pending``, and no row is left that matches
+nothing. The recorded figures: setup slack -0.2094 ns, hold slack +0.0083 ns, 42,614 timed
+endpoints, power 497.6 mW at TT (each tile counted with its own 29.13 mW), 690,130 um of wire.
+Before it, ``signoff run signoff/ciu_top.toml -j 4 --only slack,clocks,electrical`` on the same
+database (``--out build/signoff_top15_timing``, with run top-14's rows) failed clocks and
+electrical only on the rows for clock slew at TT and capacitance, under which nothing failed any
+more; both rows were removed, and the same command gave SIGNOFF PARTIAL (``--out
+build/signoff_top15_timing2``). See `run top-15 <top-15.rst>`__.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+size         PASS    2 of 2
+placement    PASS    4 of 4
+design       PASS    14 of 14
+structure    PASS    7 of 7
+grid         PASS    7 of 7
+equiv        PASS    6 of 6, with ``scan_en`` at 0
+crossings    PASS    7 of 7
+parasitics   PASS    3 of 3
+electrical   OPEN    7 of 13: 9 slew pins over 0.32 ns at SS (up to 0.4045 ns at ``place9201/A``, a
+                     repeater on the channel wire to ``scan_out[66]``) and 8 at TT and FF, in both
+                     modes; no capacitance pin over
+slack        OPEN    37 of 42: setup -0.175 ns at SS (93 endpoints from the ``scan_in`` ports) and
+                     -0.025 ns at TT (one), output setup -0.209 ns at SS, -0.121 ns at TT and
+                     -0.069 ns at FF (``scan_out`` ports); hold +0.008 ns
+corners      PASS    11 of 11
+macros       PASS    11 of 11
+bench        PASS    10 of 10
+gatesim      PASS    12 of 12
+coverage     PASS    3 of 3: lines 99.2%, branches 98.8%
+power        PASS    4 of 4: 497.6 mW at TT on the workload
+exceptions   PASS    3 of 3
+clocks       PASS    16 of 16: clock slew at TT 53.1 ps (at most 60), port skew 52.4 ps at SS (at most
+                     55.6)
+constrained  PASS    19 of 19
+sdc          PASS    21 of 21
+routing      PASS    6 of 6
+ir           PASS    2 of 2: VDD 1.16% and VSS 1.11% (at most 2%)
+rtl          PASS    6 of 6, with ``scan_en`` at 0
+lvs          PASS    7 of 7
+mutants      PASS    2 of 2: 26 of 30 caught, 15 of 20 in control logic
+drc          PASS    3 of 3, on 759 of the die's 3,795 windows, in 13,385 s
+levels       PASS    1 of 1
+goals        PASS    1 of 1
+===========  ======  ===============================================================================
+
+Own checks, runs tile-15 and top-15
+-----------------------------------
+
+Run by hand, one step of ``checks/signoff.sh`` at a time, on the databases above:
+
+=====================================  ======  ==================================================
+Step                                   Result  Figure
+=====================================  ======  ==================================================
+``checks/targets.py``, tile            FAIL    utilization 59.8% (at most 58%), SLVT 2.9%
+``checks/targets.py``, top             PASS    utilization 50.8% (at most 52%), SLVT 2.8%
+``checks/flat_timing.tcl`` at SS       FAIL    3 of 6: stall setup -134.2 ps, row 0 setup
+                                               -58.1 ps, whole design setup -222.0 ps (scan
+                                               port); hold met in every group
+``checks/flat_timing.tcl`` at FF       FAIL    5 of 6: the whole design's setup -39.7 ps (a tile
+                                               of column 3 to ``scan_out[18]``); stall +276.0 ps,
+                                               row 0 +246.3 ps, hold +6.7 ps
+``checks/clock_skew.tcl`` at SS        PASS    4 of 4: skew 99.0 ps, neighbours 14.7 ps and
+                                               27.2 ps on chain hops
+``checks/clock_skew.tcl`` at FF        FAIL    1 of 4: skew 102.0 ps, neighbours 40.9 ps and
+                                               50.2 ps on chain hops
+``checks/scan_shift.py``, final        PASS    76 passed: all 68 chains, the tiles' 2,442 and
+                                               2,443 flops each
+``checks/four_state.py``, netlists     PASS    26 passed, in 919 s of Icarus
+=====================================  ======  ==================================================
+
+The broken-chain and missing-reset cases of ``checks/signoff.sh`` and the broadcast and
+narrowing-step check were not repeated on these databases; CI runs the last on every commit.
 
 Top, run top-14
 ---------------

@@ -115,11 +115,31 @@ the stronger clock buffers move only their own sinks.
 
 ``checks/flat_timing.tcl`` at SS (1,560 s, 20.3 GB): stall setup -134.2 ps (-91.1 ps in run
 top-14), broadcast row 0 -58.1 ps (-87.9 ps), rows 1 to 3 met, the whole design -222.0 ps on a scan
-port, hold met in every group (+34.5 ps over the whole design). Why the stall path lost 43 ps is not
-yet read. Flat timing at FF, the scan shift and the four-state simulation were not run on this run.
+port, hold met in every group (+34.5 ps over the whole design). The stall path's make-up was read
+(``build/timingchecks/flat_timing_func_SS.rpt``): the stall register is clocked at 1,077 ps, and
+its value reaches the pin of ``u_tile_r3_c0``, the tile farthest from the strip, 692 ps later
+through twelve buffers, one stage of which (``rebuffer10586``, a ``BUFx12f``) takes 160.7 ps; the
+plan gives it 500 ps. Why it lost 43 ps against run top-14 was not compared.
+
+At FF (1,916 s, 21.0 GB) five of six groups pass: stall +276.0 ps, broadcast row 0 +246.3 ps and
+rows 1 to 3 at least +713.5 ps, hold at least +6.7 ps over the whole design; the whole design's
+setup fails at -39.7 ps, from ``u_tile_r0_c3`` to ``scan_out[18]``.
+
+``checks/scan_shift.py --level ciu_top --stage final`` (Verilator): 76 passed, every one of the 68
+chains returned its 2,699-bit pattern at the expected delay. ``checks/four_state.py --views
+netlist`` on both final netlists (Icarus): 26 passed, 242 s to compile and 919 s to simulate.
 
 ``checks/targets.py`` on the final database: utilization 50.8% (at most 52%) and SLVT 2.8%, both
 passing.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ciu_top.toml -j 8 --record`` on the final database gave ``SIGNOFF OPEN
+ciu_top (not signed off): 27 passed; open: slack, electrical`` in 3 hours 43 minutes (DRC
+13,385 s on 759 windows). Slack and electrical fail only on the items above, under their rows in
+``signoff/pending``; clocks, ir, equiv, gatesim, crossings, rtl, lvs, drc and the rest pass. The
+table is in `Sign-off runs <signoff.rst>`__.
 
 Next steps
 ----------
@@ -127,7 +147,5 @@ Next steps
 - A retiming flop at the top beside each tile's ``scan_in`` and ``scan_out`` pins, so that the
   port budget covers only the path between the west edge and the first or last flop; the scan shift
   simulation and the chain lengths follow. This is an RTL change, for which this run is the reason.
-- The whole ``signoff run signoff/ciu_top.toml`` on this run's final database, which the session
-  could not hold (its DRC alone took 5,954 s on the faster machine of run top-14).
 - Where the register tree takes the SRAM clock pins, give the leaf a driver sized for them, in the
   clock-tree stage rather than in the ECO.

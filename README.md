@@ -12,10 +12,10 @@ a3dfb69), its whole `signoff` run ends SIGNOFF PASS with 26 checks, in run tile-
 tile-14 and tile-15, which rebuilt it from an empty build folder with the same figures (tile-15 on a
 new machine that routes about 2.4 times slower). The top is routed to GDS
 on the tile's final views in runs top-14 and top-15, with no detailed-route violation. Its whole
-`signoff` run (run top-14) is not clean, and on run top-15 the checks slack, clocks and electrical
-leave setup misses on the scan ports of the far tiles (-0.209 ns at SS) and 9 pins over the slew
-limit; clock slew, which run top-14 failed at TT, passes. Hold and IR drop pass at the top since
-run top-14. Every miss is listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
+`signoff` run on run top-15 ends SIGNOFF OPEN: 27 checks pass (drc, lvs, equiv, gatesim, clocks
+and ir among them), and slack and electrical are open on setup misses at the scan ports of the far
+tiles (-0.209 ns at SS) and 9 pins over the slew limit on the same channel wires. Every miss is
+listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
 report, a review finding or a failing test.
 
 ![Routed top level with its 16 tiles, run top-15](runs/ciu_top.png)
@@ -32,9 +32,9 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
-| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, power among them); misses on slack (setup) and clocks (clock slew at TT), electrical open; the ir and hold rows matched nothing and are removed | top-14, `signoff` | 0670570 |
-| Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports (run top-14: -0.205 and -0.212 ns) | top-15, `signoff --only slack,clocks,electrical` | 5500e74 |
-| Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff --only slack,clocks,electrical` | 5500e74 |
+| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them); slack and electrical open on their pending rows (run top-14: SIGNOFF FAIL) | top-15, `signoff` | 5500e74 |
+| Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports (run top-14: -0.205 and -0.212 ns) | top-15, `signoff` | 5500e74 |
+| Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
 | Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um (run top-15 gave the same) | top-14 and top-15, stage log | 0670570, d096f1e |
 | Routing | no overflow, no violation | tile-14, tile-15, top-14 and top-15: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44; on the slower machine of runs tile-15 and top-15 the tile's in 2 hours 1 minute and the top's in 2 hours 35 minutes) | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | SS: 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing (run top-14: 103.9 and 103.0 ps across) | top-15, `checks/clock_skew.tcl` | 5500e74 |
@@ -50,7 +50,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-14 | f539d93, 0670570 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 2.8% (3.0% in run top-14) | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | run top-15 at SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met (FF not run). Run top-14 at SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-15 and top-14, `checks/flat_timing.tcl` | 5500e74, 0670570 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | run top-15 at SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met; at FF every group met but the whole design's setup (-39.7 ps, scan port), hold +6.7 ps. Run top-14 at SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-15 and top-14, `checks/flat_timing.tcl` | 5500e74, 0670570 |
 
 Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
 684.720 x 547.830 um (375,112 um2).
@@ -75,8 +75,10 @@ its 2,248 long nets) and gave three register-tree clock buffers stronger masters
 leaf that drives SRAMs 2 and 3 (101.1 to 71.8 ps of slew at SS). Its final stage gives setup
 -0.209 ns and hold +0.006 ns. `signoff --only slack,clocks,electrical` on it: slack OPEN (the scan
 port misses only), electrical with 9 slew pins against run top-14's 41 and none over the capacitance
-limit, and clocks passing every item, the clock slew at TT that run top-14 failed among them. Its whole `signoff` run has not been made; the whole run of record is run
-top-14's. The scan port misses did not yield to repeaters: the tile's view takes 561 ps from its
+limit, and clocks passing every item, the clock slew at TT that run top-14 failed among them. Its
+whole `signoff` run then ended SIGNOFF OPEN with those two checks open and every other passing,
+the DRC in 3 hours 43 minutes; the scan shift through all 68 chains and the four-state simulation
+of its netlists pass. The scan port misses did not yield to repeaters: the tile's view takes 561 ps from its
 clock pin to `scan_out`, and the channel of about 550 um to the west edge another 560 ps, against
 some 370 ps that the port's budget leaves it (`runs/top-15.rst`).
 
