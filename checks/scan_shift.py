@@ -20,6 +20,9 @@ SRAM_MODEL = "tb/models/fakeram_256x64.sv"
 TOP_CHAINS = 68
 CHAINS_PER_LEVEL = 4
 TILE_NAMES = [f"u_tile_r{row}_c{column}" for row in range(4) for column in range(4)]
+# The top's u_scan_retime puts one flop after each tile chain's scan_in port
+# and one before its scan_out port; neither inverts
+TILE_PORT_STAGES = 2
 
 parser = argparse.ArgumentParser(description="Shift a pseudo-random pattern through every scan chain of a netlist and check it at the far end.")
 parser.add_argument("--level", choices=["ciu_tile", "ciu_top"], default="ciu_top")
@@ -132,7 +135,8 @@ if level == "ciu_top":
         for chain in tile_chains:
             index = port_index(chain.get("scan_out"), "scan_out")
             if index is not None:
-                expected[4 + 4 * tile + index] = (chain["length"], f"{name} chain {chain['chain']}")
+                expected[4 + 4 * tile + index] = (chain["length"] + TILE_PORT_STAGES,
+                                                  f"{name} chain {chain['chain']} and {TILE_PORT_STAGES} retiming flops")
 port_count = TOP_CHAINS if level == "ciu_top" else CHAINS_PER_LEVEL
 unlisted = [index for index in range(port_count) if index not in expected]
 report(not unlisted, f"every scan_out bit has a chain ({len(expected)} of {port_count})"

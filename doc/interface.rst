@@ -57,7 +57,9 @@ and the data stable until the transfer. The unit does the same with ``hit_valid`
 ``hit_data``.
 
 Scan chains 0 to 3 belong to the top, and chain 3 is the ``hclk`` domain. Chain 4 + 4t + c is chain
-c of tile t.
+c of tile t, with one flop of the top after its ``scan_in`` bit and one before its ``scan_out`` bit.
+Seen from the ports it is therefore two flops longer than inside the tile, and both of these flops
+pass their value on uninverted. Both shift on ``clk`` whatever ``scan_en`` is.
 
 Ray word
 ~~~~~~~~

@@ -343,6 +343,18 @@ first stage would pass a metastable value on, and so do the two flops of ``ciu_r
 have an asynchronous reset that no scan flop has. These 16 flops of the top are on no chain. The
 stitch writes ``scan_chains.json`` beside the database with every chain's flops in shift order.
 
+The tile chains reach the west edge through ``ciu_scan_retime``: one flop after each ``scan_in``
+bit and one before each ``scan_out`` bit, 128 plain flops on ``clk`` that are on no chain of the
+top. The ports' budget is 40% of the period from the mean register arrival, and run top-15 showed
+that the channel of about 550 um to a tile of column 3 does not fit in it: the tile's view takes
+561 ps from its clock pin to ``scan_out`` and the channel another 560 ps. With the flops beside the
+west edge the port's budget covers only the wire between the pin and its flop, and the channel
+wire to the tile gets a whole period. A row's ports stand at its middle on the west edge, where the
+row's first tile leaves no room, so after global placement ``flow/top_place.tcl`` puts the
+row's 32 flops at the west end of the space below the row (the channel under it, or the routing
+band under row 0), and detailed placement legalizes them there. The scan shift simulation counts
+both flops into each tile chain.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -472,8 +484,8 @@ Array and channels
 ~~~~~~~~~~~~~~~~~~
 
 The tiles form a 4 by 4 array with channels of 6 um and margins of 4 um. A channel holds only clock
-buffers and stall repeaters, since hold across a chain hop is closed inside the tiles (see
-Budgets). Its horizontal tracks carry the
+buffers, repeaters and, at its west end, the scan retiming flops of the row above it, since hold
+across a chain hop is closed inside the tiles (see Budgets). Its horizontal tracks carry the
 stall, the clock and the scan connections of the row's tiles to the west edge, about 40 wires
 against 125 M4 and 94 M6 tracks. A 6 um channel leaves a 1 um pin-access halo at each tile edge and
 about 15 rows of cells between them, and a chain wire across it adds under 2 ps. Each micrometre of
@@ -666,3 +678,10 @@ reason from a run report, a review finding or a failing test, and the run record
 it. The tile outline of the frozen RTL is 164.592 x 116.910 um (run tile-8) and is set in the
 Makefile (``TILE_OUTLINE``), and the south edge's pin order is given in
 `Interface <interface.rst>`__. Both are frozen with the RTL.
+
+Changes since the freeze:
+
+- ``ciu_scan_retime`` at the top (a retiming flop at each end of every tile chain, beside the west
+  edge). Reason: run top-15, whose scan ports missed setup at SS by 0.175 ns (inputs) and
+  0.209 ns (outputs) because the channel to a tile of column 3 does not fit in the ports' budget
+  (see Scan chains). The tile's RTL is unchanged.

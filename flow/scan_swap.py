@@ -17,8 +17,9 @@ database = design.getDb()
 # Synchronizer stages stay plain flops, because a chain through a first stage
 # would carry a metastable value to the next flop. The reset synchronizer's
 # flops have an asynchronous reset, which no scan flop has, so they are left
-# out too.
-excluded = re.compile(r"(^|/)u_\w*sync/")
+# out too. The top's scan retiming flops stay plain as well: they are stages
+# of the tile chains, which shift through their D pins.
+excluded = re.compile(r"(^|/)(u_\w*sync|u_scan_retime)/")
 scan_masters = {
     "DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L",
     "DFFHQNx2_ASAP7_75t_L": "SDFHx2_ASAP7_75t_L",

@@ -50,6 +50,10 @@ module ciu_top
   logic       reset;
   logic [3:0] column_reset_n;
 
+  // Tile chains behind the scan retiming stage
+  logic [67:4] tile_scan_in;
+  logic [67:4] tile_scan_out;
+
   // Stall and held clocks
   logic       stall;
   logic       held_enable;
@@ -304,8 +308,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[0][0]),
     .hit_out_ready(hit_chain_ready[0][0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4])
+    .scan_in(tile_scan_in[7:4]),
+    .scan_out(tile_scan_out[7:4])
   );
 
   ciu_tile u_tile_r0_c1 (
@@ -325,8 +329,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[0][1]),
     .hit_out_ready(hit_chain_ready[0][1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8])
+    .scan_in(tile_scan_in[11:8]),
+    .scan_out(tile_scan_out[11:8])
   );
 
   ciu_tile u_tile_r0_c2 (
@@ -346,8 +350,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[0][2]),
     .hit_out_ready(hit_chain_ready[0][2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12])
+    .scan_in(tile_scan_in[15:12]),
+    .scan_out(tile_scan_out[15:12])
   );
 
   ciu_tile u_tile_r0_c3 (
@@ -367,8 +371,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[0][3]),
     .hit_out_ready(hit_chain_ready[0][3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16])
+    .scan_in(tile_scan_in[19:16]),
+    .scan_out(tile_scan_out[19:16])
   );
 
   ciu_tile u_tile_r1_c0 (
@@ -388,8 +392,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[1][0]),
     .hit_out_ready(hit_chain_ready[1][0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20])
+    .scan_in(tile_scan_in[23:20]),
+    .scan_out(tile_scan_out[23:20])
   );
 
   ciu_tile u_tile_r1_c1 (
@@ -409,8 +413,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[1][1]),
     .hit_out_ready(hit_chain_ready[1][1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24])
+    .scan_in(tile_scan_in[27:24]),
+    .scan_out(tile_scan_out[27:24])
   );
 
   ciu_tile u_tile_r1_c2 (
@@ -430,8 +434,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[1][2]),
     .hit_out_ready(hit_chain_ready[1][2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28])
+    .scan_in(tile_scan_in[31:28]),
+    .scan_out(tile_scan_out[31:28])
   );
 
   ciu_tile u_tile_r1_c3 (
@@ -451,8 +455,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[1][3]),
     .hit_out_ready(hit_chain_ready[1][3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[35:32]),
-    .scan_out(scan_out[35:32])
+    .scan_in(tile_scan_in[35:32]),
+    .scan_out(tile_scan_out[35:32])
   );
 
   ciu_tile u_tile_r2_c0 (
@@ -472,8 +476,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[2][0]),
     .hit_out_ready(hit_chain_ready[2][0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[39:36]),
-    .scan_out(scan_out[39:36])
+    .scan_in(tile_scan_in[39:36]),
+    .scan_out(tile_scan_out[39:36])
   );
 
   ciu_tile u_tile_r2_c1 (
@@ -493,8 +497,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[2][1]),
     .hit_out_ready(hit_chain_ready[2][1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[43:40]),
-    .scan_out(scan_out[43:40])
+    .scan_in(tile_scan_in[43:40]),
+    .scan_out(tile_scan_out[43:40])
   );
 
   ciu_tile u_tile_r2_c2 (
@@ -514,8 +518,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[2][2]),
     .hit_out_ready(hit_chain_ready[2][2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:44]),
-    .scan_out(scan_out[47:44])
+    .scan_in(tile_scan_in[47:44]),
+    .scan_out(tile_scan_out[47:44])
   );
 
   ciu_tile u_tile_r2_c3 (
@@ -535,8 +539,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[2][3]),
     .hit_out_ready(hit_chain_ready[2][3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[51:48]),
-    .scan_out(scan_out[51:48])
+    .scan_in(tile_scan_in[51:48]),
+    .scan_out(tile_scan_out[51:48])
   );
 
   ciu_tile u_tile_r3_c0 (
@@ -556,8 +560,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[3][0]),
     .hit_out_ready(hit_chain_ready[3][0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[55:52]),
-    .scan_out(scan_out[55:52])
+    .scan_in(tile_scan_in[55:52]),
+    .scan_out(tile_scan_out[55:52])
   );
 
   ciu_tile u_tile_r3_c1 (
@@ -577,8 +581,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[3][1]),
     .hit_out_ready(hit_chain_ready[3][1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[59:56]),
-    .scan_out(scan_out[59:56])
+    .scan_in(tile_scan_in[59:56]),
+    .scan_out(tile_scan_out[59:56])
   );
 
   ciu_tile u_tile_r3_c2 (
@@ -598,8 +602,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[3][2]),
     .hit_out_ready(hit_chain_ready[3][2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[63:60]),
-    .scan_out(scan_out[63:60])
+    .scan_in(tile_scan_in[63:60]),
+    .scan_out(tile_scan_out[63:60])
   );
 
   ciu_tile u_tile_r3_c3 (
@@ -619,8 +623,8 @@ module ciu_top
     .hit_out_data(hit_chain_data[3][3]),
     .hit_out_ready(hit_chain_ready[3][3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[67:64]),
-    .scan_out(scan_out[67:64])
+    .scan_in(tile_scan_in[67:64]),
+    .scan_out(tile_scan_out[67:64])
   );
 
   // Hit path
@@ -735,6 +739,17 @@ module ciu_top
     .read_done(counter_done),
     .read_error(counter_error),
     .read_value(counter_value)
+  );
+
+  // Tile chains 4 to 67 pass a retiming flop at each end, beside the west edge
+  ciu_scan_retime #(
+    .WIDTH(64)
+  ) u_scan_retime (
+    .clk(clk),
+    .scan_in(scan_in[67:4]),
+    .tile_scan_in(tile_scan_in),
+    .tile_scan_out(tile_scan_out),
+    .scan_out(scan_out[67:4])
   );
 
   // The flow inserts the top's own chains 0 to 3

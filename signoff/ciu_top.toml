@@ -38,7 +38,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added after synthesis; the RTL ties scan_out low"
+reason = "scan flops and their chains are added after synthesis; in the RTL the top's scan_out[3:0] are tied low and scan_out[67:4] pass on the tiles' scan_out, which the tile ties low, through the retiming flops"
 
 # Configuration words, held from request to acknowledge. Synthesis names
 # each bit's flop after the register with underscores for the brackets
