@@ -37,7 +37,10 @@ export BUILD_ROOT := $(BUILD)
 export MACRO_ORIENTATIONS := R0 R180 MX MY
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
-TILE_RTL ?= $(RTL)
+# The tile's synthesis reads only the tile's own units, so that a change to a
+# unit of the top leaves the tile's stages as they are
+TILE_UNITS := block_convert clock_gate coefficient_buffer contexts dot3 fp_add fp_iter fp_leading_zeros fp_mul fp_pkg front_end hit_arbiter isqrt narrow narrow_divide pkg ray_setup retire slot_control tile tile_broadcast
+TILE_RTL ?= $(sort $(foreach unit,$(TILE_UNITS),rtl/ciu_$(unit).sv))
 TOP_RTL ?= $(RTL)
 TILE_SDC ?= constraints/ciu_tile_func.sdc
 TILE_VIEW_SDC ?= constraints/ciu_tile_views.sdc
@@ -85,6 +88,11 @@ TILE_TIMING_INPUTS :=
 TOP_TIMING_INPUTS = $(TILE_VIEWS)/ciu_tile_SS.lib $(TILE_VIEWS)/ciu_tile_FF.lib
 TILE_PLACEMENT_TIMING_INPUTS :=
 TOP_PLACEMENT_TIMING_INPUTS = $(TILE_PLACE_VIEWS)/ciu_tile_SS.lib $(TILE_PLACE_VIEWS)/ciu_tile_FF.lib
+
+# Scripts that only the top's global placement sources: the placement of
+# its scan retiming flops
+TILE_PLACE_SCRIPTS :=
+TOP_PLACE_SCRIPTS = $(FLOW_DIR)/top_place.tcl
 
 # The top's last global route runs in a session of its own, on the database
 # that the global-route stage repaired
@@ -243,7 +251,7 @@ $(1)/scan_swap.odb: $(1)/scan_swap.sha
 	@grep '^scan_swap: [0-9]' $(1)/scan_swap.log
 
 $(1)/global_place.sha: $(1)/scan_swap.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE) $$($(3)_PLACEMENT_TIMING_INPUTS)
+	@$$(STAMP) $$@ $$(FLOW_DIR)/global_place.tcl $$($(3)_PLACE_SCRIPTS) $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_PLACE) $$($(3)_PLACEMENT_TIMING_INPUTS)
 $(1)/global_place.odb: $(1)/global_place.sha
 	@$$(call run,$(2) global placement,$$($(3)_PLACEMENT_ENV) $$(OPENROAD) $$(FLOW_DIR)/global_place.tcl,$(1)/global_place.log)
 	@grep -E '^(report|constraints|supplies|macros):' $(1)/global_place.log

@@ -48,13 +48,17 @@ set_wire_rc -clock -layer M5
 # against 1.2 fF at SS), which the branches' wires (up to 30 fF) dwarf
 set tree_cell BUFx24_ASAP7_75t_L
 
-# The port net's loads: the 16 tile pins, and the registers and clock gates
+# The port net's loads: the 16 tile pins, the scan retiming flops, and the
+# registers and clock gates
 set clock_net [$block findNet clk]
 set core_loads {}
+set retime_pins {}
 array set tile_pin {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "ciu_tile"} {
+  if {[string match "u_scan_retime/*" [$inst getName]]} {
+    lappend retime_pins $iterm
+  } elseif {[[$inst getMaster] getName] eq "ciu_tile"} {
     if {![regexp {^u_tile_r([0-3])_c([0-3])$} [$inst getName] -> row column]} {
       error "clock_tiles: tile [$inst getName] is not named by row and column"
     }
@@ -65,6 +69,15 @@ foreach iterm [$clock_net getITerms] {
 }
 if {[array size tile_pin] != 16} {
   error "clock_tiles: [array size tile_pin] tile clock pins on the port net, expected 16"
+}
+
+# The scan retiming flops stand in four groups at the west ends of the
+# channels, far from the strip. On the register tree (the first run with
+# them) they pulled its H-tree over the whole die, 190 ps deeper before
+# matching, and were themselves clocked 250 ps after the registers' mean at
+# FF. They get branches of the tile tree below instead.
+if {[llength $retime_pins] != 128} {
+  error "clock_tiles: [llength $retime_pins] scan retiming flops on the port net, expected 128"
 }
 
 # Geometry, in um: pin centres, the rows' channel lines and the vertical
@@ -189,6 +202,82 @@ set tile_root [lindex $::tree_buffers end]
 puts [format "clock_tiles: [llength $::tree_buffers] tree buffers, trunk %.1f um in $segments segments, root [$tile_root getName]" $length]
 global_connect
 
+# Each group of scan retiming flops hangs on the clock net of the first
+# tile of the row above it, which runs in the same channel: a BUFx8 beside
+# the flops, a BUFx12 halfway to the tap and a BUFx4 at the tap, made here
+# while no wire is estimated (a pin moved after the estimate stopped the
+# next one with EST-0104). After the trim below, more BUFx4 delay buffers
+# go in at the tap until the group's mean arrival is nearest, at SS and FF
+# alike, the tiles' registers: the tile pins' mean arrival and the tiles'
+# own latency from their views, to which the clock-tree stage matches the
+# top's registers.
+proc insts_centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [centre [$inst getBBox]] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc new_buffer {cell pins name location} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -net clk -load_pins $pins -buffer_name $name -net_name ${name}_net -location $location]]]
+  if {$inst eq "NULL"} {
+    error "clock_tiles: buffer $name was not made"
+  }
+  return $inst
+}
+set retime_groups {}
+foreach iterm $retime_pins {
+  set flop_top [[[$iterm getInst] getBBox] yMax]
+  set row_above ""
+  for {set row 0} {$row < 4} {incr row} {
+    set bottom [[[$tile_pin($row,0) getInst] getBBox] yMin]
+    if {$bottom >= $flop_top && ($row_above eq "" || $bottom < $row_bottom)} {
+      set row_above $row
+      set row_bottom $bottom
+    }
+  }
+  if {$row_above eq ""} {
+    error "clock_tiles: [[$iterm getInst] getName] lies under no tile row"
+  }
+  dict lappend retime_groups $row_above $iterm
+}
+# A branch from a net of the tile tree to a group of clock pins: a driver
+# beside the pins, a BUFx24 halfway to the tap where the way is long, and a
+# BUFx4 at the tap
+proc tap_branch {name pins tap_net driver_cell} {
+  set tap_driver NULL
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_driver [$iterm getInst]
+    }
+  }
+  if {$tap_driver eq "NULL"} {
+    error "clock_tiles: the tap net [$tap_net getName] of $name has no driver"
+  }
+  set group_location [insts_centre [lmap iterm $pins {$iterm getInst}]]
+  set tap_location [insts_centre [list $tap_driver]]
+  set driver [new_buffer $driver_cell [lmap iterm $pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] $name $group_location]
+  set next $driver
+  set way [expr {abs([lindex $group_location 0] - [lindex $tap_location 0]) + abs([lindex $group_location 1] - [lindex $tap_location 1])}]
+  if {$way > 95.0} {
+    set next [new_buffer $::tree_cell [list [get_pins [$driver getName]/A]] ${name}_feed \
+      [list [expr {([lindex $group_location 0] + [lindex $tap_location 0]) / 2.0}] [expr {([lindex $group_location 1] + [lindex $tap_location 1]) / 2.0}]]]
+  }
+  set first [new_buffer BUFx4_ASAP7_75t_L [list [get_pins [$next getName]/A]] ${name}_delay $tap_location]
+  disconnect_pin clk [get_pins [$first getName]/A]
+  connect_pin [$tap_net getName] [get_pins [$first getName]/A]
+  return [list $pins $driver $first $tap_location [$tap_net getName]]
+}
+set branches {}
+foreach row [lsort -integer [dict keys $retime_groups]] {
+  dict set branches "scan retiming row $row" [tap_branch clk_retime_r$row [dict get $retime_groups $row] [$tile_pin($row,0) getNet] BUFx8_ASAP7_75t_L]
+}
+global_connect
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -270,6 +359,69 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "clock_tiles: $index delay buffers in front of the tile pins"
 tile_arrivals $tile_pins "trimmed:"
+
+# The scan retiming groups' delay buffers at their taps
+proc tile_registers {corner} {
+  set handle [open [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]]
+  set latency [string trim [read $handle]]
+  close $handle
+  set times [dict get [tile_arrivals $::tile_pins "retiming target:"] $corner]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $latency}]
+}
+proc retime_offset {pins targets label} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach corner {SS FF} {
+    set sum 0.0
+    foreach iterm $pins {
+      set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
+      set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]}]
+    }
+    set group [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
+    set offset [expr {$group - [dict get $targets $corner]}]
+    puts [format "clock_tiles: $label at $corner group %.1f ps, tile registers %.1f ps, offset %.1f ps" $group [dict get $targets $corner] $offset]
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+set retime_targets [dict create SS [tile_registers SS] FF [tile_registers FF]]
+dict for {label branch} $branches {
+  lassign $branch pins group_driver first tap_location tap_net
+  set previous [retime_offset $pins $retime_targets "$label, first buffers:"]
+  set converged 0
+  for {set count 0} {$count < 40} {incr count} {
+    set name [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
+      -buffer_name [$group_driver getName]_delay_$count -net_name [$group_driver getName]_delay_${count}_net -location $tap_location]]
+    global_connect
+    estimate_parasitics -placement
+    set worst [retime_offset $pins $retime_targets "$label, delay buffer $count:"]
+    if {$worst < $previous} {
+      set previous $worst
+      set first [$block findInst $name]
+      continue
+    }
+    # remove_buffers strips every buffer when its argument matches nothing,
+    # so name the one buffer that exists
+    if {[llength [get_cells $name]] != 1} {
+      error "clock_tiles: delay buffer $name is missing"
+    }
+    remove_buffers [get_cells $name]
+    estimate_parasitics -placement
+    set converged 1
+    break
+  }
+  if {!$converged} {
+    error "clock_tiles: 40 delay buffers did not bring the $label to the tiles' registers"
+  }
+  puts "clock_tiles: $label: [llength $pins] clock pins on [$group_driver getName] behind $count more delay buffers from $tap_net"
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+dict for {label branch} $branches {
+  retime_offset [lindex $branch 0] $retime_targets "$label, legalized:"
+}
+tile_arrivals $tile_pins "with the branches:"
 
 # The registers' root joins the trunk at the centre's input, so that the
 # two trees share the trunk: the derates then weigh only on what lies past

@@ -18,6 +18,11 @@ set_dont_use [get_lib_cells *_SL]
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The top's scan retiming flops beside the west edge
+if {$level eq "ciu_top"} {
+  source $::env(FLOW_DIR)/top_place.tcl
+}
+
 # Connect the supplies of the buffers that placement added
 global_connect
 check_supplies 0
