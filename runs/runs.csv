@@ -132,3 +132,7 @@ top-15,2026-12-24,d096f1e,ciu_top,clock_tree,-0.203,-31.326,-0.020,,,4359.8,54.9
 top-15,2026-12-24,d096f1e,ciu_top,global_route,-0.078,-8.719,0.012,0,,4434.4,55.5,26283,"793,703 um, equal to top-14; detailed routing not run: it did not fit in the session on this machine"
 top-15,2026-12-24,d096f1e,ciu_top,route,,,,0,0,4434.4,55.5,26283,"9 passes with the violation counts of top-14, 2 h 35 min on 12 threads on the slower machine, peak 13.2 GB, 706,969 um"
 top-15,2026-12-25,5500e74,ciu_top,final,-0.209,-6.715,0.006,0,0,4587.0,56.7,26754,"ECO: 300 flavor swaps, the tile-pin edits of top-14, 3 register-tree clock buffers sized, 471 cells more, 1,552 nets routed again (1 h 41 min on 12 threads); estimate scaled by 1.222"
+top-16,2026-12-25,74792b3,ciu_top,global_place,-0.231,-1.519,0.006,,,3759.4,49.8,21782,"scan retiming flops (RTL e07cc96) placed at the west ends of the channels, on the routed views of tile-15"
+top-16,2026-12-25,74792b3,ciu_top,place,-0.039,-0.065,0.030,,,3968.6,51.4,22972,"no scan path among the worst; top-15 -0.185 on scan_out"
+top-16,2026-12-25,74792b3,ciu_top,clock_tree,-0.159,-49.560,-0.035,,,4436.5,55.0,26455,"retiming flops on four branches of the tile tree, within 17 ps of the tiles' registers at SS and FF at the tile-tree stage"
+top-16,2026-12-25,74792b3,ciu_top,global_route,-0.250,-6.873,0.007,0,,4534.2,55.7,26979,"-0.005 after the first route's repair (stall); the last route needed 73 extra iterations and detoured long broadcast, reset and stall nets (one unbuffered at 107.7 fF); 795,095 um; detailed routing not started"

@@ -16,7 +16,9 @@ on the tile's final views in runs top-14 and top-15, with no detailed-route viol
 and ir among them), and slack and electrical are open on setup misses at the scan ports of the far
 tiles (-0.209 ns at SS) and 9 pins over the slew limit on the same channel wires. Every miss is
 listed in `signoff/pending`. The RTL is frozen: a later RTL change needs a reason from a run
-report, a review finding or a failing test.
+report, a review finding or a failing test. One change has been made since, for the scan port
+misses of run top-15: a retiming flop at each end of every tile chain, beside the west edge (run
+top-16, carried through global route so far).
 
 ![Routed top level with its 16 tiles, run top-15](runs/ciu_top.png)
 
@@ -82,11 +84,19 @@ of its netlists pass. The scan port misses did not yield to repeaters: the tile'
 clock pin to `scan_out`, and the channel of about 550 um to the west edge another 560 ps, against
 some 370 ps that the port's budget leaves it (`runs/top-15.rst`).
 
+Run top-16 (commits e07cc96 and 74792b3) adds `ciu_scan_retime` at the top: 128 flops at the west
+ends of the channels, on branches of the tile clock tree matched to the tiles' registers. Through
+global route its scan paths meet setup with room (+54.3 ps and more at SS on the placement's
+estimate, against run top-15's -0.209 ns at sign-off), and the first route's repair left
+-0.005 ns. Its last global route, though, detoured long broadcast, reset and stall nets round
+congestion that was not yet read, and reads -0.250 ns; detailed routing waits on that reading
+(`runs/top-16.rst`).
+
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
 repeaters on the extracted wires, with the slew misses on the same kind of wire (run top-15: the
-tile's own part of the scan output paths and the channel's length, which a retiming flop at the top
-beside each tile's scan pins is to cure); the skew across the hierarchy at FF (102.0 ps against
+tile's own part of the scan output paths and the channel's length; run top-16's retiming flops are
+to cure them once routed); the skew across the hierarchy at FF (102.0 ps against
 100 ps in run top-15, which passes at SS with 99.0 ps) and between neighbours at FF; and the flat-timing misses on the stall
 path and row 0's broadcast.
 
