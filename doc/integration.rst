@@ -119,7 +119,8 @@ included, is at most 100 ps. The macro's clock insertion delay is in its Liberty
 
 In scan shift you hold ``scan_en`` at 1 and run both clocks at 10 ns, and every clock gate opens.
 The macro has 68 chains of at most 2,500 flops each. Chains 0 to 3 belong to the top, chain 3 is
-clocked by ``hclk``, and chain 4 + 4t + c is chain c of tile t.
+clocked by ``hclk``, and chain 4 + 4t + c is chain c of tile t, with one retiming flop of the top
+at each end, so that it is two flops longer at the ports than inside the tile.
 
 Resets
 ------

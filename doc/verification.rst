@@ -322,7 +322,8 @@ the SS Liberty and the project's own clock-gate model, holds ``scan_en`` high
 and shifts a pseudo-random pattern longer than the longest chain into all 68
 chains at once. Every ``scan_out`` must give the pattern back after as many
 cycles as its chain has flops in ``scan_chains.json``, inverted when that
-number is odd. With ``--broken`` it first moves one SI connection of chain 1,
+number is odd; a tile chain counts two more, the top's retiming flops at its
+two ends, which do not invert. With ``--broken`` it first moves one SI connection of chain 1,
 and must then fail. It checks each chain's length and inversion, not the order
 of its flops, and it runs without timing, so shift hold is left to the timing
 runs.

@@ -140,7 +140,8 @@ step and ends with the count of steps passed and failed. The function and flow c
 side, and the top's function checks beside the rest of the function lane. CI's run of commit
 85e8975 on a clean checkout passed in 1,139 s, within the aim of 20 minutes; a trial of commit
 4f20563 from a clean clone with an empty HOME, on the slower machine of run tile-15 and beside the
-top's global route for its first half, passed all 15 steps in 2,249 s. Earlier runs of 14
+top's global route for its first half, passed all 15 steps in 2,249 s, and one of commit 74792b3
+(the scan retiming flops), beside the top's global route, in 2,131 s. Earlier runs of 14
 steps from a clean checkout took longer: commit 64b7bb6 with an empty HOME 1,331 s, with one of
 the top's global-route sessions beside it, commit 87c498b 1,531 s beside another, commit 758288a
 1,682 s and commit 61365ed 1,528 s with no run beside them; the top's function checks alone take
