@@ -99,18 +99,24 @@ top-15), took the non-default rule off one clock net to ease congestion, and end
 but with setup at -0.250 ns: broadcast paths into row 0 (``u_command_register/data_21_`` to
 ``u_tile_r0_c3``: the last net, from a ``BUFx3``, 107.7 fF and 884.4 ps of wire with 2.6 ns of
 slew), the column reset into ``u_tile_r3_c0`` (-237.5 ps) and the stall (-226.0 ps). Those nets
-were routed round: the first route's repair had left them short enough. Where the congestion lies
-was not read in this session. One candidate is the routing band under row 0, which carries row 0's
-broadcast bus and now also row 0's 32 retiming flops with their port, tile and clock wires; the
-channel above row 0 could take them with row 1's.
+were routed round: the first route's repair had left them short enough.
 
-Detailed routing was not started: the global route has to be read first.
+Where the congestion lies was read with one more route of each repaired database, run top-15's and
+this run's, with the last route's settings but no extra iteration (``global_route
+-congestion_iterations 0``, one minute each). In total this run's overflows less (247,152 against
+265,073), but of the 20,000 overflowing gcells that each report lists, those in the band under
+row 0 (y from 40 to 75 um) carry 92,433 of overflow against 62,620, and those that a scan net
+crosses 1,110 against 74. The band carries row 0's broadcast bus from the strip, and now also row
+0's 32 retiming flops with their port, tile and clock wires; most of the overflow there is on
+broadcast nets. The channel above row 0 could take row 0's flops beside row 1's.
+
+Detailed routing was not started.
 
 Next steps
 ----------
 
-- Read the last global route's congestion map and the layout picture at the band and the channels'
-  west ends; if the band is the cause, move row 0's flops to the channel above it.
+- Move row 0's retiming flops out of the band to the channel above row 0, and judge the last
+  global route again (its extra iterations and the long broadcast nets) before detailed routing.
 - Then detailed routing, the ECO step and the whole sign-off run, with the scan shift simulation of
   the retimed chains.
 - The stall: a register of its own for the tiles, apart from the top's own uses of the stall.
