@@ -351,9 +351,13 @@ that the channel of about 550 um to a tile of column 3 does not fit in it: the t
 west edge the port's budget covers only the wire between the pin and its flop, and the channel
 wire to the tile gets a whole period. A row's ports stand at its middle on the west edge, where the
 row's first tile leaves no room, so after global placement ``flow/top_place.tcl`` puts the
-row's 32 flops at the west end of the space below the row (the channel under it, or the routing
-band under row 0), and detailed placement legalizes them there. The scan shift simulation counts
-both flops into each tile chain.
+row's 32 flops at the west end of the channel under the row, and row 0's in the channel above
+row 0 beside row 1's, since the routing band under row 0 carries row 0's broadcast bus (run top-16
+found the band more congested with them in it). Detailed placement legalizes them there. Their
+clock comes from the tile tree, not the register tree: each channel's group hangs on the clock net
+of the first tile of the row above it through delay buffers that bring it to the tiles' registers
+at SS and FF (``flow/clock_tiles.tcl``). The scan shift simulation counts both flops into each tile
+chain.
 
 Clock trees
 ~~~~~~~~~~~
@@ -484,7 +488,8 @@ Array and channels
 ~~~~~~~~~~~~~~~~~~
 
 The tiles form a 4 by 4 array with channels of 6 um and margins of 4 um. A channel holds only clock
-buffers, repeaters and, at its west end, the scan retiming flops of the row above it, since hold
+buffers, repeaters and, at its west end, the scan retiming flops of the row above it (channel 0/1
+those of rows 0 and 1), since hold
 across a chain hop is closed inside the tiles (see Budgets). Its horizontal tracks carry the
 stall, the clock and the scan connections of the row's tiles to the west edge, about 40 wires
 against 125 M4 and 94 M6 tracks. A 6 um channel leaves a 1 um pin-access halo at each tile edge and

@@ -204,13 +204,14 @@ global_connect
 
 # Each group of scan retiming flops hangs on the clock net of the first
 # tile of the row above it, which runs in the same channel: a BUFx8 beside
-# the flops, a BUFx12 halfway to the tap and a BUFx4 at the tap, made here
-# while no wire is estimated (a pin moved after the estimate stopped the
-# next one with EST-0104). After the trim below, more BUFx4 delay buffers
-# go in at the tap until the group's mean arrival is nearest, at SS and FF
-# alike, the tiles' registers: the tile pins' mean arrival and the tiles'
-# own latency from their views, to which the clock-tree stage matches the
-# top's registers.
+# the flops (a BUFx12 for the 64 flops of rows 0 and 1, which share the
+# channel above row 0), a BUFx24 halfway to the tap and a BUFx4 at the tap,
+# made here while no wire is estimated (a pin moved after the estimate
+# stopped the next one with EST-0104). After the trim below, more BUFx4
+# delay buffers go in at the tap until the group's mean arrival is nearest,
+# at SS and FF alike, the tiles' registers: the tile pins' mean arrival and
+# the tiles' own latency from their views, to which the clock-tree stage
+# matches the top's registers.
 proc insts_centre {insts} {
   set x 0.0
   set y 0.0
@@ -274,7 +275,9 @@ proc tap_branch {name pins tap_net driver_cell} {
 }
 set branches {}
 foreach row [lsort -integer [dict keys $retime_groups]] {
-  dict set branches "scan retiming row $row" [tap_branch clk_retime_r$row [dict get $retime_groups $row] [$tile_pin($row,0) getNet] BUFx8_ASAP7_75t_L]
+  set pins [dict get $retime_groups $row]
+  set driver_cell [expr {[llength $pins] > 32 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+  dict set branches "scan retiming row $row" [tap_branch clk_retime_r$row $pins [$tile_pin($row,0) getNet] $driver_cell]
 }
 global_connect
 

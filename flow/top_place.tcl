@@ -4,10 +4,9 @@
 # it is put here. Each tile chain passes a flop of u_scan_retime after its
 # scan_in port and one before its scan_out port. The ports of a tile row
 # stand on the west edge at the row's middle, where the row's first tile
-# leaves no room, so the flops go to the west end of the space below the
-# row: the channel under it, or the routing band under the lowest row. The
-# placer would otherwise put each flop anywhere on the line between its
-# port and its tile.
+# leaves no room, so the flops go to the west end of the channel under the
+# row, and row 0's to the channel above it. The placer would otherwise put
+# each flop anywhere on the line between its port and its tile.
 
 # Follow a net through buffers and inverters to a port, backwards to the
 # driver for an input stage and forwards to the load for an output stage.
@@ -92,24 +91,33 @@ proc place_scan_retime {} {
     error "top_place: [llength $flops] retiming flops, 128 expected"
   }
 
-  # West end of the space below each row: input stages four rows above its
-  # floor, output stages twelve rows above it. The inverters that synthesis
-  # put between a flop and its port go one row above the flop, so that the
-  # port's path stays short; those on the tile's side stay where the placer
-  # put them, along the channel.
-  set band [expr {round($::env(BAND) * $dbu)}]
+  # West end of the channel below each row: input stages four rows above its
+  # floor, output stages twelve rows above it. Row 0's flops go to the
+  # channel above row 0, beside row 1's, eight and sixteen rows above its
+  # floor: in the routing band under row 0, which carries row 0's broadcast
+  # bus from the strip, they added to the band's congestion, and the last
+  # global route of run top-16 took long broadcast nets round it. The
+  # inverters that synthesis put between a flop and its port go one row
+  # above the flop, so that the port's path stays short; those on the
+  # tile's side stay where the placer put them, along the channel.
   set placed 0
   set beside 0
   foreach flop $flops {
     lassign $flop row stage chain inst cells
-    set floor [expr {[lindex [dict get $rows $row] 0] - $band}]
-    dict for {other span} $rows {
-      if {[lindex $span 1] <= [lindex [dict get $rows $row] 0]} {
-        set floor [expr {max($floor, [lindex $span 1])}]
+    if {$row == 0} {
+      set floor [lindex [dict get $rows 0] 1]
+      set offsets {8 16}
+    } else {
+      set floor 0
+      dict for {other span} $rows {
+        if {[lindex $span 1] <= [lindex [dict get $rows $row] 0]} {
+          set floor [expr {max($floor, [lindex $span 1])}]
+        }
       }
+      set offsets {4 12}
     }
     set floor [expr {[$core yMin] + (($floor - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
-    set y [expr {$floor + ($stage == 0 ? 4 : 12) * $row_height}]
+    set y [expr {$floor + [lindex $offsets $stage] * $row_height}]
     set slot [expr {($chain - 4) % 16}]
     set x [expr {[$core xMin] + (8 + 26 * $slot) * $site_width}]
     $inst setLocation $x $y
@@ -121,7 +129,7 @@ proc place_scan_retime {} {
       incr beside
     }
   }
-  puts "top_place: $placed retiming flops at the west end of the space below their tile rows, $beside cells between them and their ports beside them"
+  puts "top_place: $placed retiming flops at the west ends of the channels, $beside cells between them and their ports beside them"
 }
 
 place_scan_retime
