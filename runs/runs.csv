@@ -136,3 +136,5 @@ top-16,2026-12-25,74792b3,ciu_top,global_place,-0.231,-1.519,0.006,,,3759.4,49.8
 top-16,2026-12-25,74792b3,ciu_top,place,-0.039,-0.065,0.030,,,3968.6,51.4,22972,"no scan path among the worst; top-15 -0.185 on scan_out"
 top-16,2026-12-25,74792b3,ciu_top,clock_tree,-0.159,-49.560,-0.035,,,4436.5,55.0,26455,"retiming flops on four branches of the tile tree, within 17 ps of the tiles' registers at SS and FF at the tile-tree stage"
 top-16,2026-12-25,74792b3,ciu_top,global_route,-0.250,-6.873,0.007,0,,4534.2,55.7,26979,"-0.005 after the first route's repair (stall); the last route needed 73 extra iterations and detoured long broadcast, reset and stall nets (one unbuffered at 107.7 fF); 795,095 um; detailed routing not started"
+top-16,2026-12-25,7da5760,ciu_top,place,-0.039,-0.065,0.030,,,3970.7,51.4,22980,"row 0's retiming flops moved from the band to the channel above row 0"
+top-16,2026-12-25,7da5760,ciu_top,clock_tree,-0.159,-49.560,-0.021,,,4436.3,55.0,26444,"64 retiming flops of channel 0/1 on one branch, +14.9 ps at SS and +6.6 ps at FF from the tiles' registers; global route not yet run"

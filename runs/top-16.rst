@@ -112,13 +112,22 @@ broadcast nets. The channel above row 0 could take row 0's flops beside row 1's.
 
 Detailed routing was not started.
 
+Row 0's flops moved
+-------------------
+
+On that reading ``flow/top_place.tcl`` now puts row 0's 32 flops in the channel above row 0,
+eight and sixteen placement rows above its floor, beside row 1's at four and twelve, and
+``flow/clock_tiles.tcl`` hangs the 64 flops of that channel on one branch from the clock net of
+``u_tile_r1_c0`` with a ``BUFx12`` beside them. Rebuilt from global placement on the same build
+folder: placement -0.039 ns as before (22,980 cells); at the tile-tree stage, after legalization,
+the channel 0/1 group stands +14.9 ps from the tiles' registers at SS and +6.6 ps at FF, rows 2
+and 3 as before, the tile pins unchanged. The clock-tree stage then gave setup -0.159 ns, TNS -49.560 ns and hold -0.021 ns (-0.035 ns with row 0 in the band), the top's registers matched to the tiles' within 30.6 ps at SS and 38.8 ps at FF (commit 7da5760).
+
 Next steps
 ----------
 
-- Move row 0's retiming flops out of the band to the channel above row 0, and judge the last
-  global route again (its extra iterations and the long broadcast nets) before detailed routing.
+- The global route on the moved flops, judged on its last route (its extra iterations and the
+  long broadcast, reset and stall nets) before detailed routing.
 - Then detailed routing, the ECO step and the whole sign-off run, with the scan shift simulation of
   the retimed chains.
 - The stall: a register of its own for the tiles, apart from the top's own uses of the stall.
-- ``flow/clock_tiles.tcl`` calls the middle buffer of a retiming branch a ``BUFx12`` in one comment;
-  it is the tree's ``BUFx24``.

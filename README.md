@@ -90,7 +90,9 @@ global route its scan paths meet setup with room (+54.3 ps and more at SS on the
 estimate, against run top-15's -0.209 ns at sign-off), and the first route's repair left
 -0.005 ns. Its last global route, though, detoured long broadcast, reset and stall nets round
 congestion in the band under row 0, where row 0's retiming flops now stand beside row 0's broadcast
-bus, and reads -0.250 ns; detailed routing waits on moving those flops (`runs/top-16.rst`).
+bus, and reads -0.250 ns. Row 0's flops have since moved to the channel above row 0, and the run
+is rebuilt on that through its clock tree; its global route comes next, then detailed routing
+(`runs/top-16.rst`).
 
 Open, each with its figure in `signoff/pending`: the tile's utilization (59.8% against 58%); the
 top's setup on the scan ports of the far tiles, whose channel segments take over 100 ps between
