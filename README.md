@@ -37,7 +37,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them); slack and electrical open on their pending rows (run top-14: SIGNOFF FAIL) | top-15, `signoff` | 5500e74 |
 | Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports (run top-14: -0.205 and -0.212 ns) | top-15, `signoff` | 5500e74 |
 | Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
-| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um (run top-15 gave the same) | top-14 and top-15, stage log | 0670570, d096f1e |
+| Top before detailed routing | slack at least 0, no overflow | open: global route with no overflow, setup -0.078 ns, hold +0.012 ns, 793,703 um (run top-15 gave the same). With the scan retiming flops (run top-16): no overflow, setup -0.250 ns after the last global route on long broadcast, reset and stall nets routed round the band under row 0; with row 0's flops moved, clock tree -0.159 ns, hold -0.021 ns, global route not yet run | top-14, top-15 and top-16, stage log | 0670570, d096f1e, 74792b3, 7da5760 |
 | Routing | no overflow, no violation | tile-14, tile-15, top-14 and top-15: no overflow, no detailed-route violation (the top's in 67 minutes on 12 threads, and again after its ECO step in 44; on the slower machine of runs tile-15 and top-15 the tile's in 2 hours 1 minute and the top's in 2 hours 35 minutes) | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | SS: 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing (run top-14: 103.9 and 103.0 ps across) | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
@@ -47,9 +47,9 @@ extracted wires, 5% derates and the specified uncertainty.
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed | top-14 | 0670570 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed; with the scan retiming flops 19,701 after synthesis (6,522 flops) | top-14, top-16 | 0670570, 74792b3 |
 | Utilization | tile 58%, top 52% | tile 59.8%, over the target (`checks/targets.py` fails it; the kit's delay cells for its hold repair gave 59.5% at global route in a trial of run tile-15); top 50.8% (50.7% in run top-14) | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443; top 2,093, 2,093, 2,093 and 99 | tile-14, top-14 | f539d93, 0670570 |
+| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443 (2,444 and 2,445 at the top's ports with the retiming flops of run top-16); top 2,093, 2,093, 2,093 and 99 | tile-14, top-14, top-16 | f539d93, 0670570, 74792b3 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 2.8% (3.0% in run top-14) | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top within 2% on both rails (the drop items of `signoff` ir pass; the check failed only on its stale pending row, now removed) | tile-14, top-14, `signoff` | f539d93, 0670570 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | run top-15 at SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met; at FF every group met but the whole design's setup (-39.7 ps, scan port), hold +6.7 ps. Run top-14 at SS: stall setup -91.1 ps, broadcast row 0 setup -87.9 ps, rows 1 to 3 met, hold met in every group (whole design -256.4 ps setup on a scan port, +34.5 ps hold); FF: every group met but the whole design's setup (-56.5 ps, scan port), hold +5.4 ps | top-15 and top-14, `checks/flat_timing.tcl` | 5500e74, 0670570 |
