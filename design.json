@@ -36,6 +36,7 @@
     "rtl/ciu_segment_buffer.sv",
     "rtl/ciu_sequencer.sv",
     "rtl/ciu_stall_control.sv",
+    "rtl/ciu_column_register.sv",
     "rtl/ciu_scan_retime.sv",
     "rtl/ciu_top.sv"
   ],

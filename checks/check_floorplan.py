@@ -14,7 +14,7 @@ from openroad import Design, Tech
 UTILIZATION_PCT = {"ciu_tile": 58.0, "ciu_top": 52.0}
 SCAN_FLOP_AREA_UM2 = 0.3645
 # Buffers the floorplans allow for: tree and hold at the tile, and port and repair buffers too at the top
-TREE_ALLOWANCE = {"ciu_tile": 0.10, "ciu_top": 0.25}
+TREE_ALLOWANCE = {"ciu_tile": 0.15, "ciu_top": 0.25}
 DIE_ASPECT = 1.25
 MAX_CHANNEL_UM = 10.0
 CHAINS_PER_LEVEL = 4
@@ -28,6 +28,10 @@ TILE_ORIENTATIONS = {"R0", "MY"}
 SIGNAL_TOP_LAYER = {"ciu_tile": "M6", "ciu_top": "M7"}
 GRID_LAYERS = {"ciu_tile": {"M6"}, "ciu_top": {"M8", "M9"}}
 GRID_TOP_LAYER = {"ciu_tile": "M6", "ciu_top": "M9"}
+
+# Registers that the plan puts in the channels and the band: the scan
+# retiming flops and the column registers of the stall and the reset
+KEEPOUT_REGISTERS = ("u_scan_retime/", "u_stall_column_", "u_reset_column_")
 
 # Slack for rounding outlines to rows and tracks
 UTILIZATION_TOLERANCE_PCT = 1.0
@@ -493,7 +497,7 @@ else:
         intruders = []
         for instance in cells:
             master = instance.getMaster()
-            if is_buffer(master) or is_physical(master):
+            if is_buffer(master) or is_physical(master) or instance.getName().startswith(KEEPOUT_REGISTERS):
                 continue
             box = rectangle(instance)
             if overlaps(array, box) or overlaps(band_area, box) or any(overlaps(blockage, box) for blockage in blockages):

@@ -116,7 +116,8 @@ proc verdict {item setup hold endpoints untimed faults} {
   }
 }
 
-# Stall register: the one register behind the tiles' stall pins
+# Find the stall's flops: one column register behind each column's stall
+# pins, and the strip's register beside them in u_stall_control
 set stall_pins [get_pins [lmap tile $tiles {string cat $tile /stall}]]
 set stall_starts [get_fanin -to $stall_pins -flat -startpoints_only]
 if {![llength $stall_starts]} {
@@ -124,15 +125,39 @@ if {![llength $stall_starts]} {
 }
 progress "stall pins of the tiles start at [join [names $stall_starts] { }]"
 set stall_faults {}
-if {[llength $stall_starts] != 1 || [tile_of [get_full_name [lindex $stall_starts 0]]] ne "ciu_top"} {
-  lappend stall_faults "[llength $stall_starts] startpoints, expected one register of the top"
+set column_count [llength [lsort -unique [lmap tile $tiles {regsub {^.*_c} $tile {}}]]]
+if {[llength $stall_starts] != $column_count} {
+  lappend stall_faults "[llength $stall_starts] startpoints behind the tiles' stall pins, expected one register for each of $column_count columns"
 }
-set stall_register [[lindex $stall_starts 0] instance]
-set stall_output [get_pins -of_objects $stall_register -filter "direction == output"]
-set stall_endpoints [checked_endpoints [get_fanout -from $stall_output -flat -endpoints_only]]
-lassign [time_group stall [list -from $stall_register] $stall_endpoints] setup hold count untimed
+set stall_registers [lmap start $stall_starts {$start instance}]
+foreach register $stall_registers {
+  if {[tile_of [get_full_name $register]] ne "ciu_top"} {
+    lappend stall_faults "[get_full_name $register] drives a stall pin from inside a tile"
+  }
+}
+set strip_register [get_cells -quiet u_stall_control/stall*]
+if {[llength $strip_register] != 1} {
+  error "$check_name: [llength $strip_register] cells match u_stall_control/stall*, expected the strip's stall register"
+}
+lappend stall_registers $strip_register
 
-# Stall table: the top's own endpoints, then each tile's
+# Check that the copies share one D input, by the registers behind it
+set shared ""
+foreach register $stall_registers {
+  set data [get_pins -of_objects $register -filter "direction == input && name == D"]
+  set sources [lsort [names [get_fanin -to $data -flat -startpoints_only]]]
+  if {$shared eq ""} {
+    set shared $sources
+  } elseif {$sources ne $shared} {
+    lappend stall_faults "[get_full_name $register] has a D input of its own"
+  }
+}
+progress "[llength $stall_registers] stall registers share a D input from [llength $shared] registers"
+set stall_output [get_pins -of_objects $stall_registers -filter "direction == output"]
+set stall_endpoints [checked_endpoints [get_fanout -from $stall_output -flat -endpoints_only]]
+lassign [time_group stall [list -from $stall_registers] $stall_endpoints] setup hold count untimed
+
+# Tabulate the stall by place, the top first
 set stall_total 0
 foreach place [concat ciu_top $tiles] {
   set reached [expr {[dict exists $count $place] ? [dict get $count $place] : 0}]
@@ -146,7 +171,7 @@ foreach place [concat ciu_top $tiles] {
 }
 verdict stall [minimum [dict values $setup]] [minimum [dict values $hold]] $stall_total $untimed $stall_faults
 
-# Broadcast hops: command register to row 0, then row to row
+# Time each broadcast hop into a row
 set row_count [llength [lsort -unique [lmap tile $tiles {regsub {_c\d+$} $tile {}}]]]
 for {set row 0} {$row < $row_count} {incr row} {
   set row_tiles [lsearch -all -inline -regexp $tiles "_r${row}_c\\d+\$"]
@@ -198,7 +223,7 @@ for {set row 0} {$row < $row_count} {incr row} {
   verdict $item [minimum [dict values $setup]] [minimum [dict values $hold]] [llength $endpoints] $untimed $faults
 }
 
-# Whole design
+# Time the whole design
 foreach side {max min} {
   set worst ""
   set path ""
@@ -216,7 +241,7 @@ report_checks -path_delay min_max -format full_clock_expanded -digits 1 >> $repo
 table_row "whole design" ciu_top $overall(max) $overall(min) all
 verdict "whole design" $overall(max) $overall(min) all {} {}
 
-# Results
+# Print the results
 puts [format "%-32s %-14s %10s %10s %9s" item place "setup ps" "hold ps" endpoints]
 foreach row $rows {
   puts $row

@@ -92,7 +92,10 @@ def write_bindings(path):
         "",
         "bind ciu_top ciu_probe_stall u_probe_stall (",
         "  .clk(clk),",
-        "  .reset(reset)",
+        "  .reset(reset),",
+        "  .stall(stall),",
+        "  .stall_column(stall_column),",
+        "  .column_reset_n(column_reset_n)",
         ");",
     ]
     text = "\n".join(lines) + "\n"
@@ -168,6 +171,8 @@ SEGMENT = re.compile(r"PROBE segment (\w+) bank (\d+) first (\d+) read (\d+) rea
 CAPTURE = re.compile(r"PROBE capture tile (\d+) segment (\w+) edge (\d+) held (\d+)$")
 TEST = re.compile(r"PROBE test (\S+) context (\d+) steps (\d+) limit (\d+) gap_min (\d+) gap_max (\d+) edges_max (\d+)$")
 INJECTED = re.compile(r"PROBE stall (injection every \d+ cycles|injected (\d+) times)$")
+COMPARED = re.compile(r"PROBE stall copies compared on (\d+) edges$")
+compared = []
 
 
 # Sort a run's probe lines into segments, captures and tests
@@ -215,6 +220,10 @@ def parse(name, lines):
         if match:
             if match.group(2):
                 injected = int(match.group(2))
+            continue
+        match = COMPARED.match(line)
+        if match:
+            compared.append(int(match.group(1)))
             continue
         if line.startswith("PROBE error "):
             errors.append(line[len("PROBE error "):])
@@ -271,7 +280,8 @@ for name, (segments, captures, tests, errors, injected) in runs.items():
                     unregistered += 1
                 below = held
 
-judge("probe errors (unmatched reads, windows or entries)", probe_errors, "0", probe_errors == 0)
+judge("probe errors (unmatched reads, windows, entries or stall copies)", probe_errors, "0", probe_errors == 0)
+judge("clock edges on which the stall copies were compared", sum(compared), "> 0", sum(compared) > 0)
 judge("segments seen at the command register", segment_total, "> 0", segment_total > 0)
 for stage, plan in PLAN_EDGES.items():
     cycles = stage_cycles[stage]

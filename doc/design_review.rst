@@ -5,7 +5,8 @@ Before design work the plan was reviewed against the requirements by working con
 through it: area and pin counts against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault below was shown with a
 failing case, and the plan was fixed for each. Cases R15 to R19 were found after the first fixes,
-and R6 and R11 were revised after the first synthesis set N to 3. Any later change to the
+and R6 and R11 were revised after the first synthesis set N to 3. Cases R20 to R24 come from the
+review of the stall's column registers, which replaced the single stall register after run top-15. Any later change to the
 architecture is reviewed in the same way and added here.
 
 The last column names the test or run that covers each case. A case is closed when that test or
@@ -185,3 +186,43 @@ records.
        data register is left out of the compute reset.
      - Top bench run ``reset_compute`` (counter reads during and interrupted by ``rst_n``), and
        the ``signoff`` crossings check
+   * - R20
+     - A column register clocked from the top's register tree drives its row-0 tile over a few
+       micrometres. At FF its clock-to-output of about 37 ps must cover 8 ps of hold uncertainty
+       and 5% derates on the clock latency that the two trees do not share, about 67 ps while they
+       share only the trunk, so hold misses by about 35 ps if the repair may not touch the net.
+     - High
+     - The repair may size the column registers' repeaters and add hold delay on their nets, and
+       the registers' root hangs on row 0's turn node of the tile tree, so the unshared latency is
+       about half as long.
+     - ``checks/flat_timing.tcl`` (stall group, hold at FF), the top's ``signoff`` run
+   * - R21
+     - Five flops with one D input are merged into one by synthesis: a 4-bit register of equal
+       bits became one flop (the column resets of runs up to top-16), and a keep attribute on the
+       wire does not prevent it.
+     - Medium
+     - Each copy is an instance of ``ciu_column_register``, which carries ``keep_hierarchy``, and
+       ``flow/top_place.tcl`` stops when it does not find a register of each column.
+     - The top's placement stage, ``checks/flat_timing.tcl`` (four column registers expected)
+   * - R22
+     - A column register becomes a scan flop, and stitching by location can hang a branch of over
+       100 um to the next chain flop on its output.
+     - Low
+     - The chain takes the flop's own output net, ahead of the inverter that drives the tiles, and
+       the repair may buffer it. The column's stall and reset registers stand side by side.
+     - ``checks/scan_shift.py`` on the final netlist
+   * - R23
+     - The plan kept every cell out of the routing band, so the keep-out check would reject the
+       column registers there.
+     - Low
+     - The band allows the eight column registers and their inverters, and the floorplan check
+       names them as allowed.
+     - ``checks/check_floorplan.py`` on the placed top
+   * - R24
+     - The stall's 500 ps at the top and 500 ps input delay of the tile count from different mean
+       arrivals, and the tile's clock gates are clocked about 200 ps before its registers, so the
+       tile's share is not the rest of the period.
+     - Low
+     - Both budgets count from the mean register arrival, which the top's tree matches to the tiles'
+       within a few picoseconds, and the plan gives the tile's share with the clock gates' lead.
+     - ``checks/flat_timing.tcl`` (stall group, setup at SS)

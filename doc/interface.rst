@@ -272,7 +272,13 @@ Every port except ``clk``, ``stall`` and the scan ports is registered inside the
 ``bcast_out`` ports are driven straight from the operand register that captures ``bcast_in``, and
 only ``bcast_out_valid`` passes a gate, which drops a RAY taken by this tile. A command therefore
 moves one row per cycle. The tile registers ``rst_n`` once more, so it leaves reset one cycle after
-its column's reset register, and the top's command register sends nothing to it before then. The
+its column's reset register, and the top's command register sends nothing to it before then.
+
+The stall is one signal. The top holds it in five flops with one shared D input: the strip's
+register and one column register for each tile column, which drives that column's ``stall`` pins.
+The five have the same value after every clock edge, so a tile sees the stall on the same edge as
+the top's command register does. The reset of each column comes from its own column register in the
+same way. The
 scan chains are inserted by the flow, so in the RTL ``scan_out`` is tied low and ``scan_in`` is
 unused.
 

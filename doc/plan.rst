@@ -276,11 +276,38 @@ when a new point is taken. The read data therefore always shows the current word
 starting on any cycle loses no read. A bank is handed back to the fill writer only after the command
 register has captured its last word.
 
-The stall register is placed at the centre of the strip. Its net rises in the centre vertical
-channel and runs along the horizontal channels to each tile's ``stall`` pin, with buffers only in
-the channels. On the die of run top-3 the longest branch is about 655 um. At SS the stall must reach
-every tile pin within 500 ps of the clock, and the tile then has the rest of the period to reach its
-clock-gate enables.
+The stall is one signal held in five flops that share one D input, which carries the reset: the
+strip's register, which holds the top's own logic, and one column register for each tile column
+(``u_stall_column_0`` to ``u_stall_column_3``), which drives the ``stall`` pins of that column's four
+tiles and nothing else. Each flop is an instance of ``ciu_column_register``, a module that synthesis
+keeps whole, so the copies are not merged. All five are clocked from the top's register tree, so
+they take the same value on every edge, and the probed bench of ``checks/rtl_targets.py`` compares
+them after every edge. The shared D net spans the die's width and is buffered by the repair like any
+other net, with a whole cycle to reach the five flops.
+
+The strip's register is placed by the placer among the logic it holds. Each column register stands
+in the routing band under its column's row-0 tile, below the tiles' ``stall`` pins, which share one x
+position in a column. Its net rises straight north on M7 over the tiles, the only top layer there,
+through a repeater in each horizontal channel of the column, so each segment is one tile high
+(about 125 um) and drives one tile pin and the next repeater. The flow places the column registers
+and the repeaters by script (``flow/top_place.tcl``). The repair may size them and add hold delay
+on these nets, because the tile times the stall from its registers' mean clock arrival with a
+minimum input delay of 0, and the column registers' clock branch and the tiles' share the trunk and
+H-tree only down to row 0's turn node.
+
+The stall's budgets count from the mean register clock arrival, which the top's clock tree brings
+to the tiles' own mean arrival within a few picoseconds at SS and FF. At SS the stall must reach every
+tile pin within 500 ps of it (about 270 ps is planned: 75 ps of clock-to-output and four segments of
+up to 50 ps), and it must not change before it at FF. Inside the tile the stall passes one gate
+(``hold_enable``) to six clock gates, which are clocked about 80 ps after the tile's clock pin and so
+about 200 ps before the tile's registers at SS. The tile's own part of the path is therefore
+1,111 - 500 - 33 - 50 ps (clock-gate setup) less that lead, about 330 ps, and its constraints time it
+that way.
+
+The per-column reset registers (``u_reset_column_0`` to ``u_reset_column_3``) are built and placed
+the same way, one under each column, since synthesis otherwise merges them into one flop that drives
+all 16 tiles' ``rst_n``. The band carries no cells but these eight registers with their output
+inverters, clock buffers, repeaters and hold buffers.
 
 Clocks, resets and modes
 ------------------------
@@ -441,8 +468,9 @@ capturing register's but gets no reconvergence credit for it, so the 5% derates 
 clock latency ask about 110 ps of each input bit (``ray_data[7]`` at FF in run top-11), and
 ``BUFx2`` chains of up to 13 cells a bit crowded the south pins so that run top-11 could not be
 detail-routed. With the delay cells the top of run top-13 was detail-routed with no violation in
-eight iterations, and the timing ECO leaves them out of its threshold swaps. The tile keeps
-``BUFx2``. Placement leaves ``scan_en`` free as well, so that its net
+eight iterations, and the timing ECO leaves them out of its threshold swaps. The tile uses them
+too: on the clock tree of run tile-15 they took 2,167 hold buffers where ``BUFx2`` took 3,566, and
+0.5 points of utilization fewer. Placement leaves ``scan_en`` free as well, so that its net
 gets a buffer tree.
 
 Floorplan
@@ -455,26 +483,32 @@ are planned values.
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's cell area counts every flop as a scan flop (``SDFHx1``, 0.3645 um2), adds 10% for the
-clock tree and hold buffers, and is placed at 58% utilization.
+The tile's cell area counts every flop as a scan flop (``SDFHx1``, 0.3645 um2), adds 15% for the
+clock tree, hold buffers and repair, and is placed at 58% utilization. The allowance was 10% until
+run tile-15, whose routed cells came out 14.2% over the synthesized area with scan flops (11,393.5
+against 9,977.0 um2) and filled 59.8% of the outline sized with 10%.
 
 .. math::
 
-   A_{tile} = \frac{1.1 \times (A_{synth} + F \times (0.3645 - a_{flop}))}{0.58}
+   A_{tile} = \frac{1.15 \times (A_{synth} + F \times (0.3645 - a_{flop}))}{0.58}
 
 Here A_synth is the synthesized cell area, F the flop count and a_flop the mean area of the
 synthesized flops, which are plain ``DFFHQNx1`` (0.2916 um2). The plan's estimate took 28,000
 cells at a mean of about 0.14 um2 and 8,000 flops. The synthesized tile is far larger.
 
-=========================================  ==================  ======================
-Step                                       Estimate            Run tile-6 (N = 3)
-=========================================  ==================  ======================
-Synthesized cells                          28,000, 3,920 um2   71,267, 9,237 um2
-Flops as scan flops, +0.0729 um2 each      8,000, +583 um2     9,672, +705 um2 
-Clock tree and hold buffers, 10%           4,953 um2           10,937 um2
-Outline at 58%                             8,540 um2           18,857 um2
-Outline, snapped to rows and tracks        113.0 x 75.6 um     163.7 x 116.4 um
-=========================================  ==================  ======================
+=======================================  ==================  ==================  ==================
+Step                                     Estimate            Run tile-6 (N = 3)  Run tile-15
+=======================================  ==================  ==================  ==================
+Synthesized cells                        28,000, 3,920 um2   71,267, 9,237 um2   71,468, 9,265 um2
+Flops as scan flops, +0.0729 um2 each    8,000, +583 um2     9,672, +705 um2     9,770, +712 um2
+Allowance                                10%                 10%                 15%
+Core at 58%                              8,540 um2           18,857 um2          19,782 um2
+Outline, snapped to rows and tracks      113.0 x 75.6 um     163.7 x 116.4 um    167.6 x 119.1 um
+=======================================  ==================  ==================  ==================
+
+The outline of run tile-15's column is the largest that the outline goals allow (a tile of at most
+20,000 um2 and a die of at most 389,300 um2, 1.245 to 1.255 times as wide as high): 167.616 x
+119.070 um, whose core of 19,777 um2 holds run tile-15's routed cells at 57.6%.
 
 The aspect ratio is chosen so that the die comes out 1.25 times as wide as it is high (see Die
 below). The south edge carries ``bcast_in``, ``hit_out``, ``clk``, ``rst_n`` and ``stall``, about
@@ -501,8 +535,8 @@ Strip and SRAMs
 ~~~~~~~~~~~~~~~
 
 A strip across the full width of the die, inside the 4 um die margin and south of row 0, holds the
-top's own logic and the four SRAMs. A routing band of 10.8 um (40 rows) with no cells separates it
-from row 0.
+top's own logic and the four SRAMs. A routing band of 10.8 um (40 rows) with no logic cells
+separates it from row 0.
 
 The ``fakeram_256x64`` macro is 16.72 x 42.0 um. In R0 its pins are on the west edge on M4 and its
 supply stripes run east-west on M4. A FinFET process allows only R0, R180, MX and MY, so the macro
@@ -610,7 +644,7 @@ Top flops                   At most 10,000, 6,402 after synthesis (run top-3)
 Scan chains                 Four per tile and four at the top, at most 2,500 flops each
 Tile inputs                 Arrive 45% into the period, input delay 500 ps
 Tile outputs                Leave within 40% of the period, output delay 667 ps
-Stall                       Reaches every tile pin within 500 ps of the clock, input delay 500 ps
+Stall                       Reaches every tile pin within 500 ps of the mean register clock arrival
 Clock skew                  At most 100 ps across the hierarchy, 40 ps between neighbouring tiles
 Threshold voltage           LVT first (flops and clock tree), SLVT at most 25% of cells at each level
 Static IR drop              1% per rail inside the tile, 2% in the top's grid
@@ -680,9 +714,11 @@ RTL freeze
 The RTL is frozen at commit a3dfb69, which shortened the block conversion into the narrowing loop
 after the first routed tile missed setup there (run tile-7). From then on an RTL change needs a
 reason from a run report, a review finding or a failing test, and the run record that follows names
-it. The tile outline of the frozen RTL is 164.592 x 116.910 um (run tile-8) and is set in the
-Makefile (``TILE_OUTLINE``), and the south edge's pin order is given in
-`Interface <interface.rst>`__. Both are frozen with the RTL.
+it. The tile outline is 167.616 x 119.070 um (19,958 um2) and the die 696.816 x 556.470 um
+(387,757 um2), set in the Makefile (``TILE_OUTLINE``), and the south edge's pin order is given in
+`Interface <interface.rst>`__. Both are frozen. The outline was 164.592 x 116.910 um from run tile-8
+until run tile-15 showed the 10% allowance too small (see Tile outline); the pin order is
+unchanged.
 
 Changes since the freeze:
 
@@ -690,3 +726,8 @@ Changes since the freeze:
   edge). Reason: run top-15, whose scan ports missed setup at SS by 0.175 ns (inputs) and
   0.209 ns (outputs) because the channel to a tile of column 3 does not fit in the ports' budget
   (see Scan chains). The tile's RTL is unchanged.
+- ``ciu_column_register`` at the top: the stall is held in the strip's register and one column
+  register for each tile column, and each column's reset register is an instance of it as well
+  (see Global stall). Reason: run top-15, whose flat timing at SS missed the stall by 134.2 ps
+  (692 ps from the single stall register to the pin of ``u_tile_r3_c0``, against 500 ps), and whose
+  synthesis had merged the four column reset registers into one. The tile's RTL is unchanged.

@@ -1,38 +1,4 @@
-# Top: clock tree to the 16 tile clock pins
-#
-# The tile pins get an H-tree of their own, placed by this stage in the
-# channels, and the top's registers and clock gates get a root buffer,
-# clk_core_root, under which the clock-tree stage builds their tree.
-#
-# The tree builder is not used for the tile pins. Run on a net that a
-# buffer made by insert_buffer drives, it skips the net (CTS-0105, run
-# top-9, whose tile "tree" was then the root buffer and the long-wire
-# repair alone: 357 to 796 ps at SS). Run on the port net with the 16 pins
-# alone, it gave one level of two leaves with 981 um of wire a sink on
-# average, and 450 to 753 ps at SS.
-#
-# The tiles stand in a 4 x 4 array with their clock pins on their south
-# edges, so each row's pins lie along one horizontal channel (row 0's along
-# the band). The tree, from the leaves up:
-#   leaf   one a row and half, between the pins of columns 0 and 1 (2 and 3)
-#   middle halfway from the row's centre to each leaf
-#   row    at the row's centre, in its channel
-#   drop   in front of each leaf; row 0's branches run in channel 1, and
-#          its drop buffers feed the leaves across the tile
-#   turn   where the branch to a row node leaves the vertical channel
-#   pair   in the vertical channel between columns 1 and 2, level with the
-#          middle of rows 0 and 1 (2 and 3)
-#   pair   a repeater halfway from the centre to each pair node
-#   centre in the same channel, halfway between the pair nodes
-# and a trunk from the clock port along the band, up the vertical channel
-# between columns 0 and 1 and along channel 1 to the centre's channel. Each node drives two equal branches. No wire segment is longer
-# than about 95 um. The registers' root, clk_core_root, hangs on the
-# trunk's last net, beside the centre.
-#
-# Whatever spread is left is trimmed: each pin that is early gets a delay
-# buffer, one a round, legalized and timed again each round, until it lags
-# the untrimmed tree's latest pin by 8 ps or less, taken as the mean of its
-# lags at SS and at FF, since wires and cells scale apart from SS to FF.
+# Top clock tree to the tile pins
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -44,12 +10,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
-# The strongest buffer: its input is hardly larger than BUFx12's (2.3 fF
-# against 1.2 fF at SS), which the branches' wires (up to 30 fF) dwarf
+# Use the strongest buffer, whose input (2.3 fF at SS) the branches' wires
+# of up to 30 fF dwarf
 set tree_cell BUFx24_ASAP7_75t_L
 
-# The port net's loads: the 16 tile pins, the scan retiming flops, and the
-# registers and clock gates
+# Sort the port net's loads
 set clock_net [$block findNet clk]
 set core_loads {}
 set retime_pins {}
@@ -71,17 +36,13 @@ if {[array size tile_pin] != 16} {
   error "clock_tiles: [array size tile_pin] tile clock pins on the port net, expected 16"
 }
 
-# The scan retiming flops stand in four groups at the west ends of the
-# channels, far from the strip. On the register tree (the first run with
-# them) they pulled its H-tree over the whole die, 190 ps deeper before
-# matching, and were themselves clocked 250 ps after the registers' mean at
-# FF. They get branches of the tile tree below instead.
+# Check the scan retiming flops, which get branches of the tile tree below
+# because on the register tree they pulled its H-tree over the whole die
 if {[llength $retime_pins] != 128} {
   error "clock_tiles: [llength $retime_pins] scan retiming flops on the port net, expected 128"
 }
 
-# Geometry, in um: pin centres, the rows' channel lines and the vertical
-# channel between columns 1 and 2
+# Find pin centres, channel lines and the centre channel, in um
 proc centre {box} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
@@ -97,8 +58,7 @@ set column_2 [[$tile_pin(0,2) getInst] getBBox]
 set channel_x [expr {([$column_1 xMax] + [$column_2 xMin]) / 2.0 / $units}]
 set row_x [expr {($pin_x(0) + $pin_x(3)) / 2.0}]
 
-# Root of the registers and clock gates, in the band above the strip, off
-# the clock while this stage runs
+# Make the registers' root, off the clock while this stage runs
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core_box [$block getCoreArea]
 set root_x [expr {double([$core_box xMin]) / $units + 1.0}]
@@ -109,8 +69,17 @@ if {$core_root eq "NULL"} {
 }
 disconnect_pin clk [get_pins [$core_root getName]/A]
 
-# One tree buffer in front of the given pins, checked to drive them alone:
-# insert_buffer has split the loads of one call among clones before
+# Build the tile pins' H-tree by hand, since the tree builder skips a net
+# that insert_buffer made and gives the 16 pins alone two leaves with about
+# 1 mm of wire each. The tree from the leaves up: a leaf for each half row
+# between the pins of columns 0 and 1 (2 and 3), a drop in front of it, a
+# middle halfway to the row's centre, the row node, a turn where the branch
+# leaves the vertical channel between columns 1 and 2, a pair node level with
+# the middle of rows 0 and 1 (2 and 3), a repeater, and the centre. Each node
+# drives two equal branches.
+
+# Make one tree buffer in front of the given pins, checked to drive them
+# alone, since insert_buffer has split the loads of one call among clones
 set ::tree_buffers {}
 proc tree_buffer {pins name x y} {
   set block [ord::get_db_block]
@@ -126,14 +95,11 @@ proc tree_buffer {pins name x y} {
   return [get_pins [$inst getName]/A]
 }
 
-# Row 0's branches run in channel 1 with row 1's, and a drop buffer above
-# each of its leaves feeds the leaf in the band over the tile (on M7). In
-# the band the global router took row 0's branches round by channel 1 of
-# its own accord (the band above the SRAMs is crowded), and row 0's pins
-# came 630 ps after the others at SS. The other rows have their drop
-# buffers beside their leaves, so that the rows differ by the drop's wire
-# alone, which the trim below takes up; with no drop buffer in rows 1 to 3
-# the trim matched SS and left 38 ps at FF.
+# Run row 0's branches in channel 1 with row 1's, with a drop buffer above
+# each leaf feeding it across the tile on M7, since the global router takes
+# branches in the crowded band round by channel 1 anyway. The other rows
+# have their drop beside their leaf, so the rows differ by the drop's wire
+# alone, which the trim below takes up.
 set branch_y(0) $line_y(1)
 for {set row 1} {$row < 4} {incr row} {
   set branch_y($row) $line_y($row)
@@ -157,22 +123,19 @@ foreach pair {0 1} {
   set low [expr {2 * $pair}]
   set high [expr {$low + 1}]
   set pair_y [expr {($line_y($low) + $line_y($high)) / 2.0}]
-  # A repeater where each branch turns from the vertical channel into its
-  # row's channel: without it the pair node's slew at the row nodes was
-  # 138 ps at SS
+  # Add a repeater where each branch turns into its row's channel, to keep
+  # the slew at the row nodes low
   set turns [lmap row [list $low $high] {tree_buffer [list $row_input($row)] clk_tiles_turn_$row $channel_x $branch_y($row)}]
   set pair_input [tree_buffer $turns clk_tiles_pair_$pair $channel_x $pair_y]
   lappend repeaters [tree_buffer [list $pair_input] clk_tiles_repeater_$pair $channel_x [expr {($pair_y + $centre_y) / 2.0}]]
 }
 set input [tree_buffer $repeaters clk_tiles_centre $channel_x $centre_y]
-set centre_pin $input
 
-# Trunk from the centre back to the port: down the vertical channel to
-# channel 1, west along it to the vertical channel between columns 0 and 1,
-# down that to the band, west along the band, and down to the root beside
-# the port, with a repeater every 95 um or less. Along the band above the
-# SRAMs the global router took the trunk round by channel 1 (529 um of wire
-# for a 95 um segment), so the trunk leaves the band before the SRAMs.
+# Run the trunk from the centre back to the port: down the vertical channel
+# to channel 1, west to the vertical channel between columns 0 and 1, down
+# to the band and west along it to the port, with a repeater every 140 um or
+# less. The trunk leaves the band before the SRAMs, where the global router
+# took it round by channel 1.
 set column_0 [[$tile_pin(0,0) getInst] getBBox]
 set west_channel_x [expr {([$column_0 xMax] + [$column_1 xMin]) / 2.0 / $units}]
 set path [list [list $channel_x $centre_y] [list $channel_x $line_y(1)] [list $west_channel_x $line_y(1)] \
@@ -181,7 +144,7 @@ set length 0.0
 foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
   set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
-set segments [expr {int(ceil($length / 95.0))}]
+set segments [expr {int(ceil($length / 140.0))}]
 proc along {path distance} {
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
     set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -198,20 +161,28 @@ for {set k 1} {$k < $segments} {incr k} {
   set input [tree_buffer [list $input] clk_tiles_trunk_$k $x $y]
 }
 set tile_root_pin [tree_buffer [list $input] clk_tiles_root $root_x $root_y]
+
+# Hang the registers' root on row 0's turn node through a feed buffer, so
+# that the register tree and the tiles share the trunk and the H-tree down
+# to that node. Past it the two sides are shorter and alike, so less of the
+# clock path scales apart from SS to FF and less of it is derated.
+set turn_net [get_full_name [get_nets -of_objects [get_pins clk_tiles_turn_0*/Y]]]
+connect_pin $turn_net [get_pins [$core_root getName]/A]
+set feed [$block findInst [get_full_name [insert_buffer -buffer_cell $tree_cell -net $turn_net -load_pins [get_pins [$core_root getName]/A] \
+  -buffer_name clk_core_feed -net_name clk_core_feed_net -location [list $channel_x [expr {($line_y(0) + $line_y(1)) / 2.0}]]]]]
+if {$feed eq "NULL"} {
+  error "clock_tiles: the feed of the registers' root was not made"
+}
+puts "clock_tiles: [$core_root getName] behind [$feed getName] on $turn_net"
 set tile_root [lindex $::tree_buffers end]
 puts [format "clock_tiles: [llength $::tree_buffers] tree buffers, trunk %.1f um in $segments segments, root [$tile_root getName]" $length]
 global_connect
 
-# Each group of scan retiming flops hangs on the clock net of the first
-# tile of the row above it, which runs in the same channel: a BUFx8 beside
-# the flops (a BUFx12 for the 64 flops of rows 0 and 1, which share the
-# channel above row 0), a BUFx24 halfway to the tap and a BUFx4 at the tap,
-# made here while no wire is estimated (a pin moved after the estimate
-# stopped the next one with EST-0104). After the trim below, more BUFx4
-# delay buffers go in at the tap until the group's mean arrival is nearest,
-# at SS and FF alike, the tiles' registers: the tile pins' mean arrival and
-# the tiles' own latency from their views, to which the clock-tree stage
-# matches the top's registers.
+# Hang each group of scan retiming flops on the clock net of the first tile
+# of the row above it. The branches are made here, before any wire is
+# estimated, because a pin moved after the estimate stops the next one with
+# EST-0104. After the trim, delay buffers at the tap bring each group's
+# mean arrival to the tiles' registers at SS and FF alike.
 proc insts_centre {insts} {
   set x 0.0
   set y 0.0
@@ -246,9 +217,8 @@ foreach iterm $retime_pins {
   }
   dict lappend retime_groups $row_above $iterm
 }
-# A branch from a net of the tile tree to a group of clock pins: a driver
-# beside the pins, a BUFx24 halfway to the tap where the way is long, and a
-# BUFx4 at the tap
+# Branch from a tile-tree net: a driver beside the pins, a BUFx24 halfway
+# where the way is long, and a BUFx4 at the tap
 proc tap_branch {name pins tap_net driver_cell} {
   set tap_driver NULL
   foreach iterm [$tap_net getITerms] {
@@ -288,7 +258,7 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Arrival of clk at a tile pin, in ps at one corner
+# Arrival at a tile pin, in ps
 proc tile_arrival {iterm corner} {
   set pin [sta::find_pin [[$iterm getInst] getName]/clk]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -298,7 +268,7 @@ proc tile_arrival {iterm corner} {
   return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
 set tile_pins [lmap key [lsort [array names tile_pin]] {set tile_pin($key)}]
-# Arrivals at the tile pins, a dict by corner of lists in pin order
+# Arrivals at all tile pins, by corner
 proc tile_arrivals {tile_pins label} {
   sta::worst_slack_cmd max
   set arrivals {}
@@ -312,10 +282,9 @@ proc tile_arrivals {tile_pins label} {
   return $arrivals
 }
 
-# Each pin's lag behind the latest arrivals of the untrimmed tree, the mean
-# of its lags at SS and FF. The targets stay fixed: measured from the latest
-# pin of each round, the two corners' latest pins differ, and the trim ran
-# away (272 buffers in 30 rounds).
+# Take each pin's lag as the mean of its lags at SS and FF behind the
+# untrimmed tree's latest pins. The targets stay fixed, because the two
+# corners' latest pins differ and a moving target lets the trim run away.
 proc tile_lags {arrivals targets} {
   return [lmap ss [dict get $arrivals SS] ff [dict get $arrivals FF] {
     expr {(([dict get $targets SS] - $ss) + ([dict get $targets FF] - $ff)) / 2.0}
@@ -336,7 +305,7 @@ set targets [dict create SS [tcl::mathfunc::max {*}[dict get $arrivals SS]] FF [
 set lags [tile_lags $arrivals $targets]
 report_tree_slew
 
-# One delay buffer between a tile pin and its net, just below the pin
+# Trim early tile pins with delay buffers
 proc delay_pin {iterm index} {
   lassign [centre [$iterm getBBox]] x y
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$iterm getInst] getName]/clk] \
@@ -363,7 +332,7 @@ for {set round 0} {$round < 30} {incr round} {
 puts "clock_tiles: $index delay buffers in front of the tile pins"
 tile_arrivals $tile_pins "trimmed:"
 
-# The scan retiming groups' delay buffers at their taps
+# Match the scan retiming groups to the tiles' registers
 proc tile_registers {corner} {
   set handle [open [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]]
   set latency [string trim [read $handle]]
@@ -426,12 +395,6 @@ dict for {label branch} $branches {
 }
 tile_arrivals $tile_pins "with the branches:"
 
-# The registers' root joins the trunk at the centre's input, so that the
-# two trees share the trunk: the derates then weigh only on what lies past
-# that point, the H-tree on one side and the register tree on the other.
-set tap_net [get_full_name [get_nets -of_objects $centre_pin]]
-connect_pin $tap_net [get_pins [$core_root getName]/A]
-puts "clock_tiles: [$core_root getName] on $tap_net, with [get_full_name $centre_pin]"
 check_supplies 0
 check_placement -verbose
 

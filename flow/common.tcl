@@ -63,23 +63,15 @@ proc read_timing {corner} {
   }
 }
 
-# Hold repair. At the top the kit's delay cells HB1xp67 to HB4xp67, which
-# the dont-use list bars with the other *xp* cells, are freed for it: in run
-# top-11 the repair put chains of up to 13 BUFx2 on each input port bit
-# (4,458 hold buffers at the top level, 6,344 in all) between the south pins
-# and their registers, and the detailed router did not converge there (M2
-# and M3 at their global-route capacity beside the ray pins, 4,515
-# violations after eight iterations). The tile, signed off without them,
-# keeps BUFx2.
+# Hold repair with the kit's delay cells HB1xp67 to HB4xp67, which the
+# dont-use list bars with the other *xp* cells. With BUFx2 alone the repair
+# put chains of up to 13 cells on each input bit at the top, which the
+# detailed router could not finish, and took 1.5 points of the tile's
+# utilization.
 proc repair_hold {args} {
-  global level
-  if {$level eq "ciu_top"} {
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  }
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold {*}$args
-  if {$level eq "ciu_top"} {
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  }
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }
 
 proc load_stage {stage corner} {
@@ -88,7 +80,7 @@ proc load_stage {stage corner} {
   read_timing $corner
 }
 
-# Both corners in one session, for hold repair at FF
+# Read both corners, for hold repair at FF
 proc read_corners {} {
   global sram_liberty level
   define_corners SS FF

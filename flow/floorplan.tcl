@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Allow for the clock tree and hold buffers
-set tree_allowance 0.10
+# Allow for the clock tree, hold buffers and repair. The routed tile came
+# out 14.2% over its synthesized area with scan flops.
+set tree_allowance 0.15
 set utilization 0.58
 set core_area [expr {$logic_area * (1.0 + $tree_allowance) / $utilization}]
 puts [format "outline: %d flops, %.1f um2 with scan flops, %.1f um2 of core" $flops $logic_area $core_area]

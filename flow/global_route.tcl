@@ -6,27 +6,19 @@ load_stage_corners clock_tree
 
 read_tree_constraints
 
-# The top's clock nets go on M5 to M7. With the M4 floor of the timing
-# estimate the global router ran the tile clock tree's branches on M2 and
-# M4 (run top-10): the tile pins of rows 1 to 3 came at 1,146 to 1,178 ps at
-# SS, against 978 to 1,010 ps with M5 as the floor.
+# Keep the top's clock nets on M5 to M7. With an M4 floor the router puts
+# the tile tree's branches on M2 and M4, and the tile pins of rows 1 to 3
+# come about 170 ps later at SS.
 if {$level eq "ciu_top"} {
   set_routing_layers -signal M2-M7 -clock M5-M7
 }
 
-# Leave a quarter of every layer's tracks to the detailed router in the
-# tile. At the top that left 2 overflows on M6 after 50 extra iterations of
-# 50 seconds each (run top-7), so the top leaves 15% and goes on with what
-# overflow remains, which the detailed router resolves or reports.
-#
-# The top's router assigns layers by resistance and routes the worst tenth
-# of the nets by slack first. Without that, run top-10's long broadcast and
-# scan wires ran on M2 and round the band above the SRAMs, and the routed
-# wires read -2,552 ps of setup slack before repair (a BUFx3 driving 206 fF
-# with 3.2 ns of wire delay); with it, on the same clock-tree database, they
-# read -196 ps (846,645 um against 952,285 um, with M6 and M7 at 20% and 6%
-# of their tracks against 9% and 1%), and the repair that follows finished
-# in 4 minutes where it had shown no progress in 22.
+# Reserve tracks for the detailed router, a quarter in the tile and 15% at
+# the top, where a quarter leaves overflow that extra iterations do not
+# clear. The top goes on with what overflow remains, for the detailed
+# router to resolve or report. It assigns layers by resistance and routes
+# the worst tenth of the nets by slack first, which keeps long broadcast
+# and scan wires off M2.
 if {$level eq "ciu_tile"} {
   set_global_routing_layer_adjustment M2-M6 0.25
   set route_options {}
@@ -56,50 +48,34 @@ if {$level eq "ciu_top"} {
   set routed_arrivals [report_register_offset $tile_clock_pins "routed:"]
 }
 
-# Keep the worst paths with routed wires, before any repair
+# Report the worst paths before repair
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/global_route_unrepaired_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/global_route_unrepaired_hold.rpt
 
-# Repair with routed parasitics, then route again. Incremental routing
-# during repair_design stalled the tile for over 20 minutes, so the repair
-# works on the routed estimate and the route is redone after it.
-# The margins cover what the extracted wires took from the routed estimate
-# in run tile-9: 4 ps of setup, and 12 ps of hold on two input ports. A hold
-# margin of 25 ps put 8,036 endpoints under repair, so the few misses left
-# after extraction go to the ECO stage.
-# Both levels repair slew and capacitance on the routed estimate first: in
-# run tile-11 a 90-load net that placement had buffered (net14002) grew to
-# 0.347 ns of slew at SS once routed, against the limit of 0.32 ns.
+# Repair on the routed estimate, then route again. Incremental routing
+# during repair_design stalled the tile for over 20 minutes. The margins
+# cover what extraction takes from the routed estimate. A wider hold margin
+# puts thousands of endpoints under repair, so the few misses left after
+# extraction go to the ECO stage. Slew is repaired here too, because nets
+# of many loads grow slower once routed.
 if {$level eq "ciu_tile"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 15
+  repair_hold -hold_margin 15
   detailed_placement
   global_connect
   global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt
 } else {
-  # The top's long wires run along the channels between the tile rows, and
-  # placement's estimate missed their detours: run top-8 routed the scan
-  # wires to the far tiles unrepaired, with slews up to 1.8 ns. Repeaters
-  # that land over a tile move to the nearest channel, at most 100 um away.
+  # Set the clock on the routed wires. The tile pins' trim and the delay
+  # chain in front of the early branch were set on the placement's
+  # estimate, and the routed H-tree is faster than the register tree.
+  # Buffers are edited in placement's mode of the estimate, because in the
+  # routed mode insert_buffer legalizes at once and crashed the detailed
+  # placer (SIGFPE in pointOffMacro).
   #
-  # First the clock is set on the routed wires: the tile pins are trimmed,
-  # and the chain of delay buffers that the clock-tree stage put in front of
-  # the early branch past the shared trunk is made shorter or longer. Both
-  # were set on the placement's estimate, and routed the H-tree is faster
-  # than the register tree: in run top-11's first global route the pins came
-  # at 706 to 744 ps at SS and 484 to 493 ps at FF, and the top's registers
-  # 101 ps after the tiles' registers at SS and 18 ps after at FF.
-  # A buffer is inserted or removed in placement's mode of the estimate: in
-  # the routed mode insert_buffer legalizes it at once and crashed there
-  # (SIGFPE in the detailed placer's pointOffMacro). The new nets are then
-  # routed by a second global route, and the repair works on a third.
-  #
-  # Trim: each pin whose lag behind the latest pin, the mean of its lags at
-  # SS and FF, is over 8 ps gets as many BUFx2 delay buffers, in a chain
-  # just below the pin, as that lag holds 13 ps, the mean of one such
-  # buffer's delay at SS (16 ps) and FF (10 ps) in the tile-tree stage's
-  # rounds.
+  # Trim each pin that lags the latest by over 8 ps, mean of SS and FF,
+  # with one BUFx2 below the pin per 13 ps of lag. A BUFx2 takes 16 ps at
+  # SS and 10 ps at FF in the tile-tree stage.
   set buffer_delay [dict create SS 16.0 FF 10.0]
   set targets [dict create]
   foreach corner {SS FF} {
@@ -135,12 +111,10 @@ if {$level eq "ciu_tile"} {
   }
   puts "global_route: $trim_index delay buffers in front of the tile pins"
 
-  # Match: the offset of the top's registers against the tiles' registers
-  # that the trim leaves, from the routed arrivals and the trim's delays.
-  # One BUFx4 of the chain took 24.1 ps at SS and 14.0 ps at FF in the
-  # clock-tree stage of this run, so the chain's change, in buffers in front
-  # of the registers' root, is the count that brings the larger of the two
-  # offsets to its least.
+  # Match the top's registers to the tiles' registers by changing the delay
+  # chain's length. One BUFx4 of the chain takes 24.1 ps at SS and 14.0 ps
+  # at FF in the clock-tree stage, and the change chosen leaves the larger
+  # of the two offsets least.
   set chain_delay [dict create SS 24.1 FF 14.0]
   set offsets [dict create]
   foreach corner {SS FF} {
@@ -160,8 +134,7 @@ if {$level eq "ciu_tile"} {
       set best_change $change
     }
   }
-  # The chain: the clk_delay_ buffers, in front of clk_core_root or of the
-  # H-tree's centre
+  # Find the clk_delay_ chain, in front of clk_core_root or the centre
   set chain {}
   set chain_before_registers 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -211,15 +184,13 @@ if {$level eq "ciu_tile"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10
   repair_hold -hold_margin 10 -max_buffer_percent 20
+  # Move repeaters that land over a tile to the nearest channel
   detailed_placement -max_displacement {100 100}
   global_connect
-  # The last route runs in a session of its own (flow/global_route_final.tcl)
-  # on the repaired database. In run top-11 this third route, in this
-  # session, ran 49 extra iterations without clearing its overflow, dropped
-  # the non-default rule of a clock net, began again and stopped at the 27th
-  # (GRT-0183, heap underflow in 3D maze routing); routed again in the same
-  # session it stopped at the 28th (GRT-0171), while a session of its own on
-  # the same database routed it without overflow.
+  # Save for the last route, which runs in a session of its own
+  # (flow/global_route_final.tcl). A third route in this session stopped in
+  # the 3D maze router (GRT-0183, GRT-0171), where a fresh session on the
+  # same database routed without overflow.
   save_stage global_route_repaired
   exit
 }

@@ -10,28 +10,58 @@ set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_SL]
 
 # Leave scan_en free, so that buffer_ports gives it a buffer and
-# repair_design a tree: under its case analysis both skip the net, which
-# left 9,824 SE pins of run tile-9 at up to 355 ns of slew. Sign-off times
-# each mode with its own case analysis.
+# repair_design a tree. Under its case analysis both skip the net. Sign-off
+# times each mode with its own case analysis.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Put a buffer at every port, so that ports see one cell and the scan
-# chains' new wires get a driver of their own
+# Buffer every port, so that the scan chains' new wires get a driver of
+# their own
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout. The tile's nets of many loads are split
-# here: in run tile-11, net14002, 88 loads behind one BUFx10 from this
-# repair, read 228 ps of slew at SS on the global route's estimate and
-# 347 ps once extracted, against the limit of 320 ps.
+# Put the tile's clock-gate enable gate at the centre of the six clock gates
+# it feeds, so that the stall's long wire is the two-pin net from the port
+# buffer, which the repair below sizes and buffers
+if {$level eq "ciu_tile"} {
+  set block [ord::get_db_block]
+  set enable_net [$block findNet hold_enable]
+  if {$enable_net eq "NULL"} {
+    error "place: no net hold_enable in the tile"
+  }
+  set enable_gate NULL
+  set sum_x 0
+  set sum_y 0
+  set gates 0
+  foreach iterm [$enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set enable_gate $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr gates
+    }
+  }
+  if {$enable_gate eq "NULL" || $gates == 0} {
+    error "place: hold_enable has no driver or feeds no clock gate"
+  }
+  $enable_gate setLocation [expr {$sum_x / $gates}] [expr {$sum_y / $gates}]
+  $enable_gate setPlacementStatus PLACED
+  puts "place: [$enable_gate getName] ([[$enable_gate getMaster] getName]) at the centre of $gates clock gates"
+  estimate_parasitics -placement
+}
+
+# Repair slew, capacitance and fanout. The tile caps fanout at 32, because
+# a net of many loads behind one buffer passes the slew limit once routed.
 if {$level eq "ciu_tile"} {
   set_max_fanout 32 [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 
-# Setup, now with SLVT allowed
+# Repair setup with SLVT allowed
 unset_dont_use [get_lib_cells *_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 10

@@ -133,3 +133,100 @@ proc place_scan_retime {} {
 }
 
 place_scan_retime
+
+# Column registers of the stall and the reset, and their repeaters. Each
+# column register stands in the routing band under its column's row-0 tile,
+# below the pin it drives, and its net rises through one repeater in each
+# channel of the column, so that every segment is one tile high. The repair
+# may still size them and add hold delay, since the tiles take these inputs
+# from their registers' mean clock arrival on.
+proc column_driver {net prefix} {
+  set cells {}
+  for {set step 0} {$step < 4} {incr step} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    lappend cells $driver
+    if {[string match "${prefix}/*" [$driver getName]] && [string match "*DF*" [[$driver getMaster] getName]]} {
+      return $cells
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + (($value - $origin) / $step) * $step}]
+}
+
+proc place_column_chain {pin prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.270 * $dbu)}]
+  set site_width [expr {round(0.054 * $dbu)}]
+  set core [$block getCoreArea]
+  set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+  for {set column 0} {$column < 4} {incr column} {
+    # Find the column's pins, one net, and its register
+    set iterms {}
+    set tiles {}
+    for {set row 0} {$row < 4} {incr row} {
+      set tile [$block findInst u_tile_r${row}_c${column}]
+      lappend tiles $tile
+      lappend iterms [$tile findITerm $pin]
+    }
+    set net [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne $net} {
+        error "top_place: the $pin pins of column $column are not on one net"
+      }
+    }
+    set cells [column_driver $net ${prefix}_$column]
+    if {$cells eq ""} {
+      error "top_place: no register ${prefix}_$column drives [$net getName]"
+    }
+
+    # Put the register and its output cells in the band, under the pin
+    set pin_box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set band_y [snap_down [expr {[[[lindex $tiles 0] getBBox] yMin] - 6 * $row_height}] [$core yMin] $row_height]
+    set step 0
+    foreach cell $cells {
+      $cell setLocation [snap_down [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] [$core xMin] $site_width] [expr {$band_y - $step * $row_height}]
+      $cell setPlacementStatus PLACED
+      incr step
+    }
+
+    # Chain a repeater in each channel from row 1 up
+    for {set row 1} {$row < 4} {incr row} {
+      set below [[lindex $tiles [expr {$row - 1}]] getBBox]
+      set above [[lindex $tiles $row] getBBox]
+      set name ${prefix}_${column}_repeater_$row
+      set buffer [odb::dbInst_create $block $repeater $name]
+      set next [odb::dbNet_create $block ${prefix}_${column}_row_$row]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      [lindex $iterms $row] disconnect
+      [lindex $iterms $row] connect $next
+      set y [snap_down [expr {([$below yMax] + [$above yMin]) / 2}] [$core yMin] $row_height]
+      $buffer setLocation [snap_down [expr {$pin_x - [$repeater getWidth] / 2}] [$core xMin] $site_width] $y
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+  }
+  puts "top_place: $prefix registers in the band under columns 0 to 3, a repeater in each channel above"
+}
+
+place_column_chain stall u_stall_column
+place_column_chain rst_n u_reset_column

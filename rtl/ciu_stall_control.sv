@@ -6,6 +6,7 @@ module ciu_stall_control (
   input  logic [5:0] fifo_count,
   input  logic [5:0] hit_threshold,
   input  logic       empty_bank,
+  output logic       stall_next,
   output logic       stall
 );
 
@@ -16,12 +17,11 @@ module ciu_stall_control (
   assign threshold = hit_threshold == 6'd0 ? 6'd32 : hit_threshold;
   assign fifo_high = fifo_count >= threshold;
 
+  // Share the next value with the tile columns' copies
+  assign stall_next = !reset && (fifo_high || empty_bank);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stall <= 1'b0;
-    end else begin
-      stall <= fifo_high || empty_bank;
-    end
+    stall <= stall_next;
   end
 
 endmodule

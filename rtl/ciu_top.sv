@@ -55,7 +55,9 @@ module ciu_top
   logic [67:4] tile_scan_out;
 
   // Stall and held clocks
+  logic       stall_next;
   logic       stall;
+  logic [3:0] stall_column;
   logic       held_enable;
   logic       sequencer_clk;
   logic       dispatcher_clk;
@@ -147,9 +149,30 @@ module ciu_top
     reset <= !compute_reset_n;
   end
 
-  always_ff @(posedge clk) begin
-    column_reset_n <= {4{!reset}};
-  end
+  // Column reset registers, one under each tile column
+  ciu_column_register u_reset_column_0 (
+    .clk(clk),
+    .d(!reset),
+    .q(column_reset_n[0])
+  );
+
+  ciu_column_register u_reset_column_1 (
+    .clk(clk),
+    .d(!reset),
+    .q(column_reset_n[1])
+  );
+
+  ciu_column_register u_reset_column_2 (
+    .clk(clk),
+    .d(!reset),
+    .q(column_reset_n[2])
+  );
+
+  ciu_column_register u_reset_column_3 (
+    .clk(clk),
+    .d(!reset),
+    .q(column_reset_n[3])
+  );
 
   // Stall register
   ciu_stall_control u_stall_control (
@@ -158,7 +181,33 @@ module ciu_top
     .fifo_count(fifo_count),
     .hit_threshold(hit_threshold),
     .empty_bank(empty_bank),
+    .stall_next(stall_next),
     .stall(stall)
+  );
+
+  // Stall copies, one under each tile column, sharing the strip register's D
+  ciu_column_register u_stall_column_0 (
+    .clk(clk),
+    .d(stall_next),
+    .q(stall_column[0])
+  );
+
+  ciu_column_register u_stall_column_1 (
+    .clk(clk),
+    .d(stall_next),
+    .q(stall_column[1])
+  );
+
+  ciu_column_register u_stall_column_2 (
+    .clk(clk),
+    .d(stall_next),
+    .q(stall_column[2])
+  );
+
+  ciu_column_register u_stall_column_3 (
+    .clk(clk),
+    .d(stall_next),
+    .q(stall_column[3])
   );
 
   // Held clocks
@@ -294,7 +343,7 @@ module ciu_top
   ciu_tile u_tile_r0_c0 (
     .clk(clk),
     .rst_n(column_reset_n[0]),
-    .stall(stall),
+    .stall(stall_column[0]),
     .bcast_in_valid(bcast_valid[0][0]),
     .bcast_in_kind(bcast_kind[0][0]),
     .bcast_in_data(bcast_data[0][0]),
@@ -315,7 +364,7 @@ module ciu_top
   ciu_tile u_tile_r0_c1 (
     .clk(clk),
     .rst_n(column_reset_n[1]),
-    .stall(stall),
+    .stall(stall_column[1]),
     .bcast_in_valid(bcast_valid[0][1]),
     .bcast_in_kind(bcast_kind[0][1]),
     .bcast_in_data(bcast_data[0][1]),
@@ -336,7 +385,7 @@ module ciu_top
   ciu_tile u_tile_r0_c2 (
     .clk(clk),
     .rst_n(column_reset_n[2]),
-    .stall(stall),
+    .stall(stall_column[2]),
     .bcast_in_valid(bcast_valid[0][2]),
     .bcast_in_kind(bcast_kind[0][2]),
     .bcast_in_data(bcast_data[0][2]),
@@ -357,7 +406,7 @@ module ciu_top
   ciu_tile u_tile_r0_c3 (
     .clk(clk),
     .rst_n(column_reset_n[3]),
-    .stall(stall),
+    .stall(stall_column[3]),
     .bcast_in_valid(bcast_valid[0][3]),
     .bcast_in_kind(bcast_kind[0][3]),
     .bcast_in_data(bcast_data[0][3]),
@@ -378,7 +427,7 @@ module ciu_top
   ciu_tile u_tile_r1_c0 (
     .clk(clk),
     .rst_n(column_reset_n[0]),
-    .stall(stall),
+    .stall(stall_column[0]),
     .bcast_in_valid(bcast_valid[1][0]),
     .bcast_in_kind(bcast_kind[1][0]),
     .bcast_in_data(bcast_data[1][0]),
@@ -399,7 +448,7 @@ module ciu_top
   ciu_tile u_tile_r1_c1 (
     .clk(clk),
     .rst_n(column_reset_n[1]),
-    .stall(stall),
+    .stall(stall_column[1]),
     .bcast_in_valid(bcast_valid[1][1]),
     .bcast_in_kind(bcast_kind[1][1]),
     .bcast_in_data(bcast_data[1][1]),
@@ -420,7 +469,7 @@ module ciu_top
   ciu_tile u_tile_r1_c2 (
     .clk(clk),
     .rst_n(column_reset_n[2]),
-    .stall(stall),
+    .stall(stall_column[2]),
     .bcast_in_valid(bcast_valid[1][2]),
     .bcast_in_kind(bcast_kind[1][2]),
     .bcast_in_data(bcast_data[1][2]),
@@ -441,7 +490,7 @@ module ciu_top
   ciu_tile u_tile_r1_c3 (
     .clk(clk),
     .rst_n(column_reset_n[3]),
-    .stall(stall),
+    .stall(stall_column[3]),
     .bcast_in_valid(bcast_valid[1][3]),
     .bcast_in_kind(bcast_kind[1][3]),
     .bcast_in_data(bcast_data[1][3]),
@@ -462,7 +511,7 @@ module ciu_top
   ciu_tile u_tile_r2_c0 (
     .clk(clk),
     .rst_n(column_reset_n[0]),
-    .stall(stall),
+    .stall(stall_column[0]),
     .bcast_in_valid(bcast_valid[2][0]),
     .bcast_in_kind(bcast_kind[2][0]),
     .bcast_in_data(bcast_data[2][0]),
@@ -483,7 +532,7 @@ module ciu_top
   ciu_tile u_tile_r2_c1 (
     .clk(clk),
     .rst_n(column_reset_n[1]),
-    .stall(stall),
+    .stall(stall_column[1]),
     .bcast_in_valid(bcast_valid[2][1]),
     .bcast_in_kind(bcast_kind[2][1]),
     .bcast_in_data(bcast_data[2][1]),
@@ -504,7 +553,7 @@ module ciu_top
   ciu_tile u_tile_r2_c2 (
     .clk(clk),
     .rst_n(column_reset_n[2]),
-    .stall(stall),
+    .stall(stall_column[2]),
     .bcast_in_valid(bcast_valid[2][2]),
     .bcast_in_kind(bcast_kind[2][2]),
     .bcast_in_data(bcast_data[2][2]),
@@ -525,7 +574,7 @@ module ciu_top
   ciu_tile u_tile_r2_c3 (
     .clk(clk),
     .rst_n(column_reset_n[3]),
-    .stall(stall),
+    .stall(stall_column[3]),
     .bcast_in_valid(bcast_valid[2][3]),
     .bcast_in_kind(bcast_kind[2][3]),
     .bcast_in_data(bcast_data[2][3]),
@@ -546,7 +595,7 @@ module ciu_top
   ciu_tile u_tile_r3_c0 (
     .clk(clk),
     .rst_n(column_reset_n[0]),
-    .stall(stall),
+    .stall(stall_column[0]),
     .bcast_in_valid(bcast_valid[3][0]),
     .bcast_in_kind(bcast_kind[3][0]),
     .bcast_in_data(bcast_data[3][0]),
@@ -567,7 +616,7 @@ module ciu_top
   ciu_tile u_tile_r3_c1 (
     .clk(clk),
     .rst_n(column_reset_n[1]),
-    .stall(stall),
+    .stall(stall_column[1]),
     .bcast_in_valid(bcast_valid[3][1]),
     .bcast_in_kind(bcast_kind[3][1]),
     .bcast_in_data(bcast_data[3][1]),
@@ -588,7 +637,7 @@ module ciu_top
   ciu_tile u_tile_r3_c2 (
     .clk(clk),
     .rst_n(column_reset_n[2]),
-    .stall(stall),
+    .stall(stall_column[2]),
     .bcast_in_valid(bcast_valid[3][2]),
     .bcast_in_kind(bcast_kind[3][2]),
     .bcast_in_data(bcast_data[3][2]),
@@ -609,7 +658,7 @@ module ciu_top
   ciu_tile u_tile_r3_c3 (
     .clk(clk),
     .rst_n(column_reset_n[3]),
-    .stall(stall),
+    .stall(stall_column[3]),
     .bcast_in_valid(bcast_valid[3][3]),
     .bcast_in_kind(bcast_kind[3][3]),
     .bcast_in_data(bcast_data[3][3]),

@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: the tile's final cells at 58% of its core
+[[goal]]
+figure = "die_area_um2"
+max = 20000.0

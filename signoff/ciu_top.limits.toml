@@ -107,3 +107,16 @@ load_ff = 10.0
 figure = "test_cycles"
 value = "bench_cycles_per_16_tests * min(bench_contexts, 4) / 4"
 max = 18.0
+
+# Outline at RTL freeze: tiles at 58% and the top's own logic and SRAMs at 52% of their cores,
+# with the tile outline below and the frozen channels, margins and strip
+[[goal]]
+figure = "die_area_um2"
+max = 389300.0
+
+# A rectangle 1.25 times as wide as it is high
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.245
+max = 1.255

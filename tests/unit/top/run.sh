@@ -19,7 +19,7 @@ fi
 
 top_files="rtl/ciu_pkg.sv rtl/ciu_clock_gate.sv rtl/ciu_sync.sv rtl/ciu_reset_sync.sv rtl/ciu_sram_256x64.sv
   rtl/ciu_fill_writer.sv rtl/ciu_segment_buffer.sv rtl/ciu_sequencer.sv rtl/ciu_dispatcher.sv
-  rtl/ciu_command_register.sv rtl/ciu_hit_collector.sv rtl/ciu_hit_fifo.sv rtl/ciu_stall_control.sv
+  rtl/ciu_command_register.sv rtl/ciu_hit_collector.sv rtl/ciu_hit_fifo.sv rtl/ciu_stall_control.sv rtl/ciu_column_register.sv
   rtl/ciu_ahb_slave.sv rtl/ciu_config_cdc.sv rtl/ciu_counter_cdc.sv rtl/ciu_top.sv"
 
 # Pick the tile
