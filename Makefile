@@ -21,7 +21,7 @@ export PERIOD_PS := 1111
 
 # Tile outline in um, width then height, frozen with the RTL; empty takes it
 # from the synthesis
-export TILE_OUTLINE ?= 164.592 116.910
+export TILE_OUTLINE ?= 167.616 119.070
 
 # Detailed routing threads of each level, pinned so that a run repeats
 # exactly; every other stage runs on four. The tile's router peaks at about
@@ -107,7 +107,7 @@ TOP_ECO_ROUTE = $(FLOW_DIR)/eco_route.tcl
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: all signoff views synth-tile gpl-tile place-tile cts-tile grt-tile route-tile eco-tile tile abstract-tile synth-top place-top cts-top grt-top route-top eco-top top place picture ci FORCE
+.PHONY: all signoff handoff views synth-tile gpl-tile place-tile cts-tile grt-tile route-tile eco-tile tile abstract-tile synth-top place-top cts-top grt-top route-top eco-top top place picture ci FORCE
 
 all: tile top views picture
 
@@ -137,6 +137,13 @@ ci:
 # Both levels to GDS, then the sign-off runs and the project's own checks
 signoff: all
 	bash checks/signoff.sh
+
+# Collect the hand-off views of both levels from their final databases, and
+# hold the top's south pin order to the interface
+HANDOFF := $(BUILD)/handoff
+handoff: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef abstract-tile $(TOP)/final.gds $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/ciu_top.lef $(TOP)/ciu_top_SS.lib $(TOP)/ciu_top_FF.lib
+	@$(call run,hand-off views,TILE_DIR=$(TILE) TOP_DIR=$(TOP) HANDOFF_DIR=$(HANDOFF) CONSTRAINTS_DIR=constraints INTERFACE_DOC=doc/interface.rst bash $(FLOW_DIR)/handoff.sh,$(BUILD)/handoff.log)
+	@grep -E '^(pin_order|handoff): (PASS|positions)' $(BUILD)/handoff.log
 
 $(TILE) $(TOP) $(BUILD)/lib:
 	mkdir -p $@
