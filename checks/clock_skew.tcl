@@ -1,4 +1,4 @@
-# Compute clock insertion delay and skew across the hierarchy
+# Clock skew across the hierarchy
 
 set check_name clock_skew
 

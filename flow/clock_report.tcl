@@ -1,7 +1,6 @@
-# The top's clock as routed: tile pins and the registers' offset
+# Top clock reports
 
-# The top's tile pins on the routed clock wires, at SS and FF: a dict by
-# corner of arrivals in the order of the pins
+# Tile pin arrivals by corner, in pin order
 proc tile_pin_arrivals {pins label} {
   sta::worst_slack_cmd max
   set arrivals {}
@@ -18,9 +17,8 @@ proc tile_pin_arrivals {pins label} {
   return $arrivals
 }
 
-# The top's registers against the tiles' registers: the mean arrival at the
-# top's registers less the tile pins' mean arrival plus the tiles' own
-# latency from their views
+# Offset of the top's registers from the tiles' registers, with the tiles'
+# own latency read from their views
 proc tile_latency {corner} {
   set handle [open [file join [file dirname $::env(TILE_LIB_$corner)] ciu_tile_$corner.latency]]
   set value [string trim [read $handle]]

@@ -1,11 +1,4 @@
 # Timing ECO on the routed database
-#
-# Times the routed level on wires extracted with the kit's rules, at SS and
-# FF, and chooses threshold-flavor swaps for the setup and slew misses, which leave
-# every wire in place. This session only writes the swaps to eco_swaps.txt:
-# the swaps that the repair makes here also drop the wires of the cells'
-# nets (four nets of run tile-10 came out open), so flow/eco_apply.py makes
-# them on the routed database in a session of its own.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -14,7 +7,7 @@ set block [ord::get_db_block]
 
 read_tree_constraints
 
-# Extracted wires, as the final stage extracts them
+# Extract the wires as the final stage does
 proc extract {} {
   global platform_dir build_dir
   define_process_corner -ext_model_index 0 X
@@ -31,21 +24,20 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_bef
 
 set swaps_file [open $build_dir/eco_swaps.txt w]
 
-# Swap threshold flavors only: LVT and SLVT cells share their layout but
-# for the implant, so the routed wires can stay as they are. A first form of
-# this stage that resized and buffered, with incremental global routing and
-# a detailed route of the touched nets, broke the connectivity of thousands
-# of routed nets (checkConnectivity, run tile-10).
+# Choose threshold-flavor swaps only. LVT and SLVT cells differ only in
+# their implant, so the routed wires stay as they are. A swap in this
+# session drops the wires of the cell's nets, so only the list is kept, and
+# flow/eco_apply.py makes the swaps on the routed database.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Cell swaps mark their nets for the global router, which must be set up
-# first or the swap crashes (run tile-10); no net is routed again
+# Start the incremental router, without which a swap crashes. No net is
+# routed again.
 global_route -start_incremental
 
-# Keep the delay cells of the hold repair: the vt_swap move took an
-# HB4xp67 to a BUFx4 at the top (run top-13), which undoes its hold fix
+# Keep the hold repair's delay cells, which the vt_swap move turns into
+# buffers
 set delay_cells [get_cells -quiet -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
 puts "eco: [llength $delay_cells] delay cells kept"
 if {[llength $delay_cells] > 0} {
@@ -53,10 +45,7 @@ if {[llength $delay_cells] > 0} {
 }
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
-# Slew: the LVT driver of each net with a pin over its slew limit takes the
-# SLVT flavor, whose stronger drive sharpens the edge (run tile-11 had 47
-# pins up to 0.355 ns against 0.32 ns, most on one 90-load net); three
-# rounds at most
+# Swap the LVT drivers of slew misses to SLVT, in three rounds at most
 proc slew_violations {} {
   set text [capture {report_check_types -max_slew -violators}]
   set pins {}

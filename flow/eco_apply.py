@@ -1,8 +1,4 @@
-# Threshold-flavor swaps of the timing ECO, made on the routed database
-#
-# Reads the swaps that flow/eco.tcl chose (eco_swaps.txt: instance and new
-# master a line), swaps each master in place and checks that every net of
-# the swapped cells keeps its wire.
+# Threshold-flavor swaps on the routed database
 
 import os
 import sys
@@ -16,6 +12,7 @@ design.readDb(f"{build_dir}/route.odb")
 block = design.getBlock()
 database = design.getDb()
 
+# Swap each master in place and check that its nets keep their wires
 swaps = 0
 with open(f"{build_dir}/eco_swaps.txt") as handle:
     for line in handle:

@@ -1,23 +1,4 @@
-# Top: repair ECO on the routed database, with routing of the changed nets
-#
-# Runs after the threshold-flavor swaps of the timing ECO (flow/eco.tcl and
-# flow/eco_apply.py), on eco.odb and the wires that flow/eco.tcl extracted
-# (eco.spef; the swaps leave every wire in place). Two faults of run top-13
-# need more than flavor swaps:
-# - The tile clock pins were trimmed on the global route's estimate. On the
-#   extracted wires the pins of u_tile_r0_c0 and u_tile_r0_c1 came 58 ps
-#   after their BUFx2 trim buffer's input and about 45 ps after the median
-#   pin, and the flat skew check failed across the hierarchy (107.4 ps at
-#   SS against 100 ps) and between neighbours (48.1 ps against 40 ps).
-# - Long channel wires to the far tiles took more delay once extracted than
-#   the global route's estimate that the repair had worked on: setup
-#   -0.272 ns from the scan_in ports, -0.232 ns to the scan_out ports, 132
-#   pins over the slew limit, and hold -0.008 ns on hit_ready.
-# This stage sets the tile clock pins on the extracted wires, then repairs
-# slew, capacitance, setup and hold with buffers and sizing on them. Cells
-# that the stage does not add or change stay where they are; the wires of
-# every net whose pins changed are dropped and routed again by the global
-# and detailed routers, and the result replaces eco.odb.
+# Top repair ECO on the routed database
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -41,18 +22,10 @@ read_extracted
 report_slack "extracted, before"
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_before_electrical.rpt
 
-# --- The estimate's wire capacitance against the extraction ----------------
-#
-# The resizer estimates each net that it changes from the placement, with
-# the kit's capacitance per um. In run top-14 the repeaters that this stage
-# put on channel wires came out 41 pins over the slew limit once extracted
-# (up to 0.493 ns against 0.32 ns): the estimate had read their loads low.
-# The wire capacitance of the long routed nets (a half perimeter over
-# ECO_SAMPLE_LENGTH um, 50 by default) is read here on the extracted wires,
-# and again on the placement's estimate below; the estimate of the changed
-# nets then takes the kit's capacitance per um times the ratio of the two
-# sums, when that is over 1. On the tile's extracted wires of run tile-15
-# the ratio was 0.993 over 1,207 nets.
+# Scale the estimate's wire capacitance to the extraction. The resizer
+# estimates the nets that it changes with the kit's capacitance per um,
+# which reads the loads of repeaters on channel wires low. Nets longer than
+# ECO_SAMPLE_LENGTH um are summed here and again on the estimate below.
 proc wire_capacitance {net_name} {
   set text [capture {report_net -digits 4 $net_name}]
   if {![regexp {Wire capacitance: ([0-9.eE+]+)(?:-([0-9.eE+]+))?} $text -> low high]} {
@@ -60,7 +33,7 @@ proc wire_capacitance {net_name} {
   }
   return [expr {$high eq "" ? $low : max($low, $high)}]
 }
-# The sum over the sample, of the nets that the timer finds by name
+# Sum the nets that the timer finds
 proc sample_capacitance {names} {
   set sum 0.0
   set found {}
@@ -103,7 +76,7 @@ if {[llength $found] < 100} {
 puts "eco_route: [llength $found] of [llength $sample] nets over $sample_length um sampled"
 set sample $found
 
-# Each net's pins, and each cell's master and place, before the changes
+# Record pins, masters and places
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -128,20 +101,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# --- Tile clock pins on the extracted wires -------------------------------
-#
-# Each tile pin is driven by the H-tree's leaf through a chain of BUFx2 delay
-# buffers (clk_tile_delay_*, from the tile-tree stage, and clk_tile_trim_*,
-# from the global route's trim). An edit takes out the chain's last buffer,
-# the one that drives the pin; gives it a stronger master of its threshold
-# flavor; or puts one more BUFx2 in front of it. Taking it out moves the pin
-# to the arrival at that buffer's input. A stronger master is timed on the
-# extracted wires, in place and then put back. One more BUFx2 moves the pin
-# by the median delay of a chain stage between two BUFx2 at that corner.
-# The edits are chosen one at a time: each the one that most reduces the
-# larger of the two corners' spread of pin arrivals plus the pins' root mean
-# square distance from the mean, and that leaves the spread no larger, while
-# one reduces that sum by more than 1 ps.
+# Balance the tile clock pins on the extracted wires. The BUFx2 that drives
+# a pin (clk_tile_delay_* or clk_tile_trim_*) can be taken out, given a
+# stronger master, or get one more BUFx2 in front of it. Edits are chosen
+# one at a time, each the one that most reduces the spread plus the root
+# mean square deviation without widening the spread, while one gains more
+# than 1 ps.
 set tile_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_pins u_tile_*/clk]]
 proc arrival {pin corner} {
   sta::worst_slack_cmd max
@@ -168,7 +133,7 @@ foreach pin $tile_pins {
     dict set pin_data $tile $corner [arrival $pin $corner]
     dict set pin_data $tile ${corner}_without [arrival $driver_input $corner]
   }
-  # The pin's arrival with each stronger master in the driver's place
+  # Time each stronger master in place
   set sizes [dict create]
   set master [get_property $driver ref_name]
   if {[chain_buffer $driver_name] && [regexp {^BUFx2_ASAP7_75t_(S?L)$} $master -> flavor]} {
@@ -180,7 +145,7 @@ foreach pin $tile_pins {
     replace_cell $driver $master
   }
   dict set pin_data $tile sizes $sizes
-  # Stage delays between two chain buffers, input to input
+  # Measure chain stage delays
   set cell $driver
   while {1} {
     set input [get_pins -of_objects $cell -filter "direction == input"]
@@ -218,9 +183,9 @@ proc spread {times} {
   }
   return $worst
 }
-# The root mean square of each pin's distance from the corner's mean, over
-# both corners: two late pins need two edits, and the first alone does not
-# reduce the spread
+# Root mean square deviation over both corners. It counts beside the
+# spread, because with two late pins the first edit alone leaves the
+# spread as it is.
 proc deviation {times} {
   set sum 0.0
   set count 0
@@ -288,19 +253,11 @@ while {1} {
 }
 report_pins "estimated after the edits" $times
 
-# --- Clock buffers of the register tree that drive heavy loads ----------
-#
-# The clock-slew limit binds at TT (60 ps); this stage times SS and FF. In
-# run top-14 one leaf of the register tree, a BUFx8 with eight flops and
-# the clock pins of two SRAMs (25 fF each, 57 fF in all and 4 fF of wire),
-# read 101 ps at SS and 68.97 ps at TT. A net so loaded is limited by its
-# driver, not by its wire, so a stronger buffer of the same flavor cures
-# it. Each tree buffer (clkbuf_*) whose loads read over ECO_CLOCK_SLEW ps at
-# SS (80 by default, about 55 ps at TT by run top-14's ratio of 0.68) gets
-# the weakest of the stronger masters below that brings its loads under
-# that, or else the one that brings them lowest; each is timed in place on
-# the extracted wires and put back, and the hold repair below sees the
-# choice.
+# Strengthen register-tree buffers whose loads read over ECO_CLOCK_SLEW ps
+# at SS. The clock-slew limit of 60 ps binds at TT, which this stage does
+# not time, and 80 ps at SS is about 55 ps at TT. A heavily loaded clock
+# net is limited by its driver rather than its wire, so the buffer gets the
+# weakest stronger master that meets the limit, or else the nearest.
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 80}]
 proc load_slew {net} {
   sta::worst_slack_cmd max
@@ -360,16 +317,14 @@ foreach db_net [sta::find_all_clk_nets] {
   }
 }
 puts "eco_route: [dict size $clock_sizes] clock buffers of the register tree to stronger masters"
-# The stronger masters go in here, before the resizer's first estimate: put
-# in after it, on the tile's extracted wires of run tile-15, they stopped
-# the slew repair with EST-0104 (inconsistent parasitics state); here the
-# same three swaps on that database went through every repair
+# Swap them before the resizer's first estimate. Swapped after it, they
+# stop the slew repair with EST-0104 (inconsistent parasitics state).
 dict for {name master} $clock_sizes {
   replace_cell [get_cells $name] $master
 }
 
-# Buffers are put in in placement's mode of the estimate, as in the
-# global-route stage; the extracted wires are read again after
+# Edit buffers in placement's mode of the estimate, as the global-route
+# stage does, then read the extracted wires again
 estimate_parasitics -placement
 lassign [sample_capacitance $sample] estimated_capacitance found
 if {[llength $found] != [llength $sample]} {
@@ -414,30 +369,20 @@ dict for {tile option} $edits {
 read_extracted
 report_register_offset $tile_pins "eco, clock set:"
 
-# --- Repair on the extracted wires -----------------------------------------
-#
-# The extracted wires stand for the nets that keep their pins; the resizer
-# estimates the nets that it changes in placement's mode, on the layers of
-# flow/common.tcl.
+# Repair on the extracted wires. Nets that keep their pins are timed on
+# their extracted wires, and the resizer estimates the nets that it changes.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-# Slew and capacitance margins in percent: in run top-14, with 5, the
-# repeaters that the repair put in read up to 54% over the slew limit once
-# extracted
+# Keep a wide slew and capacitance margin, in percent, because new
+# repeaters read far slower once extracted than on the estimate
 set electrical_margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 20}]
 
-# Long wires on the paths that miss or nearly miss setup get repeaters
-# every ECO_MAX_WIRE um (120 by default), whatever the resizer estimates of
-# them: in run top-13 the scan_in wire to u_tile_r3_c3, 460 um on M6 and
-# M7, took 362 ps from its last repeater to the tile pin on the extracted
-# wires, and the setup repair did not split it. Splitting every wire over
-# 150 um put 2,018 buffers on 1,047 nets of that run; only the nets whose
-# driver has less than ECO_CRITICAL_SLACK ps of setup slack (100 by
-# default) are split here, and every other net is held for that repair.
-# The slack is read on the extracted wires, before any repair: run top-14
-# read it after the slew repair, which estimates the nets that it changes,
-# and two channel segments of its worst path (180 um each, 112 and 127 ps
-# once extracted) were left whole.
+# Split long wires on nearly critical paths every ECO_MAX_WIRE um, whatever
+# the resizer estimates of them, because the setup repair leaves long
+# channel wires whole. Only nets whose driver has under ECO_CRITICAL_SLACK
+# ps of setup slack are split, since splitting every long wire adds
+# thousands of buffers. The slack is read on the extracted wires before
+# any repair, which would replace some of them by estimates.
 set max_wire [expr {[info exists ::env(ECO_MAX_WIRE)] ? $::env(ECO_MAX_WIRE) : 120}]
 set critical_slack [expr {[info exists ::env(ECO_CRITICAL_SLACK)] ? $::env(ECO_CRITICAL_SLACK) : 100}]
 sta::worst_slack_cmd max
@@ -454,9 +399,8 @@ foreach net [get_nets -hierarchical *] {
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 report_slack "after the slew and capacitance repair"
-# Every net that was there before the slew repair and is not critical is
-# held; the nets that the repair made are open. Nets go by their database
-# names, which escape the brackets of bus bits, as the timer's do not.
+# Hold every older net that is not critical. Nets go by their database
+# names, which escape the brackets of bus bits where the timer's do not.
 set held {}
 foreach net [get_nets -hierarchical *] {
   set name [[sta::sta_to_db_net $net] getName]
@@ -477,7 +421,7 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/eco_route_estimated_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_route_estimated_hold.rpt
 
-# --- Legalize the new and changed cells around the others -----------------
+# Legalize new and changed cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -495,7 +439,7 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# --- Route the changed nets -----------------------------------------------
+# Drop the wires of changed nets
 set pins_after [net_pins $block]
 set changed 0
 dict for {name list} $pins_after {
@@ -513,13 +457,8 @@ puts "eco_route: $changed nets to route again, $added cells more than before"
 if {[info exists ::env(ECO_ROUTE_DRY)]} {
   exit
 }
-# The global router routes the nets that have no wire and leaves the wires
-# of the others. The incremental route (global_route -start_incremental and
-# -end_incremental round the changes) was tried first on run top-13's
-# database: remove_buffers and the resizer's unbuffer move stopped it at
-# once (GRT-0703, no route segment at a pin), and without them its maze
-# routing of 1,009 changed nets had not ended after 25 minutes on one
-# thread.
+# Route the nets without a wire and leave the others. The incremental mode
+# is not used, because removed buffers stop it at once (GRT-0703).
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/eco_route_congestion.rpt \
@@ -528,7 +467,7 @@ if {[info exists ::env(ECO_ROUTE_GLOBAL_ONLY)]} {
   exit
 }
 
-# The detailed router on the layers of flow/route.tcl
+# Detailed route on the route stage's layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 load_stage_corners eco
 
-# Fill the gaps in the rows, each with cells of its neighbours' implant
+# Fill the rows with both implant flavors
 set fill_cells {}
 foreach flavor {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -16,9 +16,9 @@ global_connect
 check_supplies 0
 check_placement -verbose
 
-# Views, written before extraction: extract_parasitics drops the detailed
-# router's patches (the M2 and M3 pieces that meet via enclosure and corner
-# spacing), which left 13,952 V1.M2.EN.2 faults in the GDS of run tile-9
+# Write the views before extraction, because extract_parasitics drops the
+# detailed router's patches (the M2 and M3 pieces that meet via enclosure
+# and corner spacing)
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 save_stage final
@@ -29,7 +29,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
-# Timing with extracted wires
+# Time with the extracted wires
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,21 +1,11 @@
-# Routing demand of a global route, from the guides saved in its database
-#
-# For each routing layer and each square bin, the length of guide that runs
-# along the layer's direction inside the bin, in tracks, against the bin's
-# track count (bin size over the layer's pitch). Supply straps, blockages
-# and cell pins are not taken off the count, so the share reads low where
-# they are dense. Prints the fullest bins, then, per layer, how many bins
-# are over 90% and how many of those lie in the strip at the south edge.
-# Each of the fullest bins also shows the signal pins and the share of its
-# area under the cells whose centres lie in it.
-#
-#   openroad -python -exit flow/guide_usage.py [DATABASE [BIN_UM [STRIP_UM]]]
+# Routing demand from global-route guides
 
 import collections
 import sys
 
 from openroad import Design, Tech
 
+# Arguments: database, bin size and strip top in um
 database = sys.argv[1] if len(sys.argv) > 1 else "build/ciu_top/global_route.odb"
 bin_size = float(sys.argv[2]) if len(sys.argv) > 2 else 10.0
 strip_top = float(sys.argv[3]) if len(sys.argv) > 3 else 50.0
@@ -26,11 +16,13 @@ design.readDb(database)
 block = design.getBlock()
 units = block.getDbUnitsPerMicron()
 
+# Pitch and direction of each routing layer
 layers = {}
 for layer in block.getDataBase().getTech().getLayers():
     if layer.getRoutingLevel() > 0:
         layers[layer.getName()] = (layer.getPitch() / units, layer.getDirection())
 
+# Sum guide length along each layer's direction, in tracks per bin
 usage = collections.defaultdict(float)
 guides = 0
 for net in block.getNets():
@@ -51,6 +43,7 @@ for net in block.getNets():
 if guides == 0:
     sys.exit(f"guide_usage: {database} holds no routing guides")
 
+# Count signal pins and cell area per bin
 pins = collections.Counter()
 cell_area = collections.Counter()
 for inst in block.getInsts():
@@ -62,6 +55,8 @@ for inst in block.getInsts():
     pins[key] += sum(1 for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial())
     cell_area[key] += master.getWidth() * master.getHeight() / units / units
 
+# Share of each bin's tracks. Supply straps, blockages and cell pins are
+# not taken off the capacity, so the share reads low where they are dense.
 bins = []
 for (name, column, row), tracks in usage.items():
     capacity = bin_size / layers[name][0]
@@ -72,6 +67,8 @@ for share, name, x, y, tracks, capacity in bins[:20]:
     key = (int(x // bin_size), int(y // bin_size))
     print(f"guide_usage: {name} bin at x {x:.0f} y {y:.0f} um: {tracks:.0f} of {capacity:.0f} tracks ({share:.0%}), "
           f"{pins[key]} pins, cells over {cell_area[key] / bin_size / bin_size:.0%}")
+
+# Count the bins over 90% on each layer, and those in the strip
 for name in sorted(layers):
     shares = [item for item in bins if item[1] == name]
     if not shares:

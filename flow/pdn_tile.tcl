@@ -3,13 +3,13 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage pins SS
 
-# Supply nets
+# Connect the supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5, supply pins on M6
+# Build rails, M5 straps and M6 pins
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,7 +20,7 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
-# Every cell on both supplies
+# Check every cell on both supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

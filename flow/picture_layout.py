@@ -8,9 +8,7 @@ import klayout.lay as lay
 gds_path = sys.argv[1]
 png_path = sys.argv[2]
 
-# Metal layers of the stream (layer, datatype 0), lowest first, each in a
-# colour of its own with a light stipple so that the layers below show
-# through; the cell outline layer frames the level
+# Metal layers, lowest first, stippled so that lower layers show through
 METALS = [
     ("M1", 19, "#b0b0b0"),
     ("M2", 20, "#4060ff"),

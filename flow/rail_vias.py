@@ -1,13 +1,4 @@
-# Rail feed check of the top's power grid
-#
-# Each M2 follow-pin rail takes its supply from the M5 straps through a via
-# stack (M2 to M3 via first). Where the straps stop short of a rail, the
-# rail is fed only along its own 18 nm width: in run top-13 the last rail
-# of the channel between tile rows 2 and 3 had no stack east of x 512 um,
-# and the cells on it read 4.56% of VSS drop at sign-off. This check finds,
-# for every rail segment, the longest stretch that no stack feeds (from a
-# segment's end to its first stack, or between two stacks) and fails when
-# one is longer than RAIL_GAP_LIMIT um.
+# Rail via check of the top's grid
 
 import os
 import sys
@@ -25,6 +16,7 @@ design.readDb(f"{build_dir}/{stage}.odb")
 block = design.getBlock()
 units = block.getDbUnitsPerMicron()
 
+# Collect M2 rails and the via stacks that start on M2
 rails = []
 stacks = defaultdict(list)
 for name in ("VDD", "VSS"):
@@ -44,6 +36,8 @@ for name in ("VDD", "VSS"):
 if not rails:
     sys.exit("rail_vias: no M2 follow-pin rails")
 
+# Find each rail's longest stretch without a via stack. Such a stretch is
+# fed only along the rail's own 18 nm width.
 worst = (0.0, None)
 over = 0
 for name, y, x0, x1 in rails:

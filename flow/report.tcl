@@ -96,7 +96,7 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Timing at SS
+  # Report timing at SS
   report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/${stage}_hold.rpt
   report_tns -digits 1
@@ -105,7 +105,7 @@ proc report_stage {stage} {
   set total_ns [expr {[sta::total_negative_slack -max] / 1000.0}]
   set hold_ns [expr {[sta::worst_slack -min] / 1000.0}]
 
-  # Cells, area and threshold flavors
+  # Count cells, area and flavors
   set cells 0
   set flops 0
   set slvt 0
@@ -147,7 +147,7 @@ proc report_stage {stage} {
   report_units
 }
 
-# Where each unit's cells sit, by the unit's name at the head of theirs
+# Report where each unit's cells sit
 proc report_units {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $build_dir/global_route.odb
 set_thread_count $::env(ROUTE_THREADS)
 
-# Signal layers of the level
+# Set the level's routing layers
 if {$level eq "ciu_tile"} {
   set_routing_layers -signal M2-M6 -clock M2-M6
 } else {

@@ -4,7 +4,7 @@
 set -euo pipefail
 platform=$FLOW_HOME/platforms/asap7
 
-# Technology with absolute LEF paths, so the stream keeps its vias
+# Write the technology with absolute LEF paths, so the stream keeps its vias
 lefs=("$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" "$platform/lef/fakeram_256x64.lef")
 if [ "$LEVEL" = ciu_top ]; then
     lefs+=("$TILE_LEF")

@@ -15,7 +15,7 @@ foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_21
 set flop_library $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set sram_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Kit cells as black boxes
+# Read kit cells as black boxes
 foreach library $libraries {
   read_liberty -lib -overwrite $library
 }
@@ -35,30 +35,22 @@ if {$level eq "ciu_top"} {
 read_slang {*}$slang_options {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
-# Generic synthesis, carry chains as Kogge-Stone trees, state machines as
-# the RTL encodes them
+# Synthesize with Kogge-Stone carries and the RTL's state encoding
 synth -top $level {*}$flatten_option -nofsm -run :fine
 opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $level {*}$flatten_option -nofsm -noabc -run fine:
 opt -purge
 
-# Each flop is named after the register bit it drives, so that the rtl
-# check pairs it with its RTL register by name and the crossings check finds
-# the top's synchronizers and held registers after layout; the purge after
-# mapping otherwise leaves only numbered names. On numbered names the rtl
-# check paired 5,064 flops of the tile with no RTL register and found 502
-# registers whose next state differs, on the synthesized netlist of runs
-# tile-11 and tile-12 as well as on their layouts.
-#  - Brackets become underscores (config_hold[3] is config_hold_3_): the
-#    SPEF that OpenROAD writes escapes them in instance names, and reading it
-#    back left the pins of 1,918 such flops of run tile-10 without parasitics.
-#  - A flop of an unpacked array keeps a numbered name: Yosys names it by
-#    row and packed bit (point[0][126] for point[0][3][30]), which the check
-#    does not read as the RTL register's name.
-#  - State machines keep the RTL's encoding (-nofsm above): recoded, the
-#    ray setup unit's state register became five flops named state_0_ to
-#    state_4_, which the check paired with the RTL's three state bits.
+# Name each flop after the register bit it drives, so that the rtl check
+# pairs it with its RTL register and the crossings check finds the top's
+# synchronizers and held registers after layout. The purge after mapping
+# otherwise leaves only numbered names. Brackets become underscores
+# (config_hold_3_), because OpenROAD's SPEF escapes them and such flops
+# lose their parasitics when it is read back. A flop of an unpacked array
+# keeps a numbered name, since Yosys names it by row and packed bit
+# (point[0][126] for point[0][3][30]), which the check cannot pair. State
+# machines keep the RTL's encoding (-nofsm above) for the same reason.
 set ::unnamed_flops 0
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
@@ -98,7 +90,7 @@ foreach library $libraries {
 abc -D $period_ps {*}$liberty_options {*}$dont_use_options
 opt_clean -purge
 
-# Constants and feedthroughs
+# Tie constants and buffer feedthroughs
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 setundef -zero
 insbuf -buf BUFx2_ASAP7_75t_L A Y
@@ -119,7 +111,7 @@ if {$level eq "ciu_top"} {
   }
 }
 
-# Results
+# Write the results
 tee -o $build_dir/synth_stat.txt stat {*}$liberty_options -liberty $sram_liberty
 tee -q -o $build_dir/synth_stat.json stat -json {*}$liberty_options -liberty $sram_liberty
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -123,9 +123,9 @@ def soft_blockage(x_low, y_low, x_high, y_high):
     blockage.setSoft()
 
 
-# Placeable part of the strip: the top's cells, flops as scan flops plus 25%
-# for port, repair, tree and hold buffers, and the SRAMs at 52% utilization.
-# With 10% the placed strip came out at 55%.
+# Size the strip's placeable part for the top's cells and SRAMs at 52%.
+# Flops count as scan flops, and 25% more goes to port, repair, tree and
+# hold buffers, because 10% left the placed strip well over its target.
 scan_flop_area = 0.3645
 cell_area = 0.0
 for inst in block.getInsts():

@@ -94,6 +94,9 @@ The main loop took 1 hour 4 minutes with a peak of 12.4 GB, for 705,222 um of wi
 vias. The delay cells of run top-12's hold repair, which take the place of the ``BUFx2`` chains
 beside the south pins, are what changed against run top-11.
 
+Runs tile-14 and top-13 took 3 hours 35 minutes together from an empty build folder to the top's
+views, side by side on 15 cores.
+
 ECO and final stage
 -------------------
 
@@ -116,6 +119,10 @@ are held to 40% of the period in the func mode as in the shift mode, and the wir
 500 um of channels. The hold misses are on ``hit_ready`` into the hit FIFO's registers at FF
 (-13.4 ps) and on one command word bit into ``u_tile_r0_c1`` (-8.2 ps). Cells, area and utilization
 are those of the global route (26,355 cells, 55.6%); the SLVT share rose to 2.2%.
+
+The ``scan_in`` wire into ``u_tile_r3_c3`` runs 460 um on M6 and M7 from its last repeater to the
+tile pin and takes 362 ps there on the extracted wires. The setup repair, which worked on the
+estimate, had not split it.
 
 Flat timing
 -----------

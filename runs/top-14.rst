@@ -82,6 +82,11 @@ the hold row matched nothing and is removed), ir (only its pending VSS row, whic
 and is removed), clocks (clock slew 68.97 ps against 60 ps at TT on 8 pins of one leaf of the
 register tree, new in this run). Open: electrical (41 slew pins, 2 capacitance pins, listed).
 
+The 41 slew pins are on repeaters that the ECO step put on channel wires, with a slew margin of 5%.
+Once extracted they read up to 0.493 ns against 0.32 ns, so the estimate had read their loads low.
+The clock-slew leaf is a ``BUFx8`` that drives eight flops and the clock pins of two SRAMs (25 fF
+each, 57 fF of pins in all and 4 fF of wire). It reads 101 ps at SS.
+
 Next steps
 ----------
 
