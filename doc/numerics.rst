@@ -260,6 +260,58 @@ A test keeps one half and never backtracks. When both halves pass the convex-hul
 kept left half later dies, a hit in the right half is missed. For example, the coefficients
 (25, -41, 38, 366, -24) have f(1) < 0, so f has a root, yet the test dies at level 2.
 
+The loss shows up where a segment comes near the ray twice along u, first passing just outside
+the surface and then reaching inside it, as a curl around the ray does or a strand that runs
+almost along the ray at one radius. For example, a ray from the origin along +z with
+t_max = 100 against control points (-3, 4, 10), (0, -3, 10) and (1, 4, 8), all of radius 1,
+misses as specified. Seen along the ray, the segment is a U around it that passes 1.125 radii
+from the ray near u = 0.19 and 0.41 radii from it near u = 0.91. Both halves survive the first
+step, the kept left half dies at the second step, and the test reports a miss. A search that
+keeps both halves goes on in the right half and hits at t = 9.4618 (``0x41176394``) with
+u = 45262, where the segment first enters the tube along u.
+
+The table below compares the specified narrowing with two searches that keep both halves, at
+the specification's step limit of 8 and tolerance 0, with the same bounds and retire. The
+complete search has no step limit and returns the leftmost interval that survives to level 8,
+so it is the exact result of the rule with both halves kept. The backtracking search runs the
+8 steps depth-first, and a step whose interval dies takes the last dropped right half at once.
+A test counts once per ray and segment, and a closest hit once per ray and pass.
+
+====================================  =========  ===================  ========  ===================
+Input                                 Tests      Miss instead of hit  Rays      Miss instead of hit
+====================================  =========  ===================  ========  ===================
+Bench workload case file              1,776      0                    96        0
+Bench workload generator, 400 draws   589,920    0                    38,400    0
+Grazing strands, bent                 199,932    1 (0.0005%)          100,000   1 (0.001%)
+Grazing strands, curls                100,000    4,986 (4.99%)        100,000   4,986 (4.99%)
+====================================  =========  ===================  ========  ===================
+
+The counts are those of the complete search, from the run of 2026-12-25 (507 s with two
+workers). No test and no closest hit got a farther t in any set. A test that survives to the
+end keeps exactly the interval that the complete search finds, so a test can only lose its hit.
+A closest hit gets a farther t when its ray also hits another segment, which none of the lost
+hits above did. The backtracking search gives the same counts, except for the curls, where it
+turns 5,792 misses (5.79%) into hits. That is more than the complete search, because a test
+whose steps run out in a right half is a candidate on that coarser interval. The complete
+search took at most 13 steps on any test. For 4,930 of the 4,986 lost curl hits, and
+for the bent one, the FP32 polynomials evaluated exactly have f <= 0 with z in [0, zmax] at one
+of 33 evenly spaced points of the complete search's interval.
+
+The inputs are these. The bench workload is the workload case file for 3 contexts, and the
+generator row draws more batches from the workload of the bench case generator
+(``tests/cases/gen_cases.py``). Each draw has two banks with 48 rays in bundles of four and
+24 points of strands of 6 to 12 points aimed at them. In both grazing sets every ray is
+random, as in the model's random rays, and is tested against a strand of its own. A bent strand
+has 3 to 5 points, leaves at 0.5 to 90 degrees to the ray (log-uniform) and turns by up to
+90 degrees at each point. A curl is one segment that, seen along the ray, is a U with the ray
+inside it. Each strand is placed or sized so that the ray passes its nearest point at (1 + g)
+radii, with g of either sign and 10^-4 to 0.2 in size (log-uniform).
+
+You can repeat the run from the repository root with
+``PYTHONPATH=model python3 -m ciu_model.halves``, which prints these counts and the first
+differing test of each set. It checks the model's records of the case files against the
+records in them and fails on a difference. The model's self-tests pin the example above.
+
 The reported t belongs to the first candidate interval along u, which is the nearest part of the
 segment only when the segment runs away from the origin. A segment that runs toward the origin
 reports the depth at its far end. For example, a ray from the origin along +z against control
