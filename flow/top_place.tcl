@@ -165,6 +165,54 @@ proc column_driver {net prefix} {
   return {}
 }
 
+# Take out the buffers that timing-driven global placement put between a
+# column register and its pins, so that the column's four pins share the
+# register's net again
+proc collapse_column {iterm prefix} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 16} {incr step} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "top_place: [$net getName] has no driver"
+    }
+    if {[string match "${prefix}/*" [$driver getName]]} {
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "top_place: [$driver getName] ([[$driver getMaster] getName]) stands between ${prefix} and [[$iterm getInst] getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets next]
+    foreach other [$next getITerms] {
+      set inst [$other getInst]
+      if {[$other isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  # Name each buffer, since remove_buffers strips every buffer of the design
+  # when its arguments match nothing, and check the count afterwards
+  if {[llength $buffers]} {
+    set before [llength [get_cells -hierarchical -filter "ref_name =~ BUF*" *]]
+    remove_buffers {*}$buffers
+    set after [llength [get_cells -hierarchical -filter "ref_name =~ BUF*" *]]
+    if {$before - $after != [llength $buffers]} {
+      error "top_place: remove_buffers took [expr {$before - $after}] buffers, not the [llength $buffers] named"
+    }
+  }
+  return [llength $buffers]
+}
+
 proc snap_down {value origin step} {
   return [expr {$origin + (($value - $origin) / $step) * $step}]
 }
@@ -185,6 +233,10 @@ proc place_column_chain {pin prefix} {
       set tile [$block findInst u_tile_r${row}_c${column}]
       lappend tiles $tile
       lappend iterms [$tile findITerm $pin]
+    }
+    set removed [collapse_column [lindex $iterms 0] ${prefix}_$column]
+    if {$removed} {
+      puts "top_place: $removed placement buffers taken off the $pin pins of column $column"
     }
     set net [[lindex $iterms 0] getNet]
     foreach iterm $iterms {
