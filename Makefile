@@ -45,7 +45,9 @@ TOP_RTL ?= $(RTL)
 TILE_SDC ?= constraints/ciu_tile_func.sdc
 TILE_VIEW_SDC ?= constraints/ciu_tile_views.sdc
 TOP_SDC ?= constraints/ciu_top_func.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# Constraints that the stages read; each level's views SDC is read only
+# where its views are written, and is part of those stamps alone
+CONSTRAINTS := $(filter-out %_views.sdc,$(wildcard constraints/*.sdc))
 TILE_DENSITY ?= 0.65
 TOP_DENSITY ?= 0.55
 

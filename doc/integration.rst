@@ -190,6 +190,25 @@ registers as well, and run |tile_run| meets them all.
    * - ``scan_in``, ``scan_out``
      - 40% of the period each way (444.4 ps)
 
+How far the tile views are from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the macro the top is timed against the tile's Liberty views, which give each tile input one
+setup and one hold value against the tile's clock pin, with the tile's clock latency netted out. On
+runs tile-15 and top-15 the views agreed with flat timing within 0.2 ps up to the tile pins, but at
+SS they gave 42.5 ps more setup slack than flat timing on the stall path and 211.3 ps more on the
+row-0 broadcast path. The slew at the tile pins made most of the difference (24.0 and 178.2 ps,
+with up to 1,716 ps on row 0's command bus), 5% OCV inside the tile added 15.6 and 31.1 ps, and the
+tile's clock pin as a lumped load the last 2.7 and 1.8 ps (run record top-17, section Hierarchical
+and flat timing of the stall and broadcast paths).
+
+The views are now written with the data inputs timed at 320 ps of slew, the kit's limit, with a
+``max_transition`` of 320 ps on each data input pin and with what 5% OCV takes inside the tile
+added to each setup arc. On run tile-15's databases this makes the stall path's view 24 ps more
+pessimistic than flat timing at SS, because the top delivers 138 ps of slew there. The stall and
+broadcast paths are judged by ``checks/flat_timing.tcl`` on the whole macro, and the views serve
+placement, repair and the top's ``signoff`` run.
+
 Clocks and modes
 ----------------
 

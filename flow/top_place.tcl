@@ -282,3 +282,15 @@ proc place_column_chain {pin prefix} {
 
 place_column_chain stall u_stall_column
 place_column_chain rst_n u_reset_column
+
+# Give every load of a tie net a tie cell of its own. Synthesis makes one
+# tie cell for the level, whose net reaches the 388 hit_in pins of row 3's
+# tiles, and the tile views hold those pins to the kit's slew limit.
+foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set port [lindex [get_lib_pins -quiet */$tie_port] 0]
+  if {$port eq ""} {
+    error "top_place: no library pin $tie_port"
+  }
+  repair_tie_fanout -separation 1 $port
+}
+

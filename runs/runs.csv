@@ -138,3 +138,8 @@ top-16,2026-12-25,74792b3,ciu_top,clock_tree,-0.159,-49.560,-0.035,,,4436.5,55.0
 top-16,2026-12-25,74792b3,ciu_top,global_route,-0.250,-6.873,0.007,0,,4534.2,55.7,26979,"-0.005 after the first route's repair (stall); the last route needed 73 extra iterations and detoured long broadcast, reset and stall nets (one unbuffered at 107.7 fF); 795,095 um; detailed routing not started"
 top-16,2026-12-25,7da5760,ciu_top,place,-0.039,-0.065,0.030,,,3970.7,51.4,22980,"row 0's retiming flops moved from the band to the channel above row 0"
 top-16,2026-12-25,7da5760,ciu_top,clock_tree,-0.159,-49.560,-0.021,,,4436.3,55.0,26444,"64 retiming flops of channel 0/1 on one branch, +14.9 ps at SS and +6.6 ps at FF from the tiles' registers; global route not yet run"
+tile-16,2026-12-25,1620e83,ciu_tile,synth,,,,,,9264.8,,71468,"same netlist as tile-15"
+tile-16,2026-12-25,1620e83,ciu_tile,global_place,-0.211,-113.826,-0.010,,,10537.3,53.3,78283,"outline 167.616 x 119.070 um, 19,777.0 um2 placeable"
+tile-16,2026-12-25,1620e83,ciu_tile,place,0.005,0.000,0.011,,,10849.0,54.9,80984,"hold_enable gate at the centre of its six clock gates"
+tile-16,2026-12-25,1620e83,ciu_tile,clock_tree,0.007,0.000,0.015,,,11311.5,57.2,84497,"hold repair with the kit's delay cells: 2,169 hold buffers (3,566 BUFx2 in tile-15)"
+tile-16,2026-12-25,1620e83,ciu_tile,global_route,-0.014,-0.074,0.009,0,,11371.3,57.5,85018,
