@@ -119,24 +119,26 @@ the table gives from west to east. Every pin is a rectangle on M5, 0.024 um wide
 at the die's south edge (y = 0). Pins sit on every fourth M5 track, 0.192 um apart, and within a
 bus bit 0 is the westmost pin. The fill group is centred on the die, and the first pin of each
 group lies 3.984 um east of the last pin of the group before. The x positions are pin centres,
-read from the top's floorplan on the frozen tile outline, whose die is 684.720 x 547.830 um.
+read from the top's floorplan on the frozen tile outline, whose die is 696.816 x 556.470 um (run
+top-17). The die of the first outline (684.720 x 547.830 um) put every pin 6.048 um further west.
 
 ======================  ====  ===========  ==========  =====
 Port                    Bits  First x, um  Last x, um  Layer
 ======================  ====  ===========  ==========  =====
-``ray_valid``           1     276.540      276.540     M5
-``ray_ready``           1     276.732      276.732     M5
-``ray_data``            256   276.924      325.884     M5
-``fill_valid``          1     329.868      329.868     M5
-``fill_ready``          1     330.060      330.060     M5
-``fill_strand_start``   1     330.252      330.252     M5
-``fill_point``          128   330.444      354.828     M5
-``hit_valid``           1     358.812      358.812     M5
-``hit_ready``           1     359.004      359.004     M5
-``hit_data``            96    359.196      377.436     M5
+``ray_valid``           1     282.588      282.588     M5
+``ray_ready``           1     282.780      282.780     M5
+``ray_data``            256   282.972      331.932     M5
+``fill_valid``          1     335.916      335.916     M5
+``fill_ready``          1     336.108      336.108     M5
+``fill_strand_start``   1     336.300      336.300     M5
+``fill_point``          128   336.492      360.876     M5
+``hit_valid``           1     364.860      364.860     M5
+``hit_ready``           1     365.052      365.052     M5
+``hit_data``            96    365.244      383.484     M5
 ======================  ====  ===========  ==========  =====
 
-This order is frozen at RTL freeze, together with the outline.
+This order is frozen at RTL freeze, together with the outline, and it was kept when the outline
+grew.
 
 Batches
 -------
