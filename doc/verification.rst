@@ -63,8 +63,9 @@ it checks that no control output is unknown. A run stops after 20 failures.
 Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
 to see more.
 
-The six top runs take about 66,000 clock cycles and 8 s together, and the
-five tile runs about 99,000 cycles and 0.5 s. Both must stay within the
+The six top runs take about 85,000 clock cycles and 14 s together, and the
+five tile runs about 101,000 cycles and 0.7 s (``tests/run_bench.sh`` on a
+shared machine, with the cases of the Mutants section below). Both must stay within the
 sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
 repeat many times. Much of the time is the ray setup wait of N x
 RAY_SETUP_CYCLES before each pass, 3 x 280 = 840 cycles at N = 3. Measure the
@@ -84,7 +85,7 @@ Top-level runs
      - Register reset values, writable fields and their masks, CONTEXTS, and
        ERROR responses (byte and halfword size, unaligned, unmapped, writes to
        read-only registers). Then three passes at step limits 1, 4 and 8, the
-       last with a nonzero tolerance, and seven batches of 48 aimed rays (see
+       last with a nonzero tolerance, and eleven batches of 48 aimed rays (see
        Aimed tests). Each configuration is written while the
        pass before it runs. The bench waits for STATUS[1] to clear before it
        completes the next bank. The records of every pass must follow its own
@@ -176,6 +177,11 @@ later, except a RAY that the tile takes. The bench sends a ray only when it
 knows whether a context is free, so it can tell which rays must be taken and
 which must be forwarded.
 
+The bench also checks when each record leaves. A pass's last segment is
+narrowed in the slot after it arrives, for 8L + 8 cycles (Design
+specification, Narrowing loop and Slot length), so no record of the pass may
+leave sooner than S + 8L + 8 stall-free cycles after that segment was sent.
+
 Most tile passes are aimed: each ray gets a strand of its own, drawn again
 until the model shows that the ray's test reaches the part of the tile that the
 pass is for (see Aimed tests below).
@@ -191,8 +197,8 @@ pass is for (see Aimed tests below).
      - Two ordinary passes with all contexts, rays beyond the free contexts
        forwarded, commands of the reserved kinds 6 and 7 forwarded and
        ignored, and records from the tile above passed on once each. Then
-       shallow, far and clamp passes, and graze passes with every
-       cancellation from 1 to 23 bits.
+       shallow, far and clamp passes, graze passes with every
+       cancellation from 1 to 23 bits, and a length-tie pass.
      - R4
    * - ``stall``
      - Random stall pulses of 1 to 7 cycles, including during command
@@ -266,8 +272,26 @@ strand reaches another ray.
    * - floor
      - A strand of radius 0 running onto the ray's line, whose only nonzero f
        coefficient is 2^-126, the smallest normal number.
+   * - behind
+     - A bent segment that crosses the ray's line behind the origin in its
+       first half and ahead of it in its second. Only the first half's near
+       test sends the narrowing to the second half.
+   * - sign
+     - At step limit 1, a strand that passes just outside the ray, so the
+       first Newton step leaves the test alive and both halves fail only
+       their sign test.
+   * - clamp drop
+     - A hit whose u changes if a later Newton end, lowered by rounding in
+       the bounds, replaces the clamp instead of leaving it.
+   * - length tie
+     - A ray with dx = 0 whose squared length dy^2 + dz^2 is an exact
+       rounding tie, dy^2 being half a unit in the last place of dz^2.
+   * - product tie
+     - A ray with origin x = 0 and a strand whose middle point's x, times the
+       frame's e1.x, gives a significand product whose low 24 bits are
+       2^23 - 2^9. Only bits 21 to 9 lift it above a rounding tie.
 
-The top's ``configuration`` run adds seven batches of 48 aimed rays, which the
+The top's ``configuration`` run adds eleven batches of 48 aimed rays, which the
 dispatcher spreads over the 16 tiles. Which tile gets which test depends on
 when contexts come free. It was read once from a simulation (every tile got a
 far, clamp and tie test, 14 tiles got a floor test and 12 got all six peaks),
@@ -299,6 +323,27 @@ and the bench does not check it.
    * - 8, 9
      - 8
      - peak, every position in turn
+   * - 10
+     - 8
+     - behind
+   * - 11
+     - 1
+     - sign
+   * - 12
+     - 8
+     - clamp drop
+   * - 13
+     - 8
+     - product tie
+
+For the behind, sign and clamp drop kinds, ``gen_cases.py`` also runs the test
+with one narrowing rule changed (no near test on the first half, no sign test
+on the second half, or the clamp replaced by each Newton end) and keeps a ray
+only where its record then changes. For the length tie it does the same with
+a ray setup adder that reads a zero operand as 2^-127, and for the product tie
+with a multiplier whose sticky test misses bit 9 of the low half sums, kept
+only where the multiplier's carry-save rows show the low bits to bit 9 alone.
+A full batch of one kind gives every context of every tile such a ray.
 
 Checks beyond the benches
 -------------------------
@@ -347,6 +392,139 @@ commit a3dfb69 the tile bench covers 99.1% of the tile RTL's lines and 98.5%
 of its branches, and the top bench 99.2% and 98.8% of the whole RTL's. What stays uncovered is listed here under
 Not checked.
 
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
+more in control logic, and the benches must catch 26 and 14 of them. In the
+sign-off runs top-15 (26 of 30 and 15 of 20 caught) and tile-15 (26 of 30 and
+16 of 20) these mutants survived. The number is the one in that run's
+``mutants/mutants.csv``. A top mutant inside a tile changes only the tile
+instance named.
+
+Each test below was checked on a copy of the RTL outside the repository, with
+the mutation made by hand in the same instance (and, for top 96, the same
+context) and the bench run on it with the new cases: the run named failed. On
+the unmutated RTL every run of both benches passes, also under ``signoff run
+signoff/ciu_top.toml --only lock,design,bench`` and the same for the tile. An
+equivalent mutant is one that no input sequence within the stated rules can
+tell from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Draw
+     - Mutant
+     - Outcome
+   * - top 0
+     - ``ciu_fp_mul.sv`` line 97, tile r1_c1, first multiplier of the front
+       end's ``dot3``: bit 9 of ``low_half_sum`` stuck at 0 in the sticky test
+     - Killed by batch 13 of the top ``configuration`` run (product tie)
+   * - top 7
+     - ``ciu_front_end.sv`` line 61, tile r1_c0: bit 0 of the context index of
+       context 1's transforms inverted in ``next_issue``
+     - Equivalent. ``next_issue`` is read only for its valid bit and point
+       (the minuend select and the origin subtrahend), never for its context
+       index.
+   * - top 12
+     - ``ciu_fp_pkg.sv`` line 85, tile r1_c3, depth rounding in ``ciu_retire``
+       (``wait_depth``): bit 3 of the final exponent inverted in the overflow
+       test
+     - Equivalent within the input domain (Intersection test and number
+       formats, Input domain). It changes only depths with a biased exponent
+       of 247 or 255, that is 2^120 and above, and with coordinates below 2^60
+       and a unit frame row every depth is below 2^62.
+   * - top 16
+     - ``ciu_config_cdc.sv`` line 84: ``hit_threshold`` loads the held word in
+       every cycle except the one in which the request is taken
+     - Remains. The compute side uses a new HIT_THRESHOLD two to four ``clk``
+       cycles early after each write, and the kept value rather than 24 in the
+       few cycles after a compute reset, while the hit FIFO is still empty.
+       Only the cycle in which the stall rises can change, and the
+       specification sets no cycle for a write to take effect.
+   * - top 93
+     - ``ciu_front_end.sv`` line 202, tile r2_c2: ``running`` set instead of
+       cleared by reset
+     - Equivalent. After reset the front end runs one schedule with no
+       segment and writes coefficients of the contexts in its active mask. A
+       narrowing reads only coefficients written by its own segment's
+       schedule, which the segment command restarts with the decoded products
+       cleared, so the stray values are overwritten before any read.
+   * - top 96
+     - ``ciu_narrow.sv`` line 458, tile r1_c0, context 1: the clamp takes every
+       Newton end, not only a higher one
+     - Killed by batch 12 of the top ``configuration`` run (clamp drop)
+   * - top 98
+     - ``ciu_narrow.sv`` line 187, tile r2_c3: the first term of the left
+       half's near test stuck at 1
+     - Killed by batch 10 of the top ``configuration`` run (behind)
+   * - top 106
+     - ``ciu_narrow.sv`` line 72, tile r3_c2: the sign test of ``f_0[6]`` in
+       ``right_sign`` stuck at 1
+     - Killed by batch 11 of the top ``configuration`` run (sign)
+   * - top 108
+     - ``ciu_isqrt.sv`` line 55, tile r2_c3: ``remainder`` keeps shifting while
+       the root is idle
+     - Equivalent. The remainder reaches ``root`` only in busy cycles, and
+       every busy period begins with ``start``, which loads the remainder with
+       0.
+   * - tile 6
+     - ``ciu_front_end.sv`` line 201: ``running`` stuck at 1
+     - Equivalent under the tile's command rules. The step counter then wraps
+       256 cycles after a segment command and the schedule runs again on the
+       held window. A segment's narrowing takes its coefficients within S
+       (at most 128) cycles of the command, and the next segment restarts the
+       schedule. Only a PASS_START inside a pass, which the top never sends,
+       could delay a narrowing past the wrap.
+   * - tile 19
+     - ``ciu_pkg.sv`` line 60, slot length: bit 3 of the step count stuck at 0
+     - Killed by the tile bench's record-time check (``stall``,
+       ``backpressure``, ``configuration`` and ``reset`` runs, at step limit
+       15)
+   * - tile 22
+     - ``ciu_narrow.sv`` line 188: the second term of the right half's near
+       test stuck at 1
+     - Remains, with every record unchanged. The right half is taken only
+       when the left half fails, and a right half that fails only its near
+       test lies wholly behind the origin, so the test then ends with a
+       negative Zmin and no hit, as the dead test does. The live test costs
+       one more pass through retire, which can delay the last segment's
+       records by about 20 cycles, within the 3S of the specification.
+   * - tile 29
+     - ``ciu_fp_iter.sv`` line 149, ray setup adder: bit 24 inverted in the
+       hidden-bit test of the smaller operand
+     - Killed by the length-tie pass of the tile ``basic`` run
+   * - tile 93
+     - ``ciu_slot_control.sv`` line 42: the slot length reloaded from the
+       operand register in every cycle
+     - Killed by the tile bench's record-time check (same runs as tile 19)
+   * - tile 94
+     - ``ciu_retire.sv`` line 183: ``~issue`` inverted in ``root_ready``
+     - Equivalent. A root finishes 13 cycles after its entry moved in, which
+       is no earlier than the issue before it, while the add and multiply take
+       7, so ``root_done`` never meets a busy adder. When it meets an issue,
+       the mutant keeps ``root_ready`` one cycle longer, in which the adder is
+       busy, so nothing more is issued. A copy of the RTL that reports a root
+       finishing while the adder is busy printed nothing in the five tile
+       runs.
+   * - tile 101
+     - ``ciu_slot_control.sv`` line 98: bit 1 of ``trailing`` stuck at 0
+     - Equivalent at N = 3 with segments at least S apart. ``trailing`` is set
+       only when a slot starts before the last exit of the segment before, and
+       at N = 3 the last exit falls in the cycle of the next slot start. A copy
+       of the RTL that reports a nonzero ``trailing`` printed nothing in the
+       five tile runs.
+   * - tile 106
+     - ``ciu_front_end.sv`` line 202: reset stuck at 0 for ``running``
+     - Equivalent, as top 93: a reset in the middle of a schedule leaves one
+       stray schedule after it.
+
+With these tests, ``signoff run signoff/ciu_top.toml --only
+lock,design,bench,mutants`` drew the same 50 mutants and caught 27 of 30 and 18
+of 20, leaving top 7, 12, 16, 93 and 108. The same for the tile caught 28 of 30
+and 17 of 20, leaving tile 6, 22, 94, 101 and 106.
+
 Not checked
 -----------
 
@@ -362,9 +540,9 @@ These are not checked by the benches:
   matched to its batch.
 - Any N other than the design's own. Cases exist for N = 3 to 6, but only
   those for the N in ``ciu_pkg`` are run.
-- When a tile's records leave, beyond the bench's time-outs. The specification
-  leaves that time free, so a tile that starts a slot's narrowing as soon as
-  the front end has finished, rather than at the next slot, passes.
+- When a record leaves the top, beyond the bench's time-outs, since the
+  specification leaves that time free. The tile bench bounds it from below
+  only (see Tile runs), so a tile whose records come out late passes.
 - Loop exits that trail into the next slot. At N = 3 the last exit of a
   segment falls in the cycle of the next slot start, so no N = 3 run has any.
 - Unknown values. Verilator simulates two states, so the bench's unknown-value

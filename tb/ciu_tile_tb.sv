@@ -91,6 +91,7 @@ module ciu_tile_tb;
   logic [418:0] segments [MAX_PASSES][$];
   int pass_records [MAX_PASSES];
   int pass_received [MAX_PASSES];
+  longint last_segment_free_cycle [MAX_PASSES];
   bit pass_complete [MAX_PASSES];
 
   // Expected records by ray ID
@@ -231,6 +232,21 @@ module ciu_tile_tb;
     records_outstanding--;
     if (record !== expected_record[ray_id]) begin
       fail($sformatf("pass %0d ray %0d: record %h, model %h", pass, ray_id, record, expected_record[ray_id]));
+    end
+    check_record_time(pass, ray_id);
+  endfunction
+
+  // Check when a record leaves. A pass's last segment is narrowed in the slot after it arrives,
+  // for 8L + 8 cycles, so no record of the pass can leave before that narrowing has ended.
+  function automatic void check_record_time(int pass, int ray_id);
+    longint earliest;
+    if (segments[pass].size() == 0) begin
+      return;
+    end
+    earliest = last_segment_free_cycle[pass] + slot_cycles(pass) + narrowing_cycles(pass);
+    if (free_cycles < earliest) begin
+      fail($sformatf("pass %0d ray %0d: record %0d stall-free cycles after the last segment, before its narrowing could end (%0d)",
+                     pass, ray_id, free_cycles - last_segment_free_cycle[pass], earliest - last_segment_free_cycle[pass]));
     end
   endfunction
 
@@ -406,13 +422,18 @@ module ciu_tile_tb;
     issue(KIND_RAY, {160'd0, ray}, 1'b0);
   endtask
 
+  // Narrowing time of a pass's segment
+  function automatic int narrowing_cycles(int pass);
+    int steps;
+    steps = pass_step[pass] == 0 ? 1 : pass_step[pass];
+    return 8 * steps + 8;
+  endfunction
+
   // Slot length of a pass
   function automatic int slot_cycles(int pass);
-    int steps;
     int narrowing;
     int front_end;
-    steps = pass_step[pass] == 0 ? 1 : pass_step[pass];
-    narrowing = 8 * steps + 8;
+    narrowing = narrowing_cycles(pass);
     front_end = 16 * CONTEXTS + 24;
     return narrowing > front_end ? narrowing : front_end;
   endfunction
@@ -479,6 +500,7 @@ module ciu_tile_tb;
         break;
       end
       issue(segments[pass][index][418:416], segments[pass][index][415:0], 1'b0);
+      last_segment_free_cycle[pass] = free_cycles;
       sent++;
       if (pass_cut[pass] && sent == cut_segments[pass]) begin
         break;

@@ -15,6 +15,7 @@ from ciu_model import fp32
 from ciu_model import front_end
 from ciu_model import geometry
 from ciu_model import narrow
+from ciu_model import ray as ray_module
 from ciu_model import retire
 from ciu_model import unit
 from ciu_model.ray import Ray
@@ -287,6 +288,13 @@ def case_configuration(rng, contexts, ids):
             batches.append(small_batch(rng, ids, 16, (5, 5), step, tolerance, 0, neighbours))
         else:
             batches.append(aimed_batch(rng, ids, 48, draws, step, tolerance, 0, neighbours))
+
+    # Batches whose records turn on one test of the narrowing, a kind in every context
+    batches.append(aimed_batch(rng, ids, 48, [behind_test], 8, 0, 0))
+    batches.append(aimed_batch(rng, ids, 48, [sign_test], 1, 0, 0))
+    batches.append(aimed_batch(rng, ids, 48, [clamp_drop_test], 8, 0, 0))
+    # About one product tie draw in 200 is kept
+    batches.append(aimed_batch(rng, ids, 48, [product_tie_test], 8, 0, 0, tries=20000))
     return batches
 
 
@@ -748,6 +756,302 @@ def floor_test(rng, ray_id, step, tolerance):
     return ray, strand
 
 
+def bend_strand(ray, points, radius):
+    """Control points of a one-segment strand from its three Bernstein points in ray space (side, up, depth)."""
+    origin, _, _ = geometry.ray_floats(ray)
+    forward = unit_of(ray)
+    side, up = geometry.perpendicular_pair(forward)
+    world = []
+    for first, second, depth in points:
+        offset = geometry.added(geometry.scaled(side, first), geometry.scaled(up, second))
+        world.append(geometry.added(origin, geometry.added(offset, geometry.scaled(forward, depth))))
+    middle = world[1]
+    ends = [tuple(2.0 * world[index][axis] - middle[axis] for axis in range(3)) for index in (0, 2)]
+    return [geometry.fp32_point(*ends[0], radius), geometry.fp32_point(*middle, radius), geometry.fp32_point(*ends[1], radius)]
+
+
+def behind_test(rng, ray_id, step, tolerance):
+    """A bent segment that crosses the ray's line behind the origin in its first half and ahead of it in the second.
+
+    The first half lies wholly behind the origin, so only its near test sends the
+    narrowing to the second half, and a narrowing without that test changes the record.
+    """
+    size = rng.uniform(0.5, 4.0)
+    ray = free_ray(rng, ray_id, size * rng.uniform(8.0, 20.0))
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    near = rng.uniform(-7.0, -5.0)
+    far = rng.uniform(3.0, 5.0)
+    lateral = (1.0, -rng.uniform(1.5, 2.5), 1.0)
+    depths = (near, (near + far) / 2.0 + rng.uniform(-0.5, 0.5), far)
+    points = [(size * side * math.cos(angle), size * side * math.sin(angle), size * depth) for side, depth in zip(lateral, depths)]
+    strand = bend_strand(ray, points, size * rng.uniform(0.1, 0.3))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None or best_outcome_without(ray, strand, step, tolerance, left_near=False) == best.outcome():
+        return None
+    return ray, strand
+
+
+def sign_test(rng, ray_id, step, tolerance):
+    """A strand that passes just outside the ray, where the first Newton step leaves the test alive.
+
+    Both halves fail only their sign test, so the test dies after one split, and a
+    narrowing that skips the second half's sign test would report a hit.
+    """
+    reach = rng.uniform(20.0, 200.0)
+    ray = free_ray(rng, ray_id, reach)
+    radius = rng.uniform(0.01, 0.05) * reach
+    strand = strand_across(rng, ray, rng.uniform(0.3, 0.8) * reach, radius, rng.uniform(1.02, 1.5) * radius, 3, rng.uniform(-0.5, 0.5))
+    if best_probe(ray, strand, step, tolerance) is not None:
+        return None
+    if best_outcome_without(ray, strand, step, tolerance, right_sign=False) is None:
+        return None
+    return ray, strand
+
+
+def clamp_drop_test(rng, ray_id, step, tolerance):
+    """A hit whose u differs when each Newton step replaces the clamp rather than raising it.
+
+    Rounding in the bounds lets a later Newton end fall below the clamp, which must then
+    stay. About one strand in a thousand does this, so each call tries 20 strands.
+    """
+    reach = rng.uniform(20.0, 200.0)
+    ray = free_ray(rng, ray_id, reach)
+    for _ in range(20):
+        radius = rng.uniform(0.01, 0.05) * reach
+        strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 1.0) * radius, 3, rng.uniform(-0.8, 0.8))
+        best = best_probe(ray, strand, step, tolerance)
+        if best is not None and best_outcome_without(ray, strand, step, tolerance, keep_clamp=False) != best.outcome():
+            return ray, strand
+    return None
+
+
+def length_tie_test(rng, ray_id, step, tolerance):
+    """A ray with dx = 0 whose squared length dy^2 + dz^2 is an exact rounding tie.
+
+    dz^2 has an even last bit and dy^2 is half a unit in its last place, so the sum rounds
+    down to dz^2. A ray setup adder that read the zero dx^2 as 2^-127 would round it up,
+    and the test is kept only where that changes the record.
+    """
+    dz = fp32.from_float(rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(-50, -45))
+    squared = fp32.mul(dz, dz)
+    power = fp32.exponent_field(squared) - 127
+    if (power - 24) % 2 or squared & 1:
+        return None
+    dy = fp32.from_float(2.0 ** ((power - 24) // 2))
+    length = fp32.to_float(dz)
+    origin = tuple(fp32.from_float(rng.uniform(-100.0, 100.0)) for _ in range(3))
+    ray = Ray(origin, (fp32.ZERO, dy, dz), fp32.from_float(rng.uniform(20.0, 200.0) / length), ray_id)
+    reach = fp32.to_float(ray.t_max) * length
+    radius = rng.uniform(0.01, 0.05) * reach
+    strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 0.8) * radius, 3, rng.uniform(-0.5, 0.5))
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return None
+    ray_module.add = add_zero_as_tiny
+    try:
+        other = best_probe(ray, strand, step, tolerance)
+    finally:
+        ray_module.add = fp32.add
+    if other is not None and other.outcome() == best.outcome():
+        return None
+    return ray, strand
+
+
+def product_tie_test(rng, ray_id, step, tolerance):
+    """A ray along which the middle point's x times the frame's e1.x is just above a rounding tie.
+
+    The origin's x is 0, so the first product of the transform of X1 is e1.x * P1.x. P1.x
+    is chosen so that the low 24 bits of the 48-bit significand product are 2^23 - 2^9
+    (an even last bit, a guard bit of 1 and bits 21 to 9 set), where only those bits make the
+    multiplier round up. The case is kept where the multiplier's carry-save rows show them
+    to bit 9 alone and a sticky test that missed bit 9 would change the record.
+    """
+    origin = (0.0, rng.uniform(-100.0, 100.0), rng.uniform(-100.0, 100.0))
+    forward = geometry.random_unit(rng)
+    if min(abs(component) for component in forward) < 0.05:
+        return None
+    length = geometry.random_direction_length(rng)
+    reach = rng.uniform(20.0, 200.0)
+    ray = Ray.from_floats(origin, geometry.scaled(forward, length), reach / length, ray_id)
+    frame = unit.Context(ray).frame
+    factor = (1 << 23) | (frame.e1[0] & 0x7FFFFF)
+    zeros = (factor & -factor).bit_length() - 1
+    if zeros > 9:
+        return None
+    odd = factor >> zeros
+    multiplier = (0x7FFE00 >> zeros) * pow(odd, -1, 1 << (24 - zeros)) % (1 << (24 - zeros))
+    if multiplier < (1 << 23) or factor * multiplier >= (1 << 47) or not sticky_loses_bit_9(factor, multiplier):
+        return None
+
+    # Put P1 near the ray's line, with the x that gives the product
+    direction = geometry.normalized(geometry.ray_floats(ray)[1])
+    depth = rng.uniform(0.2, 0.8) * reach
+    target = depth * direction[0]
+    exponent = math.frexp(abs(target))[1] - 24
+    middle_x = math.copysign(multiplier * 2.0 ** exponent, target)
+    depth = middle_x / direction[0]
+    if not 0.1 * reach < depth < 0.9 * reach:
+        return None
+    radius = rng.uniform(0.01, 0.05) * reach
+    side = geometry.normalized((0.0, direction[2], -direction[1]))
+    middle = geometry.added(geometry.added(origin, geometry.scaled(direction, depth)), geometry.scaled(side, rng.uniform(-0.5, 0.5) * radius))
+    middle = (middle_x, middle[1], middle[2])
+    tangent = geometry.normalized(geometry.cross(direction, geometry.random_unit(rng)))
+    spacing = rng.uniform(1.0, 3.0) * radius
+    strand = [geometry.fp32_point(*geometry.added(middle, geometry.scaled(tangent, offset * spacing)), radius) for offset in (-1.0, 0.0, 1.0)]
+    if fp32.to_float(strand[1][0]) != middle_x:
+        return None
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return None
+    front_end.dot3 = dot3_losing_bit_9
+    try:
+        other = best_probe(ray, strand, step, tolerance)
+    finally:
+        front_end.dot3 = fp32.dot3
+    if other is not None and other.outcome() == best.outcome():
+        return None
+    return ray, strand
+
+
+def carry_save_rows(a, b):
+    """The two rows that the multiplier's seven levels of 3:2 compressors leave from a * b."""
+    mask = (1 << 48) - 1
+    rows = [((a << row) & mask) if (b >> row) & 1 else 0 for row in range(24)]
+    count = 24
+    for _ in range(7):
+        groups = count // 3
+        reduced = []
+        for group in range(groups):
+            x, y, z = rows[3 * group:3 * group + 3]
+            reduced += [x ^ y ^ z, (((x & y) | (x & z) | (y & z)) << 1) & mask]
+        rows = reduced + rows[3 * groups:count]
+        count = len(rows)
+    return rows[0], rows[1]
+
+
+def sticky_loses_bit_9(a, b):
+    """True where the multiplier's sticky test, which compares the half sums of the low 22 columns with the OR of the columns below, changes when half-sum bit 9 reads 0."""
+    sum_row, carry_row = carry_save_rows(a, b)
+    low = (1 << 22) - 1
+    half_sum = (sum_row ^ carry_row) & low
+    below = (((sum_row | carry_row) & low) << 1) & low
+    return (half_sum != below) != ((half_sum & ~(1 << 9)) != below)
+
+
+def multiply_losing_bit_9(a, b):
+    """FP32 product of a multiplier whose sticky test reads half-sum bit 9 as 0."""
+    sign_a, exponent_a, significand_a = fp32.decode(a)
+    sign_b, exponent_b, significand_b = fp32.decode(b)
+    if significand_a == 0 or significand_b == 0 or not sticky_loses_bit_9(significand_a, significand_b):
+        return fp32.mul(a, b)
+    product = significand_a * significand_b
+    if product & ((1 << 22) - 1):
+        return fp32.round_pack(sign_a ^ sign_b, product >> 22 << 22, exponent_a + exponent_b - 300)
+    return fp32.round_pack(sign_a ^ sign_b, 2 * product + 1, exponent_a + exponent_b - 301)
+
+
+def dot3_losing_bit_9(a, b, s):
+    """fp32.dot3 with its first product from multiply_losing_bit_9."""
+    first = multiply_losing_bit_9(a[0], fp32.sub(b[0], s[0]))
+    second = fp32.mul(a[1], fp32.sub(b[1], s[1]))
+    third = fp32.mul(a[2], fp32.sub(b[2], s[2]))
+    return fp32.add(fp32.add(first, second), third)
+
+
+def add_zero_as_tiny(a, b):
+    """FP32 sum in which a zero operand beside a nonzero one counts as 2^-127."""
+    sign_a, exponent_a, significand_a = fp32.decode(a)
+    sign_b, exponent_b, significand_b = fp32.decode(b)
+    if (significand_a == 0) == (significand_b == 0):
+        return fp32.add(a, b)
+    if significand_a == 0:
+        exponent_a, significand_a = 0, 1 << 23
+    else:
+        exponent_b, significand_b = 0, 1 << 23
+    low = min(exponent_a, exponent_b)
+    total = (-1 if sign_a else 1) * (significand_a << (exponent_a - low)) + (-1 if sign_b else 1) * (significand_b << (exponent_b - low))
+    return fp32.round_pack(1 if total < 0 else 0, abs(total), low - 150)
+
+
+# Narrowing with one of its tests left out, to check that an aimed case depends on it
+
+def survives_without(F, Z, right_end, level, Zlim, clamp, near=True, sign=True):
+    if sign and min(F) > 0:
+        return False
+    if near and max(Z) + narrow.z_error(level) < 0:
+        return False
+    if min(Z) > Zlim:
+        return False
+    return right_end > clamp
+
+
+def newton_without(state, keep_clamp):
+    F = state.F
+    if F[0] <= 0:
+        return True
+    slope = min(F[index + 1] - F[index] for index in range(4)) - narrow.f_error(state.k)
+    if slope >= 0:
+        return False
+    end = state.a + (min(narrow.FULL, (16384 * F[0]) // -slope) >> state.k)
+    state.c = max(state.c, end) if keep_clamp else end
+    return state.c < state.a + state.width()
+
+
+def outcome_without(ray, window, step, tolerance, left_near=True, right_sign=True, keep_clamp=True):
+    """(t, u) of one test, or None, with the left half's near test, the right half's sign test or the clamp's maximum left out.
+
+    A surviving test with a positive Fmin takes its offset from the two's complement of
+    Fmin, as the retire stage's negation gives it.
+    """
+    context = unit.Context(ray)
+    world = front_end.world_points(window)
+    f, z = front_end.coefficients(world, ray.origin, context.frame)
+    prepared = front_end.prepare(f, z, context.frame.zmax)
+    state = narrow.State(F=list(prepared.F), Z=list(prepared.Z))
+    for _ in range(narrow.steps(step)):
+        if state.status != narrow.LIVE:
+            break
+        if not newton_without(state, keep_clamp):
+            state.status = narrow.DEAD
+            break
+        half_width = state.width() >> 1
+        level = state.k + 1
+        left_F, right_F = narrow.split(state.F)
+        left_Z, right_Z = narrow.split(state.Z)
+        if survives_without(left_F, left_Z, state.a + half_width, level, prepared.Zlim, state.c, near=left_near):
+            state.F, state.Z = left_F, left_Z
+        elif survives_without(right_F, right_Z, state.a + 2 * half_width, level, prepared.Zlim, state.c, sign=right_sign):
+            state.F, state.Z = right_F, right_Z
+            state.a += half_width
+        else:
+            state.status = narrow.DEAD
+            break
+        state.k = level
+        if state.width() <= tolerance:
+            state.status = narrow.DONE
+    if state.status == narrow.DEAD:
+        return None
+    Fmin = min(state.F)
+    Zmin = min(state.Z)
+    zf = fp32.exact_to_fp32(Zmin, prepared.Ez - 153)
+    sf = retire.depth_offset(Fmin if Fmin <= 0 else Fmin - (1 << 28), prepared.Ef)
+    ts = fp32.sub(zf, sf)
+    t = fp32.mul(ts, context.frame.inv_len)
+    if fp32.sign_of(ts) != 0 or t > ray.t_max:
+        return None
+    return t, max(state.a, state.c)
+
+
+def best_outcome_without(ray, strand, step, tolerance, **left_out):
+    best = None
+    for window in windows(strand):
+        found = outcome_without(ray, window, step, tolerance, **left_out)
+        if found is not None and (best is None or found[0] < best[0]):
+            best = found
+    return best
+
+
 # Aimed groups
 
 def aimed_group(rng, ids, size, draws, step, tolerance, tries=1000):
@@ -790,9 +1094,9 @@ def aimed_pass(rng, ids, number, size, draws, step=8, tolerance=0, phase=0, cut=
     return TilePass(rays, bank(made), number, step, tolerance, phase, cut=cut)
 
 
-def aimed_batch(rng, ids, size, draws, step=8, tolerance=0, phase=0, alternatives=()):
+def aimed_batch(rng, ids, size, draws, step=8, tolerance=0, phase=0, alternatives=(), tries=1000):
     """A top batch of rays that each have a strand of their own; the last ray ends the group."""
-    rays, made = aimed_group(rng, ids, size, draws, step, tolerance)
+    rays, made = aimed_group(rng, ids, size, draws, step, tolerance, tries)
     last = rays[-1]
     rays[-1] = Ray(last.origin, last.direction, last.t_max, last.ray_id, True)
     return Batch(rays, bank(made), step, tolerance, phase, alternatives)
@@ -848,6 +1152,7 @@ def tile_basic(rng, contexts, ids):
         aimed_pass(rng, ids, 5, contexts, [clamp_test], step=2),
     ]
     setting_passes(rng, ids, passes, contexts, graze_test, graze_settings())
+    passes.append(aimed_pass(rng, ids, len(passes), contexts, [length_tie_test]))
     return passes
 
 
