@@ -164,6 +164,32 @@ The workload run prints:
 The workload run has measured ``cycles_per_16_tests`` 24.000 with
 ``contexts`` 3, which is the rate that a slot of 72 cycles gives at N = 3.
 
+Sustained run with back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``backpressure`` run is the sustained run that the requirements ask for. With HIT_THRESHOLD 2,
+``hit_ready`` is held low for 29 cycles of every 37 while the first batch drains, then for 41 of
+every 53 while the following batches drain during the next passes' slots. Before the last group
+it is held low until that group of 16N rays has retired, so the hit FIFO fills and every tile's hit
+arbiter backs up, and it is then high in half of the cycles at random. Every record is compared
+with the model's record for its ray, once: a record with no expected ray, a second record for a ray,
+a record in the wrong pass and a ray without a record at the end each fail the run. STALL_CYCLES
+must read nonzero.
+
+===========================================  ==================================================
+Design                                       Result
+===========================================  ==================================================
+RTL, commit 7ef093f                          84 records, none lost or duplicated, STALL_CYCLES
+                                             632 (``signoff --only bench``)
+Synthesized and final netlists of run        84 records in every one of the eight runs (three
+top-15                                       random starts and all ones, each netlist), none
+                                             lost or duplicated (``signoff`` gatesim of the
+                                             whole run top-15)
+===========================================  ==================================================
+
+Run top-15's netlists hold the single stall register of commit 5500e74. The netlists of the
+column registers' design (run top-17) get the same check in their own whole ``signoff`` run.
+
 Tile runs
 ---------
 
