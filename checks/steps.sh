@@ -9,10 +9,10 @@ run_step() {
     echo "$step_prefix: $name ..."
     if timeout --kill-after=60 "$((minutes * 60))" "$@" >"$log_dir/$name.log" 2>&1; then
         echo passed >"$log_dir/status/$name"
-        echo "$step_prefix: $name passed in $((SECONDS - start)) s"
+        echo "$step_prefix: $name passed in $((SECONDS - start)) s, at $SECONDS s"
     else
         echo failed >"$log_dir/status/$name"
-        echo "$step_prefix: $name FAILED in $((SECONDS - start)) s, see $log_dir/$name.log"
+        echo "$step_prefix: $name FAILED in $((SECONDS - start)) s, at $SECONDS s, see $log_dir/$name.log"
         tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
     fi
 }
@@ -28,6 +28,7 @@ count_steps() {
         echo "$step_prefix: $((passed + failed)) of $expected steps reported a result"
         failed=$((failed + expected - passed - failed))
     fi
+    echo "$step_prefix: all steps ended at $SECONDS s"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 }
