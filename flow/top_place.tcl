@@ -140,15 +140,19 @@ place_scan_retime
 # channel of the column, so that every segment is one tile high. The repair
 # may still size them and add hold delay, since the tiles take these inputs
 # from their registers' mean clock arrival on.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 proc column_driver {net prefix} {
   set cells {}
   for {set step 0} {$step < 4} {incr step} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return {}
     }
@@ -171,12 +175,7 @@ proc column_driver {net prefix} {
 proc collapse_column {iterm prefix} {
   set net [$iterm getNet]
   for {set step 0} {$step < 16} {incr step} {
-    set driver "NULL"
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "top_place: [$net getName] has no driver"
     }

@@ -471,6 +471,20 @@ def windows(strand):
     return [tuple(strand[index:index + 3]) for index in range(len(strand) - 2)]
 
 
+def record_changes(ray, strand, step, tolerance, module, name, replacement):
+    """Whether the ray hits, and its record changes when module.name is replaced for one probe."""
+    best = best_probe(ray, strand, step, tolerance)
+    if best is None:
+        return False
+    original = getattr(module, name)
+    setattr(module, name, replacement)
+    try:
+        other = best_probe(ray, strand, step, tolerance)
+    finally:
+        setattr(module, name, original)
+    return other is None or other.outcome() != best.outcome()
+
+
 def best_probe(ray, strand, step, tolerance, limit=None):
     """Probe of the closest hit of one ray on one strand, as the tile keeps it, or None."""
     best = None
@@ -844,15 +858,7 @@ def length_tie_test(rng, ray_id, step, tolerance):
     reach = fp32.to_float(ray.t_max) * length
     radius = rng.uniform(0.01, 0.05) * reach
     strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 0.8) * radius, 3, rng.uniform(-0.5, 0.5))
-    best = best_probe(ray, strand, step, tolerance)
-    if best is None:
-        return None
-    ray_module.add = add_zero_as_tiny
-    try:
-        other = best_probe(ray, strand, step, tolerance)
-    finally:
-        ray_module.add = fp32.add
-    if other is not None and other.outcome() == best.outcome():
+    if not record_changes(ray, strand, step, tolerance, ray_module, "add", add_zero_as_tiny):
         return None
     return ray, strand
 
@@ -901,15 +907,7 @@ def product_tie_test(rng, ray_id, step, tolerance):
     strand = [geometry.fp32_point(*geometry.added(middle, geometry.scaled(tangent, offset * spacing)), radius) for offset in (-1.0, 0.0, 1.0)]
     if fp32.to_float(strand[1][0]) != middle_x:
         return None
-    best = best_probe(ray, strand, step, tolerance)
-    if best is None:
-        return None
-    front_end.dot3 = dot3_losing_bit_9
-    try:
-        other = best_probe(ray, strand, step, tolerance)
-    finally:
-        front_end.dot3 = fp32.dot3
-    if other is not None and other.outcome() == best.outcome():
+    if not record_changes(ray, strand, step, tolerance, front_end, "dot3", dot3_losing_bit_9):
         return None
     return ray, strand
 
