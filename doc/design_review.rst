@@ -193,8 +193,8 @@ records.
        share only the trunk, so hold misses by about 35 ps if the repair may not touch the net.
      - High
      - The repair may size the column registers' repeaters and add hold delay on their nets, and
-       the registers' root hangs on row 0's turn node of the tile tree, so the unshared latency is
-       about half as long.
+       each column register hangs on a branch of the tile clock tree at its row-0 tile, matched to
+       the tiles' registers, so the two clocks share the tree down to that tile's leaf.
      - ``checks/flat_timing.tcl`` (stall group, hold at FF), the top's ``signoff`` run
    * - R21
      - Five flops with one D input are merged into one by synthesis: a 4-bit register of equal

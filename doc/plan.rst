@@ -280,9 +280,11 @@ The stall is one signal held in five flops that share one D input, which carries
 strip's register, which holds the top's own logic, and one column register for each tile column
 (``u_stall_column_0`` to ``u_stall_column_3``), which drives the ``stall`` pins of that column's four
 tiles and nothing else. Each flop is an instance of ``ciu_column_register``, a module that synthesis
-keeps whole, so the copies are not merged. All five are clocked from the top's register tree, so
-they take the same value on every edge, and the probed bench of ``checks/rtl_targets.py`` compares
-them after every edge. The shared D net spans the die's width and is buffered by the repair like any
+keeps whole, so the copies are not merged. The strip's register is clocked from the top's register
+tree, and each column register from a branch of the tile clock tree at its column's row-0 tile,
+matched like the scan retiming flops to the tiles' mean register arrival at SS and FF. All five
+therefore take the same value on every edge, and the probed bench of ``checks/rtl_targets.py``
+compares them after every edge. The shared D net spans the die's width and is buffered by the repair like any
 other net, with a whole cycle to reach the five flops.
 
 The strip's register is placed by the placer among the logic it holds. Each column register stands
@@ -292,8 +294,8 @@ through a repeater in each horizontal channel of the column, so each segment is 
 (about 125 um) and drives one tile pin and the next repeater. The flow places the column registers
 and the repeaters by script (``flow/top_place.tcl``). The repair may size them and add hold delay
 on these nets, because the tile times the stall from its registers' mean clock arrival with a
-minimum input delay of 0, and the column registers' clock branch and the tiles' share the trunk and
-H-tree only down to row 0's turn node.
+minimum input delay of 0, and past row 0's tile leaf the column registers' clock branch is made
+of delay buffers while the tiles' is their own tree.
 
 The stall's budgets count from the mean register clock arrival, which the top's clock tree brings
 to the tiles' own mean arrival within a few picoseconds at SS and FF. At SS the stall must reach every

@@ -18,11 +18,14 @@ set tree_cell BUFx24_ASAP7_75t_L
 set clock_net [$block findNet clk]
 set core_loads {}
 set retime_pins {}
+set column_pins {}
 array set tile_pin {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match "u_scan_retime/*" [$inst getName]]} {
     lappend retime_pins $iterm
+  } elseif {[regexp {^u_(stall|reset)_column_([0-3])/} [$inst getName] -> kind column]} {
+    dict lappend column_pins $column $iterm
   } elseif {[[$inst getMaster] getName] eq "ciu_tile"} {
     if {![regexp {^u_tile_r([0-3])_c([0-3])$} [$inst getName] -> row column]} {
       error "clock_tiles: tile [$inst getName] is not named by row and column"
@@ -40,6 +43,16 @@ if {[array size tile_pin] != 16} {
 # because on the register tree they pulled its H-tree over the whole die
 if {[llength $retime_pins] != 128} {
   error "clock_tiles: [llength $retime_pins] scan retiming flops on the port net, expected 128"
+}
+
+# Check the column registers of the stall and the reset, two under each
+# column, which hang on the clock net of their column's row-0 tile for the
+# same reason: on the register tree those of the outer columns came about
+# 150 ps after the top's other registers at SS
+foreach column {0 1 2 3} {
+  if {![dict exists $column_pins $column] || [llength [dict get $column_pins $column]] != 2} {
+    error "clock_tiles: column $column has not two column registers on the port net"
+  }
 }
 
 # Find pin centres, channel lines and the centre channel, in um
@@ -179,7 +192,8 @@ puts [format "clock_tiles: [llength $::tree_buffers] tree buffers, trunk %.1f um
 global_connect
 
 # Hang each group of scan retiming flops on the clock net of the first tile
-# of the row above it. The branches are made here, before any wire is
+# of the row above it, and each column's column registers on the net of its
+# row-0 tile. The branches are made here, before any wire is
 # estimated, because a pin moved after the estimate stops the next one with
 # EST-0104. After the trim, delay buffers at the tap bring each group's
 # mean arrival to the tiles' registers at SS and FF alike.
@@ -248,6 +262,9 @@ foreach row [lsort -integer [dict keys $retime_groups]] {
   set pins [dict get $retime_groups $row]
   set driver_cell [expr {[llength $pins] > 32 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
   dict set branches "scan retiming row $row" [tap_branch clk_retime_r$row $pins [$tile_pin($row,0) getNet] $driver_cell]
+}
+dict for {column pins} $column_pins {
+  dict set branches "column registers $column" [tap_branch clk_column_$column $pins [$tile_pin(0,$column) getNet] BUFx4_ASAP7_75t_L]
 }
 global_connect
 
