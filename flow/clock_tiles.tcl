@@ -187,6 +187,23 @@ if {$feed eq "NULL"} {
   error "clock_tiles: the feed of the registers' root was not made"
 }
 puts "clock_tiles: [$core_root getName] behind [$feed getName] on $turn_net"
+
+# Route the feed 100 um out along the band and back before the root, so
+# that the registers' clock takes most of its extra delay in wire. The
+# tiles' side past the turn node is mostly wire and scales less from SS to
+# FF than a chain of delay buffers, which alone left the registers 25 ps late
+# at SS and 25 ps early at FF.
+set detour {}
+foreach step {1} {
+  lappend detour [list [expr {$channel_x - 100.0 * $step}] $line_y(0)]
+}
+set load [get_pins [$core_root getName]/A]
+foreach location [lreverse $detour] {
+  set stage [insert_buffer -buffer_cell $tree_cell -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+    -buffer_name clk_core_detour -net_name clk_core_detour_net -location $location]
+  set load [get_pins [get_full_name $stage]/A]
+}
+puts "clock_tiles: [llength $detour] detour buffers between [$feed getName] and [$core_root getName]"
 set tile_root [lindex $::tree_buffers end]
 puts [format "clock_tiles: [llength $::tree_buffers] tree buffers, trunk %.1f um in $segments segments, root [$tile_root getName]" $length]
 global_connect

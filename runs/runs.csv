@@ -143,3 +143,5 @@ tile-16,2026-12-25,1620e83,ciu_tile,global_place,-0.211,-113.826,-0.010,,,10537.
 tile-16,2026-12-25,1620e83,ciu_tile,place,0.005,0.000,0.011,,,10849.0,54.9,80984,"hold_enable gate at the centre of its six clock gates"
 tile-16,2026-12-25,1620e83,ciu_tile,clock_tree,0.007,0.000,0.015,,,11311.5,57.2,84497,"hold repair with the kit's delay cells: 2,169 hold buffers (3,566 BUFx2 in tile-15)"
 tile-16,2026-12-25,1620e83,ciu_tile,global_route,-0.014,-0.074,0.009,0,,11371.3,57.5,85018,
+tile-16,2026-12-25,1620e83,ciu_tile,route,,,,0,0,11371.3,57.5,85018,"6 threads; restarted once after the kernel ended the first route for memory; 0 violations after 25,134 in the first iteration"
+tile-16,2026-12-25,b1fc250,ciu_tile,final,0.012,0.000,0.003,0,0,11371.3,57.5,85018,"views with 320 ps input slew, max_transition and OCV in the setup arcs; latency 268.9 ps at SS, 206.4 ps at TT, 170.9 ps at FF"
