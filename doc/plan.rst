@@ -614,9 +614,10 @@ Contexts per tile (N)   4                 3, set in ``ciu_pkg``
 Tile cells              28,000            71,267 after synthesis (run tile-6)
 Tile flops              8,000             9,672 after synthesis (run tile-6), 2,418 for each of
                                           four planned chains
-Tile outline            113.0 x 75.6 um   163.7 x 116.4 um (run tile-6)
+Tile outline            113.0 x 75.6 um   163.7 x 116.4 um (run tile-6), 167.6 x 119.1 um frozen
+                                          (run tile-16)
 Tile utilization        58%               52.5% after placement, before scan insertion and the
-                                          clock tree (run tile-6)
+                                          clock tree (run tile-6); 57.5% routed (run tile-16)
 Top cells of its own    15,000            19,422 after synthesis (run top-3)
 Top flops               6,000             6,402 after synthesis (run top-3)
 Top utilization         52%               50.8% after placement, before scan insertion and the

@@ -145,3 +145,6 @@ tile-16,2026-12-25,1620e83,ciu_tile,clock_tree,0.007,0.000,0.015,,,11311.5,57.2,
 tile-16,2026-12-25,1620e83,ciu_tile,global_route,-0.014,-0.074,0.009,0,,11371.3,57.5,85018,
 tile-16,2026-12-25,1620e83,ciu_tile,route,,,,0,0,11371.3,57.5,85018,"6 threads; restarted once after the kernel ended the first route for memory; 0 violations after 25,134 in the first iteration"
 tile-16,2026-12-25,b1fc250,ciu_tile,final,0.012,0.000,0.003,0,0,11371.3,57.5,85018,"views with 320 ps input slew, max_transition and OCV in the setup arcs; latency 268.9 ps at SS, 206.4 ps at TT, 170.9 ps at FF"
+top-17,2026-12-25,7c836a6,ciu_top,synth,,,,,,5819.9,,19699,"stall column registers and column resets as ciu_column_register instances; 6,529 flops"
+top-17,2026-12-25,7c836a6,ciu_top,global_place,-1.165,-6.507,0.005,,,3867.9,50.6,23176,"on run tile-16's global-route views; 410 tie cells, one per tie load"
+top-17,2026-12-25,7c836a6,ciu_top,place,0.070,0.000,0.027,,,4107.0,52.4,24495,"stall to row 3 met by 113 to 213 ps; row 0 broadcast +335 ps; no tile pin over 320 ps"

@@ -124,3 +124,70 @@ which OpenSTA also uses for early arrivals. Neither was measured. The tile's TT 
 FF view were not written with the changed ``flow/abstract.tcl``, and the top's SS view was written
 on the old tile views. The tie net ``_05_`` must get a tie cell per tile before the limit can pass
 at row 3.
+
+The rebuilt top
+---------------
+
+Run top-17 is placed on run tile-16's global-route views (``make TILE_PLACE_VIEWS=build/views/tile-16gr
+place-top``, the views written once into that folder) and clocked and routed on its routed views.
+The die is 696.816 x 556.470 um. Synthesis keeps the eight column registers as instances of
+``ciu_column_register`` (19,699 cells, 6,529 flops). Global placement then buffers their nets like any
+other, so ``flow/top_place.tcl`` takes those buffers out (3 or 4 a column and pin) before it puts each
+register and its inverter in the band under its column and chains a ``BUFx6f`` repeater in each
+channel above. It also gives each of the 410 tie loads a tie cell of its own, where synthesis had
+one ``TIELOx1`` for the 388 ``hit_in`` pins of row 3.
+
+=================  =========  ==========  ========  ======  ===========
+Stage              WNS, ns    TNS, ns     Hold, ns  Cells   Utilization
+=================  =========  ==========  ========  ======  ===========
+global placement   -1.165     -6.507      0.005     23,176  50.6%
+placement          +0.070     0.000       0.027     24,495  52.4%
+=================  =========  ==========  ========  ======  ===========
+
+On the placement estimate with the new views the stall reaches the tiles of row 3 with 113.1 ps
+(column 1) to 212.6 ps of setup slack, row 0's broadcast has +334.7 ps at ``u_tile_r0_c3`` and the
+column reset +428.4 ps at ``u_tile_r3_c3``. No tile pin is over the 320 ps slew limit. The slew
+misses left are 32 pins on the scan channel nets (up to 356.6 ps at the scan retiming inverters) and
+the scan output port buffers, which the later repairs take.
+
+Clock tree trials
+~~~~~~~~~~~~~~~~~
+
+The tile tree and the register tree were tried in a folder of their own on the same placement, with
+the tile's global-route views for the clock as well (its latency 283.9 ps at SS against 268.9 ps
+routed). The registers' root hangs on row 0's turn node of the tile tree through a feed buffer, where
+it hung on the trunk's last net before, and clock-tree delay buffers then bring the registers' mean
+arrival to the tiles':
+
+=====================================================  ==========  ==========  ===============
+Registers' clock feed                                  Offset SS   Offset FF   Delay buffers
+=====================================================  ==========  ==========  ===============
+Trunk's last net (run top-15, routed views)            +31.7 ps    -39.3 ps    16
+Row 0's turn node                                      +25.8 ps    -25.3 ps    8
+Row 0's row node (its wire made row 0 16 ps late)      not built   not built
+Turn node, three detour buffers 100 um apart           +111.1 ps   +81.5 ps    none helps
+Turn node, one detour buffer 100 um out and back       -1.3 ps     -10.7 ps    1
+=====================================================  ==========  ==========  ===============
+
+The delay buffers scale by 1.72 from SS to FF, the tiles' side past the turn node by 1.41, so no
+number of them matches both corners; the detour's wire adds delay that scales by about 1.28. With
+the row node as the tap the trimmed tile pins spread 36.4 ps at SS against 23.3 ps, so that trial
+was stopped before its register tree. The run uses the turn node with one detour buffer.
+
+On the register tree the column registers of columns 0 and 3 were clocked at up to 1,369 ps at SS,
+about 150 ps after the top's other registers, because the tree's leaves reach the band under the
+outer columns from the strip. They now hang on branches of the tile tree at their column's row-0
+tile, matched like the scan retiming flops: within 15.5 ps at SS and 4.9 ps at FF of the tiles'
+registers.
+
+The register tree itself spreads widely. On the estimate of the trial's clock tree the top's
+registers are clocked from 1,205 to 1,302 ps at SS (``u_command_register`` 1,225 to 1,236 ps,
+``u_hit_collector`` 1,254 to 1,302 ps), which is most of the skew across the hierarchy. Balancing it
+needs other settings of the tree builder in ``flow/clock_tree.tcl``, which the tile shares, so it
+waits for a rebuild of both levels.
+
+The trial's clock-tree stage ended at -0.047 ns of setup and -0.051 ns of hold. The worst paths are
+the ``hit_ready`` and ``fill_valid`` inputs (setup -51.4 ps into the hit FIFO's word gates, -49.1 ps
+into the fill writer's ready register, hold -74 ps at the hit FIFO's count): their budgets count
+from the mean register arrival, and the 5% derates on about 1.2 ns of clock latency take about
+60 ps from each side of these ports' window. Run top-15 missed ``hit_ready`` by 114.4 ps at SS.

@@ -28,8 +28,8 @@ extracted wires, 5% derates and the specified uncertainty.
 | Routing | no overflow, no violation | no overflow, no detailed-route violation at either level | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | SS: 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
-| Hits lost or duplicated under back-pressure | none | none | CI, bench backpressure run | 3af189c |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 26 and 16, top 26 and 15 | CI, `signoff --only mutants` | 3af189c |
+| Hits lost or duplicated under back-pressure | none | none: 84 records on the RTL, and on the synthesized and final netlists of run top-15 in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | 7ef093f, 5500e74 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 28 and 17, top 27 and 18; every earlier survivor answered in `doc/verification.rst` | `signoff --only lock,design,bench,mutants` | 7ef093f |
 | Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
 | Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
@@ -41,8 +41,10 @@ extracted wires, 5% derates and the specified uncertainty.
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top 1.16% on VDD and 1.11% on VSS | tile-14, top-15, `signoff` | f539d93, 5500e74 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met. FF: every group met but the whole design's setup (-39.7 ps, a scan port), hold +6.7 ps | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
-Outlines, frozen with the RTL: the tile is 164.592 x 116.910 um (19,242 um2) and the die
-684.720 x 547.830 um (375,112 um2).
+Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
+167.616 x 119.070 um (19,958 um2) and the die 696.816 x 556.470 um (387,757 um2, 1.252 times as wide
+as high), within the goals of at most 20,000 um2, 389,300 um2 and 1.245 to 1.255. The south pin
+order is unchanged.
 
 ## Status
 
