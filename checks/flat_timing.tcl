@@ -139,7 +139,9 @@ set strip_register [get_cells -quiet u_stall_control/stall*]
 if {[llength $strip_register] != 1} {
   error "$check_name: [llength $strip_register] cells match u_stall_control/stall*, expected the strip's stall register"
 }
-lappend stall_registers $strip_register
+if {[get_full_name $strip_register] ni [names $stall_registers]} {
+  lappend stall_registers $strip_register
+}
 
 # Check that the copies share one D input, by the registers behind it
 set shared ""

@@ -191,3 +191,14 @@ the ``hit_ready`` and ``fill_valid`` inputs (setup -51.4 ps into the hit FIFO's 
 into the fill writer's ready register, hold -74 ps at the hit FIFO's count): their budgets count
 from the mean register arrival, and the 5% derates on about 1.2 ns of clock latency take about
 60 ps from each side of these ports' window. Run top-15 missed ``hit_ready`` by 114.4 ps at SS.
+
+The flat check on the single stall register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/flat_timing.tcl`` now takes the stall's flops as one column register behind each column's
+stall pins plus the strip's register, and checks that they share one D input. Run on run top-15's
+netlists at SS without reconvergence credit (``RECONVERGENCE=0``, 13.2 GB, 21 minutes), it fails the
+stall group as it must on that design: "1 startpoints behind the tiles' stall pins, expected one
+register for each of 4 columns", with setup -173.1 ps at ``u_tile_r3_c0`` (-134.2 ps with the
+credit). It also counted the strip's register twice there, since it is the startpoint itself; the
+script now adds it only once.
