@@ -175,6 +175,19 @@ Step                                   Result  Figure
 ``checks/four_state.py``, netlists     PASS    26 passed, in 646 s of Icarus
 =====================================  ======  ==================================================
 
+Tile, run tile-16
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 4 --record`` on the final database of run tile-16 (outline
+167.616 x 119.070 um, flow of commit b1fc250), beside the top's clock tree and global route, ended
+``SIGNOFF FAIL ciu_tile (not signed off): 25 passed; failed: rtl, clocks`` in 2,264 s. The outline
+goal passes (19,958 um2). clocks fails on one clock pin at TT (69.3 ps of slew against 60 ps, at
+``bcast_out_data_153_/CLK``), and rtl leaves 35 registers of one multiplier unproved behind two
+numbered flops of ``held_factor`` that it did not pair. The rtl check alone
+(``--only rtl --out`` a folder of its own) gave the same result. Both now stand in
+``signoff/pending`` with their cause, and the run record tile-16 gives the details.
+``runs/signoff.csv`` holds this run's figures for the tile.
+
 Tile, run tile-15
 -----------------
 
