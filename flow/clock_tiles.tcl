@@ -192,7 +192,9 @@ puts "clock_tiles: [$core_root getName] behind [$feed getName] on $turn_net"
 # that the registers' clock takes most of its extra delay in wire. The
 # tiles' side past the turn node is mostly wire and scales less from SS to
 # FF than a chain of delay buffers, which alone left the registers 25 ps late
-# at SS and 25 ps early at FF.
+# at SS and 25 ps early at FF. The detour buffers are named as part of the
+# registers' delay chain, which the global-route stage lengthens or shortens
+# to match the two trees again on the routed wires.
 set detour {}
 foreach step {1} {
   lappend detour [list [expr {$channel_x - 100.0 * $step}] $line_y(0)]
@@ -200,7 +202,7 @@ foreach step {1} {
 set load [get_pins [$core_root getName]/A]
 foreach location [lreverse $detour] {
   set stage [insert_buffer -buffer_cell $tree_cell -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
-    -buffer_name clk_core_detour -net_name clk_core_detour_net -location $location]
+    -buffer_name clk_delay_detour -net_name clk_delay_detour_net -location $location]
   set load [get_pins [get_full_name $stage]/A]
 }
 puts "clock_tiles: [llength $detour] detour buffers between [$feed getName] and [$core_root getName]"
