@@ -202,3 +202,24 @@ stall group as it must on that design: "1 startpoints behind the tiles' stall pi
 register for each of 4 columns", with setup -173.1 ps at ``u_tile_r3_c0`` (-134.2 ps with the
 credit). It also counted the strip's register twice there, since it is the startpoint itself; the
 script now adds it only once.
+
+Clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed tile views (latency 268.9 ps at SS, 170.9 ps at FF) the tile tree's pins came within
+22.8 ps at SS and 26.7 ps at FF after 48 trim buffers, the column registers within a few picoseconds
+of the tiles' registers, and the register tree matched them with no delay buffer at all: -5.1 ps at
+SS and -4.5 ps at FF (run top-15: +31.7 and -39.3 ps with 16). The clock-tree stage ended at setup
+-0.045 ns, TNS -3.780 ns and hold -0.050 ns, with 28,067 cells.
+
+The first global route needed 30 extra iterations and then had no overflow, with 823,752 um of wire
+(run top-16: 795,095 um on the smaller die). On the routed estimate, before repair, the worst setup
+paths are input ports: ``fill_point[71]`` into the fill writer at -70.1 ps and ``hit_ready`` into the
+hit FIFO at -32.3 ps; the stall and broadcast paths are not among them. The tile pins came 35 ps and
+33 ps earlier than the top's registers at SS and FF, since the estimate of the clock-tree stage puts
+the tile tree's long wires on M5. The stage's match of the two trees then asked for two more delay
+buffers in front of the register root, but with no delay buffer from the clock-tree stage it took
+the chain to stand in front of the centre, would have removed two and stopped
+(``global_route: the chain has 0 buffers, and the match would take out 2``). The detour buffer of
+the register root is now named as a member of that chain (``clk_delay_detour``), and the run was
+started again from the tile tree.
