@@ -18,7 +18,22 @@ Commit     Steps  Conditions                                                    
 4f20563    15     clean clone, empty HOME, slower machine of run tile-15, beside     2,249
                   the top's global route for its first half
 74792b3    15     clean clone, beside the top's global route                         2,131
+8edb350    10     flow lane alone (``CI_LANES=flow``), clean clone, empty HOME,     1,127
+                  beside the tile's sign-off run, a flat timing run and the top's
+                  clock tree
+325bfe7    7      function lane alone (``CI_LANES=function``), clean clone, empty    1,709
+                  HOME, beside the top's tile tree and the tile's rtl check
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
 global route on the same machine and are over the aim.
+
+Commits 8edb350 and 325bfe7 have the new order of ``checks/ci.sh``: the top's mutant draw starts
+first as a step of its own on eight cores, and the top's synthesis and early check run beside the
+tile's placement. The two lanes were run one after the other, each in a clean clone, and passed
+every step. The function lane took 1,709 s, of which the top's mutant draw was all (it runs beside
+the rest of the lane), and the flow lane 1,127 s on a loaded machine, so the whole of CI is set by the
+mutant draw at about 1,700 s, over the aim. Most of that draw is one single-core Yosys process that
+models the flat design for the equivalence proofs (1,335 s of 2,021 s in a measurement of commit
+ca6f02e on four cores), which no setting of the draw shortens.
+

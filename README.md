@@ -20,11 +20,11 @@ extracted wires, 5% derates and the specified uncertainty.
 |---|---|---|---|---|
 | Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
 | Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
-| Tile, whole `signoff` run | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
+| Tile, whole `signoff` run | SIGNOFF PASS | first outline: SIGNOFF PASS, 26 checks. Outline of 167.616 x 119.070 um: SIGNOFF FAIL, 25 passed, clocks (one clock pin at 69.3 ps of slew at TT, limit 60) and rtl (35 registers unproved behind two numbered flops) failed, both pending | tile-13 to tile-15; tile-16, `signoff` | f9ce2ea, f539d93, 85e8975; b1fc250 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them), slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
 | Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports | top-15, `signoff` | 5500e74 |
 | Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
-| Top before detailed routing | slack at least 0, no overflow | runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-16, with the scan retiming flops: no overflow, setup -0.250 ns after the last global route; with row 0's flops moved, clock tree -0.159 ns and hold -0.021 ns, global route not yet run | top-14, top-15 and top-16, stage log | 0670570, d096f1e, 74792b3, 7da5760 |
+| Top before detailed routing | slack at least 0, no overflow | runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-17, with the column registers and the new outline: placement +0.070 ns, clock tree -0.045 ns and hold -0.050 ns; its first global route had no overflow (30 extra iterations), and its repair is to run again | top-14, top-15; top-17, stage log | 0670570, d096f1e; 8edb350, ddf582c |
 | Routing | no overflow, no violation | no overflow, no detailed-route violation at either level | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | SS: 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
@@ -35,7 +35,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
 | Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed; with the scan retiming flops 19,701 after synthesis (6,522 flops) | top-14, top-16 | 0670570, 74792b3 |
-| Utilization | tile 58%, top 52% | tile 59.8%, over the target; top 50.8% | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
+| Utilization | tile 58%, top 52% | tile 57.5% on the new outline (59.8% on the first); top 50.8% routed, 47.4% at placement of run top-17 | tile-16, top-15, top-17, `checks/targets.py` | b1fc250, 5500e74, 7c836a6 |
 | Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443 (2,444 and 2,445 at the top's ports with the retiming flops of run top-16); top 2,093, 2,093, 2,093 and 99 | tile-14, top-14, top-16 | f539d93, 0670570, 74792b3 |
 | SLVT share | at most 25% of cells | tile 2.9%, top 2.8% | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top 1.16% on VDD and 1.11% on VSS | tile-14, top-15, `signoff` | f539d93, 5500e74 |
@@ -48,34 +48,48 @@ order is unchanged.
 
 ## Status
 
-**The design is not signed off.** The tile is signed off, since its whole `signoff` run ends
-SIGNOFF PASS in runs tile-13, tile-14 and tile-15 (commits f9ce2ea, f539d93 and 85e8975), the last
-two rebuilt from an empty build folder with the same figures. The top's whole `signoff` run on run
-top-15 (commit 5500e74) ends SIGNOFF OPEN.
+**The design is not signed off.** The tile was signed off on its first outline (SIGNOFF PASS in
+runs tile-13 to tile-15, commits f9ce2ea, f539d93 and 85e8975), which it filled to 59.8%. On the new
+outline it fills 57.5%, and its whole run ends SIGNOFF FAIL on one clock pin's slew and on the rtl
+check (run tile-16, commit b1fc250). The top's last whole `signoff` run, on run top-15 (commit
+5500e74), ends SIGNOFF OPEN; run top-17, with the stall's column registers, is placed and clocked
+and its global route is to be repaired again.
 
 Closed:
 
 - the specification and its review, the reference model, the full RTL at N = 3 and both
-  testbenches (every run passes, bit-exact with the model)
+  testbenches (every run passes, bit-exact with the model); every mutant that survived the last
+  draws has a better test or is shown equivalent, but two that change only timing the
+  specification leaves free
 - the constraints of both modes and levels, scan insertion (4 chains a tile, 4 at the top) and the
   clock trees of both levels
-- detailed routing of both levels with no violation, GDS and the hand-off views
+- detailed routing of both levels with no violation, GDS and the hand-off views (runs tile-15 and
+  top-15), and `make handoff`
 - RTL freeze at commit a3dfb69, after which an RTL change needs a reason from a run record, a
   review finding or a failing test
-- at the top, every `signoff` check but slack and electrical, the scan shift through all 68 chains
-  and the four-state simulation of its netlists (run top-15, commit 5500e74)
+- the tile's utilization on the new outline (run tile-16)
+- the distance of the tile views from flat timing, measured and the views written to close it
+  (run record top-17)
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the top's setup on the scan ports of the far tiles, and 9 slew pins on the same channel wires
-  (run top-15, commit 5500e74). The one RTL change since the freeze, a retiming flop at each end
-  of every tile chain (run top-16, commits e07cc96 and 74792b3), is to cure them. Run top-16 has
-  reached the clock tree with row 0's flops moved (commit 7da5760), and its global route and
-  detailed routing come next.
-- the tile's utilization, 59.8% against 58% (run tile-14, commit f539d93)
-- the skew across the hierarchy at FF, 102.0 ps against 100 ps, and between neighbours at FF (run
-  top-15, commit 5500e74)
-- the flat timing of the stall path and row 0's broadcast at SS (run top-15, commit 5500e74)
+- run top-17 through global route, detailed routing, the ECO and final stages, then the whole top
+  `signoff` run and the project's own checks on it: the stall and row 0's broadcast flat at SS
+  (-134.2 and -58.1 ps on run top-15), the scan ports (-0.175 and -0.209 ns on run top-15) and
+  9 slew pins on the scan channel wires, and the clock skew (102.0 ps across the hierarchy at FF on
+  run top-15; run top-17's clock tree matches the top's registers to the tiles' within 5.1 ps at SS
+  and 4.5 ps at FF, and its register tree spreads about 100 ps at SS on the estimate)
+- the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run
+  top-15; -70.1 and -32.3 ps on run top-17's first global route before repair)
+- the tile's clock slew at TT and the rtl check on run tile-16
+- CI takes about 30 minutes, over the aim of 20, set by the single-core model that the top's mutant
+  draw builds (`runs/ci.rst`)
+- when both halves of a narrowing step survive, the specified rule keeps the left one; that loses
+  no hit on the bench workload (0 of 589,920 tests) and 1 in 199,932 on bent grazing strands, but
+  5.0% of tests on segments that curl round the ray (`PYTHONPATH=model python3 -m
+  ciu_model.halves`, see `doc/numerics.rst`)
+- the top's bench alone catches 25 of 30 mutants drawn in the top's own logic; its mutant score
+  rests largely on mutants inside the tiles
 
 ## Documents
 
@@ -114,8 +128,9 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail
 check with a grid that it must refuse. It prints one line per step and ends with the count of steps
-passed and failed. All 15 steps passed in 1,139 s for commit 85e8975, and in 2,131 s for commit
-74792b3 beside a running global route, over the aim of 20 minutes (`runs/ci.rst`).
+passed and failed. Its 17 steps run in two lanes side by side. From clean clones of commits 8edb350
+and 325bfe7 the flow lane passed its 10 steps in 1,127 s and the function lane its 7 in 1,709 s, so
+CI takes about 28 minutes, set by the top's mutant draw and over the aim of 20 (`runs/ci.rst`).
 
 ## Building
 
