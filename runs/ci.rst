@@ -18,11 +18,12 @@ Commit     Steps  Conditions                                                    
 4f20563    15     clean clone, empty HOME, slower machine of run tile-15, beside     2,249
                   the top's global route for its first half
 74792b3    15     clean clone, beside the top's global route                         2,131
-8edb350    10     flow lane alone (``CI_LANES=flow``), clean clone, empty HOME,     1,127
-                  beside the tile's sign-off run, a flat timing run and the top's
-                  clock tree
-325bfe7    7      function lane alone (``CI_LANES=function``), clean clone, empty    1,709
-                  HOME, beside the top's tile tree and the tile's rtl check
+8edb350    10     flow lane alone (``CI_LANES=flow``), clean clone, empty            1,127
+                  HOME, beside the tile's sign-off run, a flat timing run and
+                  the top's clock tree
+325bfe7    7      function lane alone (``CI_LANES=function``), clean clone,          1,709
+                  empty HOME, beside the top's tile tree and the tile's rtl
+                  check
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
