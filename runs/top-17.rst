@@ -223,3 +223,12 @@ the chain to stand in front of the centre, would have removed two and stopped
 (``global_route: the chain has 0 buffers, and the match would take out 2``). The detour buffer of
 the register root is now named as a member of that chain (``clk_delay_detour``), and the run was
 started again from the tile tree.
+
+The second start of the global-route stage, on the same clock tree, did not converge like the first:
+its first route ran 50 extra iterations without clearing the overflow, took the non-default rule
+off six gated clock nets of the hit FIFO (``clknet_0_u_hit_fifo/gen_word[10].word_clk`` and five
+more, GRT-0273) and was still iterating after 34 more (84 in all, 80 minutes) when the session
+ended the run. The two starts differ only in the name of the register root's detour buffer, which
+changes the order in which the router takes the nets, so the congestion beside the hit FIFO's word
+gates, east of the SRAMs, is near the router's limit. The next step is to read the congestion map
+there before the global route is run again; the clock tree (``clock_tree.odb``) is saved.
