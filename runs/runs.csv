@@ -149,3 +149,4 @@ top-17,2026-12-25,7c836a6,ciu_top,synth,,,,,,5819.9,,19699,"stall column registe
 top-17,2026-12-25,7c836a6,ciu_top,global_place,-1.165,-6.507,0.005,,,3867.9,50.6,23176,"on run tile-16's global-route views; 410 tie cells, one per tie load"
 top-17,2026-12-25,7c836a6,ciu_top,place,0.070,0.000,0.027,,,4107.0,52.4,24495,"stall to row 3 met by 113 to 213 ps; row 0 broadcast +335 ps; no tile pin over 320 ps"
 top-17,2026-12-25,8edb350,ciu_top,clock_tree,-0.045,-3.780,-0.050,,,4581.8,56.0,28067,"registers' root on row 0's turn node with one detour buffer: matched to the tiles' registers within 5.1 ps at SS and 4.5 ps at FF with no delay buffer (top-15: +31.7 and -39.3 ps with 16); column registers on tile-tree branches"
+top-17,2026-12-25,8edb350,ciu_top,global_route,,,,0,,,,,"first route: no overflow after 30 extra iterations, 823,752 um; stage stopped at the trees' re-match (no delay buffer in the chain); second start (ddf582c) still overflowing after 84 extra iterations, six hit FIFO clock nets lost their NDR; not completed"
