@@ -18,28 +18,28 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup, signed off | slack at least 0 | +0.011 ns at SS | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
-| Tile hold, signed off | slack at least 0 | +0.008 ns (worst of SS, TT and FF, both modes) | tile-13, tile-14 and tile-15, `signoff` | f9ce2ea, f539d93, 85e8975 |
+| Tile setup | slack at least 0 | met: +0.011 ns at SS on the first outline (signed off); +0.012 ns on the new outline, whose run is not signed off | tile-15; tile-16, `signoff` | 85e8975; b1fc250 |
+| Tile hold | slack at least 0 | met: +0.008 ns (worst of SS, TT and FF, both modes) on the first outline (signed off); +0.005 ns at FF on the new outline | tile-15; tile-16, `signoff` | 85e8975; b1fc250 |
 | Tile, whole `signoff` run | SIGNOFF PASS | first outline: SIGNOFF PASS, 26 checks. Outline of 167.616 x 119.070 um: SIGNOFF FAIL, 25 passed, clocks (one clock pin at 69.3 ps of slew at TT, limit 60) and rtl (35 registers unproved behind two numbered flops) failed, both pending | tile-13 to tile-15; tile-16, `signoff` | f9ce2ea, f539d93, 85e8975; b1fc250 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them), slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup, signed off | slack at least 0 | -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports | top-15, `signoff` | 5500e74 |
-| Top hold, signed off | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
-| Top before detailed routing | slack at least 0, no overflow | runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-17, with the column registers and the new outline: placement +0.070 ns, clock tree -0.045 ns and hold -0.050 ns; its first global route had no overflow (30 extra iterations) and stopped at the trees' re-match; a second start had not cleared its overflow after 84 extra iterations when the session ended | top-14, top-15; top-17, stage log | 0670570, d096f1e; 8edb350, ddf582c |
-| Routing | no overflow, no violation | no overflow, no detailed-route violation at either level | tile-14, tile-15, top-14, top-15 | f539d93, 85e8975, 0670570, d096f1e |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | SS: 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing | top-15, `checks/clock_skew.tcl` | 5500e74 |
-| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI, bench workload run | 3af189c |
+| Top setup | slack at least 0 | open: -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports | top-15, `signoff` | 5500e74 |
+| Top hold | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
+| Top before detailed routing | slack at least 0, no overflow | open for run top-17: runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-17, with the column registers and the new outline: placement +0.070 ns, clock tree -0.045 ns and hold -0.050 ns; its first global route had no overflow (30 extra iterations) and stopped at the trees' re-match; a second start had not cleared its overflow after 84 extra iterations when the session ended | top-14, top-15; top-17, stage log | 0670570, d096f1e; 8edb350, ddf582c |
+| Routing | no overflow, no violation | met at both levels on runs tile-16 and top-15 (no overflow, no detailed-route violation); run top-17 not yet routed | tile-16, top-15 | 1620e83, d096f1e |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: SS 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing | top-15, `checks/clock_skew.tcl` | 5500e74 |
+| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI function lane, bench workload run | 325bfe7 |
 | Hits lost or duplicated under back-pressure | none | none: 84 records on the RTL, and on the synthesized and final netlists of run top-15 in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | 7ef093f, 5500e74 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 28 and 17, top 27 and 18; every earlier survivor answered in `doc/verification.rst` | `signoff --only lock,design,bench,mutants` | 7ef093f |
-| Coverage, lines and branches | 90% each | tile 99.1% and 98.5%, top 99.2% and 98.8% | CI, `signoff --only coverage` | 3af189c |
-| Broadcast latency | at most 6 cycles | 5 cycles from the SRAM read to row 3 | CI, `checks/rtl_targets.py` | 3af189c |
-| Narrowing step | at most 8 cycles per context | 8 cycles | CI, `checks/rtl_targets.py` | 3af189c |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 86,373 routed | tile-13 and tile-14 | f9ce2ea, f539d93 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,445 after synthesis, 26,452 routed; with the scan retiming flops 19,701 after synthesis (6,522 flops) | top-14, top-16 | 0670570, 74792b3 |
-| Utilization | tile 58%, top 52% | tile 57.5% on the new outline (59.8% on the first); top 50.8% routed, 47.4% at placement of run top-17 | tile-16, top-15, top-17, `checks/targets.py` | b1fc250, 5500e74, 7c836a6 |
-| Flops per scan chain | at most 2,500 | tile 4 chains of 2,442 and 2,443 (2,444 and 2,445 at the top's ports with the retiming flops of run top-16); top 2,093, 2,093, 2,093 and 99 | tile-14, top-14, top-16 | f539d93, 0670570, 74792b3 |
-| SLVT share | at most 25% of cells | tile 2.9%, top 2.8% | tile-14, top-15, `checks/targets.py` | f539d93, 5500e74 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | tile 0.26% on the worst rail; top 1.16% on VDD and 1.11% on VSS | tile-14, top-15, `signoff` | f539d93, 5500e74 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | SS: stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met. FF: every group met but the whole design's setup (-39.7 ps, a scan port), hold +6.7 ps | top-15, `checks/flat_timing.tcl` | 5500e74 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 28 and 17, top 27 and 18; every earlier survivor answered in `doc/verification.rst` | CI function lane, `signoff --only mutants` | 325bfe7 |
+| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.5%, top 99.2% and 98.8% | CI function lane, `signoff --only coverage` | 325bfe7 |
+| Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | CI function lane, `checks/rtl_targets.py` | 325bfe7 |
+| Narrowing step | at most 8 cycles per context | met: 8 cycles | CI function lane, `checks/rtl_targets.py` | 325bfe7 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 85,018 routed | tile-16 | 1620e83 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,699 after synthesis (6,529 flops), 28,067 after the clock tree; 26,754 routed on run top-15 | top-17, top-15 | 7c836a6, 8edb350, 5500e74 |
+| Utilization | tile 58%, top 52% | met: tile 57.5% on the new outline (59.8% on the first); top 50.8% routed, 47.4% at placement of run top-17 | tile-16, top-15, top-17, `checks/targets.py` | b1fc250, 5500e74, 7c836a6 |
+| Flops per scan chain | at most 2,500 | met: tile 4 chains of 2,442 and 2,443 (2,444 and 2,445 at the top's ports with the retiming flops); top 2,096 at most and 99 on the hclk chain | tile-16, top-17 | 1620e83, 7c836a6 |
+| SLVT share | at most 25% of cells | met: tile 3.9%, top 2.8% | tile-16, top-15, `checks/targets.py` | b1fc250, 5500e74 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile 0.40% on the worst rail; top 1.16% on VDD and 1.11% on VSS | tile-16, top-15, `signoff` | b1fc250, 5500e74 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: SS stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met; FF every group met but the whole design's setup (-39.7 ps, a scan port), hold +6.7 ps. Run top-17 (column registers) not yet routed; at its placement the stall meets by 113 ps and row 0 by 335 ps (view estimate, not flat) | top-15, `checks/flat_timing.tcl`; top-17 stage log | 5500e74; 7c836a6 |
 
 Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
 167.616 x 119.070 um (19,958 um2) and the die 696.816 x 556.470 um (387,757 um2, 1.252 times as wide
