@@ -22,7 +22,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile hold | slack at least 0 | met: +0.008 ns (worst of SS, TT and FF, both modes) on the first outline (signed off); +0.005 ns at FF on the new outline | tile-15; tile-16, `signoff` | 85e8975; b1fc250 |
 | Tile, whole `signoff` run | SIGNOFF PASS | first outline: SIGNOFF PASS, 26 checks. Outline of 167.616 x 119.070 um: SIGNOFF FAIL, 25 passed, clocks (one clock pin at 69.3 ps of slew at TT, limit 60) and rtl (35 registers unproved behind two numbered flops) failed, both pending | tile-13 to tile-15; tile-16, `signoff` | f9ce2ea, f539d93, 85e8975; b1fc250 |
 | Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them), slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup | slack at least 0 | open: -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports | top-15, `signoff` | 5500e74 |
+| Top setup | slack at least 0 | open: -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports; the same endpoints include the stall pins of four tiles (down to -114.7 ps) and `hit_ready` (-114.4 ps) | top-15, `signoff` | 5500e74 |
 | Top hold | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
 | Top before detailed routing | slack at least 0, no overflow | open for run top-17: runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-17, with the column registers and the new outline: placement +0.070 ns, clock tree -0.045 ns and hold -0.050 ns; its first global route had no overflow (30 extra iterations) and stopped at the trees' re-match; a second start had not cleared its overflow after 84 extra iterations when the session ended | top-14, top-15; top-17, stage log | 0670570, d096f1e; 8edb350, ddf582c |
 | Routing | no overflow, no violation | met at both levels on runs tile-16 and top-15 (no overflow, no detailed-route violation); run top-17 not yet routed | tile-16, top-15 | 1620e83, d096f1e |
