@@ -24,6 +24,7 @@ Commit     Steps  Conditions                                                    
 325bfe7    7      function lane alone (``CI_LANES=function``), clean clone,          1,709
                   empty HOME, beside the top's tile tree and the tile's rtl
                   check
+bdd991d    17     whole ``.ci/run``, clean clone, empty HOME, nothing beside it      1,760
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
@@ -38,3 +39,6 @@ mutant draw at about 1,700 s, over the aim. Most of that draw is one single-core
 models the flat design for the equivalence proofs (1,335 s of 2,021 s in a measurement of commit
 ca6f02e on four cores), which no setting of the draw shortens.
 
+The whole ``.ci/run`` of commit bdd991d, from a clean clone with an empty HOME and nothing else on
+the machine, passed all 17 steps in 1,760 s. The top's mutant draw took all of it, so CI is about
+29 minutes, over the aim of 20.

@@ -82,7 +82,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run
   top-15; -70.1 and -32.3 ps on run top-17's first global route before repair)
 - the tile's clock slew at TT and the rtl check on run tile-16
-- CI takes about 30 minutes, over the aim of 20, set by the single-core model that the top's mutant
+- CI takes 29 minutes (1,760 s, commit bdd991d), over the aim of 20, set by the single-core model that the top's mutant
   draw builds (`runs/ci.rst`)
 - when both halves of a narrowing step survive, the specified rule keeps the left one; that loses
   no hit on the bench workload (0 of 589,920 tests) and 1 in 199,932 on bent grazing strands, but
@@ -128,9 +128,9 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail
 check with a grid that it must refuse. It prints one line per step and ends with the count of steps
-passed and failed. Its 17 steps run in two lanes side by side. From clean clones of commits 8edb350
-and 325bfe7 the flow lane passed its 10 steps in 1,127 s and the function lane its 7 in 1,709 s, so
-CI takes about 28 minutes, set by the top's mutant draw and over the aim of 20 (`runs/ci.rst`).
+passed and failed. Its 17 steps run in two lanes side by side. From a clean clone of commit bdd991d
+with an empty HOME, all 17 passed in 1,760 s, set by the top's mutant draw and over the aim of 20
+minutes (`runs/ci.rst`).
 
 ## Building
 
