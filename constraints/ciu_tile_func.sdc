@@ -7,7 +7,8 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en low, because the shift mode times the scan paths.
+# Hold scan_en low, its value in functional operation. The shift mode times
+# scan_en itself and the scan paths.
 set_case_analysis 0 [get_ports scan_en]
 
 # Environment

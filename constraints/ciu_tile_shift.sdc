@@ -7,9 +7,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high for the shift. It also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Environment
 source [file join [file dirname [info script]] ciu_environment.sdc]
 
@@ -23,3 +20,11 @@ set_input_delay {*}$compute -max [expr {0.40 * $period}] $inputs
 set_input_delay {*}$compute -min 0 $inputs
 set_output_delay {*}$compute -max [expr {0.40 * $period}] [all_outputs]
 set_output_delay {*}$compute -min 0 [all_outputs]
+
+# Scan enable: 40% of the period each way, to the scan flops and the clock
+# gates. No case analysis holds it at 1, because it is also the gates' test
+# enable, and a constant on it or on their SE pins leaves those paths untimed.
+# With their enables free the timer still clocks through every gate, so the
+# registers behind the gates stay timed.
+set_input_delay {*}$compute -max [expr {0.40 * $period}] [get_ports scan_en]
+set_input_delay {*}$compute -min 0 [get_ports scan_en]

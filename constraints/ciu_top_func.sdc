@@ -13,7 +13,8 @@ create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold scan_en low, because the shift mode times the scan paths.
+# Hold scan_en low, its value in functional operation. The shift mode times
+# scan_en itself and the scan paths.
 set_case_analysis 0 [get_ports scan_en]
 
 # Environment

@@ -10,9 +10,6 @@ create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold scan_en high for the shift. It also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Environment
 source [file join [file dirname [info script]] ciu_environment.sdc]
 
@@ -48,6 +45,17 @@ set_input_delay {*}$fabric -max $budget $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max $budget $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Scan enable: 40% of the period each way against both clocks, since it
+# reaches scan flops of both and the clock gates on clk. No case analysis holds
+# it at 1, because it is also the gates' test enable, and a constant on it or
+# on their SE pins leaves those paths untimed. With their enables free the
+# timer still clocks through every gate, so the registers behind the gates
+# stay timed.
+set_input_delay {*}$compute -max $budget [get_ports scan_en]
+set_input_delay {*}$compute -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # rst_n is asynchronous and enters only the reset synchronizer, which resolves its release.
 # Bound its path to one shift period and drop the hold check.

@@ -153,11 +153,16 @@ Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
      - 34
      - ``hclk``
      - 900 ps out
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - west
-     - 137
+     - 136
      - both
      - 40% of the period each way (444.4 ps on ``clk``, 800 ps on ``hclk`` for chain 3)
+   * - ``scan_en``
+     - west
+     - 1
+     - both
+     - Held at 0, not timed
    * - ``rst_n``
      - west
      - 1
@@ -169,8 +174,13 @@ Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
      -
      -
 
-In ``shift`` every port has 40% of the 10 ns period each way. In run |top_run| every budget is met
-at SS and FF except those of the scan ports to the far tiles (see Sign-off status).
+In ``shift`` every port has 40% of the 10 ns period each way. ``scan_en`` is timed there as a data
+input with that budget (4 ns), against both clocks, at SS and FF. Its paths end at the SE pin of
+every scan flop and at the test enable of every clock gate, where the gate's own setup and hold
+checks time it. Its change is timed against the 10 ns shift clocks only, so change it while the
+clocks run at the shift rate or are stopped. In run |top_run| every budget that was timed is met at
+SS and FF except those of the scan ports to the far tiles (see Sign-off status). That run held
+``scan_en`` constant in both modes, so its budget has no figure yet.
 
 The tile's own ports are inside the macro. Their budgets count from the mean arrival at the tile's
 registers as well, and run |tile_run| meets them all.
@@ -189,6 +199,10 @@ registers as well, and run |tile_run| meets them all.
      - 500 ps in
    * - ``scan_in``, ``scan_out``
      - 40% of the period each way (444.4 ps)
+
+In ``shift`` every tile port has 40% of the 10 ns period each way, ``scan_en`` among them. The
+tile's timing views carry setup and hold arcs for ``scan_en`` like any data input, so the top times
+it through them into every tile.
 
 How far the tile views are from flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
