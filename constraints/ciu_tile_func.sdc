@@ -37,3 +37,8 @@ set_input_delay {*}$compute -max [expr {0.40 * $period}] [get_ports scan_in*]
 set_input_delay {*}$compute -min 0 [get_ports scan_in*]
 set_output_delay {*}$compute -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$compute -min 0 [get_ports scan_out*]
+
+# Scan enable's hold, the shift mode's minimum. The flow lifts the case
+# analysis so that repair buffers scan_en, and this lets hold repair see its
+# paths too. Its setup budget is the shift mode's alone.
+set_input_delay {*}$compute -min 0 [get_ports scan_en]

@@ -90,3 +90,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Counter snapshots, acknowledges, status bits and the compute-reset flag cross into hclk the same way.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $compute_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Scan enable's hold, the shift mode's minimum. The flow lifts the case
+# analysis so that repair buffers scan_en, and this lets hold repair see its
+# paths too. Its setup budget is the shift mode's alone.
+set_input_delay {*}$compute -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
