@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=reset_compute",
       "+test=reset_bus",
-      "+test=edges"
+      "+test=edges",
+      "+test=ray_first"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,7 +19,6 @@ module ciu_dispatcher
   input  logic                        sequencer_command,
   input  logic                        pass_start_sent,
   output logic                        group_ready,
-  output logic                        group_waiting,
   output logic                        ray_setup_elapsed,
 
   // Command register
@@ -170,7 +169,6 @@ module ciu_dispatcher
   end
 
   assign group_ready = group_closed;
-  assign group_waiting = group_closed || group_count != '0 || head_valid;
   assign ray_setup_elapsed = gap_count == GAP_WIDTH'(RAY_SETUP_GAP - 1);
 
 endmodule

@@ -23,7 +23,6 @@ module ciu_sequencer
 
   // Dispatcher
   input  logic                        group_ready,
-  input  logic                        group_waiting,
   input  logic                        ray_setup_elapsed,
   output logic                        pass_start_sent,
 
@@ -203,7 +202,10 @@ module ciu_sequencer
   // Outputs to free-running logic
   assign pass_start_sent = start_pass;
   assign segment_sent = issue_segment;
-  assign empty_bank = state == STATE_IDLE && drain_done && !bank_full[pass_bank] && group_waiting;
+
+  // Stall for the bank only once the group is closed, since every ray of an open group must still be
+  // sent before its pass can start
+  assign empty_bank = state == STATE_IDLE && drain_done && !bank_full[pass_bank] && group_ready;
 
 
   // Add each gap between segments, and one slot after the last

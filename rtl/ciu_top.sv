@@ -93,7 +93,6 @@ module ciu_top
   logic                     empty_bank;
   logic                     pass_active;
   logic                     group_ready;
-  logic                     group_waiting;
   logic                     ray_setup_elapsed;
   logic                     ray_send;
   logic [1:0]               ray_column;
@@ -284,7 +283,6 @@ module ciu_top
     .read_point(read_point),
     .read_strand(read_strand),
     .group_ready(group_ready),
-    .group_waiting(group_waiting),
     .ray_setup_elapsed(ray_setup_elapsed),
     .pass_start_sent(pass_start_sent),
     .command_valid(sequencer_valid),
@@ -309,7 +307,6 @@ module ciu_top
     .sequencer_command(sequencer_valid),
     .pass_start_sent(pass_start_sent),
     .group_ready(group_ready),
-    .group_waiting(group_waiting),
     .ray_setup_elapsed(ray_setup_elapsed),
     .send(ray_send),
     .send_column(ray_column),

@@ -1188,6 +1188,44 @@ module ciu_tb;
     check_counters(0, batch_total - 1, batch_total - 1, 1'b0);
   endtask
 
+  // A whole group before its bank, once after reset and once after a drained pass
+  task automatic test_ray_first();
+    longint start;
+    bus_write(ADDRESS_HIT_THRESHOLD, 32'd63);
+    wait_configuration();
+    start_drivers(0, 0);
+    for (int batch = 0; batch < batch_total; batch++) begin
+      if (batch_ray_count[batch] != 16 * contexts) begin
+        fail($sformatf("ray_first batch %0d has %0d rays, expected %0d", batch, batch_ray_count[batch], 16 * contexts));
+      end
+      if (batch > 0) begin
+        repeat (3 * slot_cycles(batch - 1) + 16) clock_edge();
+      end
+
+      // Send the rays with fill_valid low
+      release_rays(batch);
+      start = cycle;
+      $display("ciu_tb: batch %0d: %0d rays presented with no point, cycle %0d", batch, batch_ray_count[batch], cycle);
+      while (rays_accepted < batch_ray_first[batch] + batch_ray_count[batch]) begin
+        clock_edge();
+        if (cycle - start > 2000) begin
+          fail($sformatf("batch %0d: %0d of %0d rays taken in 2000 cycles before any point, ray_ready %b, fill_ready %b", batch, rays_accepted - batch_ray_first[batch], batch_ray_count[batch], ray_ready, fill_ready));
+          finish_run();
+        end
+      end
+      if (fills_accepted != batch_fill_first[batch]) begin
+        fail($sformatf("batch %0d: a point was taken before the last ray", batch));
+      end
+      $display("ciu_tb: batch %0d: every ray taken in %0d cycles, then the bank", batch, cycle - start);
+
+      // Fill the bank and let the pass run
+      release_fills(batch, 0);
+      wait_batch(batch, 20000);
+    end
+    check_phase_complete();
+    check_counters(0, batch_total - 1, batch_total - 1, 1'b1);
+  endtask
+
   // Pick the run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1224,6 +1262,10 @@ module ciu_tb;
       "edges": begin
         watchdog_cycles = 30000;
         test_edges();
+      end
+      "ray_first": begin
+        watchdog_cycles = 30000;
+        test_ray_first();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

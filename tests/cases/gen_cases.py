@@ -391,6 +391,15 @@ def case_edges(rng, contexts, ids):
     return batches
 
 
+def case_ray_first(rng, contexts, ids):
+    """Two full groups, each sent whole before its bank."""
+    batches = []
+    for _ in range(2):
+        rays = group(rng, ids, 16 * contexts)
+        batches.append(Batch(rays, bank(strands(rng, rays, (5, 4), hit_share=0.8), padding_first=rng.randint(0, 30))))
+    return batches
+
+
 def check_groups_apart(batches):
     """Make sure that a group joining the pass before its own would change its records."""
     for earlier, later in zip(batches, batches[1:]):
@@ -418,6 +427,7 @@ TOP_CASES = {
     "reset_compute": case_reset_compute,
     "reset_bus": case_reset_bus,
     "edges": case_edges,
+    "ray_first": case_ray_first,
 }
 
 
