@@ -82,7 +82,8 @@
       "+test=reset_compute",
       "+test=reset_bus",
       "+test=edges",
-      "+test=ray_first"
+      "+test=ray_first",
+      "+test=bus_reset_read"
     ]
   },
   "spec": "doc/plan.rst",

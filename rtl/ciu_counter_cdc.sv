@@ -30,9 +30,12 @@ module ciu_counter_cdc (
   logic [9:0]  busy_event;
   logic        stall_event;
   logic [31:0] snapshot;
+  logic [2:0]  select_wanted;
   logic [2:0]  select_hold;
   logic        waiting;
+  logic        start_request;
   logic        request;
+  logic        request_live;
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -74,32 +77,51 @@ module ciu_counter_cdc (
     end
   end
 
-  // Request a snapshot once the previous acknowledge has fallen
-  assign read_done = request && acknowledge_sync && !abort;
-  assign read_error = (request || waiting) && abort;
+  // Request a snapshot once the previous handshake has ended
+  assign start_request = hresetn && waiting && !request && !acknowledge_sync && !abort;
+  assign read_done = request_live && acknowledge_sync && !abort;
+  assign read_error = (waiting || request_live) && abort;
 
+  // Either reset alone abandons the read but lets its handshake finish, because an acknowledge still
+  // crossing would otherwise complete the next read. Both resets together clear it at power-up.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      waiting <= 1'b0;
+    if (!hresetn && abort) begin
       request <= 1'b0;
-    end else if (abort) begin
-      waiting <= 1'b0;
+    end else if (start_request) begin
+      request <= 1'b1;
+    end else if (acknowledge_sync) begin
       request <= 1'b0;
-    end else begin
-      if (read_start) begin
-        waiting <= 1'b1;
-      end else if (waiting && !acknowledge_sync) begin
-        waiting <= 1'b0;
-        request <= 1'b1;
-      end else if (read_done) begin
-        request <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge hclk) begin
+    if (!hresetn || abort) begin
+      waiting <= 1'b0;
+      request_live <= 1'b0;
+    end else begin
+      if (read_start) begin
+        waiting <= 1'b1;
+      end else if (start_request) begin
+        waiting <= 1'b0;
+      end
+      if (start_request) begin
+        request_live <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request_live <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the select stable from request to acknowledge
+  always_ff @(posedge hclk) begin
     if (read_start) begin
-      select_hold <= read_select;
+      select_wanted <= read_select;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (start_request) begin
+      select_hold <= select_wanted;
     end
   end
 

@@ -202,6 +202,18 @@ module ciu_tb;
     end
   end
 
+  // Note the clk phase at each hclk edge, in periods of clk
+  realtime clock_rise_time = 0.0;
+  real bus_edge_phase = 0.0;
+
+  always @(posedge clk) begin
+    clock_rise_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    bus_edge_phase = ($realtime - clock_rise_time) / clock_period_ns;
+  end
+
   // Count cycles and watch the run
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1226,6 +1238,77 @@ module ciu_tb;
     check_counters(0, batch_total - 1, batch_total - 1, 1'b1);
   endtask
 
+  // Counter read abandoned by hresetn at exactly one hclk edge, then a read of RECORDS
+  task automatic abandoned_read(logic [11:0] first_address, string first_name, int bin);
+    logic [31:0] value;
+    bit error;
+    int edges;
+    real phase;
+    string response;
+
+    // Move to an hclk edge at the wanted clk phase
+    edges = 0;
+    do begin
+      bus_edge();
+      edges++;
+    end while (int'($floor(bus_edge_phase * 8.0)) != bin && edges < 64);
+    phase = bus_edge_phase;
+
+    // Read at edge E1, hold hresetn low at E3 alone, read RECORDS at E4
+    hsel <= 1'b1;
+    haddr <= first_address;
+    htrans <= TRANS_NONSEQ;
+    hwrite <= 1'b0;
+    hsize <= SIZE_WORD;
+    bus_edge();
+    hsel <= 1'b0;
+    htrans <= TRANS_IDLE;
+    bus_edge();
+    hresetn <= 1'b0;
+    bus_edge();
+    hresetn <= 1'b1;
+    bus_transfer(1'b0, ADDRESS_RECORDS, '0, SIZE_WORD, value, error);
+    response = "OKAY";
+    if (error) begin
+      response = "ERROR";
+    end
+    $display("ciu_tb: %s read abandoned, then RECORDS reads %s %h (clk phase %0.3f at the first edge)", first_name, response, value, phase);
+    if (error || value !== 32'd0) begin
+      fail($sformatf("RECORDS read after a %s read abandoned by hresetn: %s %h, expected OKAY 0 (clk phase %0.3f)", first_name, response, value, phase));
+    end
+  endtask
+
+  task automatic test_bus_reset_read();
+    logic [31:0] status;
+    logic [31:0] stall_cycles;
+
+    // Let a closed group wait for its bank
+    release_rays(0);
+    start_drivers(0, 0);
+    repeat (400) clock_edge();
+    bus_read(ADDRESS_STATUS, status);
+    if (!status[3]) begin
+      fail($sformatf("STATUS reads %h with a group waiting for its bank, expected the stall bit", status));
+    end
+
+    // Abandon a read of STALL_CYCLES, then of RAYS, at eight clk phases each
+    for (int bin = 0; bin < 8; bin++) begin
+      abandoned_read(ADDRESS_STALL_CYCLES, "STALL_CYCLES", bin);
+    end
+    for (int bin = 0; bin < 8; bin++) begin
+      abandoned_read(ADDRESS_RAYS, "RAYS", bin);
+    end
+
+    // Check the counters again
+    bus_expect(ADDRESS_RAYS, 32'(batch_ray_count[0]), "RAYS after the abandoned reads");
+    bus_expect(ADDRESS_RECORDS, 32'd0, "RECORDS after the abandoned reads");
+    bus_expect(ADDRESS_PASSES, 32'd0, "PASSES after the abandoned reads");
+    bus_read(ADDRESS_STALL_CYCLES, stall_cycles);
+    if (stall_cycles == 0) begin
+      fail("STALL_CYCLES reads 0 with a group waiting for its bank");
+    end
+  endtask
+
   // Pick the run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1266,6 +1349,10 @@ module ciu_tb;
       "ray_first": begin
         watchdog_cycles = 30000;
         test_ray_first();
+      end
+      "bus_reset_read": begin
+        watchdog_cycles = 30000;
+        test_bus_reset_read();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

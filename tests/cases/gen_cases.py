@@ -400,6 +400,11 @@ def case_ray_first(rng, contexts, ids):
     return batches
 
 
+def case_bus_reset_read(rng, contexts, ids):
+    """A closed group with no bank, so the stall counts while RECORDS stays 0."""
+    return [Batch(group(rng, ids, 4), None)]
+
+
 def check_groups_apart(batches):
     """Make sure that a group joining the pass before its own would change its records."""
     for earlier, later in zip(batches, batches[1:]):
@@ -428,6 +433,7 @@ TOP_CASES = {
     "reset_bus": case_reset_bus,
     "edges": case_edges,
     "ray_first": case_ray_first,
+    "bus_reset_read": case_bus_reset_read,
 }
 
 
