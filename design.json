@@ -83,7 +83,8 @@
       "+test=reset_bus",
       "+test=edges",
       "+test=ray_first",
-      "+test=bus_reset_read"
+      "+test=bus_reset_read",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/plan.rst",

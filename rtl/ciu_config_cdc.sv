@@ -29,27 +29,28 @@ module ciu_config_cdc
   logic                    acknowledge_sync;
   logic                    request_sync;
   logic                    launch;
-  logic                    compute_in_reset_delayed;
-  logic                    compute_released;
   logic [CONFIG_WIDTH-1:0] config_hold;
 
   // Send again after a write, after hresetn and after a compute reset
-  assign compute_released = compute_in_reset_delayed && !compute_in_reset;
-  assign launch = send_wanted && !request && !acknowledge_sync;
+  assign launch = hresetn && send_wanted && !request && !acknowledge_sync && !compute_in_reset;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       send_wanted <= 1'b1;
-      request <= 1'b0;
-      compute_in_reset_delayed <= 1'b0;
     end else begin
-      send_wanted <= (send_wanted && !launch) || config_written || compute_released;
-      compute_in_reset_delayed <= compute_in_reset;
-      if (launch) begin
-        request <= 1'b1;
-      end else if (request && acknowledge_sync) begin
-        request <= 1'b0;
-      end
+      send_wanted <= (send_wanted && !launch) || config_written || compute_in_reset;
+    end
+  end
+
+  // Let either reset alone finish a handshake in flight, because its acknowledge may still be
+  // crossing and would otherwise end the next one early. Both resets together clear it at power-up.
+  always_ff @(posedge hclk) begin
+    if (!hresetn && compute_in_reset) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
     end
   end
 
@@ -60,7 +61,8 @@ module ciu_config_cdc
     end
   end
 
-  assign pending = send_wanted || request;
+  // The compute side holds the reset values while it is in reset
+  assign pending = send_wanted || request || compute_in_reset;
 
   ciu_sync u_acknowledge_sync (
     .clk(hclk),

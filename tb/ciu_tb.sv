@@ -1309,6 +1309,99 @@ module ciu_tb;
     end
   endtask
 
+  // Read STATUS in back-to-back transfers
+  task automatic read_status_stream(int count, output logic [31:0] values [64]);
+    bus_edge();
+    hsel <= 1'b1;
+    haddr <= ADDRESS_STATUS;
+    htrans <= TRANS_NONSEQ;
+    hwrite <= 1'b0;
+    hsize <= SIZE_WORD;
+    bus_edge();
+    for (int index = 0; index < count; index++) begin
+      if (index == count - 1) begin
+        hsel <= 1'b0;
+        htrans <= TRANS_IDLE;
+      end
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("STATUS read %0d: hreadyout %b, hresp %b", index, hreadyout, hresp));
+      end
+      values[index] = hrdata;
+      bus_edge();
+    end
+  endtask
+
+  // STATUS[1] through a compute reset that takes the values away
+  task automatic test_reset_status();
+    logic [31:0] status;
+    logic [31:0] values [64];
+    int count;
+    bit error;
+    bit cleared;
+    int early;
+    int again;
+    string shown;
+
+    // Send step limit 3 and tolerance 7
+    bus_write(ADDRESS_STEP_LIMIT, 32'(batch_step[0]));
+    bus_write(ADDRESS_TOLERANCE, 32'(batch_tolerance[0]));
+    wait_configuration();
+
+    // Assert rst_n between clk edges and read STATUS 6 hclk cycles later
+    @(posedge clk);
+    #(clock_period_ns / 4.0);
+    rst_n <= 1'b0;
+    $display("ciu_tb: rst_n asserted, cycle %0d", cycle);
+    repeat (6) bus_edge();
+    bus_transfer(1'b0, ADDRESS_STATUS, '0, SIZE_WORD, status, error);
+    $display("ciu_tb: STATUS reads %h during rst_n", status);
+    if (error || status !== 32'h3) begin
+      fail($sformatf("STATUS reads %h during rst_n, expected 3", status));
+    end
+
+    // Release rst_n between clk edges, then read STATUS back to back
+    repeat (8) clock_edge();
+    @(posedge clk);
+    #(clock_period_ns / 4.0);
+    rst_n <= 1'b1;
+    $display("ciu_tb: rst_n released, cycle %0d", cycle);
+    count = 40;
+    read_status_stream(count, values);
+    shown = "";
+    cleared = 1'b0;
+    early = -1;
+    again = -1;
+    for (int index = 0; index < count; index++) begin
+      shown = {shown, $sformatf(" %0h", values[index])};
+      if (values[index][0] && !values[index][1] && early < 0) begin
+        early = index;
+      end
+      if (cleared && values[index][1] && again < 0) begin
+        again = index;
+      end
+      cleared = cleared || !values[index][1];
+    end
+    $display("ciu_tb: STATUS after release:%s", shown);
+    if (early >= 0) begin
+      fail($sformatf("STATUS read %0d after release is %h: bit 1 clear while the compute side is in reset", early, values[early]));
+    end
+    if (again >= 0) begin
+      fail($sformatf("STATUS read %0d after release is %h: bit 1 rose again with no write", again, values[again]));
+    end
+    if (values[count - 1] !== 32'h0) begin
+      fail($sformatf("STATUS reads %h %0d transfers after release, expected 0", values[count - 1], count));
+    end
+
+    // Check that the pass uses the values sent again
+    release_fills(0, 0);
+    release_rays(0);
+    start_drivers(0, 0);
+    wait_batch(0, 20000);
+    check_phase_complete();
+    check_counters(0, 0, 0, 1'b1);
+  endtask
+
   // Pick the run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1353,6 +1446,10 @@ module ciu_tb;
       "bus_reset_read": begin
         watchdog_cycles = 30000;
         test_bus_reset_read();
+      end
+      "reset_status": begin
+        watchdog_cycles = 30000;
+        test_reset_status();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

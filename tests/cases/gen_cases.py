@@ -405,6 +405,11 @@ def case_bus_reset_read(rng, contexts, ids):
     return [Batch(group(rng, ids, 4), None)]
 
 
+def case_reset_status(rng, contexts, ids):
+    """One batch at the configuration that a compute reset must send again."""
+    return [aimed_batch(rng, ids, 16, [clamp_test], 3, 7, 0, [(8, 0)])]
+
+
 def check_groups_apart(batches):
     """Make sure that a group joining the pass before its own would change its records."""
     for earlier, later in zip(batches, batches[1:]):
@@ -434,6 +439,7 @@ TOP_CASES = {
     "edges": case_edges,
     "ray_first": case_ray_first,
     "bus_reset_read": case_bus_reset_read,
+    "reset_status": case_reset_status,
 }
 
 

@@ -822,7 +822,7 @@ module top_test;
     rst_n <= 1'b0;
     repeat (8) @(negedge hclk);
     ahb_read(12'h020, 32'd0, 1'b0, 1'b1);
-    ahb_read(12'h010, 32'd1, 1'b1, 1'b0);
+    ahb_read(12'h010, 32'd3, 1'b1, 1'b0);
     ahb_read(12'h000, 32'd3, 1'b1, 1'b0);
     @(negedge clk);
     rst_n <= 1'b1;
