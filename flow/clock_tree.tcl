@@ -82,7 +82,15 @@ if {$level eq "ciu_top"} {
 # Build the trees from LVT buffers. The tree builder balances the gated
 # branches against the free ones.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set cluster_options {}
+
+# Keep the tile's leaf clusters within 30 um. With the default 50 um the
+# broadcast clock's leaves, spread along the tile's edge, missed the clock
+# slew limit at TT on one pin, and most of that slew was in the leaf wire.
+if {$level eq "ciu_tile"} {
+  lappend cluster_options -sink_clustering_max_diameter 30
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable {*}$cluster_options -repair_clock_nets -dont_use_dummy_load
 if {$level eq "ciu_top"} {
   disconnect_pin clk [get_pins [$core_root getName]/A]
   connect_pin $tap_net [get_pins [$core_root getName]/A]
