@@ -292,10 +292,9 @@ Resets
 
 ``rst_n`` resets the compute side. You may assert it asynchronously, and the macro synchronizes
 its release. ``hresetn`` resets the AHB-Lite slave and its registers, and you must release it
-synchronously to ``hclk``, as AHB-Lite requires. At power-up assert both, in either order, while
-both clocks run, ``rst_n`` for at least two ``clk`` cycles and ``hresetn`` for at least one
-``hclk`` cycle. Each reset alone is specified in full in `Interface <interface.rst>`__, section
-Resets.
+synchronously to ``hclk``, as AHB-Lite requires. At power-up assert both, in either order. How
+long to hold each, and what each reset alone does, is specified in full in
+`Interface <interface.rst>`__, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +312,7 @@ Resets.
      - An address phase in the first ``hclk`` cycle is accepted
    * - STEP_LIMIT, TOLERANCE, HIT_THRESHOLD
      - Keep their values, which are sent again after the release
-     - Return to their reset values, used from the next pass start
+     - Return to their reset values, which are sent after the release
    * - Counters
      - Cleared, and a counter read ends with ERROR during the reset
      - Keep their counts

@@ -14,14 +14,15 @@ Top ports
 ---------
 
 The ray, fill and hit interfaces are on the south edge and run on ``clk``. The clocks, resets,
-AHB-Lite and scan ports are on the west edge.
+AHB-Lite and scan ports are on the west edge. Each clock may run at up to its rated frequency, in
+any ratio.
 
 ======================  =====  =====  =======  ===========================================================
 Port                    Dir    Width  Clock    Function
 ======================  =====  =====  =======  ===========================================================
-``clk``                 in     1               Compute clock, 900 MHz
+``clk``                 in     1               Compute clock, rated at 900 MHz
 ``rst_n``               in     1               Compute reset, active low, asynchronous assertion
-``hclk``                in     1               Fabric clock, 500 MHz, asynchronous to ``clk``
+``hclk``                in     1               Fabric clock, rated at 500 MHz, asynchronous to ``clk``
 ``hresetn``             in     1      hclk     AHB reset, active low, released synchronously to ``hclk``
 ``ray_valid``           in     1      clk      A ray is offered
 ``ray_ready``           out    1      clk      The ray input queue can take a ray
@@ -156,7 +157,10 @@ p-th bank that you fill is paired with the p-th group.
 - **Groups.** A ray group is the rays up to and including the next ray with the batch-end bit set,
   or 16N rays (48 at N = 3), whichever comes first. N is read from the CONTEXTS register.
 - **Passes.** A pass starts when its bank is full and its group is closed. A bank that is never
-  completed, or a group that is never closed, gives no pass.
+  completed, or a group that is never closed, gives no pass. The ray and fill ports are not ordered,
+  so you may send a whole group before you fill its bank, and all of its rays are taken. Once the
+  previous pass has drained, a closed group whose bank is not yet full raises the stall, which
+  STATUS[3] and STALL_CYCLES show.
 - **Records.** Every ray of a group returns exactly one record after its pass, the closest hit over
   all segments of the batch or a miss. When two segments give the same t, the earlier segment is
   kept.
@@ -201,7 +205,10 @@ Offset   Name              Access   Reset value  Function
 0x028    PASSES            ro       0x00000000   PASS_START commands sent
 0x02C    SEGMENTS          ro       0x00000000   Segment commands sent (both segment kinds)
 0x030    BUSY_CYCLES       ro       0x00000000   Stall-free cycles from each pass's first segment
-                                                 command up to S cycles after its last
+                                                 command up to S cycles after its last. Each
+                                                 segment's spacing from the one before is added
+                                                 when that segment is sent, and S when PASS_END
+                                                 is sent
 0x034    STALL_CYCLES      ro       0x00000000   Cycles with the stall asserted
 =======  ================  =======  ===========  ===============================================
 
@@ -220,7 +227,8 @@ Bit    STATUS field                         Value
 3      stall                                The stall register
 =====  ===================================  ==============================================
 
-Bits 0 to 3 pass through synchronizers, so each shows the compute side a few ``hclk`` cycles late.
+Bits 0, 2 and 3 pass through synchronizers, so each shows the compute side a few ``hclk`` cycles
+late. Bit 1 reads 1 from the transfer after a write.
 
 The counters 0x020 to 0x034 count in the ``clk`` domain. They are 32 bits wide, wrap, and reset
 with ``rst_n`` only. A counter read returns the counter's value in one ``clk`` cycle between the
@@ -234,8 +242,8 @@ STEP_LIMIT, TOLERANCE and HIT_THRESHOLD live in the ``hclk`` domain. A write cha
 once, and its values are then sent to the compute side through a handshake. They are sent again
 after the release of either reset. If you write again while a transfer is pending, the last values
 written are the ones that arrive, and STATUS[1] stays 1 until they have. The compute side uses the
-values it holds from the next PASS_START on, for the step limit, the tolerance and the stall
-threshold alike.
+step limit and tolerance from the next PASS_START on, and the stall threshold as soon as it
+arrives.
 
 Tile ports
 ----------
@@ -330,9 +338,13 @@ arbiter, the hit chain and the records' pending flags are never held by the stal
 Resets
 ------
 
-The two resets are independent. At power-up you must assert both, in any order, and hold ``rst_n``
-low for at least two ``clk`` cycles and ``hresetn`` for at least one ``hclk`` cycle while both
-clocks run.
+The two resets are independent. At power-up you must assert both, in any order, and hold
+``hresetn`` low for at least one ``hclk`` cycle while both clocks run. Whenever you assert
+``rst_n``, hold it low for at least two ``clk`` cycles and one ``hclk`` cycle, with both clocks
+running.
+
+``hclk`` may stop between accesses, and the compute side runs on. Configuration crosses to the
+compute side only while ``hclk`` runs, so wait for STATUS[1] to read 0 before you stop it.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +364,7 @@ clocks run.
      - Unchanged
    * - STEP_LIMIT, TOLERANCE, HIT_THRESHOLD
      - Keep their values, which are sent again after release
-     - Return to their reset values, which are sent after release and used from the next
-       PASS_START
+     - Return to their reset values, which are sent after release
    * - Access in progress
      - A counter read whose snapshot is not taken yet ends with ERROR
      - Abandoned
@@ -440,10 +451,10 @@ Where requests meet
    * - A counter read and a change of that counter
      - The read returns the value of one cycle within the access, old or new.
    * - Configuration written in mid-batch
-     - The running pass keeps the values its PASS_START carried. The first PASS_START sent after
-       the values have arrived uses them. When they arrive within a few cycles of a PASS_START,
-       either that pass or the next is the first to use them, so wait for STATUS[1] to read 0
-       before the pass that needs them.
+     - The running pass keeps the step limit and tolerance its PASS_START carried. The first
+       PASS_START sent after the values have arrived uses them. When they arrive within a few
+       cycles of a PASS_START, either that pass or the next is the first to use them, so wait for
+       STATUS[1] to read 0 before the pass that needs them.
    * - Two configuration writes close together
      - The last value written reaches the compute side, and STATUS[1] reads 1 until it has.
    * - ``hresetn`` during a configuration transfer

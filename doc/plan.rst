@@ -241,12 +241,18 @@ The stall is one register at the top. It is set on the next edge by either of tw
 
 - the hit FIFO and its output register together hold at least ``HIT_THRESHOLD`` records (0 acts
   as 32), or
-- a pass is due to start, its bank is not full and at least one ray of its group has arrived.
+- a pass is due to start, its group is closed with every ray sent to the tiles, and its bank is not
+  full.
+
+The second source waits for the group to close because the stall holds the dispatcher's send side.
+Raised while rays of the group were still to be sent, it would hold them in the ray queue, and
+``ray_ready`` would stay low for a traversal unit that sends the whole group before filling the bank.
 
 A pass is due to start only after the drain count D from the previous PASS_END has elapsed, and that
-count advances only while the stall is low. Without it, an empty-bank stall raised right after
-PASS_END would freeze PASS_END in row 0 or 1, and the contexts of rows 2 and 3 would never retire
-until another bank was filled. With it, the last batch's records come out without a following fill.
+count advances only while the stall is low. The first pass after ``rst_n`` is due at once. Without
+the drain count, an empty-bank stall raised right after PASS_END would freeze PASS_END in row 0 or
+1, and the contexts of rows 2 and 3 would never retire until another bank was filled. With it, the
+last batch's records come out without a following fill.
 
 While the stall is high, every register of the forward pipeline keeps its value. The free-running
 logic is what clears the stall, so it is never held.
