@@ -10,6 +10,8 @@ module ciu_block_convert
   input  logic [4:0][7:0]                   in_exponent_f,
   input  logic [2:0][7:0]                   in_exponent_z,
   input  logic [31:0]                       in_zmax,
+  input  logic [31:0]                       converted_zmax,
+  input  logic [7:0]                        radius_exponent,
   input  logic [4:0][SIGNIFICAND_WIDTH-1:0] value_f,
   input  logic [2:0][SIGNIFICAND_WIDTH-1:0] value_z,
   output logic                              out_valid,
@@ -108,8 +110,6 @@ module ciu_block_convert
   logic [4:0][4:0]                f_shift_1;
   logic [2:0][4:0]                z_shift_1;
   logic [4:0]                     zmax_shift_1;
-  logic [22:0]                    zmax_fraction_1;
-  logic                           zmax_zero_1;
   logic                           zmax_limit_1;
 
   always_ff @(posedge clk) begin
@@ -127,8 +127,6 @@ module ciu_block_convert
       z_shift_1[i] <= saturate(z_distance[i]);
     end
     zmax_shift_1 <= saturate(zmax_distance[7:0]);
-    zmax_fraction_1 <= in_zmax[22:0];
-    zmax_zero_1 <= in_zmax[30:23] == 8'd0;
     zmax_limit_1 <= zmax_distance[8] | (z_maximum == 8'd0);
   end
 
@@ -142,21 +140,45 @@ module ciu_block_convert
     end
   end
 
-  // Round the depth limit up, adding one when a set bit falls off; the limit wins over a zero
+  // Find the radius allowance 2^(Er - Ez + 27) within 2^0 to 2^27 as its power of two. A power of
+  // 31 stands for none, since it shifts the one out of the sum below. The front end holds Er until
+  // every test of the segment has been converted.
+  logic signed [9:0] allowance_power;
+  logic [4:0]        allowance;
+
+  always_comb begin
+    allowance_power = $signed({2'b00, radius_exponent}) - $signed({2'b00, ez_1}) + 10'sd27;
+    allowance = allowance_power[4:0];
+    if (allowance_power < 0) begin
+      allowance = 5'd0;
+    end else if (allowance_power > 10'sd27) begin
+      allowance = 5'd27;
+    end
+    if (radius_exponent == 8'd0 || ez_1 == 8'd0) begin
+      allowance = 5'd31;
+    end
+  end
+
+  // Round the depth limit up, adding one when a set bit falls off, then add the allowance. The
+  // limit wins over a zero. A context's zmax stays put for the whole pass, so it is read again here
+  // (converted_zmax, of out_context) rather than kept from stage 0.
   logic [FIXED_WIDTH-2:0] zmax_scaled;
   logic [FIXED_WIDTH-2:0] zmax_lost;
   logic [FIXED_WIDTH-2:0] zmax_kept;
+  logic [FIXED_WIDTH:0]   zlim_sum;
   logic [FIXED_WIDTH-1:0] zlim;
 
   always_comb begin
-    zmax_scaled = {1'b1, zmax_fraction_1, 3'b000};
+    zmax_scaled = {1'b1, converted_zmax[22:0], 3'b000};
     zmax_lost = zmax_scaled & ~({(FIXED_WIDTH-1){1'b1}} << zmax_shift_1);
     zmax_kept = zmax_scaled >> zmax_shift_1;
-    zlim = {1'b0, zmax_kept} + FIXED_WIDTH'(zmax_lost != '0);
-    if (zmax_zero_1) begin
-      zlim = '0;
+    if (converted_zmax[30:23] == 8'd0) begin
+      zmax_kept = '0;
+      zmax_lost = '0;
     end
-    if (zmax_limit_1) begin
+    zlim_sum = {2'b00, zmax_kept} + ((FIXED_WIDTH+1)'(1) << allowance) + (FIXED_WIDTH+1)'(zmax_lost != '0);
+    zlim = zlim_sum[FIXED_WIDTH-1:0];
+    if (zmax_limit_1 || zlim_sum[FIXED_WIDTH:FIXED_WIDTH-1] != 2'b00) begin
       zlim = FIXED_LIMIT;
     end
   end

@@ -15,7 +15,8 @@ module ciu_front_end
   output logic                coef_valid,
   output logic [2:0]          coef_context,
   output logic [2:0]          coef_index,
-  output logic [31:0]         coef_value
+  output logic [31:0]         coef_value,
+  output logic [7:0]          radius_exponent
 );
 
   // Schedule, in steps after start
@@ -371,6 +372,27 @@ module ciu_front_end
         point[2][1] <= FP_TWO_THIRDS;
         point[2][2] <= FP_ZERO;
       end
+    end
+  end
+
+  // Largest exponent field of the world radii, for the depth window of the segment's tests
+  // It is taken in step ADD_LATENCY + 4, once W0.r and W2.r are in place. The block converter
+  // reads it for the previous segment up to cycle 7 of the slot (six contexts), so it must not
+  // change earlier.
+  logic [7:0] radius_largest;
+
+  always_comb begin
+    radius_largest = point[0][3][30:23];
+    for (int point_index = 1; point_index < 3; point_index++) begin
+      if (point[point_index][3][30:23] > radius_largest) begin
+        radius_largest = point[point_index][3][30:23];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && world_step == 8'd4) begin
+      radius_exponent <= radius_largest;
     end
   end
 

@@ -14,6 +14,7 @@ module ciu_narrow
   input  logic [EXPONENT_WIDTH-1:0]      entry_ef,
   input  logic [EXPONENT_WIDTH-1:0]      entry_ez,
   input  logic [FIXED_WIDTH-1:0]         entry_zlim,
+  input  logic [EXPONENT_WIDTH-1:0]      entry_er,
   output logic                           exit_valid,
   output logic [CONTEXT_INDEX_WIDTH-1:0] exit_context,
   output logic [1:0]                     exit_status,
@@ -27,6 +28,7 @@ module ciu_narrow
   output logic [U_WIDTH-1:0]             exit_u,
   output logic [EXPONENT_WIDTH-1:0]      exit_ef,
   output logic [EXPONENT_WIDTH-1:0]      exit_ez,
+  output logic [EXPONENT_WIDTH-1:0]      exit_er,
   output logic                           busy
 );
 
@@ -72,6 +74,11 @@ module ciu_narrow
     return x[FIXED_WIDTH-1] | (x == '0);
   endfunction
 
+  // Return the smaller value
+  function automatic fixed_t least(input fixed_t x, input fixed_t y);
+    return (y < x) ? y : x;
+  endfunction
+
   // Per-context state; only the coefficients and the quotient remainder travel in the loop
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    zlim;
   logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ef;
@@ -85,6 +92,18 @@ module ciu_narrow
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH-1:0]  divisor;
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH+1:0]  triple;
   logic [NUM_CONTEXTS-1:0][15:0]               quotient;
+  logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] er;
+
+  // Set-aside bound per context: the least F and Z over the halves set aside, and the position of
+  // the half with the least Z. A left half's position waits for the clamp of its step, which is
+  // final one round later, so it is raised to that clamp then. The round that finishes a test
+  // folds its kept interval in, so the bound is then the candidate, and the kept interval's
+  // position waits for the last clamp at the exit. Every half that survives has a least F of 0
+  // or less, so a positive F marks an empty bound.
+  logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_f;
+  logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_z;
+  logic [NUM_CONTEXTS-1:0][U_WIDTH-1:0]        aside_u;
+  logic [NUM_CONTEXTS-1:0]                     aside_pending;
 
   // Loop registers: stage 0 holds two subdivision levels, stages 1 to 7 the plain test
   carry_t [7:1]                   stage;
@@ -133,6 +152,11 @@ module ciu_narrow
   logic                           applied_7;
   logic [3:0]                     rounds_7;
   logic [1:0]                     status_7;
+  logic [EXPONENT_WIDTH-1:0]      ez_7;
+  logic [EXPONENT_WIDTH-1:0]      er_7;
+  logic signed [9:0]              allowance_power;
+  logic [4:0]                     allowance_7;
+  logic [FIXED_WIDTH:0]           allowance_value;
 
   // Read the context of stage 6 through its own one-hot copy of the index, which has a large fanout
   always_comb begin
@@ -144,6 +168,8 @@ module ciu_narrow
     applied_7 = 1'b0;
     rounds_7 = '0;
     status_7 = '0;
+    ez_7 = '0;
+    er_7 = '0;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       level_7 = level_7 | (select_6[c] ? level[c] : '0);
       start_7 = start_7 | (select_6[c] ? position[c] : '0);
@@ -153,6 +179,8 @@ module ciu_narrow
       applied_7 = applied_7 | (select_6[c] & applied[c]);
       rounds_7 = rounds_7 | (select_6[c] ? rounds[c] : '0);
       status_7 = status_7 | (select_6[c] ? status[c] : '0);
+      ez_7 = ez_7 | (select_6[c] ? ez[c] : '0);
+      er_7 = er_7 | (select_6[c] ? er[c] : '0);
     end
   end
 
@@ -181,8 +209,23 @@ module ciu_narrow
     z_scaled[3] = wide_t'(next.z[1]) + wide_t'(next.z[2]) - wide_t'(z_carry_1[1]);
     z_scaled[4] = wide_t'(next.z[2]);
 
-    // Test both z halves against the depth window, each point at its own scale
-    z_error = wide_t'({1'b0, level_7}) + 2;
+    // Find the radius allowance 2^(Er - Ez + 27) within 2^0 to 2^27 as its power of two. A power
+    // of 31 stands for none, since it shifts the one out.
+    allowance_power = $signed({2'b00, er_7}) - $signed({2'b00, ez_7}) + 10'sd27;
+    allowance_7 = allowance_power[4:0];
+    if (allowance_power < 0) begin
+      allowance_7 = 5'd0;
+    end else if (allowance_power > 10'sd27) begin
+      allowance_7 = 5'd27;
+    end
+    if (er_7 == '0 || ez_7 == '0) begin
+      allowance_7 = 5'd31;
+    end
+    allowance_value = (FIXED_WIDTH+1)'(1) << allowance_7;
+
+    // Test both z halves against the depth window, each point at its own scale. The window reaches
+    // the allowance behind the origin.
+    z_error = wide_t'({1'b0, level_7}) + 2 + wide_t'({1'b0, allowance_value});
     depth_limit = wide_t'($signed({1'b0, zlim_7}));
     left_near = (z_scaled[0] + z_error >= 0) | (z_scaled[1] + (z_error <<< 1) >= 0) | (z_scaled[2] + (z_error <<< 2) >= 0);
     right_near = (z_scaled[2] + (z_error <<< 2) >= 0) | (z_scaled[3] + (z_error <<< 1) >= 0) | (z_scaled[4] + z_error >= 0);
@@ -286,7 +329,7 @@ module ciu_narrow
     end
   end
 
-  // Stage 1: last subdivision levels, sign tests, Newton outcome, half choice
+  // Stage 1: last subdivision levels, sign tests, Newton outcome, half choice, set-aside bound
 
   fixed_t                    b012;
   fixed_t                    b123;
@@ -309,7 +352,30 @@ module ciu_narrow
   logic [DIVISOR_WIDTH-1:0]  remainder_1;
   logic                      left_keep;
   logic                      right_keep;
+  logic                      keep_right;
   logic                      step_dead;
+  fixed_t                    z_left_pair;
+  fixed_t                    z_left_low;
+  fixed_t                    z_right_pair;
+  fixed_t                    z_right_low;
+  logic                      right_nearer;
+  logic                      aside_0;
+  logic                      fold_0;
+  logic                      take_left;
+  logic                      aside_held;
+  fixed_t                    f_left_early;
+  fixed_t                    f_right_early;
+  fixed_t                    f_middle;
+  fixed_t                    f_right_middle;
+  logic                      right_lower;
+  fixed_t                    f_left_late;
+  fixed_t                    f_right_late;
+  fixed_t                    f_aside;
+  fixed_t                    z_aside;
+  logic                      z_taken;
+  logic [U_WIDTH-1:0]        u_aside;
+  logic                      clamp_raised;
+  logic [U_WIDTH-1:0]        u_raised;
   fixed_t [4:0]              f_next;
   fixed_t [2:0]              z_next;
   logic [POSITION_WIDTH-1:0] newton_end;
@@ -354,24 +420,70 @@ module ciu_narrow
       remainder_1 = f0_wide[DIVISOR_WIDTH-1:0];
     end
 
-    // Keep the left half, else the right half
+    // Find the least z of each half; the right half is nearer when its least z is smaller
+    z_left_pair = least(z_0[0], z_0[1]);
+    z_left_low = least(z_left_pair, z_0[2]);
+    z_right_pair = least(z_0[3], z_0[4]);
+    z_right_low = least(z_right_pair, z_0[2]);
+    right_nearer = z_right_pair < z_left_low;
+
+    // Keep the nearer half when both survive, and set the other aside
     left_keep = left_fit_0 & left_sign & ~left_blocked;
     right_keep = right_fit_0 & right_sign;
+    keep_right = right_keep & (~left_keep | right_nearer);
     step_dead = newton_dead | ~(left_keep | right_keep);
+    aside_0 = stepping_0 & ~newton_dead & left_keep & right_keep;
+
+    // Fold a finishing test's kept interval in through the left-half path, whose first three
+    // values are then F0 to F2 and Z0 to Z2
+    fold_0 = finishing_0 & (status[context_0] != STATUS_DEAD);
+    take_left = right_nearer | finishing_0;
     f_next = f_0[4:0];
     z_next = z_0[2:0];
     if (stepping_0) begin
-      if (left_keep) begin
-        f_next = {b01234, b0123, f_0[2], f_0[1], f_0[0]};
-      end else begin
+      if (keep_right) begin
         f_next = {f_0[6], f_0[5], b234, b1234, b01234};
         z_next = z_0[4:2];
+      end else begin
+        f_next = {b01234, b0123, f_0[2], f_0[1], f_0[0]};
       end
     end
+
+    // Fold the least f into the bound, early values first. Of b0123, b01234 and b1234 the middle
+    // one lies between the others, so one comparison orders all three; a fold compares F3 and F4.
+    aside_held = not_positive(fixed_t'(aside_f[context_0]));
+    f_left_early = least(least(f_0[0], f_0[1]), least(f_0[2], fixed_t'(aside_f[context_0])));
+    f_right_early = least(least(f_0[4], f_0[5]), least(f_0[6], fixed_t'(aside_f[context_0])));
+    f_middle = finishing_0 ? f_0[3] : b0123;
+    f_right_middle = finishing_0 ? f_0[4] : b1234;
+    right_lower = f_right_middle < f_middle;
+    f_left_late = f_middle;
+    if (right_lower) begin
+      f_left_late = finishing_0 ? f_0[4] : b01234;
+    end
+    f_right_late = right_lower ? b1234 : b01234;
+    f_aside = least(take_left ? f_left_early : f_right_early, take_left ? f_left_late : f_right_late);
+
+    // Take the least z and the position when the z is below the bound's, or for the first half.
+    // The kept interval also wins a tie.
+    z_aside = take_left ? z_left_low : z_right_low;
+    z_taken = (z_aside < fixed_t'(aside_z[context_0])) | ~aside_held;
+    z_taken = z_taken | (finishing_0 & (z_aside == fixed_t'(aside_z[context_0])));
+    u_aside = take_left ? position_0[U_WIDTH-1:0] : (position_0[U_WIDTH-1:0] | half_1[U_WIDTH-1:0]);
 
     // Finish the last step's clamp now that its final digit is known
     newton_end = (position_0 & ~(POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_0})))
                | POSITION_WIDTH'(quotient[context_0] >> (level_0 - 4'd1));
+    clamp_raised = applied[context_0] & (newton_end > clamp[context_0]);
+
+    // Raise a waiting left half's position to that clamp. The position is the half's left end,
+    // which the Newton end never falls below.
+    u_raised = aside_u[context_0];
+    if (clamp_raised) begin
+      u_raised = newton_end[U_WIDTH-1:0];
+    end else if (clamp[context_0] > {1'b0, aside_u[context_0]}) begin
+      u_raised = clamp[context_0][U_WIDTH-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -452,10 +564,14 @@ module ciu_narrow
         rounds[c] <= '0;
         applied[c] <= 1'b0;
         zlim[c] <= entry_zlim;
+        er[c] <= entry_er;
         ef[c] <= entry_ef;
         ez[c] <= entry_ez;
+        aside_f[c][FIXED_WIDTH-1] <= 1'b0;
+        aside_f[c][0] <= 1'b1;
+        aside_pending[c] <= 1'b0;
       end else if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
-        if (applied[c] && newton_end > clamp[c]) begin
+        if (clamp_raised) begin
           clamp[c] <= newton_end;
         end
         if (!finishing_0) begin
@@ -466,66 +582,61 @@ module ciu_narrow
         if (stepping_0) begin
           applied[c] <= newton_0 & ~step_dead;
           level[c] <= level_0 + 4'd1;
-          position[c] <= left_keep ? position_0 : (position_0 | half_1);
+          position[c] <= keep_right ? (position_0 | half_1) : position_0;
           if (step_dead) begin
             status[c] <= STATUS_DEAD;
           end else if ({1'b0, tolerance} >= half_1) begin
             status[c] <= STATUS_DONE;
           end
         end
+
+        // Set-aside bound: raise the waiting position, then fold in this step's half or the
+        // kept interval
+        if (aside_pending[c]) begin
+          aside_u[c] <= u_raised;
+        end
+        aside_pending[c] <= 1'b0;
+        if (aside_0 || fold_0) begin
+          aside_f[c] <= f_aside;
+          if (z_taken) begin
+            aside_z[c] <= z_aside;
+            aside_u[c] <= u_aside;
+            aside_pending[c] <= take_left;
+          end
+        end
       end
     end
   end
 
-  // Exit, once the last clamp is final
+  // Exit, once the last clamp is final. The candidate is the bound. A test that died with a bound
+  // exits LIVE, and one that died without a bound has no candidate and exits DEAD.
   logic [CONTEXT_INDEX_WIDTH-1:0] exit_index;
-  logic [4:0][4:0]                f_below;
-  logic [2:0][2:0]                z_below;
 
   assign exit_index = stage[1].context_index;
 
-  // Pick the minima by comparing every pair at once
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      for (int j = 0; j < 5; j++) begin
-        if (j < i) begin
-          f_below[i][j] = stage[1].f[i] < stage[1].f[j];
-        end else begin
-          f_below[i][j] = stage[1].f[i] <= stage[1].f[j];
-        end
-      end
+    exit_fmin = aside_f[exit_index];
+    exit_zmin = aside_z[exit_index];
+    exit_u = aside_u[exit_index];
+    if (aside_pending[exit_index] && clamp[exit_index] > {1'b0, aside_u[exit_index]}) begin
+      exit_u = clamp[exit_index][U_WIDTH-1:0];
     end
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        if (j < i) begin
-          z_below[i][j] = stage[1].z[i] < stage[1].z[j];
-        end else begin
-          z_below[i][j] = stage[1].z[i] <= stage[1].z[j];
-        end
-      end
-    end
-    exit_fmin = '0;
-    for (int i = 0; i < 5; i++) begin
-      exit_fmin = exit_fmin | (&f_below[i] ? stage[1].f[i] : '0);
-    end
-    exit_zmin = '0;
-    for (int i = 0; i < 3; i++) begin
-      exit_zmin = exit_zmin | (&z_below[i] ? stage[1].z[i] : '0);
+    exit_status = status[exit_index];
+    if (status[exit_index] == STATUS_DEAD && not_positive(fixed_t'(aside_f[exit_index]))) begin
+      exit_status = STATUS_LIVE;
     end
   end
 
   assign exit_valid = stage[1].valid & finishing_1;
   assign exit_context = exit_index;
-  assign exit_status = status[exit_index];
   assign exit_a = position[exit_index];
   assign exit_clamp = clamp[exit_index];
   assign exit_level = level[exit_index];
   assign exit_f = stage[1].f;
   assign exit_z = stage[1].z;
-  assign exit_u = (clamp[exit_index] > position[exit_index]) ? clamp[exit_index][U_WIDTH-1:0]
-                                                            : position[exit_index][U_WIDTH-1:0];
   assign exit_ef = ef[exit_index];
   assign exit_ez = ez[exit_index];
+  assign exit_er = er[exit_index];
 
   always_comb begin
     busy = valid_0;

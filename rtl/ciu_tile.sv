@@ -198,6 +198,7 @@ module ciu_tile
   logic [2:0][7:0]                   stored_exponent_z;
   logic [4:0][SIGNIFICAND_WIDTH-1:0] stored_f;
   logic [2:0][SIGNIFICAND_WIDTH-1:0] stored_z;
+  logic [7:0]                        radius_exponent;
 
   ciu_front_end u_front_end (
     .clk(front_clk),
@@ -210,7 +211,8 @@ module ciu_tile
     .coef_valid(coefficient_valid),
     .coef_context(coefficient_context),
     .coef_index(coefficient_index),
-    .coef_value(coefficient_value)
+    .coef_value(coefficient_value),
+    .radius_exponent(radius_exponent)
   );
 
   ciu_coefficient_buffer u_coefficient_buffer (
@@ -240,6 +242,7 @@ module ciu_tile
   logic [U_WIDTH-1:0]             exit_u;
   logic [EXPONENT_WIDTH-1:0]      exit_ef;
   logic [EXPONENT_WIDTH-1:0]      exit_ez;
+  logic [EXPONENT_WIDTH-1:0]      exit_er;
 
   ciu_block_convert u_block_convert (
     .clk(narrow_clk),
@@ -249,6 +252,8 @@ module ciu_tile
     .in_exponent_f(stored_exponent_f),
     .in_exponent_z(stored_exponent_z),
     .in_zmax(zmax[entry_context]),
+    .converted_zmax(zmax[converted_context]),
+    .radius_exponent(radius_exponent),
     .value_f(stored_f),
     .value_z(stored_z),
     .out_valid(converted_valid),
@@ -273,6 +278,7 @@ module ciu_tile
     .entry_ef(converted_ef),
     .entry_ez(converted_ez),
     .entry_zlim(converted_zlim),
+    .entry_er(radius_exponent),
     .exit_valid(exit_valid),
     .exit_context(exit_context),
     .exit_status(exit_status),
@@ -286,6 +292,7 @@ module ciu_tile
     .exit_u(exit_u),
     .exit_ef(exit_ef),
     .exit_ez(exit_ez),
+    .exit_er(exit_er),
     .busy()
   );
 
@@ -301,6 +308,7 @@ module ciu_tile
     .candidate_u(exit_u),
     .candidate_ef(exit_ef),
     .candidate_ez(exit_ez),
+    .candidate_er(exit_er),
     .start(retire_start),
     .segment_index(retire_segment),
     .active(active),
