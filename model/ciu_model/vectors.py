@@ -30,19 +30,27 @@ dot3        a0 a1 a2 b0 b1 b2 s0 s1 s2 result
 ray_setup   dx dy dz tmax e1x e1y e1z e2x e2y e2z nx ny nz inv_len zmax
 front_end   P0x P0y P0z P0r P1x P1y P1z P1r P2x P2y P2z P2r ox oy oz
             e1x e1y e1z e2x e2y e2z nx ny nz f0 f1 f2 f3 f4 Z0 Z1 Z2
-block       v0 v1 v2 v3 v4 E V0 V1 V2 V3 V4
-narrow      F0 F1 F2 F3 F4 Ef Z0 Z1 Z2 Ez Zlim step_limit tolerance
-            status a c k Fmin Zmin u F0 F1 F2 F3 F4 Z0 Z1 Z2
+block       v0 v1 v2 v3 v4 E V0 V1 V2 V3 V4 Er
+narrow      F0 F1 F2 F3 F4 Ef Z0 Z1 Z2 Ez Zlim Er A step_limit tolerance
+            status a c k found Fmin Zmin u F0 F1 F2 F3 F4 Z0 Z1 Z2
+            S SF SZ Su
 retire      Fmin Ef Zmin Ez inv_len tmax zf sf ts t hit
 
 The block conversion of Z0..Z2 is the same as that of five values with v3 and
-v4 set to +0, so block lines cover both.
+v4 set to +0, so block lines cover both. Er is a radius exponent field, 2
+digits, for the depth limit: it is 0 or lies within 40 of E - 27, so that the
+radius allowance takes every power from 2^0 to 2^27 against the block exponent
+of any three of the values.
 
-In narrow lines, step_limit is 1 digit, tolerance 4, Zlim 7, status 1 (0 DEAD,
-1 LIVE, 2 DONE), a and c 5 digits (17 bits), k 1 and u 4. The last eight fields
-are the final F and Z. For a DEAD test, a, c, k, F and Z are the state in which
-the test died (c already clamped when Newton killed it), and Fmin, Zmin and u
-are printed as 0.
+In narrow lines, Er is the radius exponent field (2 digits) and A the radius
+allowance that it gives with Ez (7 digits, 0 or a power of two up to 2^27),
+step_limit is 1 digit, tolerance 4, Zlim 7, status 1 (0 DEAD, 1 LIVE,
+2 DONE), a and c 5 digits (17 bits), k 1 and u 4. The next eight fields are the
+final F and Z. For a DEAD test, a, c, k, F and Z are the state in which the
+test died (c already clamped when Newton killed it). found is 1 when the test
+gives a candidate (Fmin, Zmin, u), which is printed as 0 otherwise. The last
+four fields are the set-aside bound: S (1 digit), SF and SZ (7 digits) and Su
+(4 digits), the last three printed as 0 when S is 0.
 
 In retire lines, hit is 1 digit (1 when t <= t_max and ts is not negative);
 t is printed whether or not the test hits.
@@ -208,17 +216,25 @@ def block_operands(rng):
     return [operands.random_normal(rng) for _ in range(5)]
 
 
+def radius_exponent_operand(rng, shared):
+    if rng.randrange(8) == 0:
+        return 0
+    return max(0, min(255, shared - 27 + rng.randint(-40, 40)))
+
+
 def block_lines(rng, count):
     for _ in range(count):
         values = block_operands(rng)
         shared, mantissas = fp32.block_convert(values)
-        yield [hex32(value) for value in values] + [format(shared, "02x")] + [hex28(value) for value in mantissas]
+        fields = [hex32(value) for value in values] + [format(shared, "02x")] + [hex28(value) for value in mantissas]
+        yield fields + [format(radius_exponent_operand(rng, shared), "02x")]
 
 
 def realistic_test(rng):
     ray, frame, window = random_test_geometry(rng)
-    f, z = front_end.coefficients(front_end.world_points(window), ray.origin, frame)
-    return front_end.prepare(f, z, frame.zmax), ray, frame
+    world = front_end.world_points(window)
+    f, z = front_end.coefficients(world, ray.origin, frame)
+    return front_end.prepare(f, z, frame.zmax, front_end.radius_exponent(world)), ray, frame
 
 
 def synthetic_test(rng):
@@ -241,7 +257,10 @@ def synthetic_test(rng):
     if rng.randrange(4) == 0:
         Z = [rng.choice((-limit, limit - 1, 0, -1)) for _ in range(3)]
     Zlim = rng.choice((limit - 1, rng.randint(0, limit - 1), max(Z), min(Z) & (limit - 1)))
-    return front_end.TestInput(F=tuple(F), Ef=rng.randint(1, 254), Z=tuple(Z), Ez=rng.randint(1, 254), Zlim=Zlim)
+    Ez = rng.randint(1, 254)
+    Er = radius_exponent_operand(rng, Ez)
+    allowance = front_end.radius_allowance(Er, Ez)
+    return front_end.TestInput(F=tuple(F), Ef=rng.randint(1, 254), Z=tuple(Z), Ez=Ez, Zlim=Zlim, allowance=allowance, Er=Er)
 
 
 def narrow_configuration(rng):
@@ -257,16 +276,19 @@ def narrow_lines(rng, count):
         else:
             prepared = synthetic_test(rng)
         step_limit, tolerance = narrow_configuration(rng)
-        state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, step_limit, tolerance)
+        state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, prepared.allowance, step_limit, tolerance)
         found = narrow.candidate(state)
-        if found is None:
-            found = (0, 0, 0)
         fields = [hex28(value) for value in prepared.F] + [format(prepared.Ef, "02x")]
         fields += [hex28(value) for value in prepared.Z] + [format(prepared.Ez, "02x"), hex28(prepared.Zlim)]
-        fields += [format(step_limit, "01x"), format(tolerance, "04x"), format(state.status, "01x")]
-        fields += [format(state.a, "05x"), format(state.c, "05x"), format(state.k, "01x")]
-        fields += [hex28(found[0]), hex28(found[1]), format(found[2], "04x")]
+        fields += [format(prepared.Er, "02x"), hex28(prepared.allowance), format(step_limit, "01x"), format(tolerance, "04x")]
+        fields += [format(state.status, "01x"), format(state.a, "05x"), format(state.c, "05x"), format(state.k, "01x")]
+        fields += [str(int(found is not None))]
+        fields += [hex28(found[0]), hex28(found[1]), format(found[2], "04x")] if found else ["0000000", "0000000", "0000"]
         fields += [hex28(value) for value in state.F] + [hex28(value) for value in state.Z]
+        if state.floor:
+            fields += ["1", hex28(state.floor_F), hex28(state.floor_Z), format(state.floor_u, "04x")]
+        else:
+            fields += ["0", "0000000", "0000000", "0000"]
         yield fields
 
 

@@ -16,8 +16,8 @@ FIELDS = {
     "dot3": 10,
     "ray_setup": 15,
     "front_end": 32,
-    "block": 11,
-    "narrow": 28,
+    "block": 12,
+    "narrow": 35,
     "retire": 11,
 }
 

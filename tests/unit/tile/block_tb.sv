@@ -9,6 +9,7 @@ module block_tb;
     logic [4:0][31:0] f;
     logic [2:0][31:0] z;
     logic [31:0]      zmax;
+    logic [7:0]       er;
     logic [7:0]       ef;
     logic [7:0]       ez;
     logic [27:0]      zlim;
@@ -26,6 +27,8 @@ module block_tb;
   logic [4:0][7:0] in_exponent_f = '0;
   logic [2:0][7:0] in_exponent_z = '0;
   logic [31:0] in_zmax = '0;
+  logic [31:0] converted_zmax = '0;
+  logic [7:0] radius_exponent = '0;
   logic [4:0][SIGNIFICAND_WIDTH-1:0] value_f = '0;
   logic [2:0][SIGNIFICAND_WIDTH-1:0] value_z = '0;
   logic out_valid;
@@ -70,8 +73,9 @@ module block_tb;
     repeat (2) @(posedge clk);
     reset <= 1'b0;
 
-    // Drive on the falling edge, check one cycle later; the values stay put for that cycle, as
-    // they do in the coefficient buffer, and reach it in the form the buffer keeps them
+    // Drive on the falling edge, check one cycle later; the values, zmax and Er stay put for that
+    // cycle, as they do in the coefficient buffer, the contexts and the front end, and reach it in
+    // the form the buffer keeps them
     for (int i = 0; i <= vector_count; i++) begin
       @(negedge clk);
       if (i > 0) begin
@@ -83,8 +87,9 @@ module block_tb;
             out_ef != expected.ef || out_ez != expected.ez || out_zlim != expected.zlim) begin
           errors++;
           if (errors <= 10) begin
-            $display("MISMATCH %0d: E %h/%h %h/%h zlim %h/%h f %h/%h z %h/%h", i - 1, out_ef, expected.ef, out_ez,
-                     expected.ez, out_zlim, expected.zlim, out_f, expected.fixed_f, out_z, expected.fixed_z);
+            $display("MISMATCH %0d: Er %h E %h/%h %h/%h zlim %h/%h f %h/%h z %h/%h", i - 1, expected.er, out_ef,
+                     expected.ef, out_ez, expected.ez, out_zlim, expected.zlim, out_f, expected.fixed_f, out_z,
+                     expected.fixed_z);
           end
         end
       end
@@ -104,6 +109,8 @@ module block_tb;
           value_z[k] <= stored(vectors[i].z[k]);
         end
         in_zmax <= vectors[i].zmax;
+        converted_zmax <= vectors[i].zmax;
+        radius_exponent <= vectors[i].er;
       end
     end
     $display("block: %0d checked, %0d mismatches", checked, errors);

@@ -15,7 +15,9 @@ module narrow_tb;
     logic [7:0]       ef;
     logic [7:0]       ez;
     logic [27:0]      zlim;
+    logic [7:0]       er;
     logic [1:0]       status;
+    logic             kept;
     logic [16:0]      a;
     logic [16:0]      clamp;
     logic [3:0]       level;
@@ -24,6 +26,10 @@ module narrow_tb;
     logic [15:0]      u;
     logic [4:0][27:0] final_f;
     logic [2:0][27:0] final_z;
+    logic             aside;
+    logic [27:0]      aside_f;
+    logic [27:0]      aside_z;
+    logic [15:0]      aside_u;
   } vector_t;
 
   vector_t vectors [MAXIMUM_TESTS];
@@ -40,6 +46,7 @@ module narrow_tb;
   logic [7:0] entry_ef = '0;
   logic [7:0] entry_ez = '0;
   logic [27:0] entry_zlim = '0;
+  logic [7:0] entry_er = '0;
   logic exit_valid;
   logic [2:0] exit_context;
   logic [1:0] exit_status;
@@ -53,6 +60,7 @@ module narrow_tb;
   logic [15:0] exit_u;
   logic [7:0] exit_ef;
   logic [7:0] exit_ez;
+  logic [7:0] exit_er;
   logic busy;
 
   ciu_narrow dut (.*);
@@ -62,34 +70,71 @@ module narrow_tb;
   int base;
   int errors = 0;
   int checked = 0;
+  int set_aside = 0;
   int exits_seen;
   int cycles;
 
-  // Compare one exit with its vector
+  // Set-aside bounds of the contexts, read flat so that the Yosys reading gives the same bits. A
+  // bound is held when its F is 0 or less.
+  logic [NUM_CONTEXTS-1:0]      aside_valid;
+  logic [NUM_CONTEXTS*28-1:0]   aside_f;
+  logic [NUM_CONTEXTS*28-1:0]   aside_z;
+  logic [NUM_CONTEXTS*16-1:0]   aside_u;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      aside_valid[c] = aside_f[28*c + 27] || aside_f[28*c +: 28] == '0;
+    end
+  end
+
+  assign aside_f = dut.aside_f;
+  assign aside_z = dut.aside_z;
+  assign aside_u = dut.aside_u;
+
+  // Compare one exit with its vector: the candidate, the kept interval of a test that did not
+  // die, and the set-aside bound of one that did. The finishing round folds a kept interval into
+  // the bound, so the bound of such a test is its candidate.
   task automatic check_exit();
     vector_t expected;
     logic    bad;
-    expected = vectors[base + int'(exit_context)];
+    int      index;
+    index = int'(exit_context);
+    expected = vectors[base + index];
     bad = (exit_status != expected.status);
-    if (expected.status != STATUS_DEAD) begin
+    if (expected.kept) begin
       bad |= exit_a != expected.a;
       bad |= exit_clamp != expected.clamp;
       bad |= exit_level != expected.level;
       bad |= exit_f != expected.final_f;
       bad |= exit_z != expected.final_z;
+    end
+    if (expected.status != STATUS_DEAD) begin
       bad |= exit_fmin != expected.fmin;
       bad |= exit_zmin != expected.zmin;
       bad |= exit_u != expected.u;
     end
+    bad |= aside_valid[index] != (expected.aside | expected.kept);
+    if (expected.aside && !expected.kept) begin
+      bad |= aside_f[28*index +: 28] != expected.aside_f;
+      bad |= aside_z[28*index +: 28] != expected.aside_z;
+      bad |= aside_u[16*index +: 16] != expected.aside_u;
+    end
     bad |= exit_ef != expected.ef;
     bad |= exit_ez != expected.ez;
+    bad |= exit_er != expected.er;
     checked++;
+    if (expected.aside) begin
+      set_aside++;
+    end
     if (bad) begin
       errors++;
       if (errors <= 10) begin
         $display("MISMATCH test %0d: status %0d/%0d a %h/%h c %h/%h k %0d/%0d fmin %h/%h zmin %h/%h u %h/%h",
-                 base + int'(exit_context), exit_status, expected.status, exit_a, expected.a, exit_clamp, expected.clamp,
+                 base + index, exit_status, expected.status, exit_a, expected.a, exit_clamp, expected.clamp,
                  exit_level, expected.level, exit_fmin, expected.fmin, exit_zmin, expected.zmin, exit_u, expected.u);
+        $display("  set aside %0d/%0d f %h/%h z %h/%h u %h/%h", aside_valid[index], expected.aside,
+                 aside_f[28*index +: 28], expected.aside_f, aside_z[28*index +: 28], expected.aside_z,
+                 aside_u[16*index +: 16], expected.aside_u);
       end
     end
   endtask
@@ -129,6 +174,7 @@ module narrow_tb;
         entry_ef <= vectors[base + i].ef;
         entry_ez <= vectors[base + i].ez;
         entry_zlim <= vectors[base + i].zlim;
+        entry_er <= vectors[base + i].er;
       end
       @(negedge clk);
       entry_valid <= 1'b0;
@@ -161,7 +207,7 @@ module narrow_tb;
         $display("narrow: %0d of %0d tests run", base, vector_count);
       end
     end
-    $display("narrow: %0d checked, %0d mismatches", checked, errors);
+    $display("narrow: %0d checked, %0d with a set-aside bound, %0d mismatches", checked, set_aside, errors);
     if (errors == 0 && checked == vector_count) begin
       $display("RESULT PASS narrow");
     end else begin

@@ -46,6 +46,10 @@ def array(values, width):
     return [(width, value) for value in reversed(values)]
 
 
+STATUS_DEAD = 0
+STATUS_LIVE = 1
+
+
 def narrow_vectors(path, count, seed, contexts, fault=False):
     """Group tests of equal step limit and tolerance so that they share the loop."""
     lines = model_lines("narrow", count, seed)
@@ -53,12 +57,14 @@ def narrow_vectors(path, count, seed, contexts, fault=False):
     order = []
     for fields in lines:
         values = [int(field, 16) for field in fields]
-        key = (values[11], values[12])
+        key = (values[13], values[14])
         pending.setdefault(key, []).append(values)
         if len(pending[key]) == contexts:
             order.append(pending.pop(key))
     order.extend(pending.values())
 
+    # The loop exits DEAD only without a candidate, and LIVE for a dead test with a set-aside bound
+    counts = {"with a set-aside bound": 0, "dead with a candidate": 0, "live with the bound's Zmin": 0}
     with open(path, "w") as output:
         for group in order:
             for values in group:
@@ -67,40 +73,55 @@ def narrow_vectors(path, count, seed, contexts, fault=False):
                 Z = values[6:9]
                 Ez = values[9]
                 Zlim = values[10]
-                step_limit, tolerance, status, a, c, k, Fmin, Zmin, u = values[11:20]
+                Er = values[11]
+                step_limit, tolerance, status, a, c, k, found, Fmin, Zmin, u = values[13:23]
+                final_F = values[23:28]
+                final_Z = values[28:31]
+                aside, aside_F, aside_Z, aside_u = values[31:35]
+                exit_status = status
+                if status == STATUS_DEAD and found:
+                    exit_status = STATUS_LIVE
                 if fault and group is order[0] and values is group[0]:
-                    status ^= 1
-                final_F = values[20:25]
-                final_Z = values[25:28]
+                    exit_status ^= 1
+                counts["with a set-aside bound"] += aside
+                counts["dead with a candidate"] += int(status == STATUS_DEAD and found)
+                counts["live with the bound's Zmin"] += int(status != STATUS_DEAD and aside and Zmin == aside_Z)
                 fields = [(4, len(group)), (4, step_limit), (16, tolerance)]
-                fields += array(F, 28) + array(Z, 28) + [(8, Ef), (8, Ez), (28, Zlim)]
-                fields += [(2, status), (17, a), (17, c), (4, k), (28, Fmin), (28, Zmin), (16, u)]
+                fields += array(F, 28) + array(Z, 28) + [(8, Ef), (8, Ez), (28, Zlim), (8, Er)]
+                fields += [(2, exit_status), (1, int(status != STATUS_DEAD))]
+                fields += [(17, a), (17, c), (4, k), (28, Fmin), (28, Zmin), (16, u)]
                 fields += array(final_F, 28) + array(final_Z, 28)
+                fields += [(1, aside), (28, aside_F), (28, aside_Z), (16, aside_u)]
                 output.write(pack(fields) + "\n")
+    progress("narrow: " + ", ".join(f"{number} {name}" for name, number in counts.items()))
     return len(lines)
 
 
 def block_vectors(path, count, seed, fault=False):
-    """Block lines for f; z and Zlim from the model's own functions."""
+    """Block lines for f; z and Zlim, with its radius allowance, from the model's own functions."""
     from ciu_model import fp32
     from ciu_model import front_end
 
     lines = model_lines("block", count, seed)
+    powers = set()
     with open(path, "w") as output:
         for number, fields in enumerate(lines):
             values = [int(field, 16) for field in fields]
             f = values[0:5]
             Ef = values[5]
             F = values[6:11]
+            Er = values[11]
             z = [f[(number + offset) % 5] for offset in range(3)]
             Ez, Z = fp32.block_convert(z)
             zmax = f[(number + 3) % 5] & 0x7FFFFFFF
-            Zlim = front_end.z_limit(zmax, Ez)
+            Zlim = front_end.z_limit(zmax, Ez, Er)
+            powers.add(front_end.radius_allowance(Er, Ez))
             if fault and number == 0:
                 Ef ^= 1
-            record = array(f, 32) + array(z, 32) + [(32, zmax), (8, Ef), (8, Ez), (28, Zlim)]
+            record = array(f, 32) + array(z, 32) + [(32, zmax), (8, Er), (8, Ef), (8, Ez), (28, Zlim)]
             record += array(F, 28) + array(Z, 28)
             output.write(pack(record) + "\n")
+    progress(f"block: {len(powers)} of the 29 radius allowances (2^0 to 2^27 and none) drawn")
     return len(lines)
 
 

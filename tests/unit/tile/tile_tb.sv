@@ -122,6 +122,21 @@ module tile_tb;
     end
   end
 
+  // The radius exponent that the loop takes for a segment must be the one of its front-end run,
+  // which the front end replaces partway through the next run
+  logic [7:0] narrowed_radius_exponent;
+
+  always @(posedge clk) begin
+    if (rst_n && !stall) begin
+      if (dut.u_slot_control.narrow_start) begin
+        narrowed_radius_exponent <= dut.radius_exponent;
+      end
+      if (dut.converted_valid && dut.radius_exponent != narrowed_radius_exponent) begin
+        fail("radius exponent changed before the loop took it");
+      end
+    end
+  end
+
   // Segment commands must come at least one slot apart
   int since_segment = 1 << 20;
 
