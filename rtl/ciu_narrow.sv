@@ -79,6 +79,18 @@ module ciu_narrow
     return (y < x) ? y : x;
   endfunction
 
+  // Return the smallest of three values, comparing every pair at once
+  function automatic fixed_t least_of_three(input fixed_t x, input fixed_t y, input fixed_t z);
+    fixed_t smallest;
+    smallest = x;
+    if ((z < x) && (z < y)) begin
+      smallest = z;
+    end else if (y < x) begin
+      smallest = y;
+    end
+    return smallest;
+  endfunction
+
   // Per-context state; only the coefficients and the quotient remainder travel in the loop
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    zlim;
   logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ef;
@@ -99,7 +111,8 @@ module ciu_narrow
   // final one round later, so it is raised to that clamp then. The round that finishes a test
   // folds its kept interval in, so the bound is then the candidate, and the kept interval's
   // position waits for the last clamp at the exit. Every half that survives has a least F of 0
-  // or less, so a positive F marks an empty bound.
+  // or less, so a positive F marks an empty bound. The last value of a half, b01234, is folded
+  // into F one cycle later from the loop register, and F4 of a kept interval at the exit.
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_f;
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_z;
   logic [NUM_CONTEXTS-1:0][U_WIDTH-1:0]        aside_u;
@@ -124,6 +137,7 @@ module ciu_narrow
   fixed_t [6:0]                   f_0;
   fixed_t [4:0]                   z_0;
   logic                           finishing_1;
+  logic                           aside_1;
 
   // Stage 7: steepest pair, depth and end tests of both halves, seventh quotient digit
 
@@ -363,15 +377,18 @@ module ciu_narrow
   logic                      fold_0;
   logic                      take_left;
   logic                      aside_held;
-  fixed_t                    f_left_early;
-  fixed_t                    f_right_early;
-  fixed_t                    f_middle;
-  fixed_t                    f_right_middle;
-  logic                      right_lower;
-  fixed_t                    f_left_late;
-  fixed_t                    f_right_late;
+  fixed_t                    f_left_early_pair;
+  fixed_t                    f_right_early_pair;
+  fixed_t                    f_left_bound;
+  fixed_t                    f_right_bound;
+  fixed_t                    f_left_middle;
   fixed_t                    f_aside;
   fixed_t                    z_aside;
+  fixed_t                    z_bound;
+  logic                      z_left_below;
+  logic                      z_right_below;
+  logic                      z_middle_below;
+  logic                      z_left_equal;
   logic                      z_taken;
   logic [U_WIDTH-1:0]        u_aside;
   logic                      clamp_raised;
@@ -420,12 +437,13 @@ module ciu_narrow
       remainder_1 = f0_wide[DIVISOR_WIDTH-1:0];
     end
 
-    // Find the least z of each half; the right half is nearer when its least z is smaller
+    // Find the least z of each half. The right half is nearer when its least z is smaller, which is
+    // decided from the pairs because it selects most of the stage.
     z_left_pair = least(z_0[0], z_0[1]);
     z_left_low = least(z_left_pair, z_0[2]);
     z_right_pair = least(z_0[3], z_0[4]);
     z_right_low = least(z_right_pair, z_0[2]);
-    right_nearer = z_right_pair < z_left_low;
+    right_nearer = (z_right_pair < z_left_pair) & (z_right_pair < z_0[2]);
 
     // Keep the nearer half when both survive, and set the other aside
     left_keep = left_fit_0 & left_sign & ~left_blocked;
@@ -434,8 +452,8 @@ module ciu_narrow
     step_dead = newton_dead | ~(left_keep | right_keep);
     aside_0 = stepping_0 & ~newton_dead & left_keep & right_keep;
 
-    // Fold a finishing test's kept interval in through the left-half path, whose first three
-    // values are then F0 to F2 and Z0 to Z2
+    // Fold a finishing test's kept interval in through the left-half path, whose values are then
+    // F0 to F3 and Z0 to Z2
     fold_0 = finishing_0 & (status[context_0] != STATUS_DEAD);
     take_left = right_nearer | finishing_0;
     f_next = f_0[4:0];
@@ -449,26 +467,33 @@ module ciu_narrow
       end
     end
 
-    // Fold the least f into the bound, early values first. Of b0123, b01234 and b1234 the middle
-    // one lies between the others, so one comparison orders all three; a fold compares F3 and F4.
+    // Fold the least f of each half into the bound except b01234, the deepest sum, which follows
+    // in the next cycle. A fold takes F0 to F3 here.
     aside_held = not_positive(fixed_t'(aside_f[context_0]));
-    f_left_early = least(least(f_0[0], f_0[1]), least(f_0[2], fixed_t'(aside_f[context_0])));
-    f_right_early = least(least(f_0[4], f_0[5]), least(f_0[6], fixed_t'(aside_f[context_0])));
-    f_middle = finishing_0 ? f_0[3] : b0123;
-    f_right_middle = finishing_0 ? f_0[4] : b1234;
-    right_lower = f_right_middle < f_middle;
-    f_left_late = f_middle;
-    if (right_lower) begin
-      f_left_late = finishing_0 ? f_0[4] : b01234;
+    f_left_early_pair = least(f_0[0], f_0[1]);
+    f_right_early_pair = least(f_0[5], f_0[6]);
+    f_left_bound = least(f_0[2], fixed_t'(aside_f[context_0]));
+    f_right_bound = least(f_0[4], fixed_t'(aside_f[context_0]));
+    f_left_middle = finishing_0 ? f_0[3] : b0123;
+    f_aside = least_of_three(f_right_early_pair, f_right_bound, b1234);
+    if (take_left) begin
+      f_aside = least_of_three(f_left_early_pair, f_left_bound, f_left_middle);
     end
-    f_right_late = right_lower ? b1234 : b01234;
-    f_aside = least(take_left ? f_left_early : f_right_early, take_left ? f_left_late : f_right_late);
 
     // Take the least z and the position when the z is below the bound's, or for the first half.
-    // The kept interval also wins a tie.
+    // The kept interval also wins a tie. Both halves are compared before the choice, each through
+    // its pair and the shared middle value.
     z_aside = take_left ? z_left_low : z_right_low;
-    z_taken = (z_aside < fixed_t'(aside_z[context_0])) | ~aside_held;
-    z_taken = z_taken | (finishing_0 & (z_aside == fixed_t'(aside_z[context_0])));
+    z_bound = fixed_t'(aside_z[context_0]);
+    z_left_below = z_left_pair < z_bound;
+    z_right_below = z_right_pair < z_bound;
+    z_middle_below = z_0[2] < z_bound;
+    z_left_equal = (z_left_pair == z_bound) | (z_0[2] == z_bound);
+    z_taken = z_right_below | z_middle_below;
+    if (take_left) begin
+      z_taken = z_left_below | z_middle_below | (finishing_0 & z_left_equal);
+    end
+    z_taken = z_taken | ~aside_held;
     u_aside = take_left ? position_0[U_WIDTH-1:0] : (position_0[U_WIDTH-1:0] | half_1[U_WIDTH-1:0]);
 
     // Finish the last step's clamp now that its final digit is known
@@ -493,6 +518,23 @@ module ciu_narrow
     stage[1].z <= z_next;
     stage[1].remainder <= remainder_1;
     finishing_1 <= finishing_0;
+    aside_1 <= aside_0 & ~reset;
+  end
+
+  // Stage 2: fold b01234 of the half set aside, which is also the kept half's end in the loop
+  // register. The bit of the step's half in the new position tells which end.
+  logic [CONTEXT_INDEX_WIDTH-1:0] aside_context;
+  fixed_t                         f_last;
+  logic                           f_last_lower;
+
+  assign aside_context = stage[1].context_index;
+
+  always_comb begin
+    f_last = stage[1].f[4];
+    if (position[aside_context][5'd16 - {1'b0, level[aside_context]}]) begin
+      f_last = stage[1].f[0];
+    end
+    f_last_lower = aside_1 & (f_last < fixed_t'(aside_f[aside_context]));
   end
 
   // Stages 2 to 7 and 0: quotient digits, loop entry in stage 6
@@ -542,6 +584,11 @@ module ciu_narrow
   // Per-context registers
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
+
+      // Last value of a half set aside, one cycle after the rest
+      if (f_last_lower && aside_context == CONTEXT_INDEX_WIDTH'(c)) begin
+        aside_f[c] <= f_last;
+      end
 
       // Quotient digits, one pair per stage
       if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
@@ -608,14 +655,18 @@ module ciu_narrow
     end
   end
 
-  // Exit, once the last clamp is final. The candidate is the bound. A test that died with a bound
-  // exits LIVE, and one that died without a bound has no candidate and exits DEAD.
+  // Exit, once the last clamp is final. The candidate is the bound with F4 of a kept interval. A
+  // test that died with a bound exits LIVE, and one that died without a bound has no candidate
+  // and exits DEAD.
   logic [CONTEXT_INDEX_WIDTH-1:0] exit_index;
 
   assign exit_index = stage[1].context_index;
 
   always_comb begin
     exit_fmin = aside_f[exit_index];
+    if (status[exit_index] != STATUS_DEAD && stage[1].f[4] < fixed_t'(aside_f[exit_index])) begin
+      exit_fmin = stage[1].f[4];
+    end
     exit_zmin = aside_z[exit_index];
     exit_u = aside_u[exit_index];
     if (aside_pending[exit_index] && clamp[exit_index] > {1'b0, aside_u[exit_index]}) begin

@@ -93,7 +93,7 @@ module narrow_tb;
 
   // Compare one exit with its vector: the candidate, the kept interval of a test that did not
   // die, and the set-aside bound of one that did. The finishing round folds a kept interval into
-  // the bound, so the bound of such a test is its candidate.
+  // the bound, so such a test's bound is part of its candidate and is checked through it.
   task automatic check_exit();
     vector_t expected;
     logic    bad;
@@ -113,11 +113,13 @@ module narrow_tb;
       bad |= exit_zmin != expected.zmin;
       bad |= exit_u != expected.u;
     end
-    bad |= aside_valid[index] != (expected.aside | expected.kept);
-    if (expected.aside && !expected.kept) begin
-      bad |= aside_f[28*index +: 28] != expected.aside_f;
-      bad |= aside_z[28*index +: 28] != expected.aside_z;
-      bad |= aside_u[16*index +: 16] != expected.aside_u;
+    if (!expected.kept) begin
+      bad |= aside_valid[index] != expected.aside;
+      if (expected.aside) begin
+        bad |= aside_f[28*index +: 28] != expected.aside_f;
+        bad |= aside_z[28*index +: 28] != expected.aside_z;
+        bad |= aside_u[16*index +: 16] != expected.aside_u;
+      end
     end
     bad |= exit_ef != expected.ef;
     bad |= exit_ez != expected.ez;
