@@ -14,7 +14,6 @@ module ciu_narrow
   input  logic [EXPONENT_WIDTH-1:0]      entry_ef,
   input  logic [EXPONENT_WIDTH-1:0]      entry_ez,
   input  logic [FIXED_WIDTH-1:0]         entry_zlim,
-  input  logic [EXPONENT_WIDTH-1:0]      entry_er,
   output logic                           exit_valid,
   output logic [CONTEXT_INDEX_WIDTH-1:0] exit_context,
   output logic [1:0]                     exit_status,
@@ -28,7 +27,6 @@ module ciu_narrow
   output logic [U_WIDTH-1:0]             exit_u,
   output logic [EXPONENT_WIDTH-1:0]      exit_ef,
   output logic [EXPONENT_WIDTH-1:0]      exit_ez,
-  output logic [EXPONENT_WIDTH-1:0]      exit_er,
   output logic                           busy
 );
 
@@ -104,19 +102,14 @@ module ciu_narrow
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH-1:0]  divisor;
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH+1:0]  triple;
   logic [NUM_CONTEXTS-1:0][15:0]               quotient;
-  logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] er;
 
-  // Set-aside bound per context: the least F and Z over the halves set aside, and the position of
-  // the half with the least Z. A left half's position waits for the clamp of its step, which is
-  // final one round later, so it is raised to that clamp then. The round that finishes a test
-  // folds its kept interval in, so the bound is then the candidate, and the kept interval's
-  // position waits for the last clamp at the exit. Every half that survives has a least F of 0
-  // or less, so a positive F marks an empty bound. The last value of a half, b01234, is folded
-  // into F one cycle later from the loop register, and F4 of a kept interval at the exit.
+  // Set-aside bound per context: the least F and Z over the halves set aside. The round that
+  // finishes a test folds its kept interval in, so the bound is then the candidate's F and Z.
+  // Every half that survives has a least F of 0 or less, so a positive F marks an empty bound.
+  // The last value of a half, b01234, is folded into F one cycle later from the loop register,
+  // and F4 of a kept interval at the exit.
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_f;
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    aside_z;
-  logic [NUM_CONTEXTS-1:0][U_WIDTH-1:0]        aside_u;
-  logic [NUM_CONTEXTS-1:0]                     aside_pending;
 
   // Loop registers: stage 0 holds two subdivision levels, stages 1 to 7 the plain test
   carry_t [7:1]                   stage;
@@ -166,11 +159,6 @@ module ciu_narrow
   logic                           applied_7;
   logic [3:0]                     rounds_7;
   logic [1:0]                     status_7;
-  logic [EXPONENT_WIDTH-1:0]      ez_7;
-  logic [EXPONENT_WIDTH-1:0]      er_7;
-  logic signed [9:0]              allowance_power;
-  logic [4:0]                     allowance_7;
-  logic [FIXED_WIDTH:0]           allowance_value;
 
   // Read the context of stage 6 through its own one-hot copy of the index, which has a large fanout
   always_comb begin
@@ -182,8 +170,6 @@ module ciu_narrow
     applied_7 = 1'b0;
     rounds_7 = '0;
     status_7 = '0;
-    ez_7 = '0;
-    er_7 = '0;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       level_7 = level_7 | (select_6[c] ? level[c] : '0);
       start_7 = start_7 | (select_6[c] ? position[c] : '0);
@@ -193,8 +179,6 @@ module ciu_narrow
       applied_7 = applied_7 | (select_6[c] & applied[c]);
       rounds_7 = rounds_7 | (select_6[c] ? rounds[c] : '0);
       status_7 = status_7 | (select_6[c] ? status[c] : '0);
-      ez_7 = ez_7 | (select_6[c] ? ez[c] : '0);
-      er_7 = er_7 | (select_6[c] ? er[c] : '0);
     end
   end
 
@@ -223,23 +207,8 @@ module ciu_narrow
     z_scaled[3] = wide_t'(next.z[1]) + wide_t'(next.z[2]) - wide_t'(z_carry_1[1]);
     z_scaled[4] = wide_t'(next.z[2]);
 
-    // Find the radius allowance 2^(Er - Ez + 27) within 2^0 to 2^27 as its power of two. A power
-    // of 31 stands for none, since it shifts the one out.
-    allowance_power = $signed({2'b00, er_7}) - $signed({2'b00, ez_7}) + 10'sd27;
-    allowance_7 = allowance_power[4:0];
-    if (allowance_power < 0) begin
-      allowance_7 = 5'd0;
-    end else if (allowance_power > 10'sd27) begin
-      allowance_7 = 5'd27;
-    end
-    if (er_7 == '0 || ez_7 == '0) begin
-      allowance_7 = 5'd31;
-    end
-    allowance_value = (FIXED_WIDTH+1)'(1) << allowance_7;
-
-    // Test both z halves against the depth window, each point at its own scale. The window reaches
-    // the allowance behind the origin.
-    z_error = wide_t'({1'b0, level_7}) + 2 + wide_t'({1'b0, allowance_value});
+    // Test both z halves against the depth window, each point at its own scale
+    z_error = wide_t'({1'b0, level_7}) + 2;
     depth_limit = wide_t'($signed({1'b0, zlim_7}));
     left_near = (z_scaled[0] + z_error >= 0) | (z_scaled[1] + (z_error <<< 1) >= 0) | (z_scaled[2] + (z_error <<< 2) >= 0);
     right_near = (z_scaled[2] + (z_error <<< 2) >= 0) | (z_scaled[3] + (z_error <<< 1) >= 0) | (z_scaled[4] + z_error >= 0);
@@ -388,11 +357,8 @@ module ciu_narrow
   logic                      z_left_below;
   logic                      z_right_below;
   logic                      z_middle_below;
-  logic                      z_left_equal;
   logic                      z_taken;
-  logic [U_WIDTH-1:0]        u_aside;
   logic                      clamp_raised;
-  logic [U_WIDTH-1:0]        u_raised;
   fixed_t [4:0]              f_next;
   fixed_t [2:0]              z_next;
   logic [POSITION_WIDTH-1:0] newton_end;
@@ -480,35 +446,19 @@ module ciu_narrow
       f_aside = least_of_three(f_left_early_pair, f_left_bound, f_left_middle);
     end
 
-    // Take the least z and the position when the z is below the bound's, or for the first half.
-    // The kept interval also wins a tie. Both halves are compared before the choice, each through
-    // its pair and the shared middle value.
+    // Take the least z when it is below the bound's, or for the first half. Both halves are
+    // compared before the choice, each through its pair and the shared middle value.
     z_aside = take_left ? z_left_low : z_right_low;
     z_bound = fixed_t'(aside_z[context_0]);
     z_left_below = z_left_pair < z_bound;
     z_right_below = z_right_pair < z_bound;
     z_middle_below = z_0[2] < z_bound;
-    z_left_equal = (z_left_pair == z_bound) | (z_0[2] == z_bound);
-    z_taken = z_right_below | z_middle_below;
-    if (take_left) begin
-      z_taken = z_left_below | z_middle_below | (finishing_0 & z_left_equal);
-    end
-    z_taken = z_taken | ~aside_held;
-    u_aside = take_left ? position_0[U_WIDTH-1:0] : (position_0[U_WIDTH-1:0] | half_1[U_WIDTH-1:0]);
+    z_taken = ~aside_held | z_middle_below | (take_left ? z_left_below : z_right_below);
 
     // Finish the last step's clamp now that its final digit is known
     newton_end = (position_0 & ~(POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_0})))
                | POSITION_WIDTH'(quotient[context_0] >> (level_0 - 4'd1));
     clamp_raised = applied[context_0] & (newton_end > clamp[context_0]);
-
-    // Raise a waiting left half's position to that clamp. The position is the half's left end,
-    // which the Newton end never falls below.
-    u_raised = aside_u[context_0];
-    if (clamp_raised) begin
-      u_raised = newton_end[U_WIDTH-1:0];
-    end else if (clamp[context_0] > {1'b0, aside_u[context_0]}) begin
-      u_raised = clamp[context_0][U_WIDTH-1:0];
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -611,12 +561,10 @@ module ciu_narrow
         rounds[c] <= '0;
         applied[c] <= 1'b0;
         zlim[c] <= entry_zlim;
-        er[c] <= entry_er;
         ef[c] <= entry_ef;
         ez[c] <= entry_ez;
         aside_f[c][FIXED_WIDTH-1] <= 1'b0;
         aside_f[c][0] <= 1'b1;
-        aside_pending[c] <= 1'b0;
       end else if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
         if (clamp_raised) begin
           clamp[c] <= newton_end;
@@ -625,9 +573,12 @@ module ciu_narrow
           rounds[c] <= rounds[c] + 4'd1;
           applied[c] <= 1'b0;
         end
-        // A dead test's position and level are never read again
+        // A test that dies in the split keeps its position, and its Newton clamp is raised in
+        // the next round as for a live one, because a dead test with a bound takes its u from
+        // them. Newton kills a test only in its first step, before any bound, since every kept
+        // half has an F of 0 or less.
         if (stepping_0) begin
-          applied[c] <= newton_0 & ~step_dead;
+          applied[c] <= newton_0 & ~newton_dead;
           level[c] <= level_0 + 4'd1;
           position[c] <= keep_right ? (position_0 | half_1) : position_0;
           if (step_dead) begin
@@ -637,27 +588,20 @@ module ciu_narrow
           end
         end
 
-        // Set-aside bound: raise the waiting position, then fold in this step's half or the
-        // kept interval
-        if (aside_pending[c]) begin
-          aside_u[c] <= u_raised;
-        end
-        aside_pending[c] <= 1'b0;
+        // Fold this step's half set aside, or the kept interval, into the bound
         if (aside_0 || fold_0) begin
           aside_f[c] <= f_aside;
           if (z_taken) begin
             aside_z[c] <= z_aside;
-            aside_u[c] <= u_aside;
-            aside_pending[c] <= take_left;
           end
         end
       end
     end
   end
 
-  // Exit, once the last clamp is final. The candidate is the bound with F4 of a kept interval. A
-  // test that died with a bound exits LIVE, and one that died without a bound has no candidate
-  // and exits DEAD.
+  // Exit, once the last clamp is final. The candidate is the bound with F4 of a kept interval,
+  // and u the test's own max(a, c). A test that died with a bound exits LIVE, and one that died
+  // without a bound has no candidate and exits DEAD.
   logic [CONTEXT_INDEX_WIDTH-1:0] exit_index;
 
   assign exit_index = stage[1].context_index;
@@ -668,10 +612,6 @@ module ciu_narrow
       exit_fmin = stage[1].f[4];
     end
     exit_zmin = aside_z[exit_index];
-    exit_u = aside_u[exit_index];
-    if (aside_pending[exit_index] && clamp[exit_index] > {1'b0, aside_u[exit_index]}) begin
-      exit_u = clamp[exit_index][U_WIDTH-1:0];
-    end
     exit_status = status[exit_index];
     if (status[exit_index] == STATUS_DEAD && not_positive(fixed_t'(aside_f[exit_index]))) begin
       exit_status = STATUS_LIVE;
@@ -680,6 +620,8 @@ module ciu_narrow
 
   assign exit_valid = stage[1].valid & finishing_1;
   assign exit_context = exit_index;
+  assign exit_u = (clamp[exit_index] > position[exit_index]) ? clamp[exit_index][U_WIDTH-1:0]
+                                                            : position[exit_index][U_WIDTH-1:0];
   assign exit_a = position[exit_index];
   assign exit_clamp = clamp[exit_index];
   assign exit_level = level[exit_index];
@@ -687,7 +629,6 @@ module ciu_narrow
   assign exit_z = stage[1].z;
   assign exit_ef = ef[exit_index];
   assign exit_ez = ez[exit_index];
-  assign exit_er = er[exit_index];
 
   always_comb begin
     busy = valid_0;

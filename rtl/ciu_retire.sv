@@ -258,14 +258,19 @@ module ciu_retire
     end
   end
 
+  // Take a depth bound behind the origin as a hit at the origin
+  logic [31:0] hit_t;
+
+  assign hit_t = difference_negative ? 32'd0 : product;
+
   // Compare with the ray's limit and its best hit
   assign compare_valid = multiply_valid;
-  assign hit = ~difference_negative & (product <= t_max[arithmetic_context]);
-  assign closer = product < best_t[arithmetic_context];
+  assign hit = hit_t <= t_max[arithmetic_context];
+  assign closer = hit_t < best_t[arithmetic_context];
 
   assign update_valid = compare_valid & hit & closer;
   assign update_context = arithmetic_context;
-  assign update_t = product;
+  assign update_t = hit_t;
   assign update_u = arithmetic_u;
   assign update_segment = segment;
 

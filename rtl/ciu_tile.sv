@@ -242,7 +242,6 @@ module ciu_tile
   logic [U_WIDTH-1:0]             exit_u;
   logic [EXPONENT_WIDTH-1:0]      exit_ef;
   logic [EXPONENT_WIDTH-1:0]      exit_ez;
-  logic [EXPONENT_WIDTH-1:0]      exit_er;
 
   ciu_block_convert u_block_convert (
     .clk(narrow_clk),
@@ -278,7 +277,6 @@ module ciu_tile
     .entry_ef(converted_ef),
     .entry_ez(converted_ez),
     .entry_zlim(converted_zlim),
-    .entry_er(radius_exponent),
     .exit_valid(exit_valid),
     .exit_context(exit_context),
     .exit_status(exit_status),
@@ -292,7 +290,6 @@ module ciu_tile
     .exit_u(exit_u),
     .exit_ef(exit_ef),
     .exit_ez(exit_ez),
-    .exit_er(exit_er),
     .busy()
   );
 
@@ -308,7 +305,6 @@ module ciu_tile
     .candidate_u(exit_u),
     .candidate_ef(exit_ef),
     .candidate_ez(exit_ez),
-    .candidate_er(exit_er),
     .start(retire_start),
     .segment_index(retire_segment),
     .active(active),

@@ -31,9 +31,9 @@ ray_setup   dx dy dz tmax e1x e1y e1z e2x e2y e2z nx ny nz inv_len zmax
 front_end   P0x P0y P0z P0r P1x P1y P1z P1r P2x P2y P2z P2r ox oy oz
             e1x e1y e1z e2x e2y e2z nx ny nz f0 f1 f2 f3 f4 Z0 Z1 Z2
 block       v0 v1 v2 v3 v4 E V0 V1 V2 V3 V4 Er
-narrow      F0 F1 F2 F3 F4 Ef Z0 Z1 Z2 Ez Zlim Er A step_limit tolerance
+narrow      F0 F1 F2 F3 F4 Ef Z0 Z1 Z2 Ez Zlim step_limit tolerance
             status a c k found Fmin Zmin u F0 F1 F2 F3 F4 Z0 Z1 Z2
-            S SF SZ Su
+            S SF SZ
 retire      Fmin Ef Zmin Ez inv_len tmax zf sf ts t hit
 
 The block conversion of Z0..Z2 is the same as that of five values with v3 and
@@ -42,18 +42,17 @@ digits, for the depth limit: it is 0 or lies within 40 of E - 27, so that the
 radius allowance takes every power from 2^0 to 2^27 against the block exponent
 of any three of the values.
 
-In narrow lines, Er is the radius exponent field (2 digits) and A the radius
-allowance that it gives with Ez (7 digits, 0 or a power of two up to 2^27),
-step_limit is 1 digit, tolerance 4, Zlim 7, status 1 (0 DEAD, 1 LIVE,
-2 DONE), a and c 5 digits (17 bits), k 1 and u 4. The next eight fields are the
-final F and Z. For a DEAD test, a, c, k, F and Z are the state in which the
-test died (c already clamped when Newton killed it). found is 1 when the test
-gives a candidate (Fmin, Zmin, u), which is printed as 0 otherwise. The last
-four fields are the set-aside bound: S (1 digit), SF and SZ (7 digits) and Su
-(4 digits), the last three printed as 0 when S is 0.
+In narrow lines, step_limit is 1 digit, tolerance 4, Zlim 7, status 1 (0 DEAD,
+1 LIVE, 2 DONE), a and c 5 digits (17 bits), k 1 and u 4. The next eight fields
+are the final F and Z. For a DEAD test, a, c, k, F and Z are the state in which
+the test died (c already clamped when Newton killed it). found is 1 when the
+test gives a candidate (Fmin, Zmin, u), which is printed as 0 otherwise; u is
+max(a, c) for a dead test with a set-aside bound too. The last three fields are
+the set-aside bound: S (1 digit), SF and SZ (7 digits), the last two printed as
+0 when S is 0.
 
-In retire lines, hit is 1 digit (1 when t <= t_max and ts is not negative);
-t is printed whether or not the test hits.
+In retire lines, hit is 1 digit (1 when t <= t_max). A negative ts gives
+t = +0, and t is printed whether or not the test hits.
 """
 
 
@@ -239,8 +238,18 @@ def realistic_test(rng):
 
 def synthetic_test(rng):
     """A random polynomial pair in 28-bit block form."""
-    choice = rng.randrange(4)
+    choice = rng.randrange(5)
     limit = 1 << 27
+
+    # Dip below zero near both ends over a flat depth, so that the kept half often dies after
+    # the other half was set aside
+    if choice == 4:
+        scale = rng.randint(16, limit >> 3)
+        F = [rng.randint(1, scale), -rng.randint(1, scale), rng.randint(1, 8 * scale), rng.randint(1, 8 * scale),
+             -rng.randint(1, scale)]
+        depth = rng.randint(0, limit >> 2)
+        Z = [depth + rng.randint(-16, 16) for _ in range(3)]
+        return front_end.TestInput(F=tuple(F), Ef=rng.randint(1, 254), Z=tuple(Z), Ez=rng.randint(1, 254), Zlim=limit - 1)
     if choice == 0:
         F = [rng.randint(-limit, limit - 1) for _ in range(5)]
     elif choice == 1:
@@ -257,10 +266,7 @@ def synthetic_test(rng):
     if rng.randrange(4) == 0:
         Z = [rng.choice((-limit, limit - 1, 0, -1)) for _ in range(3)]
     Zlim = rng.choice((limit - 1, rng.randint(0, limit - 1), max(Z), min(Z) & (limit - 1)))
-    Ez = rng.randint(1, 254)
-    Er = radius_exponent_operand(rng, Ez)
-    allowance = front_end.radius_allowance(Er, Ez)
-    return front_end.TestInput(F=tuple(F), Ef=rng.randint(1, 254), Z=tuple(Z), Ez=Ez, Zlim=Zlim, allowance=allowance, Er=Er)
+    return front_end.TestInput(F=tuple(F), Ef=rng.randint(1, 254), Z=tuple(Z), Ez=rng.randint(1, 254), Zlim=Zlim)
 
 
 def narrow_configuration(rng):
@@ -276,19 +282,19 @@ def narrow_lines(rng, count):
         else:
             prepared = synthetic_test(rng)
         step_limit, tolerance = narrow_configuration(rng)
-        state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, prepared.allowance, step_limit, tolerance)
+        state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, step_limit, tolerance)
         found = narrow.candidate(state)
         fields = [hex28(value) for value in prepared.F] + [format(prepared.Ef, "02x")]
         fields += [hex28(value) for value in prepared.Z] + [format(prepared.Ez, "02x"), hex28(prepared.Zlim)]
-        fields += [format(prepared.Er, "02x"), hex28(prepared.allowance), format(step_limit, "01x"), format(tolerance, "04x")]
+        fields += [format(step_limit, "01x"), format(tolerance, "04x")]
         fields += [format(state.status, "01x"), format(state.a, "05x"), format(state.c, "05x"), format(state.k, "01x")]
         fields += [str(int(found is not None))]
         fields += [hex28(found[0]), hex28(found[1]), format(found[2], "04x")] if found else ["0000000", "0000000", "0000"]
         fields += [hex28(value) for value in state.F] + [hex28(value) for value in state.Z]
         if state.floor:
-            fields += ["1", hex28(state.floor_F), hex28(state.floor_Z), format(state.floor_u, "04x")]
+            fields += ["1", hex28(state.floor_F), hex28(state.floor_Z)]
         else:
-            fields += ["0", "0000000", "0000000", "0000"]
+            fields += ["0", "0000000", "0000000"]
         yield fields
 
 

@@ -76,7 +76,7 @@ class Bounds(unittest.TestCase):
                 a_before = state.a
                 k_before = state.k
                 c_before = state.c
-                narrow.step(state, prepared.Zlim, prepared.allowance, 0)
+                narrow.step(state, prepared.Zlim, 0)
 
                 # Newton clamp leaves no root before c
                 if state.c > c_before:
@@ -121,7 +121,7 @@ class Bounds(unittest.TestCase):
                 state.c = 0
                 state.a = a_before
                 state.k = k_before
-                narrow.step(state, prepared.Zlim, prepared.allowance, 0)
+                narrow.step(state, prepared.Zlim, 0)
         self.assertGreater(kills, 20)
         report(f"{kills} Newton kills checked: f stays positive on the interval")
 
@@ -139,20 +139,20 @@ class Steps(unittest.TestCase):
     def test_step_limit_zero_acts_as_one(self):
         F = [-100, -100, -100, -100, -100]
         Z = [1000, 1000, 1000]
-        state = narrow.narrow(F, Z, 5000, 0, 0, 0)
+        state = narrow.narrow(F, Z, 5000, 0, 0)
         self.assertEqual((state.k, state.status, state.a), (1, narrow.LIVE, 0))
-        state = narrow.narrow(F, Z, 5000, 0, 15, 0)
+        state = narrow.narrow(F, Z, 5000, 15, 0)
         self.assertEqual(state.k, 15)
         report("step limit 0 runs one step, 15 runs fifteen")
 
     def test_tolerance(self):
         F = [-100, -100, -100, -100, -100]
         Z = [1000, 1000, 1000]
-        state = narrow.narrow(F, Z, 5000, 0, 8, 4096)
+        state = narrow.narrow(F, Z, 5000, 8, 4096)
         self.assertEqual((state.k, state.status), (4, narrow.DONE))
-        state = narrow.narrow(F, Z, 5000, 0, 8, 4095)
+        state = narrow.narrow(F, Z, 5000, 8, 4095)
         self.assertEqual((state.k, state.status), (5, narrow.DONE))
-        state = narrow.narrow(F, Z, 5000, 0, 8, 0xFFFF)
+        state = narrow.narrow(F, Z, 5000, 8, 0xFFFF)
         self.assertEqual((state.k, state.status), (1, narrow.DONE))
         report("tolerance stops a test once the width is at most the value")
 
@@ -160,30 +160,30 @@ class Steps(unittest.TestCase):
         # Newton clamps at floor(16384 * 4000 / 4001), then the right half is kept
         F = [4000, 0, -4000, -4000, -4000]
         Z = [1000, 1000, 1000]
-        state = narrow.narrow(F, Z, 5000, 0, 1, 0)
+        state = narrow.narrow(F, Z, 5000, 1, 0)
         self.assertEqual(state.status, narrow.LIVE)
         self.assertEqual(state.c, 16379)
         self.assertEqual((state.a, state.k), (0, 1))
-        state = narrow.narrow(F, Z, 5000, 0, 2, 0)
+        state = narrow.narrow(F, Z, 5000, 2, 0)
         self.assertEqual((state.a, state.k), (16384, 2))
         self.assertEqual(narrow.candidate(state)[2], 16384)
         report("Newton clamp and the right half")
 
     def test_depth_rules(self):
         F = [-100, -100, -100, -100, -100]
-        self.assertEqual(narrow.narrow(F, [-10, -10, -10], 5000, 0, 8, 0).status, narrow.DEAD)
-        self.assertEqual(narrow.narrow(F, [-2, -2, -2], 5000, 0, 1, 0).status, narrow.LIVE)
-        self.assertEqual(narrow.narrow(F, [6000, 6000, 6000], 5000, 0, 8, 0).status, narrow.DEAD)
-        self.assertEqual(narrow.narrow(F, [5000, 5000, 5000], 5000, 0, 8, 0).status, narrow.LIVE)
+        self.assertEqual(narrow.narrow(F, [-10, -10, -10], 5000, 8, 0).status, narrow.DEAD)
+        self.assertEqual(narrow.narrow(F, [-2, -2, -2], 5000, 1, 0).status, narrow.LIVE)
+        self.assertEqual(narrow.narrow(F, [6000, 6000, 6000], 5000, 8, 0).status, narrow.DEAD)
+        self.assertEqual(narrow.narrow(F, [5000, 5000, 5000], 5000, 8, 0).status, narrow.LIVE)
         report("halves behind the origin or past Zlim die")
 
-    def test_allowance_behind_the_origin(self):
-        # At level 1 a half survives while max(Z) + 2 + A >= 0
+    def test_near_test_has_no_allowance(self):
+        # At level 1 a half survives while max(Z) + 2 >= 0, however far Zlim reaches
         F = [-100, -100, -100, -100, -100]
-        self.assertEqual(narrow.narrow(F, [-18, -18, -18], 5000, 16, 1, 0).status, narrow.LIVE)
-        self.assertEqual(narrow.narrow(F, [-19, -19, -19], 5000, 16, 1, 0).status, narrow.DEAD)
-        self.assertEqual(narrow.narrow(F, [-10, -10, -10], 5000, 8, 8, 0).status, narrow.LIVE)
-        report("the radius allowance widens the window behind the origin")
+        self.assertEqual(narrow.narrow(F, [-2, -2, -2], front_end.LIMIT, 1, 0).status, narrow.LIVE)
+        self.assertEqual(narrow.narrow(F, [-3, -3, -3], front_end.LIMIT, 1, 0).status, narrow.DEAD)
+        self.assertEqual(narrow.narrow(F, [-3, -3, 0], front_end.LIMIT, 1, 0).a, 32768)
+        report("the window behind the origin is the error bound alone")
 
     def test_radius_allowance_in_depth_limit(self):
         # zmax 10 at Ez 130 is 0x5000000 units of Z; a radius exponent field Er adds 2^(Er - 103)
@@ -200,49 +200,50 @@ class Steps(unittest.TestCase):
 
     def test_right_half_set_aside(self):
         # f(1) < 0, so a root exists. Both halves survive the first step and the left one is kept,
-        # since their least z are equal. It dies in the third step, and the right half set aside
-        # in the first gives the candidate with u at its left end.
+        # since their least z are equal. It dies in the third step, after its Newton clamp, and the
+        # right half set aside in the first gives the candidate's F and Z, with u at the clamp.
         F = [25, -41, 38, 366, -24]
         Z = [1000, 1000, 1000]
-        state = narrow.narrow(F, Z, 5000, 0, 8, 0)
-        self.assertEqual((state.status, state.k), (narrow.DEAD, 2))
-        self.assertEqual((state.floor, state.floor_F, state.floor_Z, state.floor_u), (True, -24, 1000, 32768))
-        self.assertEqual(narrow.candidate(state), (-24, 1000, 32768))
-        report("a dead left half leaves the right half set aside as the candidate")
+        state = narrow.narrow(F, Z, 5000, 8, 0)
+        self.assertEqual((state.status, state.a, state.k, state.c), (narrow.DEAD, 0, 2, 5688))
+        self.assertEqual((state.floor, state.floor_F, state.floor_Z), (True, -24, 1000))
+        self.assertEqual(narrow.candidate(state), (-24, 1000, 5688))
+        report("a dead left half leaves the right half set aside as the candidate, u at its own clamp")
 
     def test_nearer_half_kept(self):
         F = [-100, -100, -100, -100, -100]
 
         # Depth falling along u: the right half is kept at every step
-        state = narrow.narrow(F, [3000, 2000, 1000], 5000, 0, 8, 0)
+        state = narrow.narrow(F, [3000, 2000, 1000], 5000, 8, 0)
         self.assertEqual((state.status, state.k, state.a), (narrow.LIVE, 8, 65280))
-        self.assertEqual((state.floor, state.floor_Z, state.floor_u), (True, 1006, 65024))
+        self.assertEqual((state.floor, state.floor_F, state.floor_Z), (True, -100, 1006))
         self.assertEqual(narrow.candidate(state), (-100, 1000, 65280))
 
         # Depth rising along u: the left half is kept
-        state = narrow.narrow(F, [1000, 2000, 3000], 5000, 0, 8, 0)
-        self.assertEqual((state.k, state.a, state.floor_u), (8, 0, 256))
+        state = narrow.narrow(F, [1000, 2000, 3000], 5000, 8, 0)
+        self.assertEqual((state.k, state.a, state.floor_Z), (8, 0, 1006))
         self.assertEqual(narrow.candidate(state), (-100, 1000, 0))
 
-        # Equal depth keeps the left half, and an equal set-aside z leaves u on the kept interval
-        state = narrow.narrow(F, [1000, 1000, 1000], 5000, 0, 8, 0)
-        self.assertEqual((state.a, state.floor_Z, state.floor_u), (0, 1000, 32768))
+        # Equal depth keeps the left half
+        state = narrow.narrow(F, [1000, 1000, 1000], 5000, 8, 0)
+        self.assertEqual((state.a, state.floor_Z), (0, 1000))
         self.assertEqual(narrow.candidate(state), (-100, 1000, 0))
         report("the half with the smaller least z is kept, the left one on a tie")
 
     def test_set_aside_bound_merges(self):
-        # A set-aside z below the kept interval's gives the candidate its z and u; F merges apart
+        # The candidate takes the least F and the least Z apart, and u from its own interval
         state = narrow.State(F=[-5, -5, -5, -5, -5], Z=[40, 40, 40], a=1024, k=6, c=1100)
-        state.floor, state.floor_F, state.floor_Z, state.floor_u = True, -3, 30, 2048
-        self.assertEqual(narrow.candidate(state), (-5, 30, 2048))
+        state.floor, state.floor_F, state.floor_Z = True, -3, 30
+        self.assertEqual(narrow.candidate(state), (-5, 30, 1100))
         state.floor_F, state.floor_Z = -9, 50
         self.assertEqual(narrow.candidate(state), (-9, 40, 1100))
+        state.c = 0
+        self.assertEqual(narrow.candidate(state), (-9, 40, 1024))
         state.status = narrow.DEAD
-        self.assertEqual(narrow.candidate(state), (-9, 50, 2048))
+        self.assertEqual(narrow.candidate(state), (-9, 50, 1024))
         state.floor = False
         self.assertIsNone(narrow.candidate(state))
-        report("the candidate takes each least value apart, and u with the least z")
-
+        report("the candidate takes each least value apart, and u = max(a, c) of its own interval")
 
 if __name__ == "__main__":
     unittest.main()

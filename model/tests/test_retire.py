@@ -58,13 +58,22 @@ class DepthAndCompare(unittest.TestCase):
         self.assertTrue(retire.retire(0, 1, Zmin, Ez, one, ten).hit)
         self.assertFalse(retire.retire(0, 1, Zmin, Ez, one, ten - 1).hit)
         self.assertTrue(retire.retire(0, 1, Zmin, Ez, fp32.from_float(0.5), fp32.from_float(5.0)).hit)
-        self.assertFalse(retire.retire(0, 1, -Zmin, Ez, one, ten).hit)
+        report("t <= t_max hits")
+
+    def test_negative_depth_is_zero(self):
+        # A negative ts, from Zmin behind the origin or from an offset past the depth, gives t = +0
+        one = fp32.ONE
+        ten = fp32.from_float(10.0)
+        Zmin = 10 << 20
+        Ez = 133
+        result = retire.retire(0, 1, -Zmin, Ez, fp32.from_float(0.5), ten)
+        self.assertEqual((fp32.sign_of(result.ts), result.t, result.hit), (1, fp32.ZERO, True))
         result = retire.retire(-(1 << 26), 157, Zmin, Ez, one, ten)
         self.assertEqual(result.sf, fp32.from_float(32768.0))
-        self.assertEqual(fp32.sign_of(result.ts), 1)
-        self.assertFalse(result.hit)
-        report("t <= t_max hits, a negative ts never does")
-
+        self.assertEqual((fp32.sign_of(result.ts), result.t, result.hit), (1, fp32.ZERO, True))
+        self.assertTrue(retire.retire(0, 1, -1, Ez, one, fp32.ZERO).hit)
+        self.assertEqual(retire.retire(0, 1, 0, Ez, one, fp32.ZERO).t, fp32.ZERO)
+        report("a negative ts gives t = +0, a hit for any t_max")
 
 if __name__ == "__main__":
     unittest.main()

@@ -17,7 +17,7 @@ FIELDS = {
     "ray_setup": 15,
     "front_end": 32,
     "block": 12,
-    "narrow": 35,
+    "narrow": 32,
     "retire": 11,
 }
 

@@ -15,7 +15,6 @@ module narrow_tb;
     logic [7:0]       ef;
     logic [7:0]       ez;
     logic [27:0]      zlim;
-    logic [7:0]       er;
     logic [1:0]       status;
     logic             kept;
     logic [16:0]      a;
@@ -29,7 +28,6 @@ module narrow_tb;
     logic             aside;
     logic [27:0]      aside_f;
     logic [27:0]      aside_z;
-    logic [15:0]      aside_u;
   } vector_t;
 
   vector_t vectors [MAXIMUM_TESTS];
@@ -46,7 +44,6 @@ module narrow_tb;
   logic [7:0] entry_ef = '0;
   logic [7:0] entry_ez = '0;
   logic [27:0] entry_zlim = '0;
-  logic [7:0] entry_er = '0;
   logic exit_valid;
   logic [2:0] exit_context;
   logic [1:0] exit_status;
@@ -60,7 +57,6 @@ module narrow_tb;
   logic [15:0] exit_u;
   logic [7:0] exit_ef;
   logic [7:0] exit_ez;
-  logic [7:0] exit_er;
   logic busy;
 
   ciu_narrow dut (.*);
@@ -79,7 +75,6 @@ module narrow_tb;
   logic [NUM_CONTEXTS-1:0]      aside_valid;
   logic [NUM_CONTEXTS*28-1:0]   aside_f;
   logic [NUM_CONTEXTS*28-1:0]   aside_z;
-  logic [NUM_CONTEXTS*16-1:0]   aside_u;
 
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -89,11 +84,11 @@ module narrow_tb;
 
   assign aside_f = dut.aside_f;
   assign aside_z = dut.aside_z;
-  assign aside_u = dut.aside_u;
 
   // Compare one exit with its vector: the candidate, the kept interval of a test that did not
   // die, and the set-aside bound of one that did. The finishing round folds a kept interval into
-  // the bound, so such a test's bound is part of its candidate and is checked through it.
+  // the bound, so such a test's bound is part of its candidate and is checked through it. The
+  // candidate's u of a test that died with a bound is its own max(a, c).
   task automatic check_exit();
     vector_t expected;
     logic    bad;
@@ -118,12 +113,10 @@ module narrow_tb;
       if (expected.aside) begin
         bad |= aside_f[28*index +: 28] != expected.aside_f;
         bad |= aside_z[28*index +: 28] != expected.aside_z;
-        bad |= aside_u[16*index +: 16] != expected.aside_u;
       end
     end
     bad |= exit_ef != expected.ef;
     bad |= exit_ez != expected.ez;
-    bad |= exit_er != expected.er;
     checked++;
     if (expected.aside) begin
       set_aside++;
@@ -134,9 +127,8 @@ module narrow_tb;
         $display("MISMATCH test %0d: status %0d/%0d a %h/%h c %h/%h k %0d/%0d fmin %h/%h zmin %h/%h u %h/%h",
                  base + index, exit_status, expected.status, exit_a, expected.a, exit_clamp, expected.clamp,
                  exit_level, expected.level, exit_fmin, expected.fmin, exit_zmin, expected.zmin, exit_u, expected.u);
-        $display("  set aside %0d/%0d f %h/%h z %h/%h u %h/%h", aside_valid[index], expected.aside,
-                 aside_f[28*index +: 28], expected.aside_f, aside_z[28*index +: 28], expected.aside_z,
-                 aside_u[16*index +: 16], expected.aside_u);
+        $display("  set aside %0d/%0d f %h/%h z %h/%h", aside_valid[index], expected.aside,
+                 aside_f[28*index +: 28], expected.aside_f, aside_z[28*index +: 28], expected.aside_z);
       end
     end
   endtask
@@ -176,7 +168,6 @@ module narrow_tb;
         entry_ef <= vectors[base + i].ef;
         entry_ez <= vectors[base + i].ez;
         entry_zlim <= vectors[base + i].zlim;
-        entry_er <= vectors[base + i].er;
       end
       @(negedge clk);
       entry_valid <= 1'b0;

@@ -80,7 +80,7 @@ module retire_tb;
         differences++;
       end
       if (dut.multiply_valid) begin
-        if (dut.product != vectors[base + products].t) miss("t", base + products, dut.product, vectors[base + products].t);
+        if (update_t != vectors[base + products].t) miss("t", base + products, update_t, vectors[base + products].t);
         if (dut.hit != vectors[base + products].hit[0]) miss("hit", base + products, 32'(dut.hit), 32'(vectors[base + products].hit));
         checked++;
         products++;

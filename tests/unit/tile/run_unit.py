@@ -57,14 +57,15 @@ def narrow_vectors(path, count, seed, contexts, fault=False):
     order = []
     for fields in lines:
         values = [int(field, 16) for field in fields]
-        key = (values[13], values[14])
+        key = (values[11], values[12])
         pending.setdefault(key, []).append(values)
         if len(pending[key]) == contexts:
             order.append(pending.pop(key))
     order.extend(pending.values())
 
     # The loop exits DEAD only without a candidate, and LIVE for a dead test with a set-aside bound
-    counts = {"with a set-aside bound": 0, "dead with a candidate": 0, "live with the bound's Zmin": 0}
+    counts = {"with a set-aside bound": 0, "dead with a candidate": 0, "dead with u at the clamp": 0,
+              "live with the bound's Zmin": 0}
     with open(path, "w") as output:
         for group in order:
             for values in group:
@@ -73,11 +74,10 @@ def narrow_vectors(path, count, seed, contexts, fault=False):
                 Z = values[6:9]
                 Ez = values[9]
                 Zlim = values[10]
-                Er = values[11]
-                step_limit, tolerance, status, a, c, k, found, Fmin, Zmin, u = values[13:23]
-                final_F = values[23:28]
-                final_Z = values[28:31]
-                aside, aside_F, aside_Z, aside_u = values[31:35]
+                step_limit, tolerance, status, a, c, k, found, Fmin, Zmin, u = values[11:21]
+                final_F = values[21:26]
+                final_Z = values[26:29]
+                aside, aside_F, aside_Z = values[29:32]
                 exit_status = status
                 if status == STATUS_DEAD and found:
                     exit_status = STATUS_LIVE
@@ -85,13 +85,14 @@ def narrow_vectors(path, count, seed, contexts, fault=False):
                     exit_status ^= 1
                 counts["with a set-aside bound"] += aside
                 counts["dead with a candidate"] += int(status == STATUS_DEAD and found)
+                counts["dead with u at the clamp"] += int(status == STATUS_DEAD and found and c > a)
                 counts["live with the bound's Zmin"] += int(status != STATUS_DEAD and aside and Zmin == aside_Z)
                 fields = [(4, len(group)), (4, step_limit), (16, tolerance)]
-                fields += array(F, 28) + array(Z, 28) + [(8, Ef), (8, Ez), (28, Zlim), (8, Er)]
+                fields += array(F, 28) + array(Z, 28) + [(8, Ef), (8, Ez), (28, Zlim)]
                 fields += [(2, exit_status), (1, int(status != STATUS_DEAD))]
                 fields += [(17, a), (17, c), (4, k), (28, Fmin), (28, Zmin), (16, u)]
                 fields += array(final_F, 28) + array(final_Z, 28)
-                fields += [(1, aside), (28, aside_F), (28, aside_Z), (16, aside_u)]
+                fields += [(1, aside), (28, aside_F), (28, aside_Z)]
                 output.write(pack(fields) + "\n")
     progress("narrow: " + ", ".join(f"{number} {name}" for name, number in counts.items()))
     return len(lines)
@@ -132,8 +133,15 @@ KIND_FIRST_SEGMENT = 4
 KIND_PASS_END = 5
 
 
+def curl_strands(rng, rays):
+    """Two segments per ray that turn back around it, so that most tests set a half aside."""
+    from ciu_model import accuracy
+
+    return [accuracy.curl_strand(rng, ray) for ray in rays for _ in range(2)]
+
+
 def tile_script(script_path, expected_path, seed, contexts, passes, segments_per_pass, setup_cycles, step_limits,
-                fault=False):
+                fault=False, strand_maker=None):
     """Commands of a few passes on one tile and the records the model gives for them."""
     import random
     from ciu_model import geometry
@@ -171,7 +179,10 @@ def tile_script(script_path, expected_path, seed, contexts, passes, segments_per
             forwards += 1
         wait(setup_cycles * size)
 
-        strands = geometry.strands_for_rays(rng, rays, 8, hit_share=0.6, points=(3, 6))
+        if strand_maker:
+            strands = strand_maker(rng, rays)
+        else:
+            strands = geometry.strands_for_rays(rng, rays, 8, hit_share=0.6, points=(3, 6))
         stream = geometry.fill_banks(strands)
         segment_list = unit.segments(stream[:unit.BANK_POINTS], number * unit.BANK_POINTS)[:segments_per_pass]
         command(KIND_PASS_START, step_limit | (tolerance << 4))
@@ -348,7 +359,8 @@ def main():
                     values[9] ^= 1
                 widths = [28, 8, 28, 8, 32, 32, 32, 32, 32, 32, 4]
                 output.write(pack(list(zip(widths, values))) + "\n")
-        progress(f"retire: {len(lines)} model vectors in {path}")
+        negative = sum(1 for fields in lines if int(fields[8], 16) >> 31)
+        progress(f"retire: {len(lines)} model vectors in {path}, {negative} with a negative ts")
         sources = read_unit("retire", packages, ["rtl/ciu_fp_leading_zeros.sv", "rtl/ciu_fp_add.sv", "rtl/ciu_fp_mul.sv",
                                                  "rtl/ciu_isqrt.sv", "rtl/ciu_retire.sv"], "ciu_retire")
         binary = build("retire", sources and sources + ["tests/unit/tile/retire_tb.sv"], "retire_tb")
@@ -358,13 +370,13 @@ def main():
     # Whole tile against the model's passes
     tile_binary = {}
 
-    def tile_check(name, seed, passes, segments, stall, ready, inject, step_limits):
+    def tile_check(name, seed, passes, segments, stall, ready, inject, step_limits, strand_maker=None):
         def check():
             script = BUILD / f"{name}_script.hex"
             expected = BUILD / f"{name}_expected.hex"
             steps, records, hits, forwards = tile_script(script, expected, seed, contexts, passes, segments, 320,
                                                              options.step_limits or step_limits,
-                                                             options.fault)
+                                                             options.fault, strand_maker)
             progress(f"{name}: {passes} passes, {records} records ({hits} hits) from the model")
             if "binary" not in tile_binary:
                 # Keep the hierarchy, because the bench watches signals inside the units
@@ -379,6 +391,8 @@ def main():
     checks.append(("tile", tile_check("tile", options.seed, 3, 6, 0, 100, 0, (10, 12, 15))))
     checks.append(("tile_stall", tile_check("tile_stall", options.seed + 1, 3, 6, 20, 60, 12, (10, 15))))
     checks.append(("tile_short", tile_check("tile_short", options.seed + 2, 3, 6, 0, 100, 0, (1, 3, 8))))
+    checks.append(("tile_curl", tile_check("tile_curl", options.seed + 3, 3, 2 * contexts, 0, 100, 0, (8, 8, 15),
+                                           curl_strands)))
 
     passed = 0
     failed = 0
