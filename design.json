@@ -84,7 +84,8 @@
       "+test=edges",
       "+test=ray_first",
       "+test=bus_reset_read",
-      "+test=reset_status"
+      "+test=reset_status",
+      "+test=closest"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,8 +6,10 @@ does, where. A segment is a uniform quadratic B-spline piece whose control point
 so it sweeps a sphere of varying radius along a curve. The test runs in three parts. The front end
 moves the segment into the ray's own frame in FP32 and builds the Bernstein coefficients of two
 polynomials in the curve parameter u. The narrowing loop works on those coefficients in 28-bit
-fixed point and finds the first interval of u where the ray can touch the sphere. Retire turns that
-interval back into an FP32 ray parameter t and updates the ray's closest hit.
+fixed point. It follows the nearer part of the segment down to a short interval of u and keeps a
+lower bound for every part it sets aside, so no part where the ray can touch the sphere is lost.
+Retire turns the result into an FP32 ray parameter t, which is never farther than the nearest
+point where the ray meets the sphere, and updates the ray's closest hit.
 
 Every rule below is exact, and the RTL must match the reference model bit for bit. The reference
 model is the Python package ``model/ciu_model``. You can print test vectors for any unit with
@@ -135,13 +137,19 @@ f4           g22
 
 T1 is ``0x3EAAAAAB`` (1/3 rounded) and T2 is ``0x3F2AAAAB`` (2/3 rounded). Each ray's coefficients
 are converted to block fixed point, (F0..F4, Ef) from f0..f4 and (Z0..Z2, Ez) from Z0..Z2. The
-depth limit of the test is::
+value of f(u) is negative exactly where the ray passes within r(u) of the curve point at u, and
+z(u) is the depth of that point along the ray in units of length.
 
-    Zlim = min(2^27 - 1, ceil(value(zmax) x 2^(153 - Ez)))
+The depth limit of the test is zmax widened by a radius allowance A, a power of two that is
+larger than every radius of the segment. Let Er be the largest exponent field of R0, R1 and R2 (a
+subnormal radius counts as 0). Then, in units of Z::
 
-and Zlim = 2^27 - 1 when Ez = 0. The value of f(u) is negative exactly where the ray passes
-within r(u) of the curve point at u, and z(u) is the depth of that point along the ray in units of
-length.
+    A    = 0 when Er = 0, otherwise 2^min(27, max(0, Er - Ez + 27))
+    Zlim = min(2^27 - 1, ceil(value(zmax) x 2^(153 - Ez)) + A)
+
+and Zlim = 2^27 - 1 when Ez = 0. A radius with exponent field Er is below 2^(Er - 126), which is
+2^(Er - Ez + 27) units of Z, so a sphere whose centre lies beyond zmax by less than its radius
+stays in the window.
 
 Narrowing
 ---------
@@ -157,6 +165,9 @@ c           17 bits     Clamp in units of 2^-16: no root lies left of it, initia
 status      2 bits      LIVE, DONE or DEAD, initially LIVE
 F0..F4      28 bits     Lower bounds of f's coefficients on [a, a + w)
 Z0..Z2      28 bits     Lower bounds of z's coefficients on [a, a + w)
+S           1 bit       Set-aside bound valid, initially 0
+SF          28 bits     Least coefficient of f over every half set aside
+SZ          28 bits     Least coefficient of z over every half set aside
 ==========  ==========  =========================================================================
 
 At level k the true coefficient of the computed polynomial lies in [F_i, F_i + Ef_k] and
@@ -181,8 +192,12 @@ A step does the following, in this order:
 #. A half with coefficients HF and HZ survives when all four conditions hold: min(HF) <= 0,
    max(HZ) + Ez_{k+1} >= 0, min(HZ) <= Zlim, and its right end is greater than c. The right end
    is a + w/2 for the left half and a + w for the right half.
-#. Keep the left half if it survives, otherwise the right half if it survives, otherwise the test
-   is DEAD. Keeping a half sets k = k + 1 and F, Z to that half, and a = a + w/2 for the right half.
+#. If neither half survives, the test is DEAD. If one survives, keep it. If both survive, keep the
+   right half when min(HZ) of the right half is less than min(HZ) of the left half, otherwise the
+   left half, and set the other half aside. Keeping a half sets k = k + 1 and F, Z to that half,
+   and a = a + w/2 for the right half.
+#. To set aside a half with coefficients HF and HZ, set SF = min(HF), SZ = min(HZ) and S = 1 when
+   S is 0, and otherwise SF = min(SF, min(HF)) and SZ = min(SZ, min(HZ)).
 #. If the test is still LIVE and the new width w is at most the pass's tolerance, it becomes DONE
    and takes no further step.
 
@@ -190,21 +205,35 @@ Newton's bound follows from the derivative of a Bernstein polynomial. Its coeffi
 4 (f_{i+1} - f_i), so f(s) >= F0 + 4 D s on the local parameter s in [0, 1), and f stays positive
 for s < F0 / (-4 D). The clamp rounds this offset down.
 
+The half kept is the one whose curve comes nearer the origin, so the narrowing follows the near
+part of the segment. A half set aside is not narrowed again, and its coefficients stand for it in
+the candidate below.
+
 Retire
 ------
 
-After L steps a DEAD test gives no candidate. A LIVE or DONE test gives the candidate
-Fmin = min(F), which is 0 or less, Zmin = min(Z) and u = max(a, c), which fits in 16 bits. Retire
-computes, in this order:
+After L steps a test gives its candidate (Fmin, Zmin, u) as follows.
+
+==========================  ==========================================================================
+Test                        Candidate
+==========================  ==========================================================================
+LIVE or DONE, S = 0         Fmin = min(F), Zmin = min(Z)
+LIVE or DONE, S = 1         Fmin = min(min(F), SF), Zmin = min(min(Z), SZ)
+DEAD, S = 1                 Fmin = SF, Zmin = SZ
+DEAD, S = 0                 No candidate
+==========================  ==========================================================================
+
+A candidate's u is max(a, c) of the test's own interval, the one it holds when the steps end or
+the one that died. Fmin is 0 or less, and u fits in 16 bits. Retire computes, in this order:
 
 =====  ==========================================================================================
 Term   Rule
 =====  ==========================================================================================
 zf     Zmin x 2^(Ez - 153) rounded to FP32 by the rules above. Zmin = 0 gives +0
 sf     The depth offset sqrt(-Fmin x 2^(Ef - 153)) with a truncated 24-bit root, described below
-ts     sub(zf, sf). If its sign bit is set, there is no hit
-t      mul(ts, inv_len)
-hit    The sign bit of ts is clear and t <= t_max, comparing the bit patterns as unsigned integers
+ts     sub(zf, sf)
+t      mul(ts, inv_len) when the sign bit of ts is clear, otherwise +0
+hit    t <= t_max, comparing the bit patterns as unsigned integers
 =====  ==========================================================================================
 
 For sf, let m = -Fmin and p = Ef - 153. If m = 0, sf = +0. If p is odd, double m and subtract 1
@@ -220,9 +249,9 @@ the end of the pass, so a miss is exactly the initial value.
 What a hit means
 ----------------
 
-A test hits when the narrowing finds an interval of u on which f can be zero or negative and z
-can lie between 0 and zmax, and when the front surface there lies ahead of the origin and no
-farther than t_max.
+A test hits when the narrowing leaves some interval of u on which f can be zero or negative and
+the sphere can lie within the depth window, and when the depth bound of its candidate, taken as 0
+where it falls behind the origin, is no farther than t_max.
 
 =================  ============================================================================
 Item               Definition
@@ -231,71 +260,72 @@ t                  The ray parameter of the hit point: point = origin + t x dire
                    zf - sf is measured in units of length and multiplied by 1/\|direction\|, so t
                    is in units of the direction's length and is compared with t_max in the same
                    units
-Depth offset       sf = sqrt(r^2 - x^2 - y^2) at the most negative coefficient of the final
-                   interval, which puts t on the front surface of the swept sphere rather than on
-                   the curve
-u                  The left end of the final interval, or the Newton clamp if that is greater,
-                   in units of 2^-16 (u x 65536 rounded down)
-Two halves         When both halves survive, the left half is kept and the right half is dropped
+Depth offset       sf = sqrt(r^2 - x^2 - y^2) at the most negative coefficient of the candidate,
+                   which puts t on the front surface of the swept sphere rather than on the curve
+Nearest            Zmin and Fmin bound every interval that survived, the kept one and those set
+                   aside, so apart from the rounding of zf, sf, ts and t the reported t is never
+                   farther than the nearest point where the ray meets the swept sphere of the
+                   computed polynomials
+u                  The left end of the test's own interval, or the Newton clamp if that is
+                   greater, in units of 2^-16 (u x 65536 rounded down). Halves set aside do not
+                   move it
+Two halves         When both halves survive, the half whose curve comes nearer the origin is kept
+                   and the other is set aside
 Step limit         A test that is still LIVE after L steps is a candidate on its current interval
+                   and the halves set aside
 Equal t            The earlier segment in fill order is kept, since only a smaller t replaces
                    the best result
-Origin inside      A ray whose front-surface depth is negative (origin inside the swept sphere)
-                   does not hit that segment
+Origin inside      A depth bound behind the origin, from an origin inside the swept sphere or
+                   within the width of the bounds of its surface, gives t = +0, a hit. A sphere
+                   whose centre lies behind the origin is not hit, even where it reaches past
+                   the origin
 =================  ============================================================================
 
 For example, a ray from the origin along +z against control points at x = -0.2, 0 and 0.2, with
-y = 0, z = 10 and radius 1, hits at about t = 9.005, on the front surface of the sphere at
-u = 0. With direction (0, 0, 2) and t_max = 6 the same segment gives t of about 4.502, a hit.
+y = 0, z = 10 and radius 1, hits at t = 9.0 (``0x41100000``), the front surface of the sphere at
+u = 0.5. Its u is 0, because every half lies at the same depth and the left one is kept. It also
+hits with t_max = 9.9, because the window allows for the radius. A ray from the
+origin along +z against control points at z = 20, 15 and 10 on the z axis, with radius 1, hits at
+t = 11.5 (``0x41380000``) with u = 65280, the front surface at the segment's near end.
 
-The reported t is the depth at the first candidate interval along u, not the nearest surface point
-of the whole segment. Zmin and Fmin are lower bounds over the final interval, so, apart from the
-rounding of zf, sf, ts and t, the hit point is at or in front of the front surface of the computed
-polynomial anywhere on that interval. At step limit 8 the final interval is 1/256 of the segment.
+Accuracy
+--------
 
-Known weakness
---------------
+Because every interval that survives is kept or set aside, no test misses a hit of the computed
+polynomials, and no reported t is farther than their nearest front surface beyond the rounding.
+The price is width. A half set aside is bounded only by its own coefficients at the level where it
+was set aside, and those of several halves are merged, so the reported t can lie nearer than the
+surface and a test can report a hit where the ray passes just outside the sphere.
 
-A test keeps one half and never backtracks. When both halves pass the convex-hull test and the
-kept left half later dies, a hit in the right half is missed. For example, the coefficients
-(25, -41, 38, 366, -24) have f(1) < 0, so f has a root, yet the test dies at level 2.
+For example, a ray from the origin along +z with t_max = 100 against control points
+(-3, 4, 10), (0, -3, 10) and (1, 4, 8), all of radius 1, a curl around the ray, enters the swept
+sphere at about t = 8.22. The test keeps the right half, which comes nearer the origin, narrows
+it to u near 1, and merges the halves set aside on the way. It reports t = 8.0817
+(``0x41014E95``), 0.14 radii nearer than the surface.
 
-The loss shows up where a segment comes near the ray twice along u, first passing just outside
-the surface and then reaching inside it, as a curl around the ray does or a strand that runs
-almost along the ray at one radius. For example, a ray from the origin along +z with
-t_max = 100 against control points (-3, 4, 10), (0, -3, 10) and (1, 4, 8), all of radius 1,
-misses as specified. Seen along the ray, the segment is a U around it that passes 1.125 radii
-from the ray near u = 0.19 and 0.41 radii from it near u = 0.91. Both halves survive the first
-step, the kept left half dies at the second step, and the test reports a miss. A search that
-keeps both halves goes on in the right half and hits at t = 9.4618 (``0x41176394``) with
-u = 45262, where the segment first enters the tube along u.
+The table below compares the specified test with the nearest front surface of its FP32
+polynomials, found by sampling f and z at 257 evenly spaced values of u and 129 more around the
+best sample, in double precision. A test counts once per ray and segment, at step limit 8 and
+tolerance 0. Nearness is (exact t - reported t) / r on tests that hit both ways, with r the
+largest radius of the segment.
 
-The table below compares the specified narrowing with two searches that keep both halves, at
-the specification's step limit of 8 and tolerance 0, with the same bounds and retire. The
-complete search has no step limit and returns the leftmost interval that survives to level 8,
-so it is the exact result of the rule with both halves kept. The backtracking search runs the
-8 steps depth-first, and a step whose interval dies takes the last dropped right half at once.
-A test counts once per ray and segment, and a closest hit once per ray and pass.
+=============================  =======  ======  ==========  ====  =======  ==============  ====================
+Input                          Tests    Exact   Specified   Miss  Farther  Hit, no         Nearness in radii:
+                                        hits    hits                       sampled touch   median, 90%, 99%
+=============================  =======  ======  ==========  ====  =======  ==============  ====================
+Bench workload case file       1,776    23      23          0     0        0               0.037, 0.125, 0.157
+Bench workload generator,      582,000  10,216  10,220      0     0        4 (0.0007%)     0.030, 0.193, 0.251
+400 draws
+Grazing strands, bent          199,882  53,023  53,024      0     0        1 (0.0005%)     0.000, 0.072, 0.285
+Grazing strands, curls         100,000  49,964  64,434      0     0        14,470 (14.5%)  0.095, 1.454, 4.338
+=============================  =======  ======  ==========  ====  =======  ==============  ====================
 
-====================================  =========  ===================  ========  ===================
-Input                                 Tests      Miss instead of hit  Rays      Miss instead of hit
-====================================  =========  ===================  ========  ===================
-Bench workload case file              1,776      0                    96        0
-Bench workload generator, 400 draws   589,920    0                    38,400    0
-Grazing strands, bent                 199,932    1 (0.0005%)          100,000   1 (0.001%)
-Grazing strands, curls                100,000    4,986 (4.99%)        100,000   4,986 (4.99%)
-====================================  =========  ===================  ========  ===================
-
-The counts are those of the complete search, from the run of 2026-12-25 (507 s with two
-workers). No test and no closest hit got a farther t in any set. A test that survives to the
-end keeps exactly the interval that the complete search finds, so a test can only lose its hit.
-A closest hit gets a farther t when its ray also hits another segment, which none of the lost
-hits above did. The backtracking search gives the same counts, except for the curls, where it
-turns 5,792 misses (5.79%) into hits. That is more than the complete search, because a test
-whose steps run out in a right half is a candidate on that coarser interval. The complete
-search took at most 13 steps on any test. For 4,930 of the 4,986 lost curl hits, and
-for the bent one, the FP32 polynomials evaluated exactly have f <= 0 with z in [0, zmax] at one
-of 33 evenly spaced points of the complete search's interval.
+The figures are from the run of 2026-12-26 with 6 workers (133 s). The largest nearness was
+0.55 radii on the workload, 0.57 on bent strands and 235 on curls, where the ray passes so near
+the curve that r is tiny. Every closest hit, one per ray and pass, was a hit where the exact
+surface gave one and never farther than it. A test whose sphere holds the origin counts as an
+exact hit at t = 0, and one whose curve lies behind the origin as a miss, as the rules above
+have it.
 
 The inputs are these. The bench workload is the workload case file for 3 contexts, and the
 generator row draws more batches from the workload of the bench case generator
@@ -307,18 +337,16 @@ has 3 to 5 points, leaves at 0.5 to 90 degrees to the ray (log-uniform) and turn
 inside it. Each strand is placed or sized so that the ray passes its nearest point at (1 + g)
 radii, with g of either sign and 10^-4 to 0.2 in size (log-uniform).
 
+Curls are the worst case. Half of them pass outside the sphere, and the coarse halves set aside
+at the first levels bound the U's arms, so many of those tests report a hit nearer than any
+surface. Sampling can also miss a touch that is nearly tangent, so a few of the hits with no
+sampled touch may be real.
+
 You can repeat the run from the repository root with
-``PYTHONPATH=model python3 -m ciu_model.halves``, which prints these counts and the first
-differing test of each set. It checks the model's records of the case files against the
-records in them and fails on a difference. The model's self-tests pin the example above.
-
-The reported t belongs to the first candidate interval along u, which is the nearest part of the
-segment only when the segment runs away from the origin. A segment that runs toward the origin
-reports the depth at its far end. For example, a ray from the origin along +z against control
-points at z = 20, 15 and 10 on the z axis, with radius 1, hits at t = 16.48, while the nearest
-front surface of the segment is at t = 11.5. The error can reach the segment's extent in depth.
-
-Both behaviours are the specification, and the RTL and the model agree on them.
+``PYTHONPATH=model python3 -m ciu_model.accuracy --workload-draws 400 --rays 100000``, which
+prints these figures and the first test of each set that misses or reports a farther t. It also
+checks the model's records of the case files against the records in them, and it fails on a
+difference, a miss for a hit or a farther t. The model's self-tests pin the examples above.
 
 Corner cases
 ------------

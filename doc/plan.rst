@@ -109,8 +109,9 @@ Each tile contains these units.
        next segment while the narrowing engine works on this one.
    * - Narrowing engine
      - An 8-stage loop in 28-bit fixed point with one exponent per polynomial. It runs
-       subdivision, convex-hull bounds and one interval Newton step with a divide. Contexts enter
-       the loop at stage 6, and each gets one step every 8 cycles.
+       subdivision, convex-hull bounds and one interval Newton step with a divide, keeps the nearer
+       half and bounds the halves it sets aside. Contexts enter the loop at stage 6, and each gets
+       one step every 8 cycles.
    * - Retire
      - Turns a candidate into t and u with an FP32 adder, multiplier and integer square root, and
        keeps the closest hit per context.
@@ -133,7 +134,8 @@ Narrowing loop
 The active contexts enter the loop one per cycle from the start of the slot. Only the coefficients
 of f and z and the remainder of the Newton divide travel in the loop registers. The other state of a
 test is kept per context: the clamp, the position and level of the interval, the status, the count
-of steps taken, the divisor and quotient of the divide, Zlim and the two block exponents. The divide
+of steps taken, the divisor and quotient of the divide, Zlim, the two block exponents and the
+set-aside bound (a flag and the least f and z coefficients of the halves set aside). The divide
 produces one radix-4 digit per stage, so the 16-bit quotient takes one turn of the loop. At N = 3
 the loop holds three tests in its eight stages.
 

@@ -63,8 +63,8 @@ it checks that no control output is unknown. A run stops after 20 failures.
 Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
 to see more.
 
-The six top runs take about 85,000 clock cycles and 14 s together, and the
-five tile runs about 101,000 cycles and 0.7 s (``tests/run_bench.sh`` on a
+The ten top runs take about 96,000 clock cycles and 11 s together, and the
+five tile runs about 101,000 cycles and 0.4 s (``tests/run_bench.sh`` on a
 shared machine, with the cases of the Mutants section below). Both must stay within the
 sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
 repeat many times. Much of the time is the ray setup wait of N x
@@ -135,6 +135,32 @@ Top-level runs
        STATUS[3] must show the empty-bank stall, and the waiting group must
        give no record.
      - R1, R4, R5, R7, R14, empty-bank stall against pass end
+   * - ``ray_first``
+     - HIT_THRESHOLD 63. Each of two groups of 16N rays is offered whole with
+       ``fill_valid`` low, and every ray must be taken within 2,000 cycles.
+       Only then is the bank filled, and the pass must run.
+     - Empty-bank stall against a group sent before its bank
+   * - ``bus_reset_read``
+     - A closed group with no bank, so STALL_CYCLES counts while RECORDS stays
+       0. A read of STALL_CYCLES, or of RAYS, is abandoned by ``hresetn``
+       sampled low at exactly one ``hclk`` edge, and a read of RECORDS follows
+       in the first cycle after the release, at several phases of ``clk``
+       against ``hclk``. Every RECORDS read must return 0.
+     - Counter handshake against a one-cycle ``hresetn``
+   * - ``reset_status``
+     - STEP_LIMIT 3 and TOLERANCE 7 are written and sent. ``rst_n`` is then
+       asserted between ``clk`` edges, and STATUS is read during the reset and
+       back to back after the release. It must read 3 during the reset, and
+       bit 1 must stay 1 until the values sent after the release have arrived.
+       The batch that follows must use them.
+     - STATUS[1] across a compute reset
+   * - ``closest``
+     - One ray from the origin along +z in three batches: a segment on the ray
+       that runs toward the origin beside a nearer-looking one across the ray,
+       a curl round the ray, and a sphere whose centre lies past t_max by less
+       than its radius. Each record must be the nearest hit, as the model gives
+       it (see Intersection test and number formats, Accuracy).
+     - Closest hit, hit in a half set aside, depth window and radius
 
 Every run also compares every record with the model. Directions of random
 length are used throughout, so these comparisons exercise t in units of the
@@ -272,8 +298,9 @@ strand reaches another ray.
      - A hit in the far quarter of t_max on a ray whose zmax has the top bit of
        its fraction set. A depth limit a quarter lower would change the record.
    * - past
-     - A strand whose centre line lies just past t_max while its tube reaches
-       inside. Only the depth limit makes the test a miss.
+     - A tilted strand that crosses the ray's line just past t_max. Only the
+       depth limit decides its record: without it, a part of the strand beyond
+       the depth window changes the candidate.
    * - clamp
      - At step limits 1 to 3, a hit whose u comes from the Newton clamp and not
        from the interval's left end.

@@ -1166,6 +1166,17 @@ module ciu_tb;
   endtask
 
   // Strand, bank and group edge cases
+  task automatic test_closest();
+    configure_batch(0);
+    release_fills(batch_total - 1, 0);
+    release_rays(batch_total - 1);
+    start_drivers(0, 0);
+    for (int batch = 0; batch < batch_total; batch++) begin
+      wait_batch(batch, 30000);
+    end
+    check_phase_complete();
+  endtask
+
   task automatic test_edges();
     logic [31:0] status;
     int last_full;
@@ -1416,7 +1427,7 @@ module ciu_tb;
     load_cases(test_name);
     case (test_name)
       "configuration": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 80000 * contexts / 3;
         test_configuration();
       end
       "workload": begin
@@ -1450,6 +1461,10 @@ module ciu_tb;
       "reset_status": begin
         watchdog_cycles = 30000;
         test_reset_status();
+      end
+      "closest": begin
+        watchdog_cycles = 30000;
+        test_closest();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -55,14 +55,27 @@ def coefficients(world, origin, frame):
     return (g00, g01, f2, g12, g22), tuple(Z)
 
 
-def z_limit(zmax, Ez):
+def radius_exponent(world):
+    """Largest exponent field of the radii of the Bernstein points."""
+    return max(fp32.exponent_field(point[3]) for point in world)
+
+
+def radius_allowance(Er, Ez):
+    """A power of two above every radius in units of Z, 0 without a radius."""
+    if Er == 0 or Ez == 0:
+        return 0
+    return 1 << max(0, min(27, Er - Ez + 27))
+
+
+def z_limit(zmax, Ez, Er):
+    """Depth limit in units of Z, widened by the radius allowance."""
     if Ez == 0:
         return LIMIT
-    return min(LIMIT, fp32.block_ceiling(zmax, Ez))
+    return min(LIMIT, fp32.block_ceiling(zmax, Ez) + radius_allowance(Er, Ez))
 
 
-def prepare(f, z, zmax):
+def prepare(f, z, zmax, Er):
     """Block fixed-point input of one test."""
     Ef, F = fp32.block_convert(f)
     Ez, Z = fp32.block_convert(z)
-    return TestInput(F=tuple(F), Ef=Ef, Z=tuple(Z), Ez=Ez, Zlim=z_limit(zmax, Ez))
+    return TestInput(F=tuple(F), Ef=Ef, Z=tuple(Z), Ez=Ez, Zlim=z_limit(zmax, Ez, Er))

@@ -24,6 +24,9 @@ class State:
     k: int = 0
     c: int = 0
     status: int = LIVE
+    floor: bool = False
+    floor_F: int = 0
+    floor_Z: int = 0
 
     def width(self):
         return FULL >> self.k
@@ -65,7 +68,19 @@ def newton(state):
     return state.c < state.a + state.width()
 
 
-def step(state, Zlim, tolerance):
+def set_aside(state, F, Z):
+    """Fold a surviving half that is not narrowed further into the set-aside bound."""
+    if not state.floor:
+        state.floor = True
+        state.floor_F = min(F)
+        state.floor_Z = min(Z)
+        return
+    state.floor_F = min(state.floor_F, min(F))
+    state.floor_Z = min(state.floor_Z, min(Z))
+
+
+def step(state, Zlim, tolerance, survives=survives, newton=newton):
+    """One step; the bench's case generator passes its own survives and newton to leave a test out."""
     if state.status != LIVE:
         return
 
@@ -74,21 +89,31 @@ def step(state, Zlim, tolerance):
         state.status = DEAD
         return
 
-    # Split and keep the first surviving half
+    # Split and test both halves
     half_width = state.width() >> 1
     level = state.k + 1
     left_F, right_F = split(state.F)
     left_Z, right_Z = split(state.Z)
-    if survives(left_F, left_Z, state.a + half_width, level, Zlim, state.c):
-        state.F = left_F
-        state.Z = left_Z
-    elif survives(right_F, right_Z, state.a + 2 * half_width, level, Zlim, state.c):
+    left = survives(left_F, left_Z, state.a + half_width, level, Zlim, state.c)
+    right = survives(right_F, right_Z, state.a + 2 * half_width, level, Zlim, state.c)
+    if not (left or right):
+        state.status = DEAD
+        return
+
+    # Keep the nearer half and set the other aside
+    keep_right = right and (not left or min(right_Z) < min(left_Z))
+    if left and right:
+        if keep_right:
+            set_aside(state, left_F, left_Z)
+        else:
+            set_aside(state, right_F, right_Z)
+    if keep_right:
         state.F = right_F
         state.Z = right_Z
         state.a += half_width
     else:
-        state.status = DEAD
-        return
+        state.F = left_F
+        state.Z = left_Z
     state.k = level
 
     # Stop at the tolerance
@@ -110,7 +135,14 @@ def narrow(F, Z, Zlim, step_limit, tolerance):
 
 
 def candidate(state):
-    """(Fmin, Zmin, u) of a surviving test, None for a dead one."""
+    """(Fmin, Zmin, u) of a test with a candidate, None otherwise."""
+    u = max(state.a, state.c)
     if state.status == DEAD:
-        return None
-    return min(state.F), min(state.Z), max(state.a, state.c)
+        if not state.floor:
+            return None
+        return state.floor_F, state.floor_Z, u
+    Fmin = min(state.F)
+    Zmin = min(state.Z)
+    if not state.floor:
+        return Fmin, Zmin, u
+    return min(Fmin, state.floor_F), min(Zmin, state.floor_Z), u

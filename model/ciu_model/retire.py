@@ -37,6 +37,11 @@ def retire(Fmin, Ef, Zmin, Ez, inv_len, t_max):
     zf = fp32.exact_to_fp32(Zmin, Ez - 153)
     sf = depth_offset(Fmin, Ef)
     ts = fp32.sub(zf, sf)
-    t = fp32.mul(ts, inv_len)
-    hit = fp32.sign_of(ts) == 0 and t <= t_max
+
+    # Take a depth bound behind the origin as a hit at the origin
+    if fp32.sign_of(ts):
+        t = fp32.ZERO
+    else:
+        t = fp32.mul(ts, inv_len)
+    hit = t <= t_max
     return Retired(zf=zf, sf=sf, ts=ts, t=t, hit=hit)

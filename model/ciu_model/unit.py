@@ -48,7 +48,7 @@ class Context:
     def test(self, world, step_limit, tolerance):
         """Run one ray-segment test; returns (t, u) on a hit, else None."""
         f, z = front_end.coefficients(world, self.ray.origin, self.frame)
-        prepared = front_end.prepare(f, z, self.frame.zmax)
+        prepared = front_end.prepare(f, z, self.frame.zmax, front_end.radius_exponent(world))
         state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, step_limit, tolerance)
         found = narrow.candidate(state)
         if found is None:

@@ -51,15 +51,15 @@ class Cases(unittest.TestCase):
         self.assertTrue(single(straight_strand(10.0), axis_ray(2.0, 4.0)).is_miss())
         report("strands behind the origin or past t_max miss")
 
-    def test_first_candidate_depth(self):
-        # Pin the specified depth of a segment that runs toward the origin (its far end)
+    def test_nearest_end(self):
+        # A segment on the ray reports its near end's front surface whichever way it runs
         strand = [geometry.fp32_point(0.0, 0.0, z, 1.0) for z in (20.0, 15.0, 10.0)]
         record = single(strand, axis_ray(1.0, 100.0))
-        self.assertEqual((fp32.to_float(record.t), record.u), (16.48046875, 0))
+        self.assertEqual((fp32.to_float(record.t), record.u), (11.5, 65280))
         strand.reverse()
         record = single(strand, axis_ray(1.0, 100.0))
         self.assertEqual((fp32.to_float(record.t), record.u), (11.5, 0))
-        report("a segment reports the depth of its first candidate along u")
+        report("a segment reports its nearest front surface, t = 11.5, in both directions")
 
     def test_padding(self):
         stream = geometry.padding_points(256, (0.0, 0.0, 10.0))
@@ -125,7 +125,8 @@ class Batches(unittest.TestCase):
 
     def test_indices_and_configuration(self):
         ray = axis_ray(1.0, 100.0)
-        stream = geometry.fill_banks([straight_strand(10.0)]) * 2
+        tilted = [geometry.fp32_point(-3.0 + 3.0 * index, 0.5, 10.0 + 4.0 * index, 1.0) for index in range(3)]
+        stream = geometry.fill_banks([tilted]) * 2
         passes = unit.run_batches(stream, [ray, ray], [(8, 0), (2, 0)])
         self.assertEqual([records[0].segment_index for records in passes], [0, 256])
         self.assertNotEqual(passes[0][0].t, passes[1][0].t)

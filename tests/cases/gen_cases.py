@@ -256,8 +256,16 @@ def write_tile(folder, name, contexts, passes):
 # Top runs
 
 def small_batch(rng, ids, size, lengths, step=8, tolerance=0, phase=0, alternatives=()):
-    rays = group(rng, ids, size)
-    return Batch(rays, bank(strands(rng, rays, lengths, hit_share=0.8), padding_first=rng.randint(0, 30)), step, tolerance, phase, alternatives)
+    """A group with strands aimed at it, drawn again until every alternative configuration changes its records."""
+    first = ids.next
+    for _ in range(100):
+        ids.next = first
+        rays = group(rng, ids, size)
+        fills = bank(strands(rng, rays, lengths, hit_share=0.8), padding_first=rng.randint(0, 30))
+        found = unit.run_pass(segments_of(fills, 0), rays, step, tolerance)
+        if all(unit.run_pass(segments_of(fills, 0), rays, *other) != found for other in alternatives):
+            return Batch(rays, fills, step, tolerance, phase, alternatives)
+    raise ValueError(f"no group tells ({step}, {tolerance}) from {list(alternatives)}")
 
 
 def case_configuration(rng, contexts, ids):
@@ -410,6 +418,26 @@ def case_reset_status(rng, contexts, ids):
     return [aimed_batch(rng, ids, 16, [clamp_test], 3, 7, 0, [(8, 0)])]
 
 
+def case_closest(rng, contexts, ids):
+    """One ray from the origin along +z against a segment that runs toward the origin beside one
+    across the ray, a curl round the ray, and a sphere past t_max by less than its radius."""
+    cases = [
+        (100.0, [[(0.0, 0.0, 20.0, 1.0), (0.0, 0.0, 15.0, 1.0), (0.0, 0.0, 10.0, 1.0)],
+                 [(-1.0, 0.0, 13.0, 0.5), (0.0, 0.0, 13.0, 0.5), (1.0, 0.0, 13.0, 0.5)]]),
+        (100.0, [[(-3.0, 4.0, 10.0, 1.0), (0.0, -3.0, 10.0, 1.0), (1.0, 4.0, 8.0, 1.0)]]),
+        (9.9, [[(-0.2, 0.0, 10.0, 1.0), (0.0, 0.0, 10.0, 1.0), (0.2, 0.0, 10.0, 1.0)]]),
+    ]
+    batches = []
+    for number, (t_max, strand_list) in enumerate(cases):
+        ray = Ray.from_floats((0.0, 0.0, 0.0), (0.0, 0.0, 1.0), t_max, number, batch_end=True)
+        fills = []
+        for strand in strand_list:
+            fills += geometry.as_fill([geometry.fp32_point(*point) for point in strand])
+        fills += geometry.padding_points(BANK_POINTS - len(fills), position=(-1000.0, -1000.0, -1000.0))
+        batches.append(Batch([ray], fills))
+    return batches
+
+
 def check_groups_apart(batches):
     """Make sure that a group joining the pass before its own would change its records."""
     for earlier, later in zip(batches, batches[1:]):
@@ -440,6 +468,7 @@ TOP_CASES = {
     "ray_first": case_ray_first,
     "bus_reset_read": case_bus_reset_read,
     "reset_status": case_reset_status,
+    "closest": case_closest,
 }
 
 
@@ -471,7 +500,7 @@ class Probe:
         context = unit.Context(ray)
         world = front_end.world_points(window)
         self.f, self.z = front_end.coefficients(world, ray.origin, context.frame)
-        self.prepared = front_end.prepare(self.f, self.z, context.frame.zmax)
+        self.prepared = front_end.prepare(self.f, self.z, context.frame.zmax, front_end.radius_exponent(world))
         limit = self.prepared.Zlim if limit is None else limit
         self.state = narrow.narrow(self.prepared.F, self.prepared.Z, limit, step, tolerance)
         self.retired = None
@@ -522,11 +551,17 @@ def unit_of(ray):
     return geometry.normalized(direction)
 
 
-def free_ray(rng, ray_id, reach, spread=100.0):
+def free_ray(rng, ray_id, reach, spread=100.0, centre=(0.0, 0.0, 0.0)):
     """A ray with a random origin and direction, a direction of random length and the given reach."""
-    origin = tuple(rng.uniform(-spread, spread) for _ in range(3))
+    origin = tuple(centre[axis] + rng.uniform(-spread, spread) for axis in range(3))
     length = geometry.random_direction_length(rng)
     return Ray.from_floats(origin, geometry.scaled(geometry.random_unit(rng), length), reach / length, ray_id)
+
+
+def apart(ray_id):
+    """A centre of its own for each ray of a group, 100 units from the next, so that no ray starts
+    inside another ray's strand, which it would hit at t = 0."""
+    return (100.0 * (ray_id % 64), 0.0, 0.0)
 
 
 def moved(ray, distance):
@@ -567,7 +602,7 @@ def axis_vector(axis, value, rest=(0.0, 0.0)):
 def shallow_test(rng, ray_id, step, tolerance):
     """Depths below 2, so the block exponent of z has its top bit clear."""
     reach = rng.uniform(0.3, 1.9)
-    ray = free_ray(rng, ray_id, reach, spread=4.0)
+    ray = free_ray(rng, ray_id, reach, spread=4.0, centre=apart(ray_id))
     radius = rng.uniform(0.01, 0.05) * reach
     strand = strand_across(rng, ray, rng.uniform(0.2, 0.8) * reach, radius, rng.uniform(0.0, 0.5) * radius, rng.randint(3, 5))
     best = best_probe(ray, strand, step, tolerance)
@@ -597,14 +632,19 @@ def far_test(rng, ray_id, step, tolerance):
 
 
 def past_test(rng, ray_id, step, tolerance):
-    """A strand whose centre line lies past t_max while its tube reaches inside: only the depth limit makes it a miss."""
+    """A tilted strand that crosses the ray's line just past t_max, whose record the depth limit decides.
+
+    Without the limit, a part of the strand beyond the depth window survives, is kept or set
+    aside, and changes the candidate.
+    """
     reach = rng.uniform(20.0, 200.0)
     ray = free_ray(rng, ray_id, reach)
     radius = rng.uniform(0.02, 0.08) * reach
-    strand = strand_across(rng, ray, reach + rng.uniform(0.0, 1.0) * radius, radius, rng.uniform(0.0, 0.5) * radius, 3, rng.uniform(-1.0, 1.0))
-    if best_probe(ray, strand, step, tolerance) is not None:
-        return None
-    if best_probe(ray, strand, step, tolerance, limit=front_end.LIMIT) is None:
+    strand = strand_across(rng, ray, reach + rng.uniform(0.5, 2.0) * radius, radius, rng.uniform(0.0, 0.9) * radius, 3, rng.uniform(-2.0, 2.0))
+    limited = best_probe(ray, strand, step, tolerance)
+    unlimited = best_probe(ray, strand, step, tolerance, limit=front_end.LIMIT)
+    outcome = limited.outcome() if limited is not None else None
+    if outcome == (unlimited.outcome() if unlimited is not None else None):
         return None
     return ray, strand
 
@@ -627,7 +667,7 @@ def graze_test(rng, ray_id, step, tolerance, cancel):
     The origin is moved along the ray until zf - sf comes near zf * 2^-cancel.
     """
     reach = rng.uniform(4.0, 40.0)
-    ray = free_ray(rng, ray_id, reach, spread=2.0)
+    ray = free_ray(rng, ray_id, reach, spread=2.0, centre=apart(ray_id))
     radius = rng.uniform(0.02, 0.1) * reach
     strand = strand_across(rng, ray, 1.5 * radius, radius, rng.uniform(0.0, 0.3) * radius, 3, rng.uniform(-0.3, 0.3))
     window = tuple(strand)
@@ -809,8 +849,8 @@ def bend_strand(ray, points, radius):
 def behind_test(rng, ray_id, step, tolerance):
     """A bent segment that crosses the ray's line behind the origin in its first half and ahead of it in the second.
 
-    The first half lies wholly behind the origin, so only its near test sends the
-    narrowing to the second half, and a narrowing without that test changes the record.
+    The first half lies wholly behind the origin, so only its near test keeps the
+    narrowing from that half, and a narrowing without the near test changes the record.
     """
     size = rng.uniform(0.5, 4.0)
     ray = free_ray(rng, ray_id, size * rng.uniform(8.0, 20.0))
@@ -822,7 +862,7 @@ def behind_test(rng, ray_id, step, tolerance):
     points = [(size * side * math.cos(angle), size * side * math.sin(angle), size * depth) for side, depth in zip(lateral, depths)]
     strand = bend_strand(ray, points, size * rng.uniform(0.1, 0.3))
     best = best_probe(ray, strand, step, tolerance)
-    if best is None or best_outcome_without(ray, strand, step, tolerance, left_near=False) == best.outcome():
+    if best is None or best_outcome_without(ray, strand, step, tolerance, near=False) == best.outcome():
         return None
     return ray, strand
 
@@ -831,7 +871,7 @@ def sign_test(rng, ray_id, step, tolerance):
     """A strand that passes just outside the ray, where the first Newton step leaves the test alive.
 
     Both halves fail only their sign test, so the test dies after one split, and a
-    narrowing that skips the second half's sign test would report a hit.
+    narrowing that skips the sign test would report a hit.
     """
     reach = rng.uniform(20.0, 200.0)
     ray = free_ray(rng, ray_id, reach)
@@ -839,7 +879,7 @@ def sign_test(rng, ray_id, step, tolerance):
     strand = strand_across(rng, ray, rng.uniform(0.3, 0.8) * reach, radius, rng.uniform(1.02, 1.5) * radius, 3, rng.uniform(-0.5, 0.5))
     if best_probe(ray, strand, step, tolerance) is not None:
         return None
-    if best_outcome_without(ray, strand, step, tolerance, right_sign=False) is None:
+    if best_outcome_without(ray, strand, step, tolerance, sign=False) is None:
         return None
     return ray, strand
 
@@ -996,71 +1036,59 @@ def add_zero_as_tiny(a, b):
 
 # Narrowing with one of its tests left out, to check that an aimed case depends on it
 
-def survives_without(F, Z, right_end, level, Zlim, clamp, near=True, sign=True):
-    if sign and min(F) > 0:
-        return False
-    if near and max(Z) + narrow.z_error(level) < 0:
-        return False
-    if min(Z) > Zlim:
-        return False
-    return right_end > clamp
+def survives_without(near, sign):
+    """narrow.survives with the near test or the sign test left out."""
+    def survives(F, Z, right_end, level, Zlim, clamp):
+        if sign and min(F) > 0:
+            return False
+        if near and max(Z) + narrow.z_error(level) < 0:
+            return False
+        if min(Z) > Zlim:
+            return False
+        return right_end > clamp
+    return survives
 
 
-def newton_without(state, keep_clamp):
-    F = state.F
-    if F[0] <= 0:
-        return True
-    slope = min(F[index + 1] - F[index] for index in range(4)) - narrow.f_error(state.k)
-    if slope >= 0:
-        return False
-    end = state.a + (min(narrow.FULL, (16384 * F[0]) // -slope) >> state.k)
-    state.c = max(state.c, end) if keep_clamp else end
-    return state.c < state.a + state.width()
+def newton_without(keep_clamp):
+    """narrow.newton with the clamp's maximum left out."""
+    def newton(state):
+        F = state.F
+        if F[0] <= 0:
+            return True
+        slope = min(F[index + 1] - F[index] for index in range(4)) - narrow.f_error(state.k)
+        if slope >= 0:
+            return False
+        end = state.a + (min(narrow.FULL, (16384 * F[0]) // -slope) >> state.k)
+        state.c = max(state.c, end) if keep_clamp else end
+        return state.c < state.a + state.width()
+    return newton
 
 
-def outcome_without(ray, window, step, tolerance, left_near=True, right_sign=True, keep_clamp=True):
-    """(t, u) of one test, or None, with the left half's near test, the right half's sign test or the clamp's maximum left out.
+def outcome_without(ray, window, step, tolerance, near=True, sign=True, keep_clamp=True):
+    """(t, u) of one test, or None, with the near test, the sign test or the clamp's maximum left out of both halves.
 
-    A surviving test with a positive Fmin takes its offset from the two's complement of
-    Fmin, as the retire stage's negation gives it.
+    A candidate with a positive Fmin takes its offset from the two's complement of Fmin, as
+    the retire stage's negation gives it.
     """
     context = unit.Context(ray)
     world = front_end.world_points(window)
     f, z = front_end.coefficients(world, ray.origin, context.frame)
-    prepared = front_end.prepare(f, z, context.frame.zmax)
+    prepared = front_end.prepare(f, z, context.frame.zmax, front_end.radius_exponent(world))
     state = narrow.State(F=list(prepared.F), Z=list(prepared.Z))
+    survives = survives_without(near, sign)
+    newton = newton_without(keep_clamp)
     for _ in range(narrow.steps(step)):
         if state.status != narrow.LIVE:
             break
-        if not newton_without(state, keep_clamp):
-            state.status = narrow.DEAD
-            break
-        half_width = state.width() >> 1
-        level = state.k + 1
-        left_F, right_F = narrow.split(state.F)
-        left_Z, right_Z = narrow.split(state.Z)
-        if survives_without(left_F, left_Z, state.a + half_width, level, prepared.Zlim, state.c, near=left_near):
-            state.F, state.Z = left_F, left_Z
-        elif survives_without(right_F, right_Z, state.a + 2 * half_width, level, prepared.Zlim, state.c, sign=right_sign):
-            state.F, state.Z = right_F, right_Z
-            state.a += half_width
-        else:
-            state.status = narrow.DEAD
-            break
-        state.k = level
-        if state.width() <= tolerance:
-            state.status = narrow.DONE
-    if state.status == narrow.DEAD:
+        narrow.step(state, prepared.Zlim, tolerance, survives=survives, newton=newton)
+    found = narrow.candidate(state)
+    if found is None:
         return None
-    Fmin = min(state.F)
-    Zmin = min(state.Z)
-    zf = fp32.exact_to_fp32(Zmin, prepared.Ez - 153)
-    sf = retire.depth_offset(Fmin if Fmin <= 0 else Fmin - (1 << 28), prepared.Ef)
-    ts = fp32.sub(zf, sf)
-    t = fp32.mul(ts, context.frame.inv_len)
-    if fp32.sign_of(ts) != 0 or t > ray.t_max:
+    Fmin, Zmin, u = found
+    result = retire.retire(Fmin if Fmin <= 0 else Fmin - (1 << 28), prepared.Ef, Zmin, prepared.Ez, context.frame.inv_len, ray.t_max)
+    if not result.hit:
         return None
-    return t, max(state.a, state.c)
+    return result.t, u
 
 
 def best_outcome_without(ray, strand, step, tolerance, **left_out):
@@ -1098,6 +1126,7 @@ def aimed_group(rng, ids, size, draws, step, tolerance, tries=1000):
         reached = [index for index in range(size) if not own_strand_decides(rays[index], made[index], records[index], step, tolerance)]
         if not reached:
             return rays, made
+
         for index in reached:
             pairs[index] = pair(index)
     raise ValueError("strands keep reaching other rays")

@@ -1,4 +1,4 @@
-"""Dropped right halves"""
+"""Accuracy of the intersection test"""
 
 import argparse
 import importlib.util
@@ -9,7 +9,6 @@ import random
 import sys
 import time
 from collections import Counter
-from fractions import Fraction
 
 from . import fp32
 from . import front_end
@@ -21,211 +20,133 @@ from .ray import Ray
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-SEARCHES = ("specified", "backtrack", "complete")
-SAME = "same"
-MISS_FOR_HIT = "miss instead of hit"
-FARTHER = "farther t"
-OTHER = "other"
+SAMPLES = 257
+REFINE = 64
+ROUNDING = 4 * 2.0 ** -24
 
 
-# Searches that keep both halves
+# Exact front surface of the computed polynomials
 
-def expand(state, Zlim, tolerance):
-    """The surviving halves of one step on a LIVE state, left first, as new states."""
-    work = narrow.State(F=list(state.F), Z=list(state.Z), a=state.a, k=state.k, c=state.c)
-    if not narrow.newton(work):
-        return []
-    half_width = work.width() >> 1
-    level = work.k + 1
-    left_F, right_F = narrow.split(work.F)
-    left_Z, right_Z = narrow.split(work.Z)
-    children = []
-    for F, Z, start in ((left_F, left_Z, work.a), (right_F, right_Z, work.a + half_width)):
-        if narrow.survives(F, Z, start + half_width, level, Zlim, work.c):
-            child = narrow.State(F=F, Z=Z, a=start, k=level, c=work.c)
-            if child.width() <= tolerance:
-                child.status = narrow.DONE
-            children.append(child)
-    return children
+def value(bits):
+    sign, exponent, significand = fp32.decode(bits)
+    magnitude = math.ldexp(significand, exponent - 150)
+    return -magnitude if sign else magnitude
 
 
-def dead(F, Z):
-    return narrow.State(F=list(F), Z=list(Z), status=narrow.DEAD)
+def bernstein(coefficients, u):
+    degree = len(coefficients) - 1
+    return sum(c * math.comb(degree, index) * u ** index * (1 - u) ** (degree - index) for index, c in enumerate(coefficients))
 
 
-def backtrack(F, Z, Zlim, step_limit, tolerance):
-    """Depth-first search within the step limit; a dead end takes the last dropped right half at once."""
-    current = narrow.State(F=list(F), Z=list(Z))
-    waiting = []
-    for _ in range(narrow.steps(step_limit)):
-        if current.status != narrow.LIVE:
-            break
-        children = expand(current, Zlim, tolerance)
-        if children:
-            current = children[0]
-            waiting.extend(children[:0:-1])
-        elif waiting:
-            current = waiting.pop()
-        else:
-            return dead(F, Z)
-    return current
+def front_depth(f, z, u):
+    """Depth of the first point of the sphere at u on the ray from its origin, None where the ray misses it or its centre lies behind the origin."""
+    inside = bernstein(f, u)
+    if inside > 0:
+        return None
+    depth = bernstein(z, u)
+    if depth < 0:
+        return None
+    return max(0.0, depth - math.sqrt(-inside))
 
 
-def complete(F, Z, Zlim, step_limit, tolerance):
-    """Leftmost surviving interval at the specified depth with no step limit; returns (state, steps)."""
-    depth = narrow.steps(step_limit)
-    taken = 0
-    waiting = [narrow.State(F=list(F), Z=list(Z))]
-    while waiting:
-        state = waiting.pop()
-        if state.status == narrow.DONE or state.k == depth:
-            return state, taken
-        taken += 1
-        waiting.extend(reversed(expand(state, Zlim, tolerance)))
-    return dead(F, Z), taken
-
-
-def dropped(F, Z, Zlim, step_limit, tolerance):
-    """Number of steps on the specified path at which both halves survive."""
-    state = narrow.State(F=list(F), Z=list(Z))
-    count = 0
-    for _ in range(narrow.steps(step_limit)):
-        if state.status != narrow.LIVE:
-            break
-        children = expand(state, Zlim, tolerance)
-        if not children:
-            break
-        count += len(children) - 1
-        state = children[0]
-    return count
+def nearest_front(f_bits, z_bits):
+    """(depth, u) of the nearest front surface over u in [0, 1], by sampling and a finer look around the best sample."""
+    f = [value(bits) for bits in f_bits]
+    z = [value(bits) for bits in z_bits]
+    best = None
+    for sample in range(SAMPLES):
+        u = sample / (SAMPLES - 1)
+        depth = front_depth(f, z, u)
+        if depth is not None and (best is None or depth < best[0]):
+            best = (depth, u)
+    if best is None:
+        return None
+    width = 1.0 / (SAMPLES - 1)
+    centre = best[1]
+    for sample in range(2 * REFINE + 1):
+        u = min(1.0, max(0.0, centre + width * (sample - REFINE) / REFINE))
+        depth = front_depth(f, z, u)
+        if depth is not None and depth < best[0]:
+            best = (depth, u)
+    return best
 
 
 # One ray-segment test
 
 class SegmentTest:
-    """One ray-segment test under each search."""
+    """The specified test of one ray and segment beside the nearest front surface of its polynomials."""
 
-    def __init__(self, context, world, step_limit, tolerance):
-        self.f, self.z = front_end.coefficients(world, context.ray.origin, context.frame)
-        self.prepared = front_end.prepare(self.f, self.z, context.frame.zmax)
-        self.context = context
-        prepared = self.prepared
-        arguments = (prepared.F, prepared.Z, prepared.Zlim, step_limit, tolerance)
-        self.states = {
-            "specified": narrow.narrow(*arguments),
-            "backtrack": backtrack(*arguments),
-        }
-        self.states["complete"], self.complete_steps = complete(*arguments)
-        self.dropped = dropped(*arguments)
-        self.outcomes = {name: self.outcome(state) for name, state in self.states.items()}
+    def __init__(self, ray, world, step_limit, tolerance):
+        context = unit.Context(ray)
+        frame = context.frame
+        f, z = front_end.coefficients(world, ray.origin, frame)
+        prepared = front_end.prepare(f, z, frame.zmax, front_end.radius_exponent(world))
+        self.state = narrow.narrow(prepared.F, prepared.Z, prepared.Zlim, step_limit, tolerance)
+        self.result = None
+        found = narrow.candidate(self.state)
+        if found is not None:
+            result = retire.retire(found[0], prepared.Ef, found[1], prepared.Ez, frame.inv_len, ray.t_max)
+            if result.hit:
+                self.result = (result.t, found[2])
+        self.radius = max(value(point[3]) for point in world)
+        self.scale = value(frame.inv_len)
+        self.t_max = value(ray.t_max)
+        nearest = nearest_front(f, z)
+        self.exact = None
+        if nearest is not None and nearest[0] * self.scale <= self.t_max:
+            self.exact = nearest[0] * self.scale
 
-    def outcome(self, state):
-        """(t, u) on a hit, else None."""
-        found = narrow.candidate(state)
-        if found is None:
+    def compare(self, counts, errors):
+        counts["tests"] += 1
+        counts["exact hits"] += self.exact is not None
+        counts["hits"] += self.result is not None
+        if self.exact is not None and self.result is None:
+            counts["miss for hit"] += 1
+            return "miss for hit"
+        if self.exact is None and self.result is not None:
+            counts["hit with no sampled touch"] += 1
+            return "hit with no sampled touch"
+        if self.exact is None:
             return None
-        Fmin, Zmin, u = found
-        prepared = self.prepared
-        frame = self.context.frame
-        result = retire.retire(Fmin, prepared.Ef, Zmin, prepared.Ez, frame.inv_len, self.context.ray.t_max)
-        if not result.hit:
-            return None
-        return result.t, u
-
-
-def outcome_difference(specified, other):
-    if specified == other:
-        return SAME
-    if specified is None:
-        return MISS_FOR_HIT
-    if other is not None and specified[0] > other[0]:
-        return FARTHER
-    return OTHER
-
-
-def record_difference(specified, other):
-    if specified == other:
-        return SAME
-    if specified.is_miss() and not other.is_miss():
-        return MISS_FOR_HIT
-    if not specified.is_miss() and not other.is_miss() and specified.t > other.t:
-        return FARTHER
-    return OTHER
-
-
-# Exact look at a differing test
-
-def bernstein(coefficients, u):
-    degree = len(coefficients) - 1
-    return sum(value * math.comb(degree, index) * u ** index * (1 - u) ** (degree - index) for index, value in enumerate(coefficients))
-
-
-def exact_value(bits):
-    sign, exponent, significand = fp32.decode(bits)
-    magnitude = Fraction(significand) * Fraction(2) ** (exponent - 150)
-    return -magnitude if sign else magnitude
-
-
-def touches(test, state, samples=33):
-    """True when the FP32 polynomials, evaluated exactly, have f <= 0 and 0 <= z <= zmax at a sample of the interval."""
-    f = [exact_value(value) for value in test.f]
-    z = [exact_value(value) for value in test.z]
-    zmax = exact_value(test.context.frame.zmax)
-    width = narrow.FULL >> state.k
-    for sample in range(samples):
-        u = Fraction(state.a) / narrow.FULL + Fraction(width, narrow.FULL) * sample / (samples - 1)
-        depth = bernstein(z, u)
-        if bernstein(f, u) <= 0 and 0 <= depth <= zmax:
-            return True
-    return False
+        t = fp32.to_float(self.result[0])
+        if t > self.exact * (1 + ROUNDING):
+            counts["farther"] += 1
+            return "farther"
+        if self.radius > 0:
+            errors.append((self.exact - t) / (self.radius * self.scale))
+        return None
 
 
 # One pass
 
-def merge(total, counts):
-    """Add counts to total, keeping the largest step count."""
-    most = max(total[("test", "most steps")], counts[("test", "most steps")])
-    total.update(counts)
-    total[("test", "most steps")] = most
-
-
 def run_pass(segment_list, rays, step_limit, tolerance, label):
-    """Counts of one pass under every search, the first differing test and the specified records."""
+    """Counts of one pass, the nearness errors in radii, the first bad test and the records."""
     counts = Counter()
+    errors = []
     example = None
-    contexts = {name: [unit.Context(ray) for ray in rays] for name in SEARCHES}
+    contexts = [unit.Context(ray) for ray in rays]
+    nearest = [None] * len(rays)
     for segment in segment_list:
         world = front_end.world_points(segment.window)
         for position, ray in enumerate(rays):
-            test = SegmentTest(contexts["specified"][position], world, step_limit, tolerance)
-            counts[("test", "count")] += 1
-            counts[("test", "hit", "specified")] += test.outcomes["specified"] is not None
-            counts[("test", "hit", "complete")] += test.outcomes["complete"] is not None
-            counts[("test", "both survive")] += test.dropped > 0
-            counts[("test", "dropped")] += test.dropped > 0 and test.states["specified"].status == narrow.DEAD
-            counts[("test", "most steps")] = max(counts[("test", "most steps")], test.complete_steps)
-            for name in SEARCHES:
-                contexts[name][position].update(segment.index, test.outcomes[name])
-            for name in SEARCHES[1:]:
-                difference = outcome_difference(test.outcomes["specified"], test.outcomes[name])
-                counts[("test", name, difference)] += 1
-                if name == "complete" and difference != SAME:
-                    counts[("test", "exact touch")] += touches(test, test.states["complete"])
-                    if example is None:
-                        example = {"label": label, "ray": ray, "window": segment.window, "index": segment.index,
-                                   "specified": test.states["specified"], "complete": test.states["complete"],
-                                   "outcomes": dict(test.outcomes), "dropped": test.dropped}
+            test = SegmentTest(ray, world, step_limit, tolerance)
+            kind = test.compare(counts, errors)
+            contexts[position].update(segment.index, test.result)
+            if test.exact is not None and (nearest[position] is None or test.exact < nearest[position]):
+                nearest[position] = test.exact
+            if kind in ("miss for hit", "farther") and example is None:
+                example = {"label": label, "kind": kind, "ray": ray, "window": segment.window, "index": segment.index,
+                           "result": test.result, "exact": test.exact}
 
     # Compare the closest hit of every ray
-    records = {name: [context.record() for context in contexts[name]] for name in SEARCHES}
-    for position in range(len(rays)):
-        specified = records["specified"][position]
-        counts[("ray", "count")] += 1
-        counts[("ray", "hit", "specified")] += not specified.is_miss()
-        counts[("ray", "hit", "complete")] += not records["complete"][position].is_miss()
-        for name in SEARCHES[1:]:
-            counts[("ray", name, record_difference(specified, records[name][position]))] += 1
-    return counts, example, records["specified"]
+    records = [context.record() for context in contexts]
+    for record, exact in zip(records, nearest):
+        counts["rays"] += 1
+        if exact is not None and record.is_miss():
+            counts["ray miss for hit"] += 1
+        elif exact is not None and fp32.to_float(record.t) > exact * (1 + ROUNDING):
+            counts["ray farther"] += 1
+    return counts, errors, example, records
 
 
 # Bench cases
@@ -410,8 +331,9 @@ def curl_strand(rng, ray):
 
 def pairs_job(kind, seed, count):
     """count random rays, each tested against one strand of its own."""
-    rng = random.Random(f"halves-{kind}-{seed}")
+    rng = random.Random(f"accuracy-{kind}-{seed}")
     total = Counter()
+    errors = []
     first = None
     for number in range(count):
         ray = geometry.random_ray(rng, number)
@@ -420,37 +342,40 @@ def pairs_job(kind, seed, count):
         else:
             strand = curl_strand(rng, ray)
         segment_list = unit.segments(geometry.as_fill(strand), 0)
-        counts, example = run_pass(segment_list, [ray], 8, 0, f"{kind} strands, job {seed}, ray {number}")[:2]
-        merge(total, counts)
+        counts, found, example = run_pass(segment_list, [ray], 8, 0, f"{kind} strands, job {seed}, ray {number}")[:3]
+        total.update(counts)
+        errors += found
         first = first or example
-    return total, first
+    return total, errors, first
 
 
 def run_job(job):
-    """Counts and the first differing test of one job: a case file's batch, a workload draw or a set of strands."""
+    """Counts, errors and the first bad test of one job: a case file's batch, a workload draw or a set of strands."""
     kind = job[0]
     if kind == "file":
         _, path, number = job
         step, tolerance, rays, segment_list, records = read_top_case(path)[number]
-        counts, example, specified = run_pass(segment_list, rays, step, tolerance, f"{path.name}, batch {number}")
+        counts, errors, example, specified = run_pass(segment_list, rays, step, tolerance, f"{path.name}, batch {number}")
 
         # Make sure that the measured records are the ones that the bench expects
-        counts[("file", "records")] += len(records)
-        counts[("file", "record mismatch")] += sum(record != expected for record, expected in zip(specified, records)) + abs(len(specified) - len(records))
-        return counts, example
+        counts["file records"] += len(records)
+        counts["file record mismatch"] += sum(record != expected for record, expected in zip(specified, records)) + abs(len(specified) - len(records))
+        return counts, errors, example
     if kind == "workload":
         _, seed, contexts = job
         generator = load_case_generator()
-        rng = random.Random(f"halves-workload-{seed}")
+        rng = random.Random(f"accuracy-workload-{seed}")
         batches = generator.case_workload(rng, contexts, generator.RayIds(0x100))
         total = Counter()
+        errors = []
         first = None
         for number, batch in enumerate(batches):
             segment_list = unit.segments(batch.fills, unit.BANK_POINTS * number)
-            counts, example = run_pass(segment_list, batch.rays, 8, 0, f"workload draw {seed}, batch {number}")[:2]
-            merge(total, counts)
+            counts, found, example = run_pass(segment_list, batch.rays, 8, 0, f"workload draw {seed}, batch {number}")[:3]
+            total.update(counts)
+            errors += found
             first = first or example
-        return total, first
+        return total, errors, first
     return pairs_job(*job)
 
 
@@ -460,22 +385,26 @@ def percent(part, whole):
     return f"{part} ({100.0 * part / whole:.3g}%)"
 
 
-def summary(name, counts):
+def quantile(ordered, share):
+    if not ordered:
+        return float("nan")
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def summary(name, counts, errors):
     """Lines of results for one set of jobs."""
+    tests = counts["tests"]
+    ordered = sorted(errors)
     lines = [f"{name}:"]
-    for scope, noun in (("test", "ray-segment tests"), ("ray", "closest hits, one per ray and pass")):
-        total = counts[(scope, "count")]
-        lines.append(f"  {noun}: {total}, hits specified {counts[(scope, 'hit', 'specified')]}, complete {counts[(scope, 'hit', 'complete')]}")
-        if scope == "test":
-            lines.append(f"    both halves survive at some step: {percent(counts[(scope, 'both survive')], total)}, "
-                         f"and the specified test dies: {percent(counts[(scope, 'dropped')], total)}")
-        for search in SEARCHES[1:]:
-            parts = [f"{kind} {percent(counts[(scope, search, kind)], total)}" for kind in (MISS_FOR_HIT, FARTHER, OTHER)]
-            lines.append(f"    {search} differs: " + ", ".join(parts))
-    lines.append(f"  differing tests with f <= 0 and z in [0, zmax] at a sample of the complete search's interval: {counts[('test', 'exact touch')]}")
-    lines.append(f"  most steps of the complete search in one test: {counts[('test', 'most steps')]}")
-    if counts[("file", "records")]:
-        lines.append(f"  specified records that differ from the case files: {counts[('file', 'record mismatch')]} of {counts[('file', 'records')]}")
+    lines.append(f"  ray-segment tests: {tests}, exact hits {counts['exact hits']}, specified hits {counts['hits']}")
+    lines.append(f"    miss for hit {percent(counts['miss for hit'], tests)}, farther {percent(counts['farther'], tests)}, "
+                 f"hit with no sampled touch {percent(counts['hit with no sampled touch'], tests)}")
+    lines.append(f"    nearer than the exact front surface, in radii: median {quantile(ordered, 0.5):.4f}, "
+                 f"90% {quantile(ordered, 0.9):.4f}, 99% {quantile(ordered, 0.99):.4f}, most {quantile(ordered, 1.0):.4f}")
+    lines.append(f"  closest hits, one per ray and pass: {counts['rays']}, miss for hit {percent(counts['ray miss for hit'], counts['rays'])}, "
+                 f"farther {percent(counts['ray farther'], counts['rays'])}")
+    if counts["file records"]:
+        lines.append(f"  specified records that differ from the case files: {counts['file record mismatch']} of {counts['file records']}")
     return lines
 
 
@@ -484,39 +413,35 @@ def hex_float(bits):
 
 
 def describe(example):
-    """Lines that show one differing test."""
+    """Lines that show one bad test."""
     ray = example["ray"]
-    outcomes = example["outcomes"]
-    lines = [f"example from {example['label']}, segment {example['index']}:"]
-    lines.append("  origin     " + ", ".join(hex_float(value) for value in ray.origin))
-    lines.append("  direction  " + ", ".join(hex_float(value) for value in ray.direction))
+    lines = [f"{example['kind']} in {example['label']}, segment {example['index']}:"]
+    lines.append("  origin     " + ", ".join(hex_float(bits) for bits in ray.origin))
+    lines.append("  direction  " + ", ".join(hex_float(bits) for bits in ray.direction))
     lines.append("  t_max      " + hex_float(ray.t_max))
     for number, point in enumerate(example["window"]):
-        lines.append(f"  P{number} x y z r " + ", ".join(hex_float(value) for value in point))
-    specified = example["specified"]
-    lines.append(f"  specified: dead at level {specified.k}, interval start {specified.a}, {example['dropped']} right halves dropped")
-    for name in SEARCHES[1:]:
-        outcome = outcomes[name]
-        shown = "miss" if outcome is None else f"hit at t {hex_float(outcome[0])}, u {outcome[1]}"
-        lines.append(f"  {name}: {shown}")
+        lines.append(f"  P{number} x y z r " + ", ".join(hex_float(bits) for bits in point))
+    result = example["result"]
+    shown = "miss" if result is None else f"hit at t {hex_float(result[0])}, u {result[1]}"
+    lines.append(f"  specified: {shown}; exact front surface at t {example['exact']:.9g}")
     return lines
 
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(
-        prog="python3 -m ciu_model.halves",
-        description="Count the results that change when the narrowing keeps both halves instead of the left one.")
+        prog="python3 -m ciu_model.accuracy",
+        description="Compare the specified intersection test with the nearest front surface of its polynomials.")
     parser.add_argument("--contexts", type=int, default=3, help="ray contexts per tile of the case files and workload draws")
-    parser.add_argument("--workload-draws", type=int, default=400, help="draws of the bench's workload generator")
-    parser.add_argument("--rays", type=int, default=100000, help="rays of each kind of grazing strand")
-    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--workload-draws", type=int, default=100, help="draws of the bench's workload generator")
+    parser.add_argument("--rays", type=int, default=20000, help="rays of each kind of grazing strand")
+    parser.add_argument("--workers", type=int, default=4)
     options = parser.parse_args(arguments)
 
     # List the jobs of every set
     def file_jobs(paths):
         return [("file", path, number) for path in paths for number in range(len(read_top_case(path)))]
 
-    def pair_jobs(kind, chunk=300):
+    def pair_jobs(kind, chunk=250):
         return [(kind, seed, min(chunk, options.rays - first)) for seed, first in enumerate(range(0, options.rays, chunk))]
 
     workload_file = CASES / f"ciu_top_workload_n{options.contexts}.hex"
@@ -530,21 +455,23 @@ def main(arguments=None):
     ]
 
     start = time.time()
-    print(f"halves: step limit 8 and tolerance 0 in generated tests, case files at their own settings, {options.workers} workers", flush=True)
+    print(f"accuracy: step limit 8 and tolerance 0 in generated tests, case files at their own settings, {options.workers} workers", flush=True)
     lines = []
     examples = []
     failed = False
     with multiprocessing.Pool(options.workers) as pool:
         for name, jobs in sets:
             total = Counter()
+            errors = []
             first = None
-            for done, (counts, example) in enumerate(pool.imap(run_job, jobs), 1):
-                merge(total, counts)
+            for done, (counts, found, example) in enumerate(pool.imap(run_job, jobs), 1):
+                total.update(counts)
+                errors += found
                 first = first or example
                 if done % 20 == 0 or done == len(jobs):
-                    print(f"halves: {name}: {done} of {len(jobs)} jobs, {time.time() - start:.0f} s", flush=True)
-            failed = failed or total[("file", "record mismatch")] > 0
-            lines += summary(name, total)
+                    print(f"accuracy: {name}: {done} of {len(jobs)} jobs, {time.time() - start:.0f} s", flush=True)
+            failed = failed or total["file record mismatch"] > 0 or total["farther"] > 0 or total["ray farther"] > 0
+            lines += summary(name, total, errors)
             if first:
                 examples.append(first)
     for line in lines:
@@ -552,7 +479,7 @@ def main(arguments=None):
     for example in examples:
         for line in describe(example):
             print(line)
-    print(f"halves: done in {time.time() - start:.0f} s")
+    print(f"accuracy: {'FAIL' if failed else 'done'} in {time.time() - start:.0f} s")
     return 1 if failed else 0
 
 
