@@ -150,3 +150,9 @@ top-17,2026-12-25,7c836a6,ciu_top,global_place,-1.165,-6.507,0.005,,,3867.9,50.6
 top-17,2026-12-25,7c836a6,ciu_top,place,0.070,0.000,0.027,,,4107.0,52.4,24495,"stall to row 3 met by 113 to 213 ps; row 0 broadcast +335 ps; no tile pin over 320 ps"
 top-17,2026-12-25,8edb350,ciu_top,clock_tree,-0.045,-3.780,-0.050,,,4581.8,56.0,28067,"registers' root on row 0's turn node with one detour buffer: matched to the tiles' registers within 5.1 ps at SS and 4.5 ps at FF with no delay buffer (top-15: +31.7 and -39.3 ps with 16); column registers on tile-tree branches"
 top-17,2026-12-25,8edb350,ciu_top,global_route,,,,0,,,,,"first route: no overflow after 30 extra iterations, 823,752 um; stage stopped at the trees' re-match (no delay buffer in the chain); second start (ddf582c) still overflowing after 84 extra iterations, six hit FIFO clock nets lost their NDR; not completed"
+tile-17,2026-12-26,be891bf,ciu_tile,synth,,,,,,9532.6,,73961,"nearer-half narrowing with a set-aside bound per context; 9,923 flops (9,770 in tile-16), 6 clock gates"
+tile-17,2026-12-26,be891bf,ciu_tile,global_place,-0.226,-221.876,-0.010,,,10880.7,55.0,81518,
+tile-17,2026-12-26,be891bf,ciu_tile,place,-0.001,-0.001,0.011,,,11190.3,56.6,84154,
+tile-17,2026-12-26,be891bf,ciu_tile,clock_tree,0.010,0.000,0.015,,,11497.5,58.1,86817,"leaf clusters within 30 um (4594fbc); 2,154 hold buffers"
+tile-17,2026-12-26,be891bf,ciu_tile,global_route,-0.013,-0.068,0.013,0,,11543.5,58.4,87208,"over the 58% target by 0.4 points; the same flow on tile-16's RTL reads 56.4% at the clock tree"
+top-17,2026-12-26,fc9e712,ciu_top,global_route,-0.021,-0.172,0.007,0,,4725.3,57.1,28768,"rebuilt from a clean build folder on the rerun tile's global-route views: first route 28 extra iterations, last route 19, no overflow, 817,710 um; not carried further"

@@ -232,3 +232,16 @@ ended the run. The two starts differ only in the name of the register root's det
 changes the order in which the router takes the nets, so the congestion beside the hit FIFO's word
 gates, east of the SRAMs, is near the router's limit. The next step is to read the congestion map
 there before the global route is run again; the clock tree (``clock_tree.odb``) is saved.
+
+The machine was replaced on 2026-12-26, and the run was built again from a clean build folder at
+commit fc9e712, on the tile of run tile-16 rebuilt from the same netlist to its global route (a
+rerun of tile-16's stages, whose figures it repeated) and that tile's global-route views. Placement
+and the clock tree repeated the figures above within 0.002 ns (clock tree -0.047 ns, hold
+-0.051 ns). This time the whole global-route stage completed: the first route cleared its overflow
+after 28 extra iterations (821,134 um), the routed match took out 26.7 ps at SS and 34.1 ps at FF
+between the trees with one delay buffer at each tile pin, repair followed, and the last route, in
+its own session, cleared its overflow after 19 extra iterations (817,710 um, no GRT-0273). The
+stage ends at setup -0.021 ns (TNS -0.172 ns) and hold +0.007 ns, with 28,768 cells and 57.1% of the
+strip. So the overflow of the second start above is not a property of the floorplan, and the router
+converges from a fresh placement. This database holds the RTL of commit fc9e712, which later commits
+changed, and is not carried further.
