@@ -64,7 +64,7 @@ Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
 to see more.
 
 The ten top runs take about 96,000 clock cycles and 11 s together, and the
-five tile runs about 101,000 cycles and 0.4 s (``tests/run_bench.sh`` on a
+five tile runs about 121,000 cycles and 0.5 s (``tests/run_bench.sh`` on a
 shared machine, with the cases of the Mutants section below). Both must stay within the
 sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
 repeat many times. Much of the time is the ray setup wait of N x
@@ -250,7 +250,10 @@ pass is for (see Aimed tests below).
        forwarded, commands of the reserved kinds 6 and 7 forwarded and
        ignored, and records from the tile above passed on once each. Then
        shallow, far and clamp passes, graze passes with every
-       cancellation from 1 to 23 bits, and a length-tie pass.
+       cancellation from 1 to 23 bits, a length-tie pass, a behind pass
+       with segments of both directions, rim passes for every bit of
+       zmax's fraction, and last-bit passes for every coefficient in every
+       context.
      - R4
    * - ``stall``
      - Random stall pulses of 1 to 7 cycles, including during command
@@ -326,9 +329,10 @@ strand reaches another ray.
      - A strand of radius 0 running onto the ray's line, whose only nonzero f
        coefficient is 2^-126, the smallest normal number.
    * - behind
-     - A bent segment that crosses the ray's line behind the origin in its
-       first half and ahead of it in its second. Only the first half's near
-       test sends the narrowing to the second half.
+     - A bent segment that crosses the ray's line behind the origin in one
+       half and ahead of it in the other. Only the near test of the half
+       behind the origin keeps the narrowing from it. The top batch has the
+       half behind first, the tile pass both directions.
    * - sign
      - At step limit 1, a strand that passes just outside the ray, so the
        first Newton step leaves the test alive and both halves fail only
@@ -336,6 +340,17 @@ strand reaches another ray.
    * - clamp drop
      - A hit whose u changes if a later Newton end, lowered by rounding in
        the bounds, replaces the clamp instead of leaving it.
+   * - rim
+     - An axis-aligned ray and a strand across it whose centre lies past
+       zmax by just under its radius, with the radius just under a power of
+       two. The front surface lies within t_max, and the radius allowance
+       exceeds the radius by less than the weight of one set bit of zmax's
+       fraction, one ray for each bit from 0 to 22.
+   * - last bit
+     - A ray that starts just outside the tube, as in the graze kind, with
+       the strand crossing it near the part of the segment that one
+       coefficient weighs most (f0 to f4, Z0 to Z2), so that the last bit
+       of that coefficient's significand reaches t.
    * - length tie
      - A ray with dx = 0 whose squared length dy^2 + dz^2 is an exact
        rounding tie, dy^2 being half a unit in the last place of dz^2.
@@ -390,13 +405,18 @@ and the bench does not check it.
      - product tie
 
 For the behind, sign and clamp drop kinds, ``gen_cases.py`` also runs the test
-with one narrowing rule changed (no near test on the first half, no sign test
+with one narrowing rule changed (no near test on the first half, or on the
+second half alone where the segment runs the other way, no sign test
 on the second half, or the clamp replaced by each Newton end) and keeps a ray
 only where its record then changes. For the length tie it does the same with
 a ray setup adder that reads a zero operand as 2^-127, and for the product tie
 with a multiplier whose sticky test misses bit 9 of the low half sums, kept
 only where the multiplier's carry-save rows show the low bits to bit 9 alone.
-A full batch of one kind gives every context of every tile such a ray.
+For the rim kind it clears the chosen bit of zmax in the depth limit, and for
+the last bit kind the last bit of the chosen coefficient's two's complement
+significand before the block conversion. A full batch of one kind gives every
+context of every tile such a ray, and each last-bit pass of the tile gives one
+coefficient to every context.
 
 Checks beyond the benches
 -------------------------
@@ -450,8 +470,9 @@ Mutants
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
 more in control logic, and the benches must catch 26 and 14 of them. In the
-sign-off runs top-15 (26 of 30 and 15 of 20 caught) and tile-15 (26 of 30 and
-16 of 20) these mutants survived. The number is the one in that run's
+sign-off run top-15 (26 of 30 and 15 of 20 caught) and in the tile's
+``mutants`` check on the RTL of commit 1d1de26 (26 of 30 and 17 of 20) these
+mutants survived. The number is the one in that run's
 ``mutants/mutants.csv``. A top mutant inside a tile changes only the tile
 instance named.
 
@@ -523,60 +544,57 @@ tell from the design.
        every busy period begins with ``start``, which loads the remainder with
        0.
    * - tile 6
-     - ``ciu_front_end.sv`` line 201: ``running`` stuck at 1
+     - ``ciu_front_end.sv`` line 202: ``running`` stuck at 1
      - Equivalent under the tile's command rules. The step counter then wraps
        256 cycles after a segment command and the schedule runs again on the
-       held window. A segment's narrowing takes its coefficients within S
-       (at most 128) cycles of the command, and the next segment restarts the
-       schedule. Only a PASS_START inside a pass, which the top never sends,
-       could delay a narrowing past the wrap.
-   * - tile 19
-     - ``ciu_pkg.sv`` line 60, slot length: bit 3 of the step count stuck at 0
-     - Killed by the tile bench's record-time check (``stall``,
-       ``backpressure``, ``configuration`` and ``reset`` runs, at step limit
-       15)
+       held window, rewriting coefficients and ``radius_exponent``. The block
+       converter reads a segment's coefficients and radius exponent within
+       S + 7 (at most 135) cycles of its command, and the next segment command
+       restarts the schedule, so no stray value is read. Only a PASS_START
+       inside a pass, which the top never sends, could delay a narrowing past
+       the wrap.
+   * - tile 9
+     - ``ciu_tile.sv`` line 254: bit 13 of ``converted_zmax``, the zmax that
+       the block converter rounds into Zlim, stuck at 0
+     - Killed by the rim passes of the tile ``basic`` run
    * - tile 22
-     - ``ciu_narrow.sv`` line 188: the second term of the right half's near
+     - ``ciu_narrow.sv`` line 214: the second term of the right half's near
        test stuck at 1
-     - Remains, with every record unchanged. The right half is taken only
-       when the left half fails, and a right half that fails only its near
-       test lies wholly behind the origin, so the test then ends with a
-       negative Zmin and no hit, as the dead test does. The live test costs
-       one more pass through retire, which can delay the last segment's
-       records by about 20 cycles, within the 3S of the specification.
-   * - tile 29
-     - ``ciu_fp_iter.sv`` line 149, ray setup adder: bit 24 inverted in the
-       hidden-bit test of the smaller operand
-     - Killed by the length-tie pass of the tile ``basic`` run
-   * - tile 93
-     - ``ciu_slot_control.sv`` line 42: the slot length reloaded from the
-       operand register in every cycle
-     - Killed by the tile bench's record-time check (same runs as tile 19)
+     - Killed by the behind pass of the tile ``basic`` run (a segment whose
+       second half lies behind the origin, which the mutant keeps as the
+       nearer half and reports at t = 0)
+   * - tile 26
+     - ``ciu_coefficient_buffer.sv`` line 38: bit 0 of context 0's f1
+       significand stuck at 0
+     - Killed by the last-bit passes of the tile ``basic`` run
    * - tile 94
      - ``ciu_retire.sv`` line 183: ``~issue`` inverted in ``root_ready``
      - Equivalent. A root finishes 13 cycles after its entry moved in, which
        is no earlier than the issue before it, while the add and multiply take
-       7, so ``root_done`` never meets a busy adder. When it meets an issue,
-       the mutant keeps ``root_ready`` one cycle longer, in which the adder is
-       busy, so nothing more is issued. A copy of the RTL that reports a root
-       finishing while the adder is busy printed nothing in the five tile
-       runs.
-   * - tile 101
+       7, so every root issues in the cycle it finishes and ``root_ready``
+       stays 0. The mutant sets it in the cycle after each issue, in which the
+       adder is busy, so nothing more is issued. A copy of the RTL that
+       reports a root finishing without an issue printed nothing in the five
+       tile runs, with and without the mutation.
+   * - tile 100
      - ``ciu_slot_control.sv`` line 98: bit 1 of ``trailing`` stuck at 0
      - Equivalent at N = 3 with segments at least S apart. ``trailing`` is set
        only when a slot starts before the last exit of the segment before, and
-       at N = 3 the last exit falls in the cycle of the next slot start. A copy
-       of the RTL that reports a nonzero ``trailing`` printed nothing in the
-       five tile runs.
-   * - tile 106
-     - ``ciu_front_end.sv`` line 202: reset stuck at 0 for ``running``
-     - Equivalent, as top 93: a reset in the middle of a schedule leaves one
-       stray schedule after it.
+       at N = 3 the last exit falls no later than the cycle of the next slot
+       start. A copy of the RTL that reports each slot start during a
+       narrowing found 198 in the five tile runs, every one in the cycle of
+       that narrowing's last exit.
+   * - tile 105
+     - ``ciu_front_end.sv`` line 203: reset stuck at 0 for ``running``
+     - Equivalent, as tile 6: a reset in the middle of a schedule leaves one
+       stray schedule after it, and the next segment's own schedule writes
+       every value again before it is read.
 
 With these tests, ``signoff run signoff/ciu_top.toml --only
 lock,design,bench,mutants`` drew the same 50 mutants and caught 27 of 30 and 18
-of 20, leaving top 7, 12, 16, 93 and 108. The same for the tile caught 28 of 30
-and 17 of 20, leaving tile 6, 22, 94, 101 and 106.
+of 20, leaving top 7, 12, 16, 93 and 108. The same for the tile, on the RTL of
+commit 1d1de26, drew the same 50 mutants as above and caught 29 of 30 and 17 of
+20, leaving tile 6, 94, 100 and 105.
 
 Not checked
 -----------

@@ -846,11 +846,13 @@ def bend_strand(ray, points, radius):
     return [geometry.fp32_point(*ends[0], radius), geometry.fp32_point(*middle, radius), geometry.fp32_point(*ends[1], radius)]
 
 
-def behind_test(rng, ray_id, step, tolerance):
-    """A bent segment that crosses the ray's line behind the origin in its first half and ahead of it in the second.
+def behind_test(rng, ray_id, step, tolerance, last=False):
+    """A bent segment that crosses the ray's line behind the origin in one half and ahead of it in the other.
 
     The first half lies wholly behind the origin, so only its near test keeps the
     narrowing from that half, and a narrowing without the near test changes the record.
+    With last set the segment runs the other way, and the record must change when only
+    the second half's near test is left out, which would keep that half as the nearer one.
     """
     size = rng.uniform(0.5, 4.0)
     ray = free_ray(rng, ray_id, size * rng.uniform(8.0, 20.0))
@@ -860,9 +862,12 @@ def behind_test(rng, ray_id, step, tolerance):
     lateral = (1.0, -rng.uniform(1.5, 2.5), 1.0)
     depths = (near, (near + far) / 2.0 + rng.uniform(-0.5, 0.5), far)
     points = [(size * side * math.cos(angle), size * side * math.sin(angle), size * depth) for side, depth in zip(lateral, depths)]
+    if last:
+        points.reverse()
     strand = bend_strand(ray, points, size * rng.uniform(0.1, 0.3))
     best = best_probe(ray, strand, step, tolerance)
-    if best is None or best_outcome_without(ray, strand, step, tolerance, near=False) == best.outcome():
+    near_halves = ("left",) if last else ()
+    if best is None or best_outcome_without(ray, strand, step, tolerance, near=near_halves) == best.outcome():
         return None
     return ray, strand
 
@@ -899,6 +904,101 @@ def clamp_drop_test(rng, ray_id, step, tolerance):
         if best is not None and best_outcome_without(ray, strand, step, tolerance, keep_clamp=False) != best.outcome():
             return ray, strand
     return None
+
+
+def rim_test(rng, ray_id, step, tolerance, bit):
+    """A strand across an axis-aligned ray whose centre lies past zmax by just under its radius.
+
+    The radius lies just under a power of two, so the radius allowance exceeds it by less
+    than the weight of the given bit of zmax's fraction, which is set. The front surface lies within
+    t_max, so the test hits, and the strand is kept only where the record changes when
+    that bit of zmax is cleared in the depth limit.
+    """
+    axis = rng.randrange(3)
+    length = 2.0 ** rng.randint(-3, 3)
+    exponent = rng.randint(4, 6)
+    fraction = rng.getrandbits(23) | (1 << bit)
+    zmax = (1.0 + fraction * 2.0 ** -23) * 2.0 ** exponent
+    weight = 2.0 ** (exponent - 23 + bit)
+
+    # Take the radius a few units in the last place below the allowance
+    allowance = 2.0 ** math.ceil(math.log2(zmax * rng.uniform(0.01, 0.05)))
+    unit_place = allowance * 2.0 ** -24
+    shortfall = unit_place * rng.randint(1, max(1, min(1 << 20, int(weight / (4.0 * unit_place)))))
+    radius = allowance - shortfall
+    depth = zmax + radius - rng.uniform(0.1, 0.5) * (weight - shortfall)
+
+    # Put the strand in the plane at that depth, through the ray's line
+    across = (100.0 * (ray_id % 64), 0.0)
+    ray = Ray.from_floats(axis_vector(axis, 0.0, across), axis_vector(axis, length), zmax / length, ray_id)
+    if not (unit.Context(ray).frame.zmax >> bit) & 1:
+        return None
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    spacing = rng.uniform(1.0, 3.0) * radius
+    strand = []
+    for offset in (-1.0, 0.0, 1.0):
+        first = across[0] + offset * spacing * math.cos(angle)
+        second = across[1] + offset * spacing * math.sin(angle)
+        strand.append(geometry.fp32_point(*axis_vector(axis, depth, (first, second)), radius))
+
+    limit = front_end.z_limit
+
+    def limit_without_bit(zmax_bits, Ez, Er):
+        return limit(zmax_bits & ~(1 << bit), Ez, Er)
+
+    if not record_changes(ray, strand, step, tolerance, front_end, "z_limit", limit_without_bit):
+        return None
+    return ray, strand
+
+
+def last_bit_test(rng, ray_id, step, tolerance, index):
+    """A ray that starts just outside the tube, where the last bit of one coefficient's significand reaches the record.
+
+    Index 0 to 4 names f0 to f4 and 5 to 7 names Z0 to Z2. The strand crosses the ray near
+    the part of the segment that the coefficient weighs most, and the origin is moved along
+    the ray until zf - sf cancels 4 to 20 bits, so a change of sf or zf in its last place
+    shows in t. The strand is kept only where the record changes when the last bit of
+    that coefficient's significand is cleared before the block conversion.
+    """
+    reach = rng.uniform(4.0, 40.0)
+    ray = free_ray(rng, ray_id, reach, spread=2.0, centre=apart(ray_id))
+    radius = rng.uniform(0.02, 0.1) * reach
+    origin, _, _ = geometry.ray_floats(ray)
+    forward = unit_of(ray)
+    side, up = geometry.perpendicular_pair(forward)
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    tangent = geometry.added(geometry.scaled(side, math.cos(angle)), geometry.scaled(up, math.sin(angle)))
+    tangent = geometry.normalized(geometry.added(tangent, geometry.scaled(forward, rng.uniform(-0.5, 0.5))))
+    normal = geometry.normalized(geometry.cross(tangent, forward))
+
+    # Place the crossing at u = index / 4 for f, at u = 0, 0.5 or 1 for z
+    crossing = index / 4.0 if index < 5 else (index - 5) / 2.0
+    crossing = min(1.0, max(0.0, crossing + rng.uniform(-0.1, 0.1)))
+    spacing = rng.uniform(1.0, 3.0) * radius
+    center = geometry.added(origin, geometry.scaled(forward, 1.5 * radius))
+    center = geometry.added(center, geometry.scaled(normal, rng.uniform(0.0, 0.3) * radius))
+    strand = []
+    for point in range(3):
+        position = geometry.added(center, geometry.scaled(tangent, (point - 0.5 - crossing) * spacing))
+        strand.append(geometry.fp32_point(*position, radius * rng.uniform(0.9, 1.1)))
+
+    # Move the origin until zf - sf cancels the chosen number of bits
+    cancel = rng.randint(4, 20)
+    window = tuple(strand)
+    for _ in range(6):
+        probe = Probe(ray, window, step, tolerance)
+        if probe.retired is None:
+            return None
+        depth = fp32.to_float(probe.retired.zf)
+        gap = fp32.to_float(probe.retired.ts)
+        if probe.hit() and gap > 0.0 and math.frexp(depth)[1] - math.frexp(gap)[1] == cancel:
+            break
+        ray = moved(ray, gap - depth * 2.0 ** -cancel * rng.uniform(1.0, 1.9))
+    else:
+        return None
+    if not record_changes(ray, strand, step, tolerance, fp32, "block_convert", convert_without_last_bit(index)):
+        return None
+    return ray, strand
 
 
 def length_tie_test(rng, ray_id, step, tolerance):
@@ -1034,14 +1134,36 @@ def add_zero_as_tiny(a, b):
     return fp32.round_pack(1 if total < 0 else 0, abs(total), low - 150)
 
 
+def convert_without_last_bit(index):
+    """fp32.block_convert with the last bit of one significand cleared, f0 to f4 as 0 to 4 and Z0 to Z2 as 5 to 7.
+
+    The bit is cleared in the two's complement significand, as the coefficient buffer keeps it.
+    """
+    convert = fp32.block_convert
+
+    def converted(values):
+        shared, mantissas = convert(values)
+        position = index if len(values) == 5 else index - 5
+        if (len(values) == 5) != (index < 5):
+            return shared, mantissas
+        sign, exponent, significand = fp32.decode(values[position])
+        signed = (-significand if sign else significand) & ~1
+        shift = exponent + 3 - shared
+        mantissas = list(mantissas)
+        mantissas[position] = signed << shift if shift >= 0 else signed >> -shift
+        return shared, mantissas
+    return converted
+
+
 # Narrowing with one of its tests left out, to check that an aimed case depends on it
 
 def survives_without(near, sign):
-    """narrow.survives with the near test or the sign test left out."""
+    """narrow.survives with the near test kept only on the halves named in near ("left", "right"), or the sign test left out."""
     def survives(F, Z, right_end, level, Zlim, clamp):
+        half = "left" if (right_end >> (16 - level)) & 1 else "right"
         if sign and min(F) > 0:
             return False
-        if near and max(Z) + narrow.z_error(level) < 0:
+        if half in near and max(Z) + narrow.z_error(level) < 0:
             return False
         if min(Z) > Zlim:
             return False
@@ -1064,8 +1186,8 @@ def newton_without(keep_clamp):
     return newton
 
 
-def outcome_without(ray, window, step, tolerance, near=True, sign=True, keep_clamp=True):
-    """(t, u) of one test, or None, with the near test, the sign test or the clamp's maximum left out of both halves.
+def outcome_without(ray, window, step, tolerance, near=("left", "right"), sign=True, keep_clamp=True):
+    """(t, u) of one test, or None, with the near test left out of the halves not named in near, or the sign test or the clamp's maximum left out.
 
     A candidate with a positive Fmin takes its offset from the two's complement of Fmin, as
     the retire stage's negation gives it.
@@ -1202,6 +1324,12 @@ def tile_basic(rng, contexts, ids):
     ]
     setting_passes(rng, ids, passes, contexts, graze_test, graze_settings())
     passes.append(aimed_pass(rng, ids, len(passes), contexts, [length_tie_test]))
+
+    # Add passes whose records turn on the near test of either half, on each bit of zmax in the
+    # depth limit, and on the last bit of every coefficient in every context
+    setting_passes(rng, ids, passes, contexts, behind_test, [(False,), (True,)])
+    setting_passes(rng, ids, passes, contexts, rim_test, [(bit,) for bit in range(23)])
+    setting_passes(rng, ids, passes, contexts, last_bit_test, [(index,) for index in range(8) for _ in range(contexts)])
     return passes
 
 
