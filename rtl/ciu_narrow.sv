@@ -5,6 +5,7 @@ module ciu_narrow
 (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           scan_en,
   input  logic [STEP_LIMIT_WIDTH-1:0]    step_count,
   input  logic [TOLERANCE_WIDTH-1:0]     tolerance,
   input  logic                           entry_valid,
@@ -89,19 +90,20 @@ module ciu_narrow
     return smallest;
   endfunction
 
-  // Per-context state; only the coefficients and the quotient remainder travel in the loop
+  // Per-context state; only the coefficients, the quotient remainder and the later quotient
+  // digits travel in the loop. A position or clamp stays below 2^16, so its bit 16 is not kept.
   logic [NUM_CONTEXTS-1:0][FIXED_WIDTH-1:0]    zlim;
   logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ef;
   logic [NUM_CONTEXTS-1:0][EXPONENT_WIDTH-1:0] ez;
-  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-1:0] position;
+  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-2:0] position;
   logic [NUM_CONTEXTS-1:0][3:0]                level;
-  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-1:0] clamp;
+  logic [NUM_CONTEXTS-1:0][POSITION_WIDTH-2:0] clamp;
   logic [NUM_CONTEXTS-1:0][1:0]                status;
   logic [NUM_CONTEXTS-1:0][3:0]                rounds;
   logic [NUM_CONTEXTS-1:0]                     applied;
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH-1:0]  divisor;
   logic [NUM_CONTEXTS-1:0][DIVISOR_WIDTH+1:0]  triple;
-  logic [NUM_CONTEXTS-1:0][15:0]               quotient;
+  logic [NUM_CONTEXTS-1:0][1:0]                quotient_first;
 
   // Set-aside bound per context: the least F and Z over the halves set aside. The round that
   // finishes a test folds its kept interval in, so the bound is then the candidate's F and Z.
@@ -113,6 +115,13 @@ module ciu_narrow
 
   // Loop registers: stage 0 holds two subdivision levels, stages 1 to 7 the plain test
   carry_t [7:1]                   stage;
+  logic [1:0]                     digits_2;
+  logic [3:0]                     digits_3;
+  logic [5:0]                     digits_4;
+  logic [7:0]                     digits_5;
+  logic [9:0]                     digits_6;
+  logic [11:0]                    digits_7;
+  logic [13:0]                    digits_0;
   logic [NUM_CONTEXTS-1:0]        select_6;
   logic [5:0]                     larger_7;
   logic                           left_fit_7;
@@ -131,6 +140,7 @@ module ciu_narrow
   fixed_t [4:0]                   z_0;
   logic                           finishing_1;
   logic                           aside_1;
+  logic                           aside_left_1;
 
   // Stage 7: steepest pair, depth and end tests of both halves, seventh quotient digit
 
@@ -175,7 +185,7 @@ module ciu_narrow
       start_7 = start_7 | (select_6[c] ? position[c] : '0);
       zlim_7 = zlim_7 | (select_6[c] ? zlim[c] : '0);
       clamp_7 = clamp_7 | (select_6[c] ? clamp[c] : '0);
-      digit_7 = digit_7 | (select_6[c] ? quotient[c][15:14] : '0);
+      digit_7 = digit_7 | (select_6[c] ? quotient_first[c] : '0);
       applied_7 = applied_7 | (select_6[c] & applied[c]);
       rounds_7 = rounds_7 | (select_6[c] ? rounds[c] : '0);
       status_7 = status_7 | (select_6[c] ? status[c] : '0);
@@ -341,6 +351,7 @@ module ciu_narrow
   fixed_t                    z_left_low;
   fixed_t                    z_right_pair;
   fixed_t                    z_right_low;
+  logic                      right_below_middle;
   logic                      right_nearer;
   logic                      aside_0;
   logic                      fold_0;
@@ -362,6 +373,14 @@ module ciu_narrow
   fixed_t [4:0]              f_next;
   fixed_t [2:0]              z_next;
   logic [POSITION_WIDTH-1:0] newton_end;
+  logic [POSITION_WIDTH-1:0] position_next;
+  logic [3:0]                level_next;
+  logic [POSITION_WIDTH-1:0] clamp_next;
+  logic [1:0]                status_next;
+  logic [3:0]                rounds_next;
+  logic                      applied_next;
+  fixed_t                    aside_f_next;
+  fixed_t                    aside_z_next;
 
   always_comb begin
     position_0 = position[context_0];
@@ -408,8 +427,9 @@ module ciu_narrow
     z_left_pair = least(z_0[0], z_0[1]);
     z_left_low = least(z_left_pair, z_0[2]);
     z_right_pair = least(z_0[3], z_0[4]);
-    z_right_low = least(z_right_pair, z_0[2]);
-    right_nearer = (z_right_pair < z_left_pair) & (z_right_pair < z_0[2]);
+    right_below_middle = z_right_pair < z_0[2];
+    z_right_low = right_below_middle ? z_right_pair : z_0[2];
+    right_nearer = (z_right_pair < z_left_pair) & right_below_middle;
 
     // Keep the nearer half when both survive, and set the other aside
     left_keep = left_fit_0 & left_sign & ~left_blocked;
@@ -457,8 +477,39 @@ module ciu_narrow
 
     // Finish the last step's clamp now that its final digit is known
     newton_end = (position_0 & ~(POSITION_WIDTH'(1) << (5'd16 - {1'b0, level_0})))
-               | POSITION_WIDTH'(quotient[context_0] >> (level_0 - 4'd1));
+               | POSITION_WIDTH'({quotient_first[context_0], digits_0} >> (level_0 - 4'd1));
     clamp_raised = applied[context_0] & (newton_end > clamp[context_0]);
+
+    // Form the next state of the context once. A test that dies in the split keeps its position,
+    // and its Newton clamp is raised in the next round as for a live one, because a dead test with
+    // a bound takes its u from them. Newton kills a test only in its first step, before any bound,
+    // since every kept half has an F of 0 or less.
+    position_next = position_0;
+    level_next = level_0;
+    clamp_next = clamp_raised ? newton_end : clamp[context_0];
+    status_next = status[context_0];
+    rounds_next = finishing_0 ? rounds[context_0] : rounds[context_0] + 4'd1;
+    applied_next = finishing_0 & applied[context_0];
+    if (stepping_0) begin
+      applied_next = newton_0 & ~newton_dead;
+      level_next = level_0 + 4'd1;
+      if (keep_right) begin
+        position_next = position_0 | half_1;
+      end
+      if (step_dead) begin
+        status_next = STATUS_DEAD;
+      end else if ({1'b0, tolerance} >= half_1) begin
+        status_next = STATUS_DONE;
+      end
+    end
+    aside_f_next = fixed_t'(aside_f[context_0]);
+    aside_z_next = z_bound;
+    if (aside_0 || fold_0) begin
+      aside_f_next = f_aside;
+      if (z_taken) begin
+        aside_z_next = z_aside;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -469,22 +520,25 @@ module ciu_narrow
     stage[1].remainder <= remainder_1;
     finishing_1 <= finishing_0;
     aside_1 <= aside_0 & ~reset;
+    aside_left_1 <= aside_0 & right_nearer;
   end
 
   // Stage 2: fold b01234 of the half set aside, which is also the kept half's end in the loop
-  // register. The bit of the step's half in the new position tells which end.
+  // register: F0 when the left half was set aside, else F4. The exit compares F4 through the same
+  // comparator.
   logic [CONTEXT_INDEX_WIDTH-1:0] aside_context;
   fixed_t                         f_last;
+  logic                           f_last_below;
   logic                           f_last_lower;
+  fixed_t                         f_last_next;
 
   assign aside_context = stage[1].context_index;
 
   always_comb begin
-    f_last = stage[1].f[4];
-    if (position[aside_context][5'd16 - {1'b0, level[aside_context]}]) begin
-      f_last = stage[1].f[0];
-    end
-    f_last_lower = aside_1 & (f_last < fixed_t'(aside_f[aside_context]));
+    f_last = aside_left_1 ? stage[1].f[0] : stage[1].f[4];
+    f_last_below = f_last < fixed_t'(aside_f[aside_context]);
+    f_last_lower = aside_1 & f_last_below;
+    f_last_next = f_last_lower ? f_last : fixed_t'(aside_f[aside_context]);
   end
 
   // Stages 2 to 7 and 0: quotient digits, loop entry in stage 6
@@ -492,10 +546,25 @@ module ciu_narrow
   for (genvar i = 2; i < 9; i++) begin : g_digit
     localparam int FROM = (i == 8) ? 7 : i - 1;
 
+    logic [DIVISOR_WIDTH-1:0] divisor_read;
+    logic [DIVISOR_WIDTH+1:0] triple_read;
+
+    // Read the divisor through a decoded index, one AND-OR per bit
+    always_comb begin
+      divisor_read = '0;
+      triple_read = '0;
+      for (int c = 0; c < NUM_CONTEXTS; c++) begin
+        if (stage[FROM].context_index == CONTEXT_INDEX_WIDTH'(c)) begin
+          divisor_read = divisor_read | divisor[c];
+          triple_read = triple_read | triple[c];
+        end
+      end
+    end
+
     ciu_narrow_divide #(.WIDTH(DIVISOR_WIDTH)) u_digit (
       .remainder_in(stage[FROM].remainder),
-      .divisor(divisor[stage[FROM].context_index]),
-      .divisor_triple(triple[stage[FROM].context_index]),
+      .divisor(divisor_read),
+      .divisor_triple(triple_read),
       .digit(digit_next[i].digit),
       .remainder_out(digit_next[i].remainder)
     );
@@ -531,72 +600,95 @@ module ciu_narrow
     end
   end
 
-  // Per-context registers
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+  // Per-context registers, clocked through gates of their own so that they need no hold
+  // multiplexer: the depth limit and exponents on entry, the step state on entry or a step, and
+  // the bound's F also for the fold of b01234
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_context
+    logic entry_write;
+    logic step_write;
+    logic fold_write;
+    logic entry_clk;
+    logic step_clk;
+    logic aside_clk;
 
-      // Last value of a half set aside, one cycle after the rest
-      if (f_last_lower && aside_context == CONTEXT_INDEX_WIDTH'(c)) begin
-        aside_f[c] <= f_last;
-      end
+    assign entry_write = entry_valid & (entry_context == CONTEXT_INDEX_WIDTH'(c));
+    assign step_write = valid_0 & (context_0 == CONTEXT_INDEX_WIDTH'(c));
+    assign fold_write = aside_1 & (aside_context == CONTEXT_INDEX_WIDTH'(c));
 
-      // Quotient digits, one pair per stage
-      if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
-        quotient[c][15:14] <= digit_1;
-        divisor[c] <= bound_0[DIVISOR_WIDTH-1:0];
-        triple[c] <= (DIVISOR_WIDTH+2)'(bound_0 + (bound_0 <<< 1));
-      end
-      for (int i = 2; i < 9; i++) begin
-        if (stage[(i == 8) ? 7 : i - 1].valid && stage[(i == 8) ? 7 : i - 1].context_index == CONTEXT_INDEX_WIDTH'(c)) begin
-          quotient[c][17 - 2 * i -: 2] <= digit_next[i].digit;
-        end
-      end
+    ciu_clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
 
-      // Step results
-      if (entry_valid && entry_context == CONTEXT_INDEX_WIDTH'(c)) begin
+    ciu_clock_gate u_gate_step (
+      .clk(clk),
+      .enable(entry_write | step_write),
+      .test_enable(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    ciu_clock_gate u_gate_aside (
+      .clk(clk),
+      .enable(entry_write | step_write | fold_write),
+      .test_enable(scan_en),
+      .gated_clk(aside_clk)
+    );
+
+    // Take the test's depth limit and exponents
+    always_ff @(posedge entry_clk) begin
+      zlim[c] <= entry_zlim;
+      ef[c] <= entry_ef;
+      ez[c] <= entry_ez;
+    end
+
+    // Start a test or take its step. Entry leaves junk in the divisor, the first digit and the
+    // bound's Z, which the first step and the first fold write before they are used.
+    always_ff @(posedge step_clk) begin
+      quotient_first[c] <= digit_1;
+      divisor[c] <= bound_0[DIVISOR_WIDTH-1:0];
+      triple[c] <= (DIVISOR_WIDTH+2)'(bound_0 + (bound_0 <<< 1));
+      aside_z[c] <= aside_z_next;
+      if (entry_write) begin
         position[c] <= '0;
         level[c] <= '0;
         clamp[c] <= '0;
         status[c] <= STATUS_LIVE;
         rounds[c] <= '0;
         applied[c] <= 1'b0;
-        zlim[c] <= entry_zlim;
-        ef[c] <= entry_ef;
-        ez[c] <= entry_ez;
-        aside_f[c][FIXED_WIDTH-1] <= 1'b0;
-        aside_f[c][0] <= 1'b1;
-      end else if (valid_0 && context_0 == CONTEXT_INDEX_WIDTH'(c)) begin
-        if (clamp_raised) begin
-          clamp[c] <= newton_end;
-        end
-        if (!finishing_0) begin
-          rounds[c] <= rounds[c] + 4'd1;
-          applied[c] <= 1'b0;
-        end
-        // A test that dies in the split keeps its position, and its Newton clamp is raised in
-        // the next round as for a live one, because a dead test with a bound takes its u from
-        // them. Newton kills a test only in its first step, before any bound, since every kept
-        // half has an F of 0 or less.
-        if (stepping_0) begin
-          applied[c] <= newton_0 & ~newton_dead;
-          level[c] <= level_0 + 4'd1;
-          position[c] <= keep_right ? (position_0 | half_1) : position_0;
-          if (step_dead) begin
-            status[c] <= STATUS_DEAD;
-          end else if ({1'b0, tolerance} >= half_1) begin
-            status[c] <= STATUS_DONE;
-          end
-        end
-
-        // Fold this step's half set aside, or the kept interval, into the bound
-        if (aside_0 || fold_0) begin
-          aside_f[c] <= f_aside;
-          if (z_taken) begin
-            aside_z[c] <= z_aside;
-          end
-        end
+      end else begin
+        position[c] <= position_next[POSITION_WIDTH-2:0];
+        level[c] <= level_next;
+        clamp[c] <= clamp_next[POSITION_WIDTH-2:0];
+        status[c] <= status_next;
+        rounds[c] <= rounds_next;
+        applied[c] <= applied_next;
       end
     end
+
+    // Empty the bound on entry, fold a step's half into it, or fold b01234 one cycle later. The
+    // step's value is selected last, because it arrives last.
+    always_ff @(posedge aside_clk) begin
+      if (step_write && !entry_write) begin
+        aside_f[c] <= aside_f_next;
+      end else if (entry_write) begin
+        aside_f[c] <= FIXED_WIDTH'(1);
+      end else begin
+        aside_f[c] <= f_last_next;
+      end
+    end
+  end
+
+  // Carry the quotient digits after the first with the test, for the clamp of its next round
+  always_ff @(posedge clk) begin
+    digits_2 <= digit_next[2].digit;
+    digits_3 <= {digits_2, digit_next[3].digit};
+    digits_4 <= {digits_3, digit_next[4].digit};
+    digits_5 <= {digits_4, digit_next[5].digit};
+    digits_6 <= {digits_5, digit_next[6].digit};
+    digits_7 <= {digits_6, digit_next[7].digit};
+    digits_0 <= {digits_7, digit_next[8].digit};
   end
 
   // Exit, once the last clamp is final. The candidate is the bound with F4 of a kept interval,
@@ -608,7 +700,7 @@ module ciu_narrow
 
   always_comb begin
     exit_fmin = aside_f[exit_index];
-    if (status[exit_index] != STATUS_DEAD && stage[1].f[4] < fixed_t'(aside_f[exit_index])) begin
+    if (status[exit_index] != STATUS_DEAD && f_last_below) begin
       exit_fmin = stage[1].f[4];
     end
     exit_zmin = aside_z[exit_index];

@@ -268,6 +268,7 @@ module ciu_tile
   ciu_narrow u_narrow (
     .clk(narrow_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .step_count(step_count),
     .tolerance(tolerance),
     .entry_valid(converted_valid),

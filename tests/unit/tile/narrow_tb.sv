@@ -35,6 +35,7 @@ module narrow_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
   logic [3:0] step_count = 4'd1;
   logic [15:0] tolerance = '0;
   logic entry_valid = 1'b0;

@@ -333,7 +333,8 @@ def main():
         path = BUILD / "narrow.hex"
         number = narrow_vectors(path, options.count, options.seed, contexts, options.fault)
         progress(f"narrow: {number} model vectors in {path}")
-        sources = read_unit("narrow", packages, ["rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv"], "ciu_narrow")
+        sources = read_unit("narrow", packages, ["rtl/ciu_clock_gate.sv", "tb/models/ICGx1_ASAP7_75t_L.sv",
+                                                 "rtl/ciu_narrow_divide.sv", "rtl/ciu_narrow.sv"], "ciu_narrow")
         binary = build("narrow", sources and sources + ["tests/unit/tile/narrow_tb.sv"], "narrow_tb")
         return binary is not None and run(binary, [f"+vectors={path}", f"+count={number}"])
     checks.append(("narrow", narrow_check))
