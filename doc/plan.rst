@@ -309,7 +309,7 @@ The stall's budgets count from the mean register clock arrival, which the top's 
 to the tiles' own mean arrival within a few picoseconds at SS and FF. At SS the stall must reach every
 tile pin within 500 ps of it (about 270 ps is planned: 75 ps of clock-to-output and four segments of
 up to 50 ps), and it must not change before it at FF. Inside the tile the stall passes one gate
-(``hold_enable``) to six clock gates, which are clocked about 80 ps after the tile's clock pin and so
+(``hold_enable``) to six stall gates, which are clocked about 80 ps after the tile's clock pin and so
 about 200 ps before the tile's registers at SS. The tile's own part of the path is therefore
 1,111 - 500 - 33 - 50 ps (clock-gate setup) less that lead, about 330 ps, and its constraints time it
 that way.
@@ -401,8 +401,10 @@ Clock trees
 
 Each level's tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12``
 root), with clock wires estimated on M5. The tile's tree starts at its ``clk`` pin and drives the six
-clock gates and the free-running registers; the tree builder balances the gated branches against
-the free ones. The tile's views record its registers' mean clock latency from the pin at each
+stall gates and the free-running registers; the tree builder balances the gated branches against
+the free ones. Behind the narrowing loop's stall gate, each context has three more gates of its own
+for its registers in the loop (entry, step and the set-aside bound), which save the hold
+multiplexer of every bit. The tile's views record its registers' mean clock latency from the pin at each
 corner (``ciu_tile_SS.latency`` and ``ciu_tile_FF.latency``, beside the Liberty).
 
 The top builds two trees from the ``clk`` port that share a trunk. A stage of its own
