@@ -156,3 +156,8 @@ tile-17,2026-12-26,be891bf,ciu_tile,place,-0.001,-0.001,0.011,,,11190.3,56.6,841
 tile-17,2026-12-26,be891bf,ciu_tile,clock_tree,0.010,0.000,0.015,,,11497.5,58.1,86817,"leaf clusters within 30 um (4594fbc); 2,154 hold buffers"
 tile-17,2026-12-26,be891bf,ciu_tile,global_route,-0.013,-0.068,0.013,0,,11543.5,58.4,87208,"over the 58% target by 0.4 points; the same flow on tile-16's RTL reads 56.4% at the clock tree"
 top-17,2026-12-26,fc9e712,ciu_top,global_route,-0.021,-0.172,0.007,0,,4725.3,57.1,28768,"rebuilt from a clean build folder on the rerun tile's global-route views: first route 28 extra iterations, last route 19, no overflow, 817,710 um; not carried further"
+tile-17,2026-12-26,be891bf,ciu_tile,route,,,,0,,11543.5,58.4,87208,"stopped 42 minutes in, at 1,688 violations in the third iteration (2,105 after the second), for run tile-18 on the RTL of ade7e38"
+top-18,2026-12-26,952aca0,ciu_top,synth,,,,,,5819.7,,19687,"top RTL with the empty-bank stall after the group closes and the mended clock-domain handshakes; 6,532 flops"
+top-18,2026-12-26,952aca0,ciu_top,global_place,-0.945,-6.927,0.005,,,3869.4,50.6,23172,"on run tile-17's global-route views (tile RTL of be891bf)"
+top-18,2026-12-26,952aca0,ciu_top,place,0.071,0.000,0.028,,,4097.5,52.4,24438,
+top-18,2026-12-26,952aca0,ciu_top,clock_tree,-0.034,-1.001,-0.046,,,4576.9,56.0,28057,"registers matched to the tiles' at SS (0.0 ps) and within 8.9 ps at FF, one delay buffer; clock tree and later stages on the same global-route views, to be redone on the routed tile's"
