@@ -18,28 +18,29 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup | slack at least 0 | met: +0.011 ns at SS on the first outline (signed off); +0.012 ns on the new outline, whose run is not signed off | tile-15; tile-16, `signoff` | 85e8975; b1fc250 |
-| Tile hold | slack at least 0 | met: +0.008 ns (worst of SS, TT and FF, both modes) on the first outline (signed off); +0.005 ns at FF on the new outline | tile-15; tile-16, `signoff` | 85e8975; b1fc250 |
-| Tile, whole `signoff` run | SIGNOFF PASS | first outline: SIGNOFF PASS, 26 checks. Outline of 167.616 x 119.070 um: SIGNOFF FAIL, 25 passed, clocks (one clock pin at 69.3 ps of slew at TT, limit 60) and rtl (35 registers unproved behind two numbered flops) failed, both pending | tile-13 to tile-15; tile-16, `signoff` | f9ce2ea, f539d93, 85e8975; b1fc250 |
-| Top, whole `signoff` run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (drc, lvs, equiv, gatesim, crossings, rtl, clocks, ir and power among them), slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup | slack at least 0 | open: -0.175 ns at SS on 93 endpoints from the `scan_in` ports into the tiles of columns 2 and 3, and -0.025 ns at TT on one; outputs -0.209 ns at SS on 18 `scan_out` ports; the same endpoints include the stall pins of four tiles (down to -114.7 ps) and `hit_ready` (-114.4 ps) | top-15, `signoff` | 5500e74 |
-| Top hold | slack at least 0 | met (+0.008 ns at FF, both modes) | top-15, `signoff` | 5500e74 |
-| Top before detailed routing | slack at least 0, no overflow | open for run top-17: runs top-14 and top-15: global route with no overflow, setup -0.078 ns, hold +0.012 ns. Run top-17, with the column registers and the new outline: placement +0.070 ns, clock tree -0.045 ns and hold -0.050 ns; its first global route had no overflow (30 extra iterations) and stopped at the trees' re-match; a second start had not cleared its overflow after 84 extra iterations when the session ended | top-14, top-15; top-17, stage log | 0670570, d096f1e; 8edb350, ddf582c |
-| Routing | no overflow, no violation | met at both levels on runs tile-16 and top-15 (no overflow, no detailed-route violation); run top-17 not yet routed | tile-16, top-15 | 1620e83, d096f1e |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: SS 99.0 ps across, neighbours 14.7 ps at mean arrival and 27.2 ps on chain hops, all passing; FF: 102.0 ps across, neighbours 40.9 ps at mean arrival and 50.2 ps on chain hops, all failing | top-15, `checks/clock_skew.tcl` | 5500e74 |
-| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (50.1 over the whole run, pass boundaries included) | CI function lane, bench workload run | 325bfe7 |
-| Hits lost or duplicated under back-pressure | none | none: 84 records on the RTL, and on the synthesized and final netlists of run top-15 in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | 7ef093f, 5500e74 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 28 and 17, top 27 and 18; every earlier survivor answered in `doc/verification.rst` | CI function lane, `signoff --only mutants` | 325bfe7 |
-| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.5%, top 99.2% and 98.8% | CI function lane, `signoff --only coverage` | 325bfe7 |
-| Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | CI function lane, `checks/rtl_targets.py` | 325bfe7 |
-| Narrowing step | at most 8 cycles per context | met: 8 cycles | CI function lane, `checks/rtl_targets.py` | 325bfe7 |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 71,468 after synthesis, 85,018 routed | tile-16 | 1620e83 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,699 after synthesis (6,529 flops), 28,067 after the clock tree; 26,754 routed on run top-15 | top-17, top-15 | 7c836a6, 8edb350, 5500e74 |
-| Utilization | tile 58%, top 52% | met: tile 57.5% on the new outline (59.8% on the first); top 50.8% routed, 47.4% at placement of run top-17 | tile-16, top-15, top-17, `checks/targets.py` | b1fc250, 5500e74, 7c836a6 |
-| Flops per scan chain | at most 2,500 | met: tile 4 chains of 2,442 and 2,443 (2,444 and 2,445 at the top's ports with the retiming flops); top 2,096 at most and 99 on the hclk chain | tile-16, top-17 | 1620e83, 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 3.9%, top 2.8% | tile-16, top-15, `checks/targets.py` | b1fc250, 5500e74 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile 0.40% on the worst rail; top 1.16% on VDD and 1.11% on VSS | tile-16, top-15, `signoff` | b1fc250, 5500e74 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: SS stall setup -134.2 ps, broadcast row 0 -58.1 ps, rows 1 to 3 met, hold met; FF every group met but the whole design's setup (-39.7 ps, a scan port), hold +6.7 ps. Run top-17 (column registers) not yet routed; at its placement the stall meets by 113 ps and row 0 by 335 ps (view estimate, not flat) | top-15, `checks/flat_timing.tcl`; top-17 stage log | 5500e74; 7c836a6 |
+| Tile setup | slack at least 0 | open for the current RTL: run tile-18 is being routed; -0.013 ns at global route on the RTL before the clock-gated loop registers. Met on earlier RTL: +0.011 ns (signed off, first outline), +0.012 ns (new outline) | tile-17; tile-15, tile-16, `signoff` | be891bf; 85e8975, b1fc250 |
+| Tile hold | slack at least 0 | open for the current RTL: +0.013 ns at global route. Met on earlier RTL: +0.008 ns (signed off), +0.005 ns at FF on the new outline | tile-17; tile-15, tile-16, `signoff` | be891bf; 85e8975, b1fc250 |
+| Tile, whole `signoff` run | SIGNOFF PASS | open for the current RTL (not yet routed). Earlier RTL: SIGNOFF PASS on the first outline; SIGNOFF FAIL on the new outline, clocks (69.3 ps of clock slew at TT on one pin, limit 60; the 30 um leaf clusters of 4594fbc read 47.5 ps on estimated wires) and rtl, both pending | tile-13 to tile-15; tile-16, `signoff`; scratch clock tree | f9ce2ea, f539d93, 85e8975; b1fc250; 4594fbc |
+| Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
+| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current RTL's top is through its clock tree (-0.034 ns) | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
+| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); current RTL -0.046 ns at its clock tree, before repair | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
+| Top before detailed routing | slack at least 0, no overflow | the earlier RTL's top, built again from a clean build folder, completed its global-route stage with no overflow (setup -0.021 ns, hold +0.007 ns); the current RTL's top is in its global route | top-17 (rebuilt), top-18 | fc9e712, 952aca0 |
+| Routing | no overflow, no violation | met at both levels on runs tile-16 and top-15 (earlier RTL); the current RTL not yet routed | tile-16, top-15 | 1620e83, d096f1e |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
+| Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
+| Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
+| Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-15 (earlier RTL) in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | ade7e38, 5500e74 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tile 29 and 17, every survivor answered in `doc/verification.rst`; top to be drawn again on the current RTL (27 and 18 on the earlier one) | `signoff --only mutants` | fce0c7b; 325bfe7 |
+| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | `signoff --only coverage` | 1d1de26 |
+| Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
+| Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
+| Tile cells | about 28,000 (sign-off bar 84,000) | 73,961 after synthesis, 87,208 at global route (run tile-17); the current RTL synthesizes to 9,411.7 um2 | tile-17; synthesis | be891bf; ade7e38 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 28,057 after the clock tree | top-18 | 952aca0 |
+| Utilization | tile 58%, top 52% | open: tile 58.4% at global route of run tile-17; the current RTL has 120.9 um2 less cell area in synthesis, about 0.7 points; top 56.0% at the clock tree, 50.8% routed on run top-15 | tile-17, top-18, top-15 | be891bf, 952aca0, 5500e74 |
+| Flops per scan chain | at most 2,500 | met: tile 9,935 flops in 4 chains (at most 2,484); top 2,096 at most and 99 on the hclk chain | synthesis; top-17 | ade7e38; 7c836a6 |
+| SLVT share | at most 25% of cells | met: tile 4.5% at global route, top 2.8% routed | tile-17, top-15 | be891bf, 5500e74 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | met on the earlier RTL: tile 0.40%; top 1.16% on VDD and 1.11% on VSS | tile-16, top-15, `signoff` | b1fc250, 5500e74 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
 Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
 167.616 x 119.070 um (19,958 um2) and the die 696.816 x 556.470 um (387,757 um2, 1.252 times as wide
@@ -48,48 +49,50 @@ order is unchanged.
 
 ## Status
 
-**The design is not signed off.** The tile was signed off on its first outline (SIGNOFF PASS in
-runs tile-13 to tile-15, commits f9ce2ea, f539d93 and 85e8975), which it filled to 59.8%. On the new
-outline it fills 57.5%, and its whole run ends SIGNOFF FAIL on one clock pin's slew and on the rtl
-check (run tile-16, commit b1fc250). The top's last whole `signoff` run, on run top-15 (commit
-5500e74), ends SIGNOFF OPEN; run top-17, with the stall's column registers, is placed and clocked
-and its global route is to be repaired again.
+**The design is not signed off.** The RTL changed on 2026-12-26: the intersection test now keeps
+the nearer half of each split and bounds the halves it sets aside, so it returns the nearest hit it
+can find and never a farther one; the empty-bank stall waits until the group is closed; a one-cycle
+`hresetn` no longer lets an abandoned handshake complete a new counter read or configuration
+transfer; STATUS[1] stays 1 through a compute reset until the values sent after it arrive; and the
+narrowing loop's per-context registers are clock-gated. Every earlier layout and sign-off result in
+the table belongs to the RTL before these changes. The tile of the current RTL is being laid out in
+run tile-18 (commit 952aca0), and the top follows on its views.
 
 Closed:
 
 - the specification and its review, the reference model, the full RTL at N = 3 and both
-  testbenches (every run passes, bit-exact with the model); every mutant that survived the last
-  draws has a better test or is shown equivalent, but two that change only timing the
-  specification leaves free
+  testbenches (all 15 runs pass at N = 3 and N = 6, bit-exact with the model); every tile mutant
+  that survived the last draw has a better test or is shown equivalent
+- the closest hit: no hit lost and no farther t on any set of `ciu_model.accuracy`
+- `scan_en` timed in the shift mode with its budget at both levels (40% of the period each way, to
+  every scan flop and clock gate), and given its minimum input delay in the func constraints, so
+  that the flow repairs its hold
 - the constraints of both modes and levels, scan insertion (4 chains a tile, 4 at the top) and the
   clock trees of both levels
-- detailed routing of both levels with no violation, GDS and the hand-off views (runs tile-15 and
-  top-15), and `make handoff`
-- RTL freeze at commit a3dfb69, after which an RTL change needs a reason from a run record, a
-  review finding or a failing test
-- the tile's utilization on the new outline (run tile-16)
-- the distance of the tile views from flat timing, measured and the views written to close it
-  (run record top-17)
+- `make handoff`, and detailed routing, GDS and the hand-off views of both levels on the earlier
+  RTL (runs tile-15 and top-15)
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- run top-17 through global route, detailed routing, the ECO and final stages, then the whole top
-  `signoff` run and the project's own checks on it: the stall and row 0's broadcast flat at SS
-  (-134.2 and -58.1 ps on run top-15), the scan ports (-0.175 and -0.209 ns on run top-15) and
-  9 slew pins on the scan channel wires, and the clock skew (102.0 ps across the hierarchy at FF on
-  run top-15; run top-17's clock tree matches the top's registers to the tiles' within 5.1 ps at SS
-  and 4.5 ps at FF, and its register tree spreads about 100 ps at SS on the estimate)
-- the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run
-  top-15; -70.1 and -32.3 ps on run top-17's first global route before repair)
-- the tile's clock slew at TT and the rtl check on run tile-16
-- CI takes 29 minutes (1,760 s, commit bdd991d), over the aim of 20, set by the single-core model that the top's mutant
+- the layout of the current RTL: run tile-18 through detailed routing and its whole `signoff` run;
+  then the top on its views through global route, detailed routing, the ECO and final stages, the
+  whole top `signoff` run and the project's own checks (flat timing of the stall and row 0's
+  broadcast, the scan ports, 9 slew pins on the scan channel wires and the clock skew, which on
+  run top-15 missed by the figures above)
+- the tile's utilization: 58.4% at run tile-17's global route against 58%; the clock-gated loop
+  registers of commit ade7e38 take about 0.7 points off in synthesis, to be confirmed by run tile-18
+- the tile's rtl check: synthesis leaves two flops of `held_factor` numbered, which run tile-16's
+  check did not pair; names by row and packed bit were tried and paired wrongly (64 random
+  differences), so the numbered names stay
+- the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
+- the top's mutants, to be drawn again on the current RTL, and the top's bench alone catches 25 of
+  30 mutants drawn in the top's own logic
+- the accuracy that the set-aside bound costs: the reported t lies up to about a quarter radius
+  nearer than the surface on the workload, and a ray that passes just outside a curl round it is
+  reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
+  --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
+- CI takes about 29 minutes, over the aim of 20, set by the single-core model that the top's mutant
   draw builds (`runs/ci.rst`)
-- when both halves of a narrowing step survive, the specified rule keeps the left one; that loses
-  no hit on the bench workload (0 of 589,920 tests) and 1 in 199,932 on bent grazing strands, but
-  5.0% of tests on segments that curl round the ray (`PYTHONPATH=model python3 -m
-  ciu_model.halves`, see `doc/numerics.rst`)
-- the top's bench alone catches 25 of 30 mutants drawn in the top's own logic; its mutant score
-  rests largely on mutants inside the tiles
 
 ## Documents
 
