@@ -25,6 +25,8 @@ Commit     Steps  Conditions                                                    
                   empty HOME, beside the top's tile tree and the tile's rtl
                   check
 bdd991d    17     whole ``.ci/run``, clean clone, empty HOME, nothing beside it      1,760
+952aca0    17     whole ``.ci/run``, clean clone, empty HOME, beside the tile's       1,258
+                  placement and clock tree and the top's global route
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
@@ -42,3 +44,9 @@ ca6f02e on four cores), which no setting of the draw shortens.
 The whole ``.ci/run`` of commit bdd991d, from a clean clone with an empty HOME and nothing else on
 the machine, passed all 17 steps in 1,760 s. The top's mutant draw took all of it, so CI is about
 29 minutes, over the aim of 20.
+
+The whole ``.ci/run`` of commit 952aca0, from a clean clone with an empty HOME, passed all 17 steps
+in 1,258 s, beside a tile's placement and clock tree and the top's global route. The top's mutant
+draw took 1,257 s of it and ended last; the other steps were done at 600 s. It is under the earlier
+runs by about 500 s with the same draw size, so most of the difference is the flat model's Yosys
+time on this machine, which was not measured apart. CI is about 21 minutes, just over the aim of 20.
