@@ -469,20 +469,19 @@ Mutants
 -------
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
-more in control logic, and the benches must catch 26 and 14 of them. In the
-sign-off run top-15 (26 of 30 and 15 of 20 caught) and in the tile's
-``mutants`` check on the RTL of commit 1d1de26 (26 of 30 and 17 of 20) these
-mutants survived. The number is the one in that run's
-``mutants/mutants.csv``. A top mutant inside a tile changes only the tile
-instance named.
+more in control logic, and the benches must catch 26 and 14 of them. The draws
+of record are the top's ``mutants`` check in a CI trial of commit 952aca0 (27 of
+30 and 18 of 20 caught) and the tile's on the RTL of commit 1d1de26 (26 of 30
+and 17 of 20). The table lists every mutant that survived either draw. The
+number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
+tile changes only the tile instance named.
 
 Each test below was checked on a copy of the RTL outside the repository, with
-the mutation made by hand in the same instance (and, for top 96, the same
-context) and the bench run on it with the new cases: the run named failed. On
-the unmutated RTL every run of both benches passes, also under ``signoff run
-signoff/ciu_top.toml --only lock,design,bench`` and the same for the tile. An
-equivalent mutant is one that no input sequence within the stated rules can
-tell from the design.
+the mutation made by hand in the same instance and the bench run on it with the
+new cases: the run named failed. On the unmutated RTL of commit 952aca0 every
+run of both benches passes, also under ``signoff run signoff/ciu_top.toml
+--only lock,design,bench,coverage``. An equivalent mutant is one that no input
+sequence within the stated rules can tell from the design.
 
 .. list-table::
    :header-rows: 1
@@ -491,12 +490,8 @@ tell from the design.
    * - Draw
      - Mutant
      - Outcome
-   * - top 0
-     - ``ciu_fp_mul.sv`` line 97, tile r1_c1, first multiplier of the front
-       end's ``dot3``: bit 9 of ``low_half_sum`` stuck at 0 in the sticky test
-     - Killed by batch 13 of the top ``configuration`` run (product tie)
    * - top 7
-     - ``ciu_front_end.sv`` line 61, tile r1_c0: bit 0 of the context index of
+     - ``ciu_front_end.sv`` line 62, tile r1_c0: bit 0 of the context index of
        context 1's transforms inverted in ``next_issue``
      - Equivalent. ``next_issue`` is read only for its valid bit and point
        (the minuend select and the origin subtrahend), never for its context
@@ -507,37 +502,34 @@ tell from the design.
        test
      - Equivalent within the input domain (Intersection test and number
        formats, Input domain). It changes only depths with a biased exponent
-       of 247 or 255, that is 2^120 and above, and with coordinates below 2^60
-       and a unit frame row every depth is below 2^62.
-   * - top 16
-     - ``ciu_config_cdc.sv`` line 84: ``hit_threshold`` loads the held word in
+       of 247 or 255, that is 2^120 and above. With coordinates below 2^60 and
+       a unit frame row, Z0 to Z2 lie below 2^62, and no depth bound that
+       retire rounds, set-aside bounds included, exceeds 2^62.
+   * - top 17
+     - ``ciu_config_cdc.sv`` line 86: ``hit_threshold`` loads the held word in
        every cycle except the one in which the request is taken
-     - Remains. The compute side uses a new HIT_THRESHOLD two to four ``clk``
-       cycles early after each write, and the kept value rather than 24 in the
-       few cycles after a compute reset, while the hit FIFO is still empty.
-       Only the cycle in which the stall rises can change, and the
-       specification sets no cycle for a write to take effect.
-   * - top 93
-     - ``ciu_front_end.sv`` line 202, tile r2_c2: ``running`` set instead of
+     - Left free by the specification. The compute side uses a written
+       HIT_THRESHOLD two ``clk`` cycles early, and after a compute reset the
+       last value sent before it, rather than 24, until the values sent after
+       the release arrive. Only the cycles in which the stall is high can
+       change, and the specification sets neither when a threshold arrives nor
+       which one holds before it does (Interface, Configuration). After a
+       compute reset the hit FIFO can hold a record before the values arrive
+       only with ``hclk`` below about 4 MHz at a 900 MHz ``clk``. A copy of
+       the RTL counted 40 cycles of the ten top runs in which the two
+       thresholds differ, each with the hit FIFO empty.
+   * - top 94
+     - ``ciu_front_end.sv`` line 203, tile r2_c2: ``running`` set instead of
        cleared by reset
      - Equivalent. After reset the front end runs one schedule with no
-       segment and writes coefficients of the contexts in its active mask. A
-       narrowing reads only coefficients written by its own segment's
-       schedule, which the segment command restarts with the decoded products
-       cleared, so the stray values are overwritten before any read.
-   * - top 96
-     - ``ciu_narrow.sv`` line 458, tile r1_c0, context 1: the clamp takes every
-       Newton end, not only a higher one
-     - Killed by batch 12 of the top ``configuration`` run (clamp drop)
-   * - top 98
-     - ``ciu_narrow.sv`` line 187, tile r2_c3: the first term of the left
-       half's near test stuck at 1
-     - Killed by batch 10 of the top ``configuration`` run (behind)
-   * - top 106
-     - ``ciu_narrow.sv`` line 72, tile r3_c2: the sign test of ``f_0[6]`` in
-       ``right_sign`` stuck at 1
-     - Killed by batch 11 of the top ``configuration`` run (sign)
-   * - top 108
+       segment and writes the coefficients and radius exponent of the
+       contexts in its active mask, which reset leaves as it was. The loop
+       reads only values written by the schedule of the segment it narrows,
+       which the segment command restarts, so the stray values are
+       overwritten before any read. A copy of the RTL with the mutation in
+       every tile found no loop read of a value from another schedule in the
+       15 runs of both benches, which made 248 stray writes.
+   * - top 105
      - ``ciu_isqrt.sv`` line 55, tile r2_c3: ``remainder`` keeps shifting while
        the root is idle
      - Equivalent. The remainder reaches ``root`` only in busy cycles, and
@@ -590,11 +582,10 @@ tell from the design.
        stray schedule after it, and the next segment's own schedule writes
        every value again before it is read.
 
-With these tests, ``signoff run signoff/ciu_top.toml --only
-lock,design,bench,mutants`` drew the same 50 mutants and caught 27 of 30 and 18
-of 20, leaving top 7, 12, 16, 93 and 108. The same for the tile, on the RTL of
-commit 1d1de26, drew the same 50 mutants as above and caught 29 of 30 and 17 of
-20, leaving tile 6, 94, 100 and 105.
+The top draw needed no new test. With the tile tests above, ``signoff run
+signoff/ciu_tile.toml --only lock,design,bench,mutants`` on the RTL of commit
+1d1de26 drew the same 50 mutants and caught 29 of 30 and 17 of 20, leaving
+tile 6, 94, 100 and 105.
 
 Not checked
 -----------
