@@ -461,9 +461,9 @@ select), so the RTL view is read through Yosys's elaboration instead
 ``four_state_no_compute_reset.args`` each leave one reset out and must fail.
 
 Coverage is measured by ``signoff`` (``--only coverage``) in CI. On the RTL of
-commit a3dfb69 the tile bench covers 99.1% of the tile RTL's lines and 98.5%
-of its branches, and the top bench 99.2% and 98.8% of the whole RTL's. What stays uncovered is listed here under
-Not checked.
+commit 1d1de26 the tile bench covers 99.1% of the tile RTL's lines and 98.4%
+of its branches, and on that of commit 952aca0 the top bench 99.3% and 98.9%
+of the whole RTL's. What stays uncovered is listed here under Not checked.
 
 Mutants
 -------
