@@ -342,7 +342,7 @@ before then.
 
 ``hresetn`` is the AHB bus reset. The system releases it synchronously to ``hclk``, so it resets the
 AHB slave directly as a synchronous input with the AHB budget, and a transfer in the first cycle
-after release works. It is synchronized only where it enters the ``clk`` domain. What each reset
+after release works. It resets only logic on ``hclk`` and never enters the ``clk`` domain. What each reset
 alone does, and what every port does meanwhile, is specified in `Interface <interface.rst>`__,
 section Resets.
 
@@ -354,7 +354,7 @@ Configuration to ``clk``         Four-phase handshake with the data held stable,
 Counters to ``hclk``             Four-phase snapshot handshake, wait states on ``hreadyout``
 Compute-reset flag to ``hclk``   Asserted asynchronously, then ``ciu_sync`` on ``hclk`` before the
                                  slave uses it
-``hresetn`` into ``clk``         ``ciu_reset_sync``
+``rst_n`` release on ``clk``     ``ciu_reset_sync``
 ===============================  ==================================================================
 
 The snapshot data register is left out of the compute reset, so a read that the slave completes is
