@@ -161,3 +161,4 @@ top-18,2026-12-26,952aca0,ciu_top,synth,,,,,,5819.7,,19687,"top RTL with the emp
 top-18,2026-12-26,952aca0,ciu_top,global_place,-0.945,-6.927,0.005,,,3869.4,50.6,23172,"on run tile-17's global-route views (tile RTL of be891bf)"
 top-18,2026-12-26,952aca0,ciu_top,place,0.071,0.000,0.028,,,4097.5,52.4,24438,
 top-18,2026-12-26,952aca0,ciu_top,clock_tree,-0.034,-1.001,-0.046,,,4576.9,56.0,28057,"registers matched to the tiles' at SS (0.0 ps) and within 8.9 ps at FF, one delay buffer; clock tree and later stages on the same global-route views, to be redone on the routed tile's"
+top-18,2026-12-26,952aca0,ciu_top,global_route,-0.022,-0.141,0.005,0,,4747.5,57.3,28853,"first route 53 extra iterations, last route 20, no overflow, 815,898 um; checks/targets.py 50.8% of the strip (52%), SLVT 0.4%; on run tile-17's global-route views, to be redone from the clock tree on the routed tile's"
