@@ -1165,7 +1165,7 @@ module ciu_tb;
     check_counters(0, batch_total - 1, batch_total - 1, 1'b1);
   endtask
 
-  // Strand, bank and group edge cases
+  // One ray a batch against the closest-hit cases
   task automatic test_closest();
     configure_batch(0);
     release_fills(batch_total - 1, 0);
@@ -1177,6 +1177,7 @@ module ciu_tb;
     check_phase_complete();
   endtask
 
+  // Strand, bank and group edge cases
   task automatic test_edges();
     logic [31:0] status;
     int last_full;
