@@ -162,3 +162,10 @@ top-18,2026-12-26,952aca0,ciu_top,global_place,-0.945,-6.927,0.005,,,3869.4,50.6
 top-18,2026-12-26,952aca0,ciu_top,place,0.071,0.000,0.028,,,4097.5,52.4,24438,
 top-18,2026-12-26,952aca0,ciu_top,clock_tree,-0.034,-1.001,-0.046,,,4576.9,56.0,28057,"registers matched to the tiles' at SS (0.0 ps) and within 8.9 ps at FF, one delay buffer; clock tree and later stages on the same global-route views, to be redone on the routed tile's"
 top-18,2026-12-26,952aca0,ciu_top,global_route,-0.022,-0.141,0.005,0,,4747.5,57.3,28853,"first route 53 extra iterations, last route 20, no overflow, 815,898 um; checks/targets.py 50.8% of the strip (52%), SLVT 0.4%; on run tile-17's global-route views, to be redone from the clock tree on the routed tile's"
+tile-18,2026-12-26,952aca0,ciu_tile,synth,,,,,,9411.7,,72543,"narrowing loop's per-context registers behind three clock gates a context (ade7e38); 9,935 flops, 15 clock gates"
+tile-18,2026-12-26,952aca0,ciu_tile,global_place,-0.191,-199.562,-0.010,,,10768.4,54.4,80293,
+tile-18,2026-12-26,952aca0,ciu_tile,place,0.005,0.000,0.011,,,11079.2,56.0,83004,
+tile-18,2026-12-26,952aca0,ciu_tile,clock_tree,-0.016,-0.478,0.015,,,11443.1,57.9,86069,"2,405 hold buffers (2,154 in tile-17)"
+tile-18,2026-12-26,952aca0,ciu_tile,global_route,-0.040,-2.449,0.012,0,,11504.7,58.2,86640,"worst path from the stage-0 context register into the set-aside bound's F (u_narrow.aside_f_65_)"
+tile-18,2026-12-26,952aca0,ciu_tile,route,,,,0,0,11504.7,58.2,86640,"6 threads, 52 minutes, peak 23.6 GB; 0 violations (18,149 after the first iteration); 465,266 um"
+tile-18,2026-12-26,952aca0,ciu_tile,final,-0.021,-0.656,0.010,0,0,11504.7,58.2,86640,"ECO: 123 threshold-flavor swaps took routed setup from -24.9 to -21.1 ps; setup and utilization both missed"
