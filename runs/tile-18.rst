@@ -32,5 +32,8 @@ swaps, which took the routed setup from -24.9 ps to -21.1 ps, and the final stag
 -0.021 ns (TNS -0.656 ns) and hold +0.010 ns. The run therefore misses setup by 21 ps and the
 specification's 58% by 0.2 points, and its whole ``signoff`` run was not started.
 
-The clock gating does not pay for itself in layout. The next tile build starts again from run
-tile-17's narrowing, with only the savings that do not lengthen the path into the set-aside bound.
+The clock gating does not pay for itself in layout. A variant without the gates, built in a scratch
+folder from run tile-17's narrowing with the other savings of ade7e38 (quotient digits in the loop,
+decoded divisor reads, 16-bit position and clamp), gave 58.1% at its clock tree and 58.4% and
+-0.094 ns at its global route, so those savings do not carry to the layout either. Neither RTL
+reaches 58%; the next tile build needs area from elsewhere or a narrower set-aside bound.
