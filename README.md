@@ -57,8 +57,9 @@ transfer; STATUS[1] stays 1 through a compute reset until the values sent after 
 narrowing loop's per-context registers are clock-gated. Every earlier layout and sign-off result in
 the table belongs to the RTL before these changes unless it names run tile-17, tile-18 or top-18.
 The tile of the current RTL (run tile-18, commit 952aca0) is routed with no violation but misses
-setup by 21 ps and the 58% utilization by 0.2 points, so the next tile build goes back to run
-tile-17's narrowing with only the area savings that keep its timing. The top's mended RTL is routed
+setup by 21 ps and the 58% utilization by 0.2 points. Without the clock gates (run tile-17's
+narrowing) the tile met setup at global route but filled 58.4%, so the next tile build needs area
+from elsewhere or a narrower set-aside bound. The top's mended RTL is routed
 globally with no overflow on run tile-17's views (run top-18).
 
 Closed:
