@@ -27,6 +27,8 @@ Commit     Steps  Conditions                                                    
 bdd991d    17     whole ``.ci/run``, clean clone, empty HOME, nothing beside it      1,760
 952aca0    17     whole ``.ci/run``, clean clone, empty HOME, beside the tile's       1,258
                   placement and clock tree and the top's global route
+c4dc9b2    17     whole ``.ci/run``, clean clone, empty HOME, beside the tile's       1,388
+                  views being written
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
@@ -50,3 +52,7 @@ in 1,258 s, beside a tile's placement and clock tree and the top's global route.
 draw took 1,257 s of it and ended last; the other steps were done at 600 s. It is under the earlier
 runs by about 500 s with the same draw size, so most of the difference is the flat model's Yosys
 time on this machine, which was not measured apart. CI is about 21 minutes, just over the aim of 20.
+
+The whole ``.ci/run`` of commit c4dc9b2, the landing after it, passed all 17 steps in 1,388 s, again
+set by the top's mutant draw. The two runs of the same draw differ by 130 s on a shared machine, so
+CI is 21 to 23 minutes, over the aim of 20.

@@ -96,8 +96,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
   --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
-- CI takes about 21 minutes (1,258 s on commit 952aca0), just over the aim of 20, set by the
-  single-core model that the top's mutant draw builds (`runs/ci.rst`)
+- CI takes 21 to 23 minutes (1,258 s on commit 952aca0, 1,388 s on c4dc9b2), over the aim of 20,
+  set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
 
 ## Documents
 
@@ -136,9 +136,9 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail
 check with a grid that it must refuse. It prints one line per step and ends with the count of steps
-passed and failed. Its 17 steps run in two lanes side by side. From a clean clone of commit 952aca0
-with an empty HOME, all 17 passed in 1,258 s, set by the top's mutant draw and just over the aim of
-20 minutes (`runs/ci.rst`).
+passed and failed. Its 17 steps run in two lanes side by side. From a clean clone of commit c4dc9b2
+with an empty HOME, all 17 passed in 1,388 s (1,258 s on commit 952aca0), set by the top's mutant
+draw and over the aim of 20 minutes (`runs/ci.rst`).
 
 ## Building
 
