@@ -357,10 +357,8 @@ module ciu_narrow
   logic                      fold_0;
   logic                      take_left;
   logic                      aside_held;
-  fixed_t                    f_left_early_pair;
-  fixed_t                    f_right_early_pair;
-  fixed_t                    f_left_bound;
-  fixed_t                    f_right_bound;
+  fixed_t                    f_left_early;
+  fixed_t                    f_right_early;
   fixed_t                    f_left_middle;
   fixed_t                    f_aside;
   fixed_t                    z_aside;
@@ -454,16 +452,16 @@ module ciu_narrow
     end
 
     // Fold the least f of each half into the bound except b01234, the deepest sum, which follows
-    // in the next cycle. A fold takes F0 to F3 here.
+    // in the next cycle. A fold takes F0 to F3 here. The bound, read through the context index, and
+    // b1234 or b0123, which pass an adder, arrive last, so they meet the least of the loop
+    // register's values in a single comparison.
     aside_held = not_positive(fixed_t'(aside_f[context_0]));
-    f_left_early_pair = least(f_0[0], f_0[1]);
-    f_right_early_pair = least(f_0[5], f_0[6]);
-    f_left_bound = least(f_0[2], fixed_t'(aside_f[context_0]));
-    f_right_bound = least(f_0[4], fixed_t'(aside_f[context_0]));
+    f_left_early = least_of_three(f_0[0], f_0[1], f_0[2]);
+    f_right_early = least_of_three(f_0[4], f_0[5], f_0[6]);
     f_left_middle = finishing_0 ? f_0[3] : b0123;
-    f_aside = least_of_three(f_right_early_pair, f_right_bound, b1234);
+    f_aside = least_of_three(f_right_early, fixed_t'(aside_f[context_0]), b1234);
     if (take_left) begin
-      f_aside = least_of_three(f_left_early_pair, f_left_bound, f_left_middle);
+      f_aside = least_of_three(f_left_early, fixed_t'(aside_f[context_0]), f_left_middle);
     end
 
     // Take the least z when it is below the bound's, or for the first half. Both halves are
