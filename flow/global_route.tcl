@@ -61,7 +61,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/global
 if {$level eq "ciu_tile"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10
-  repair_hold -hold_margin 15
+  repair_hold -hold_margin 10
   detailed_placement
   global_connect
   global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/global_route_congestion_final.rpt
