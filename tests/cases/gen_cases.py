@@ -872,6 +872,36 @@ def behind_test(rng, ray_id, step, tolerance, last=False):
     return ray, strand
 
 
+def split_test(rng, ray_id, step, tolerance, mirror=False):
+    """A segment that bows away from the origin and enters the tube on a short stretch of u just past its midpoint.
+
+    The first half then has no value at or below zero but b01234, its value at the split
+    point. The second half, whose far end lies nearest the origin, is kept, and the first
+    is set aside. Its end at u = 0 lies nearer than every interval that the narrowing
+    follows later, so it gives the candidate's depth. The strand is kept only where the
+    record changes when b01234 is left out of the set-aside bound. With mirror set, the
+    segment runs the other way and the second half is set aside.
+    """
+    reach = rng.uniform(20.0, 200.0)
+    ray = free_ray(rng, ray_id, reach)
+    radius = rng.uniform(0.01, 0.04) * reach
+    length = radius * rng.uniform(4.0, 16.0)
+
+    # Centre the stretch inside the tube past the midpoint by less than its half width
+    half_width = rng.uniform(0.2, 0.9) * radius / length
+    centre = 0.5 + half_width * rng.uniform(0.5, 0.95)
+    miss = math.sqrt(radius ** 2 - (half_width * length) ** 2)
+    depth = rng.uniform(0.3, 0.7) * reach
+    depths = (depth, depth + radius * rng.uniform(2.0, 6.0), depth - radius * rng.uniform(0.2, 2.0))
+    points = [(length * (position - centre), miss, height) for position, height in zip((0.0, 0.5, 1.0), depths)]
+    if mirror:
+        points.reverse()
+    strand = bend_strand(ray, points, radius)
+    if not record_changes(ray, strand, step, tolerance, narrow, "set_aside", set_aside_without_split):
+        return None
+    return ray, strand
+
+
 def sign_test(rng, ray_id, step, tolerance):
     """A strand that passes just outside the ray, where the first Newton step leaves the test alive.
 
@@ -1186,6 +1216,21 @@ def newton_without(keep_clamp):
     return newton
 
 
+def set_aside_without_split(state, F, Z):
+    """narrow.set_aside with the half's value at the split point left out, and a bound whose least F is positive read as empty.
+
+    The tile folds that value, b01234, into the bound one cycle after the rest of the half,
+    and it takes a bound with a positive F for an empty one, whose Z the next half replaces.
+    """
+    left, _ = narrow.split(state.F)
+    values = F[:-1] if F == left else F[1:]
+    held = state.floor
+    if min(values) <= 0:
+        state.floor_F = min(state.floor_F, min(values)) if held else min(values)
+        state.floor = True
+    state.floor_Z = min(state.floor_Z, min(Z)) if held else min(Z)
+
+
 def outcome_without(ray, window, step, tolerance, near=("left", "right"), sign=True, keep_clamp=True):
     """(t, u) of one test, or None, with the near test left out of the halves not named in near, or the sign test or the clamp's maximum left out.
 
@@ -1330,6 +1375,9 @@ def tile_basic(rng, contexts, ids):
     setting_passes(rng, ids, passes, contexts, behind_test, [(False,), (True,)])
     setting_passes(rng, ids, passes, contexts, rim_test, [(bit,) for bit in range(23)])
     setting_passes(rng, ids, passes, contexts, last_bit_test, [(index,) for index in range(8) for _ in range(contexts)])
+
+    # Add passes whose records turn on the split value of a half set aside, in both directions
+    setting_passes(rng, ids, passes, contexts, split_test, [(mirror,) for mirror in (False, True) for _ in range(contexts)])
     return passes
 
 
