@@ -64,7 +64,7 @@ Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
 to see more.
 
 The ten top runs take about 96,000 clock cycles and 11 s together, and the
-five tile runs about 121,000 cycles and 0.5 s (``tests/run_bench.sh`` on a
+five tile runs about 123,000 cycles and 0.5 s (``tests/run_bench.sh`` on a
 shared machine, with the cases of the Mutants section below). Both must stay within the
 sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
 repeat many times. Much of the time is the ray setup wait of N x
@@ -252,8 +252,8 @@ pass is for (see Aimed tests below).
        shallow, far and clamp passes, graze passes with every
        cancellation from 1 to 23 bits, a length-tie pass, a behind pass
        with segments of both directions, rim passes for every bit of
-       zmax's fraction, and last-bit passes for every coefficient in every
-       context.
+       zmax's fraction, last-bit passes for every coefficient in every
+       context, and two split passes.
      - R4
    * - ``stall``
      - Random stall pulses of 1 to 7 cycles, including during command
@@ -351,6 +351,13 @@ strand reaches another ray.
        the strand crossing it near the part of the segment that one
        coefficient weighs most (f0 to f4, Z0 to Z2), so that the last bit
        of that coefficient's significand reaches t.
+   * - split
+     - A segment that bows away from the origin and enters the tube on a
+       short stretch of u just past its midpoint. The half set aside first
+       has no value at or below 0 except b01234, and its far end gives
+       Zmin. A strand is kept only where leaving b01234 out of the bound
+       changes the record. The tile's two passes run in both directions,
+       with such a ray in every context.
    * - length tie
      - A ray with dx = 0 whose squared length dy^2 + dz^2 is an exact
        rounding tie, dy^2 being half a unit in the last place of dz^2.
@@ -471,8 +478,8 @@ Mutants
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
 more in control logic, and the benches must catch 26 and 14 of them. The draws
 of record are the top's ``mutants`` check in a CI trial of commit 952aca0 (27 of
-30 and 18 of 20 caught) and the tile's on the RTL of commit 1d1de26 (26 of 30
-and 17 of 20). The table lists every mutant that survived either draw. The
+30 and 18 of 20 caught), the tile's on the RTL of commit 1d1de26 (26 of 30
+and 17 of 20) and the tile's on commit 5b4e068 (29 of 30 and 16 of 20). The table lists every mutant that survived either draw. The
 number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
 tile changes only the tile instance named.
 
@@ -568,6 +575,10 @@ sequence within the stated rules can tell from the design.
        adder is busy, so nothing more is issued. A copy of the RTL that
        reports a root finishing without an issue printed nothing in the five
        tile runs, with and without the mutation.
+   * - tile 95
+     - ``ciu_narrow.sv`` line 614: ``fold_write`` of context 0 stuck at 0,
+       so b01234 of a half set aside never reaches that context's bound
+     - Killed by the split passes of the tile ``basic`` run
    * - tile 100
      - ``ciu_slot_control.sv`` line 98: bit 1 of ``trailing`` stuck at 0
      - Equivalent at N = 3 with segments at least S apart. ``trailing`` is set
@@ -585,7 +596,9 @@ sequence within the stated rules can tell from the design.
 The top draw needed no new test. With the tile tests above, ``signoff run
 signoff/ciu_tile.toml --only lock,design,bench,mutants`` on the RTL of commit
 1d1de26 drew the same 50 mutants and caught 29 of 30 and 17 of 20, leaving
-tile 6, 94, 100 and 105.
+tile 6, 94, 100 and 105. With the split passes, the same command on commit
+42ba0d8 drew the same 50 mutants as on commit 5b4e068 and caught 29 of 30 and
+17 of 20, leaving the same four.
 
 Not checked
 -----------
