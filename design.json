@@ -85,7 +85,8 @@
       "+test=ray_first",
       "+test=bus_reset_read",
       "+test=reset_status",
-      "+test=closest"
+      "+test=closest",
+      "+test=reset_threshold"
     ]
   },
   "spec": "doc/plan.rst",

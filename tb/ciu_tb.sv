@@ -335,6 +335,7 @@ module ciu_tb;
   int hit_random_percent = 0;
   int hit_phase = 0;
   bit hit_hold_low = 1'b0;
+  int hit_take_limit = -1;
 
   always @(posedge clk) begin
     if (hit_period > 0) begin
@@ -342,6 +343,8 @@ module ciu_tb;
     end
     if (hit_hold_low) begin
       hit_ready <= 1'b0;
+    end else if (hit_take_limit >= 0) begin
+      hit_ready <= records_received + int'(hit_valid && hit_ready) < hit_take_limit;
     end else if (hit_period > 0) begin
       hit_ready <= hit_phase >= hit_low_cycles;
     end else if (hit_random_percent > 0) begin
@@ -1414,6 +1417,103 @@ module ciu_tb;
     check_counters(0, 0, 0, 1'b1);
   endtask
 
+  // Wait until the hit port has sent a number of records
+  task automatic wait_records(int count, longint timeout_cycles);
+    longint start;
+    start = cycle;
+    while (records_received < count) begin
+      clock_edge();
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("%0d of %0d records after %0d cycles", records_received, count, timeout_cycles));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Offer rays up to a limit and check whether the stall holds them in the ray queue
+  task automatic expect_rays_held(int limit, bit held, string what);
+    ray_limit = limit;
+    repeat (64) clock_edge();
+    $display("ciu_tb: %s: %0d of %0d rays taken, ray_ready %b, cycle %0d", what, rays_accepted, limit, ray_ready, cycle);
+    if (held && (rays_accepted >= limit || ray_ready !== 1'b0)) begin
+      fail($sformatf("%s: %0d of %0d rays taken in 64 cycles and ray_ready %b, expected the stall to hold them", what, rays_accepted, limit, ray_ready));
+    end
+    if (!held && rays_accepted != limit) begin
+      fail($sformatf("%s: %0d of %0d rays taken in 64 cycles, expected all with the stall low", what, rays_accepted, limit));
+    end
+  endtask
+
+  // Stall threshold from a compute reset until the values sent after it arrive
+  task automatic test_reset_threshold();
+    int first;
+    longint start;
+
+    // Send step limit 3, tolerance 7 and threshold 2
+    if (batch_step[0] != 8 || batch_tolerance[0] != 0 || batch_ray_count[0] != 24 || batch_ray_count[1] != 16) begin
+      fail("reset_threshold cases: expected 24 rays at step limit 8 and tolerance 0, then 16 rays");
+      finish_run();
+    end
+    bus_write(ADDRESS_STEP_LIMIT, 32'd3);
+    bus_write(ADDRESS_TOLERANCE, 32'd7);
+    bus_write(ADDRESS_HIT_THRESHOLD, 32'd2);
+    wait_configuration();
+    bus_expect(ADDRESS_STATUS, 32'd0, "STATUS before rst_n");
+
+    // Hold the hit port and assert rst_n
+    hit_take_limit = 0;
+    clock_edge();
+    rst_n <= 1'b0;
+    $display("ciu_tb: rst_n asserted, cycle %0d", cycle);
+    repeat (4) bus_edge();
+    bus_expect(ADDRESS_STATUS, 32'd3, "STATUS during rst_n");
+
+    // Release it with hclk 2,000 times slower than clk. The values sent again then arrive about 5,000
+    // cycles later, well after the pass's records are held (about 3,100 cycles at N = 6).
+    bus_period_ns = 2000.0 * clock_period_ns;
+    repeat (2) clock_edge();
+    rst_n <= 1'b1;
+    $display("ciu_tb: rst_n released with hclk at %0.1f ns, cycle %0d", bus_period_ns, cycle);
+
+    // Run the pass at the reset values and gather its 24 records, about 30 cycles from the first
+    release_fills(0, 0);
+    release_rays(0);
+    start_drivers(0, 0);
+    start = cycle;
+    while (hit_valid !== 1'b1) begin
+      clock_edge();
+      if (cycle - start > 10000) begin
+        fail("no record offered in 10000 cycles after rst_n");
+        finish_run();
+      end
+    end
+    repeat (200) clock_edge();
+
+    // Check the stall at threshold 24 with 24 records held, then with 23
+    first = batch_ray_first[1];
+    expect_rays_held(first + 8, 1'b1, "24 records held before the values arrive");
+    hit_take_limit = 1;
+    expect_rays_held(first + 8, 1'b0, "23 records held before the values arrive");
+
+    // Return hclk to its own period and wait for the values
+    bus_period_ns = 2.0;
+    wait_configuration();
+    $display("ciu_tb: values arrived by cycle %0d", cycle);
+
+    // Check the stall at threshold 2 with 23, 2 and 1 records held
+    expect_rays_held(first + 16, 1'b1, "23 records held after the values arrive");
+    hit_take_limit = 22;
+    wait_records(22, 1000);
+    expect_rays_held(first + 16, 1'b1, "2 records held after the values arrive");
+    hit_take_limit = 23;
+    expect_rays_held(first + 16, 1'b0, "1 record held after the values arrive");
+
+    // Let the last record out and check the pass
+    hit_take_limit = -1;
+    wait_batch(0, 1000);
+    check_phase_complete();
+    check_counters(0, 1, 1, 1'b1);
+  endtask
+
   // Pick the run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1466,6 +1566,10 @@ module ciu_tb;
       "closest": begin
         watchdog_cycles = 30000;
         test_closest();
+      end
+      "reset_threshold": begin
+        watchdog_cycles = 30000;
+        test_reset_threshold();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

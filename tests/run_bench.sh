@@ -22,7 +22,7 @@ while [ $# -gt 0 ]; do
 done
 
 period_ns=1.111
-top_runs=(configuration workload backpressure reset_compute reset_bus edges ray_first bus_reset_read reset_status closest)
+top_runs=(configuration workload backpressure reset_compute reset_bus edges ray_first bus_reset_read reset_status closest reset_threshold)
 tile_runs=(basic stall backpressure configuration reset)
 passed=0
 failed=0

@@ -438,6 +438,14 @@ def case_closest(rng, contexts, ids):
     return batches
 
 
+def case_reset_threshold(rng, contexts, ids):
+    """A pass of 24 rays at the reset configuration, then an open group that gets no bank."""
+    return [
+        small_batch(rng, ids, 24, (4, 4), 8, 0, 0, [(3, 7)]),
+        Batch(group(rng, ids, 16, batch_end=False), None),
+    ]
+
+
 def check_groups_apart(batches):
     """Make sure that a group joining the pass before its own would change its records."""
     for earlier, later in zip(batches, batches[1:]):
@@ -469,6 +477,7 @@ TOP_CASES = {
     "bus_reset_read": case_bus_reset_read,
     "reset_status": case_reset_status,
     "closest": case_closest,
+    "reset_threshold": case_reset_threshold,
 }
 
 
