@@ -215,7 +215,8 @@ Offset   Name              Access   Reset value  Function
 Unlisted bits read as zero, and writes to them are ignored. A value of 0 in STEP_LIMIT or
 HIT_THRESHOLD reads back as 0. The hit FIFO holds 32 records and the output register that drives
 ``hit_data`` one more. The threshold is compared with the records held in both, 0 to 33, so a
-threshold of 34 or more never raises the stall.
+threshold of 34 or more never raises the stall. While the stall is high, no ray leaves the ray input
+queue, so ``ray_ready`` falls once the queue is full.
 
 =====  ===================================  ==============================================
 Bit    STATUS field                         Value
@@ -244,6 +245,12 @@ after the release of either reset. If you write again while a transfer is pendin
 written are the ones that arrive, and STATUS[1] stays 1 until they have. The compute side uses the
 step limit and tolerance from the next PASS_START on, and the stall threshold as soon as it
 arrives.
+
+From the assertion of ``rst_n`` until the values sent after its release arrive, the compute side
+uses the reset values (step limit 8, tolerance 0 and threshold 24). STATUS[1] is set together with
+bit 0 and stays set until the values have arrived. With a slow ``hclk``, a pass can run and its
+records can fill the hit FIFO in that time, so wait for STATUS[1] to read 0 before you send the
+points and rays of a pass that needs the values.
 
 Tile ports
 ----------
@@ -462,3 +469,5 @@ Where requests meet
    * - ``rst_n`` during a configuration transfer
      - The values that read back are sent after release and are the ones the compute side ends
        with.
+   * - A pass or the hit FIFO after ``rst_n``, and the values sent after its release
+     - Until the values arrive, the pass and the stall use the reset values (see Configuration).

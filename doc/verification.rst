@@ -56,20 +56,21 @@ build somewhere other than ``build/bench/``.
 
 A run passes when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line
 appears. Each run has a watchdog and a time-out on every wait. ``clk`` runs at
-the period given by ``+period_ns`` and ``hclk`` at 2.0 ns. Every run starts
-with both resets asserted. While ``rst_n`` is low, the bench checks that
-``ray_ready``, ``fill_ready`` and ``hit_valid`` are low. After the first reset,
-it checks that no control output is unknown. A run stops after 20 failures.
-Add ``+max_errors=N`` to the command line of ``build/bench/ciu_tb/obj/ciu_tb``
-to see more.
+the period given by ``+period_ns`` and ``hclk`` at 2.0 ns, except in part of
+the ``reset_threshold`` run. Every run starts with both resets asserted. While
+``rst_n`` is low, the bench checks that ``ray_ready``, ``fill_ready`` and
+``hit_valid`` are low. After the first reset, it checks that no control output
+is unknown. A run stops after 20 failures. Add ``+max_errors=N`` to the
+command line of ``build/bench/ciu_tb/obj/ciu_tb`` to see more.
 
-The ten top runs take about 96,000 clock cycles and 11 s together, and the
-five tile runs about 123,000 cycles and 0.5 s (``tests/run_bench.sh`` on a
-shared machine, with the cases of the Mutants section below). Both must stay within the
-sign-off's 40 s of simulation per bench, which the gate-level and mutant checks
-repeat many times. Much of the time is the ray setup wait of N x
-RAY_SETUP_CYCLES before each pass, 3 x 280 = 840 cycles at N = 3. Measure the
-run time again when you add traffic.
+The eleven top runs take about 100,000 clock cycles and 12 s together (15 s in
+the sign-off's bench check), and the five tile runs about 123,000 cycles and
+0.5 s (``tests/run_bench.sh`` on a shared machine, with the cases of the
+Mutants section below). Both must stay within the sign-off's 40 s of
+simulation per bench, which the gate-level and mutant checks repeat many
+times. Much of the time is the ray setup wait of N x RAY_SETUP_CYCLES before
+each pass, 3 x 280 = 840 cycles at N = 3. Measure the run time again when you
+add traffic.
 
 Top-level runs
 --------------
@@ -154,6 +155,18 @@ Top-level runs
        bit 1 must stay 1 until the values sent after the release have arrived.
        The batch that follows must use them.
      - STATUS[1] across a compute reset
+   * - ``reset_threshold``
+     - STEP_LIMIT 3, TOLERANCE 7 and HIT_THRESHOLD 2 are written and sent.
+       ``rst_n`` is then asserted with ``hit_ready`` low and released with
+       ``hclk`` 2,000 times slower than ``clk``, so that the values sent again
+       arrive about 5,000 cycles later. A pass of 24 rays runs in that time
+       and must use step limit 8 and tolerance 0. With its 24 records held,
+       rays offered must stay in the ray queue with ``ray_ready`` low, and
+       with 23 held they must be taken (threshold 24). ``hclk`` then returns
+       to 2.0 ns. Once STATUS[1] reads 0, rays must be held with 23 and with 2
+       records held, and taken with 1 (threshold 2).
+     - Configuration in use between a compute reset and the values sent
+       after it
    * - ``closest``
      - One ray from the origin along +z in three batches: a segment on the ray
        that runs toward the origin beside a nearer-looking one across the ray,
@@ -515,16 +528,14 @@ sequence within the stated rules can tell from the design.
    * - top 17
      - ``ciu_config_cdc.sv`` line 86: ``hit_threshold`` loads the held word in
        every cycle except the one in which the request is taken
-     - Left free by the specification. The compute side uses a written
-       HIT_THRESHOLD two ``clk`` cycles early, and after a compute reset the
-       last value sent before it, rather than 24, until the values sent after
-       the release arrive. Only the cycles in which the stall is high can
-       change, and the specification sets neither when a threshold arrives nor
-       which one holds before it does (Interface, Configuration). After a
-       compute reset the hit FIFO can hold a record before the values arrive
-       only with ``hclk`` below about 4 MHz at a 900 MHz ``clk``. A copy of
-       the RTL counted 40 cycles of the ten top runs in which the two
-       thresholds differ, each with the hit FIFO empty.
+     - Killed by the ``reset_threshold`` run. After a compute reset the
+       mutant uses the last threshold sent before it (2) instead of 24 until
+       the values sent after the release arrive, so the stall holds the ray
+       queue with 23 records held. The run failed on the mutant at N = 3 and
+       N = 6 (23 records held before the values arrive, 28 of 32 rays taken)
+       and passes on the unmutated RTL of commit 85edb6a at both. The mutant
+       also uses a written threshold up to two ``clk`` cycles before it
+       arrives, which no run checks.
    * - top 94
      - ``ciu_front_end.sv`` line 203, tile r2_c2: ``running`` set instead of
        cleared by reset
@@ -593,12 +604,12 @@ sequence within the stated rules can tell from the design.
        stray schedule after it, and the next segment's own schedule writes
        every value again before it is read.
 
-The top draw needed no new test. With the tile tests above, ``signoff run
-signoff/ciu_tile.toml --only lock,design,bench,mutants`` on the RTL of commit
-1d1de26 drew the same 50 mutants and caught 29 of 30 and 17 of 20, leaving
-tile 6, 94, 100 and 105. With the split passes, the same command on commit
-42ba0d8 drew the same 50 mutants as on commit 5b4e068 and caught 29 of 30 and
-17 of 20, leaving the same four.
+Of the top draw, only mutant 17 needed a new test. With the tile tests above,
+``signoff run signoff/ciu_tile.toml --only lock,design,bench,mutants`` on the
+RTL of commit 1d1de26 drew the same 50 mutants and caught 29 of 30 and 17 of
+20, leaving tile 6, 94, 100 and 105. With the split passes, the same command on
+commit 42ba0d8 drew the same 50 mutants as on commit 5b4e068 and caught 29 of
+30 and 17 of 20, leaving the same four.
 
 Not checked
 -----------

@@ -65,8 +65,8 @@ globally with no overflow on run tile-17's views (run top-18).
 Closed:
 
 - the specification and its review, the reference model, the full RTL at N = 3 and both
-  testbenches (all 15 runs pass at N = 3 and N = 6, bit-exact with the model); every tile mutant
-  that survived the last draw has a better test or is shown equivalent
+  testbenches (all 16 runs pass at N = 3 and N = 6, bit-exact with the model); every mutant that
+  survived the last draw of either level has a better test or is shown equivalent
 - the closest hit: no hit lost and no farther t on any set of `ciu_model.accuracy`
 - `scan_en` timed in the shift mode with its budget at both levels (40% of the period each way, to
   every scan flop and clock gate), and given its minimum input delay in the func constraints, so
@@ -89,9 +89,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   check did not pair; names by row and packed bit were tried and paired wrongly (64 random
   differences), so the numbered names stay
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
-- the top's bench alone catches 25 of 30 mutants drawn in the top's own logic, and the interface
-  does not say which HIT_THRESHOLD the compute side uses between a compute reset and the arrival of
-  the values sent after it (top mutant 17 changes only that)
+- the top's bench alone catches 25 of 30 mutants drawn in the top's own logic (a draw made before
+  the `reset_threshold` run, which kills top mutant 17)
 - the accuracy that the set-aside bound costs: the reported t lies up to about a quarter radius
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
