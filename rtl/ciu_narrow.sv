@@ -135,6 +135,10 @@ module ciu_narrow
   logic                           newton_0;
   logic                           left_fit_0;
   logic                           right_fit_0;
+  logic                           left_pair_low_0;
+  logic                           right_pair_low_0;
+  logic                           middle_low_0;
+  fixed_t                         b01234_0;
   wide_t                          bound_0;
   fixed_t [6:0]                   f_0;
   fixed_t [4:0]                   z_0;
@@ -263,6 +267,10 @@ module ciu_narrow
   logic [3:0]                     steepest;
   wide_t                          upper;
   wide_t                          lower;
+  fixed_t                         b012_next;
+  fixed_t                         b123_next;
+  fixed_t                         b234_next;
+  wide_t                          sum_01234_next;
 
   always_comb begin
     last = stage[7];
@@ -273,6 +281,10 @@ module ciu_narrow
     b34 = average(last.f[3], last.f[4]);
     z01 = average(last.z[0], last.z[1]);
     z12 = average(last.z[1], last.z[2]);
+    b012_next = fixed_t'(second_sum(last.f[0], last.f[1], last.f[2]) >>> 2);
+    b123_next = fixed_t'(second_sum(last.f[1], last.f[2], last.f[3]) >>> 2);
+    b234_next = fixed_t'(second_sum(last.f[2], last.f[3], last.f[4]) >>> 2);
+    sum_01234_next = second_sum(b012_next, b123_next, b234_next);
 
     // Take the steepest pair found in stage 7
     steepest[0] = larger_7[0] & larger_7[1] & larger_7[2];
@@ -296,6 +308,13 @@ module ciu_narrow
     newton_0 <= last_stepping & ~last.f[0][FIXED_WIDTH-1] & (last.f[0] != '0);
     left_fit_0 <= left_fit_7;
     right_fit_0 <= right_fit_7;
+
+    // Form a stepping test's last split point and the tests of its sign sums a stage early, since
+    // they select most of stage 1. A test that does not step ignores them.
+    left_pair_low_0 <= (wide_t'(b012_next) + wide_t'(b123_next)) <= 1;
+    right_pair_low_0 <= (wide_t'(b123_next) + wide_t'(b234_next)) <= 1;
+    middle_low_0 <= sum_01234_next <= 3;
+    b01234_0 <= fixed_t'(sum_01234_next >>> 2);
     bound_0 <= upper - lower + wide_t'({level[last_context], 1'b1});
     f_0[0] <= last.f[0];
     f_0[5] <= b34;
@@ -307,9 +326,9 @@ module ciu_narrow
     // A test that does not step keeps its plain coefficients
     if (last_stepping) begin
       f_0[1] <= b01;
-      f_0[2] <= fixed_t'(second_sum(last.f[0], last.f[1], last.f[2]) >>> 2);
-      f_0[3] <= fixed_t'(second_sum(last.f[1], last.f[2], last.f[3]) >>> 2);
-      f_0[4] <= fixed_t'(second_sum(last.f[2], last.f[3], last.f[4]) >>> 2);
+      f_0[2] <= b012_next;
+      f_0[3] <= b123_next;
+      f_0[4] <= b234_next;
       z_0[1] <= z01;
       z_0[2] <= fixed_t'(second_sum(last.z[0], last.z[1], last.z[2]) >>> 2);
     end else begin
@@ -330,7 +349,6 @@ module ciu_narrow
   fixed_t                    b0123;
   fixed_t                    b1234;
   fixed_t                    b01234;
-  wide_t                     sum_01234;
   logic                      left_sign;
   logic                      right_sign;
   logic [POSITION_WIDTH-1:0] position_0;
@@ -388,13 +406,12 @@ module ciu_narrow
     b234 = f_0[4];
     b0123 = average(b012, b123);
     b1234 = average(b123, b234);
-    sum_01234 = second_sum(b012, b123, b234);
-    b01234 = fixed_t'(sum_01234 >>> 2);
+    b01234 = b01234_0;
 
-    // Test the signs from the sums, ahead of the averages
+    // Test the signs, with the tests of the sums from stage 0
     left_sign = not_positive(f_0[0]) | not_positive(f_0[1]) | not_positive(b012)
-              | ((wide_t'(b012) + wide_t'(b123)) <= 1) | (sum_01234 <= 3);
-    right_sign = (sum_01234 <= 3) | ((wide_t'(b123) + wide_t'(b234)) <= 1) | not_positive(b234)
+              | left_pair_low_0 | middle_low_0;
+    right_sign = middle_low_0 | right_pair_low_0 | not_positive(b234)
                | not_positive(f_0[5]) | not_positive(f_0[6]);
     half_1 = POSITION_WIDTH'(1) << (4'd15 - level_0);
 
