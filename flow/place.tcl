@@ -18,6 +18,27 @@ estimate_parasitics -placement
 # Buffer every port, so that the scan chains' new wires get a driver of
 # their own
 buffer_ports -inputs -outputs
+
+# Give the tile's hop ports the kit's smallest delay cell as their buffer.
+# Their minimum delay of 0 from the mean clock arrival would otherwise put a
+# hold cell behind nearly every BUFx2 there.
+if {$level eq "ciu_tile"} {
+  set delay_cell [get_lib_cells HB1xp67_ASAP7_75t_L]
+  set swapped 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(rst_n|bcast_in_|bcast_out_|hit_in_|hit_out_)} [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $delay_cell
+        incr swapped
+      }
+    }
+  }
+  puts "place: $swapped hop port buffers on HB1xp67_ASAP7_75t_L"
+}
 estimate_parasitics -placement
 
 # Put the tile's clock-gate enable gate at the centre of the six clock gates
