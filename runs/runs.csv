@@ -169,3 +169,8 @@ tile-18,2026-12-26,952aca0,ciu_tile,clock_tree,-0.016,-0.478,0.015,,,11443.1,57.
 tile-18,2026-12-26,952aca0,ciu_tile,global_route,-0.040,-2.449,0.012,0,,11504.7,58.2,86640,"worst path from the stage-0 context register into the set-aside bound's F (u_narrow.aside_f_65_)"
 tile-18,2026-12-26,952aca0,ciu_tile,route,,,,0,0,11504.7,58.2,86640,"6 threads, 52 minutes, peak 23.6 GB; 0 violations (18,149 after the first iteration); 465,266 um"
 tile-18,2026-12-26,952aca0,ciu_tile,final,-0.021,-0.656,0.010,0,0,11504.7,58.2,86640,"ECO: 123 threshold-flavor swaps took routed setup from -24.9 to -21.1 ps; setup and utilization both missed"
+tile-19,2026-12-26,5b4e068,ciu_tile,synth,,,,,,9440.3,,72907,"set-aside bound's F against the least of the loop register's values in one comparison (b3c5a42); 9,932 flops"
+tile-19,2026-12-26,5b4e068,ciu_tile,global_place,-0.292,-289.039,-0.010,,,10800.8,54.6,80684,
+tile-19,2026-12-26,5b4e068,ciu_tile,place,-0.032,-5.397,0.011,,,11116.4,56.2,83337,
+tile-19,2026-12-26,5b4e068,ciu_tile,clock_tree,-0.041,-8.845,0.010,,,11371.5,57.5,85273,"hold margin 10 ps: 1,138 hold buffers (2,405 in tile-18)"
+tile-19,2026-12-26,5b4e068,ciu_tile,global_route,-0.076,-22.799,0.007,0,,11426.1,57.8,85719,"worst path from u_narrow.b123_0_ through the sign test and the half choice into the bound's Z (u_narrow.aside_z_61_); detailed route stopped at its start"
