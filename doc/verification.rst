@@ -490,10 +490,12 @@ Mutants
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
 more in control logic, and the benches must catch 26 and 14 of them. The draws
-of record are the top's ``mutants`` check in a CI trial of commit 952aca0 (27 of
-30 and 18 of 20 caught), the tile's on the RTL of commit 1d1de26 (26 of 30
-and 17 of 20) and the tile's on commit 5b4e068 (29 of 30 and 16 of 20). The table lists every mutant that survived either draw. The
-number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
+of record are the top's ``mutants`` check in CI trials of commits 952aca0 (27 of
+30 and 18 of 20 caught) and cdd5d94 (28 of 30 and 18 of 20, the same draw with
+mutant 17 caught by the ``reset_threshold`` run), the tile's on the RTL of
+commit 1d1de26 (26 of 30 and 17 of 20) and the tile's on commit 5b4e068 (29 of
+30 and 16 of 20). The table lists every mutant that survived any of these
+draws. The number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
 tile changes only the tile instance named.
 
 Each test below was checked on a copy of the RTL outside the repository, with

@@ -56,3 +56,7 @@ time on this machine, which was not measured apart. CI is about 21 minutes, just
 The whole ``.ci/run`` of commit c4dc9b2, the landing after it, passed all 17 steps in 1,388 s, again
 set by the top's mutant draw. The two runs of the same draw differ by 130 s on a shared machine, so
 CI is 21 to 23 minutes, over the aim of 20.
+
+The whole ``.ci/run`` of commit cdd5d94 passed all 17 steps in 1,351 s, beside a tile's placement
+and clock tree. Its top mutant draw is that of commit 952aca0 with mutant 17 now caught by the
+``reset_threshold`` run (28 of 30 and 18 of 20).
