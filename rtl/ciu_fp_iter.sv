@@ -37,7 +37,7 @@ module ciu_fp_iter
   logic [47:0] work;
 
   // Unpack the operands with subnormals read as zero
-  // The caller holds op, a and b from start until done, so the unit keeps no copy.
+  // The caller holds op, a and b from the cycle after start until done, so the unit keeps no copy.
   logic        a_zero;
   logic        b_zero;
   logic [7:0]  a_exponent;

@@ -135,10 +135,10 @@ module ciu_narrow
   logic                           newton_0;
   logic                           left_fit_0;
   logic                           right_fit_0;
-  logic                           left_pair_low_0;
-  logic                           right_pair_low_0;
-  logic                           middle_low_0;
   fixed_t                         b01234_0;
+  logic                           bound_low_0;
+  logic                           blocked_0;
+  logic                           covered_0;
   wide_t                          bound_0;
   fixed_t [6:0]                   f_0;
   fixed_t [4:0]                   z_0;
@@ -271,6 +271,7 @@ module ciu_narrow
   fixed_t                         b123_next;
   fixed_t                         b234_next;
   wide_t                          sum_01234_next;
+  wide_t                          bound_next;
 
   always_comb begin
     last = stage[7];
@@ -297,7 +298,7 @@ module ciu_narrow
       upper = upper | (steepest[i] ? wide_t'(last.f[i]) : '0);
       lower = lower | (steepest[i] ? wide_t'(last.f[i + 1]) : '0);
     end
-
+    bound_next = upper - lower + wide_t'({level[last_context], 1'b1});
   end
 
   always_ff @(posedge clk) begin
@@ -309,13 +310,15 @@ module ciu_narrow
     left_fit_0 <= left_fit_7;
     right_fit_0 <= right_fit_7;
 
-    // Form a stepping test's last split point and the tests of its sign sums a stage early, since
-    // they select most of stage 1. A test that does not step ignores them.
-    left_pair_low_0 <= (wide_t'(b012_next) + wide_t'(b123_next)) <= 1;
-    right_pair_low_0 <= (wide_t'(b123_next) + wide_t'(b234_next)) <= 1;
-    middle_low_0 <= sum_01234_next <= 3;
+    // Form a stepping test's last split point a stage early, since its sign selects most of
+    // stage 1. A test that does not step ignores it.
     b01234_0 <= fixed_t'(sum_01234_next >>> 2);
-    bound_0 <= upper - lower + wide_t'({level[last_context], 1'b1});
+    bound_0 <= bound_next;
+
+    // Form Newton's outcome for the half choice here as well: F0 against two and four bounds
+    bound_low_0 <= bound_next <= 0;
+    blocked_0 <= (wide_t'(last.f[0]) - (bound_next <<< 1)) >= 0;
+    covered_0 <= (wide_t'(last.f[0]) - (bound_next <<< 2)) >= 0;
     f_0[0] <= last.f[0];
     f_0[5] <= b34;
     f_0[6] <= last.f[4];
@@ -355,8 +358,8 @@ module ciu_narrow
   logic [3:0]                level_0;
   logic [POSITION_WIDTH-1:0] half_1;
   wide_t                     f0_wide;
-  wide_t [4:1]               minus;
-  logic [4:1]                covered;
+  wide_t [3:1]               minus;
+  logic [3:1]                covered;
   logic                      newton_dead;
   logic                      left_blocked;
   logic [1:0]                digit_1;
@@ -408,21 +411,22 @@ module ciu_narrow
     b1234 = average(b123, b234);
     b01234 = b01234_0;
 
-    // Test the signs, with the tests of the sums from stage 0
+    // Test the signs of both halves
     left_sign = not_positive(f_0[0]) | not_positive(f_0[1]) | not_positive(b012)
-              | left_pair_low_0 | middle_low_0;
-    right_sign = middle_low_0 | right_pair_low_0 | not_positive(b234)
+              | not_positive(b0123) | not_positive(b01234);
+    right_sign = not_positive(b01234) | not_positive(b1234) | not_positive(b234)
                | not_positive(f_0[5]) | not_positive(f_0[6]);
     half_1 = POSITION_WIDTH'(1) << (4'd15 - level_0);
 
-    // Compare F0 with one to four bounds: the first digit, the blocked left half and the death
+    // Compare F0 with one to three bounds for the first digit. The blocked left half and the
+    // death come from stage 0.
     f0_wide = wide_t'(f_0[0]);
-    for (int j = 1; j < 5; j++) begin
+    for (int j = 1; j < 4; j++) begin
       minus[j] = f0_wide - wide_t'(j) * bound_0;
       covered[j] = ~minus[j][WIDE-1];
     end
-    newton_dead = newton_0 & ((bound_0 <= 0) | covered[4]);
-    left_blocked = newton_0 & covered[2];
+    newton_dead = newton_0 & (bound_low_0 | covered_0);
+    left_blocked = newton_0 & blocked_0;
     if (covered[3]) begin
       digit_1 = 2'd3;
       remainder_1 = minus[3][DIVISOR_WIDTH-1:0];
