@@ -295,7 +295,7 @@ estimate_parasitics -placement
 # Setup, then hold at both corners. Most of the tile's scan hops between
 # neighbouring flops have 10 to 20 ps of hold slack before repair, so a
 # margin of 15 ps there would buffer about 1,200 more of them.
-repair_timing -setup -setup_margin 10
+repair_setup placement -setup_margin 10
 set hold_margin [expr {$level eq "ciu_tile" ? 10 : 15}]
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 

@@ -74,6 +74,73 @@ proc repair_hold {args} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }
 
+# Setup repair. The repair can string dozens of single-load buffers on one
+# net (a chain of 46 in run tile-20, 48 on the worst path of a trial), so
+# chains of ten or more of its buffers are taken out again afterwards.
+proc repair_setup {parasitics args} {
+  repair_timing -setup {*}$args
+  set chains 0
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![chain_buffer $inst] || [chain_buffer [chain_driver $inst]]} {
+      continue
+    }
+    set chain {}
+    set member $inst
+    while {$member ne "NULL" && [chain_buffer $member]} {
+      lappend chain [$member getName]
+      set member [chain_load $member]
+    }
+    if {[llength $chain] >= 10} {
+      incr chains
+      lappend names {*}$chain
+    }
+  }
+  # remove_buffers strips every buffer when its argument matches nothing
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+    estimate_parasitics -$parasitics
+  }
+  puts "repair_setup: [llength $names] buffers in $chains chains removed"
+}
+
+# A buffer of the setup repair, its driver when it is the driver's only
+# load, and its only load
+proc chain_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match rebuffer* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+proc chain_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+          return [expr {[chain_load $driver] eq $inst ? $driver : "NULL"}]
+        }
+      }
+    }
+  }
+  return NULL
+}
+proc chain_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return NULL
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [$other getInst]
+        }
+      }
+      return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+    }
+  }
+  return NULL
+}
+
 proc load_stage {stage corner} {
   global build_dir
   read_db $build_dir/$stage.odb

@@ -60,7 +60,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/global
 # of many loads grow slower once routed.
 if {$level eq "ciu_tile"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 10
+  repair_setup global_routing -setup_margin 10
   repair_hold -hold_margin 10
   detailed_placement
   global_connect
@@ -182,7 +182,7 @@ if {$level eq "ciu_tile"} {
   report_register_offset $tile_clock_pins "clock set:"
 
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 10
+  repair_setup global_routing -setup_margin 10
   repair_hold -hold_margin 10 -max_buffer_percent 20
   # Move repeaters that land over a tile to the nearest channel
   detailed_placement -max_displacement {100 100}

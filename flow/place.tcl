@@ -74,10 +74,11 @@ if {$level eq "ciu_tile"} {
   estimate_parasitics -placement
 }
 
-# Repair slew, capacitance and fanout. The tile caps fanout at 32, because
-# a net of many loads behind one buffer passes the slew limit once routed.
+# Repair slew, capacitance and fanout. The tile caps fanout at 64, because
+# a net of many loads behind one buffer can pass the slew limit once routed;
+# the global route stage repairs slew again on the routed estimate.
 if {$level eq "ciu_tile"} {
-  set_max_fanout 32 [current_design]
+  set_max_fanout 64 [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
@@ -85,7 +86,7 @@ estimate_parasitics -placement
 # Repair setup with SLVT allowed
 unset_dont_use [get_lib_cells *_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 10
+repair_setup placement -setup_margin 10
 
 # Legalize
 detailed_placement
