@@ -174,3 +174,8 @@ tile-19,2026-12-26,5b4e068,ciu_tile,global_place,-0.292,-289.039,-0.010,,,10800.
 tile-19,2026-12-26,5b4e068,ciu_tile,place,-0.032,-5.397,0.011,,,11116.4,56.2,83337,
 tile-19,2026-12-26,5b4e068,ciu_tile,clock_tree,-0.041,-8.845,0.010,,,11371.5,57.5,85273,"hold margin 10 ps: 1,138 hold buffers (2,405 in tile-18)"
 tile-19,2026-12-26,5b4e068,ciu_tile,global_route,-0.076,-22.799,0.007,0,,11426.1,57.8,85719,"worst path from u_narrow.b123_0_ through the sign test and the half choice into the bound's Z (u_narrow.aside_z_61_); detailed route stopped at its start"
+tile-20,2026-12-26,0810a2e,ciu_tile,synth,,,,,,9450.6,,72970,"stage 0 registers b01234 and the sign sums' tests (31ebada); hop ports on HB1xp67 (0810a2e); 9,963 flops"
+tile-20,2026-12-26,0810a2e,ciu_tile,global_place,-0.292,-257.491,-0.010,,,10879.2,55.0,81661,
+tile-20,2026-12-26,0810a2e,ciu_tile,place,-0.026,-1.098,0.013,,,11189.7,56.6,84450,
+tile-20,2026-12-26,0810a2e,ciu_tile,clock_tree,-0.016,-0.558,0.009,,,11441.2,57.9,86354,"1,099 hold buffers, 472 of them between an input port and its buffer; a 46-buffer chain from the setup repair"
+tile-20,2026-12-26,0810a2e,ciu_tile,global_route,-0.052,-6.443,0.008,0,,11495.0,58.1,86791,"worst path from the ray setup's step into the iterative unit's counter; detailed route stopped at its start"
