@@ -37,7 +37,7 @@ module ciu_fp_iter
   logic [47:0] work;
 
   // Unpack the operands with subnormals read as zero
-  // The caller holds op, a and b from the cycle after start until done, so the unit keeps no copy.
+  // The caller holds op, a and b from start until done, so the unit keeps no copy.
   logic        a_zero;
   logic        b_zero;
   logic [7:0]  a_exponent;
@@ -66,7 +66,10 @@ module ciu_fp_iter
   assign swap = b_magnitude > a_magnitude;
   assign larger = swap ? b_magnitude : a_magnitude;
   assign smaller = swap ? a_magnitude : b_magnitude;
-  assign exponent_difference = {1'b0, larger[30:23]} - {1'b0, smaller[30:23]};
+  // The larger magnitude never has the smaller exponent, so the alignment shift needs only the
+  // exponents and not the full comparison.
+  assign exponent_difference = (a_exponent >= b_exponent) ? {1'b0, a_exponent} - {1'b0, b_exponent}
+                                                          : {1'b0, b_exponent} - {1'b0, a_exponent};
 
   // Align and add
 

@@ -148,26 +148,15 @@ module ciu_ray_setup
     endcase
   end
 
-  // Register the operands. The unit first reads them in the cycle after its start, and they depend
-  // only on the step and on registers written at done, so the copies hold for the whole operation.
-  logic [1:0]  operation_held;
-  logic [31:0] operand_a_held;
-  logic [31:0] operand_b_held;
-
-  always_ff @(posedge clk) begin
-    operation_held <= operation;
-    operand_a_held <= operand_a;
-    operand_b_held <= operand_b;
-  end
-
   // Iterative arithmetic
+  // Operands depend only on the step and on registers written at done, so they hold for the whole operation.
   ciu_fp_iter u_unit (
     .clk(clk),
     .reset(reset),
     .start(launch),
-    .op(operation_held),
-    .a(operand_a_held),
-    .b(operand_b_held),
+    .op(operation),
+    .a(operand_a),
+    .b(operand_b),
     .busy(),
     .done(unit_done),
     .result(unit_result)
