@@ -1,4 +1,4 @@
-# Top repair ECO on the routed database
+# Repair ECO on the routed database
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -101,157 +101,162 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Balance the tile clock pins on the extracted wires. The BUFx2 that drives
-# a pin (clk_tile_delay_* or clk_tile_trim_*) can be taken out, given a
-# stronger master, or get one more BUFx2 in front of it. Edits are chosen
-# one at a time, each the one that most reduces the spread plus the root
-# mean square deviation without widening the spread, while one gains more
-# than 1 ps.
-set tile_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_pins u_tile_*/clk]]
-proc arrival {pin corner} {
-  sta::worst_slack_cmd max
-  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
-}
-proc pin_driver {pin} {
-  set net [get_nets -of_objects $pin]
-  return [get_pins -of_objects $net -filter "direction == output"]
-}
-proc chain_buffer {name} {
-  return [expr {[string match clk_tile_delay_* $name] || [string match clk_tile_trim_* $name]}]
-}
-set stronger {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set chain_stage [dict create SS {} FF {}]
-set pin_data [dict create]
-foreach pin $tile_pins {
-  set tile [get_full_name [get_cells -of_objects $pin]]
-  set driver [get_cells -of_objects [pin_driver $pin]]
-  set driver_name [get_full_name $driver]
-  dict set pin_data $tile driver $driver_name
-  dict set pin_data $tile removable [chain_buffer $driver_name]
-  set driver_input [get_pins -of_objects $driver -filter "direction == input"]
-  foreach corner {SS FF} {
-    dict set pin_data $tile $corner [arrival $pin $corner]
-    dict set pin_data $tile ${corner}_without [arrival $driver_input $corner]
+# Balance the top's tile clock pins on the extracted wires; the tile has
+# none
+set edits [dict create]
+if {$level eq "ciu_top"} {
+  # Balance the tile clock pins on the extracted wires. The BUFx2 that drives
+  # a pin (clk_tile_delay_* or clk_tile_trim_*) can be taken out, given a
+  # stronger master, or get one more BUFx2 in front of it. Edits are chosen
+  # one at a time, each the one that most reduces the spread plus the root
+  # mean square deviation without widening the spread, while one gains more
+  # than 1 ps.
+  set tile_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_pins u_tile_*/clk]]
+  proc arrival {pin corner} {
+    sta::worst_slack_cmd max
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
   }
-  # Time each stronger master in place
-  set sizes [dict create]
-  set master [get_property $driver ref_name]
-  if {[chain_buffer $driver_name] && [regexp {^BUFx2_ASAP7_75t_(S?L)$} $master -> flavor]} {
-    foreach candidate $stronger {
-      set candidate [string map [list _75t_L _75t_$flavor] $candidate]
-      replace_cell $driver $candidate
-      dict set sizes $candidate [dict create SS [arrival $pin SS] FF [arrival $pin FF]]
+  proc pin_driver {pin} {
+    set net [get_nets -of_objects $pin]
+    return [get_pins -of_objects $net -filter "direction == output"]
+  }
+  proc tile_pin_buffer {name} {
+    return [expr {[string match clk_tile_delay_* $name] || [string match clk_tile_trim_* $name]}]
+  }
+  set stronger {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set chain_stage [dict create SS {} FF {}]
+  set pin_data [dict create]
+  foreach pin $tile_pins {
+    set tile [get_full_name [get_cells -of_objects $pin]]
+    set driver [get_cells -of_objects [pin_driver $pin]]
+    set driver_name [get_full_name $driver]
+    dict set pin_data $tile driver $driver_name
+    dict set pin_data $tile removable [tile_pin_buffer $driver_name]
+    set driver_input [get_pins -of_objects $driver -filter "direction == input"]
+    foreach corner {SS FF} {
+      dict set pin_data $tile $corner [arrival $pin $corner]
+      dict set pin_data $tile ${corner}_without [arrival $driver_input $corner]
     }
-    replace_cell $driver $master
+    # Time each stronger master in place
+    set sizes [dict create]
+    set master [get_property $driver ref_name]
+    if {[tile_pin_buffer $driver_name] && [regexp {^BUFx2_ASAP7_75t_(S?L)$} $master -> flavor]} {
+      foreach candidate $stronger {
+        set candidate [string map [list _75t_L _75t_$flavor] $candidate]
+        replace_cell $driver $candidate
+        dict set sizes $candidate [dict create SS [arrival $pin SS] FF [arrival $pin FF]]
+      }
+      replace_cell $driver $master
+    }
+    dict set pin_data $tile sizes $sizes
+    # Measure chain stage delays
+    set cell $driver
+    while {1} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set upstream [get_cells -of_objects [pin_driver $input]]
+      if {![tile_pin_buffer [get_full_name $upstream]]} {
+        break
+      }
+      set upstream_input [get_pins -of_objects $upstream -filter "direction == input"]
+      foreach corner {SS FF} {
+        dict lappend chain_stage $corner [expr {[arrival $input $corner] - [arrival $upstream_input $corner]}]
+      }
+      set cell $upstream
+    }
   }
-  dict set pin_data $tile sizes $sizes
-  # Measure chain stage delays
-  set cell $driver
+  proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count == 0} {
+      error "eco_route: no chain stage to measure"
+    }
+    if {$count % 2} {
+      return [lindex $sorted [expr {$count / 2}]]
+    }
+    return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+  }
+  set stage_delay [dict create SS [median [dict get $chain_stage SS]] FF [median [dict get $chain_stage FF]]]
+  puts [format "eco_route: a BUFx2 chain stage takes %.1f ps at SS and %.1f ps at FF (median of %d stages)" \
+    [dict get $stage_delay SS] [dict get $stage_delay FF] [llength [dict get $chain_stage SS]]]
+
+  proc spread {times} {
+    set worst 0.0
+    foreach corner {SS FF} {
+      set values [dict values [dict get $times $corner]]
+      set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+    }
+    return $worst
+  }
+  # Root mean square deviation over both corners. It counts beside the
+  # spread, because with two late pins the first edit alone leaves the
+  # spread as it is.
+  proc deviation {times} {
+    set sum 0.0
+    set count 0
+    foreach corner {SS FF} {
+      set values [dict values [dict get $times $corner]]
+      set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      foreach value $values {
+        set sum [expr {$sum + ($value - $mean) ** 2}]
+        incr count
+      }
+    }
+    return [expr {sqrt($sum / $count)}]
+  }
+  proc report_pins {label times} {
+    set ss [dict values [dict get $times SS]]
+    set ff [dict values [dict get $times FF]]
+    puts [format "eco_route: %s: tile pins at SS from %.1f to %.1f ps, at FF from %.1f to %.1f ps" $label \
+      [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
+  }
+  set times [dict create SS {} FF {}]
+  dict for {tile data} $pin_data {
+    foreach corner {SS FF} {
+      dict set times $corner $tile [dict get $data $corner]
+    }
+  }
+  report_pins "extracted" $times
+  set edits [dict create]
   while {1} {
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set upstream [get_cells -of_objects [pin_driver $input]]
-    if {![chain_buffer [get_full_name $upstream]]} {
+    set now_spread [spread $times]
+    set now [expr {$now_spread + [deviation $times]}]
+    set best_gain 1.0
+    set best {}
+    dict for {tile data} $pin_data {
+      if {[dict exists $edits $tile]} {
+        continue
+      }
+      set options [dict create add [dict create SS [expr {[dict get $data SS] + [dict get $stage_delay SS]}] \
+        FF [expr {[dict get $data FF] + [dict get $stage_delay FF]}]]]
+      if {[dict get $data removable]} {
+        dict set options remove [dict create SS [dict get $data SS_without] FF [dict get $data FF_without]]
+      }
+      dict for {master result} [dict get $data sizes] {
+        dict set options $master $result
+      }
+      dict for {option result} $options {
+        set trial $times
+        foreach corner {SS FF} {
+          dict set trial $corner $tile [dict get $result $corner]
+        }
+        set trial_spread [spread $trial]
+        set gain [expr {$now - $trial_spread - [deviation $trial]}]
+        if {$trial_spread <= $now_spread + 0.01 && $gain > $best_gain} {
+          set best_gain $gain
+          set best [list $tile $option $trial]
+        }
+      }
+    }
+    if {$best eq ""} {
       break
     }
-    set upstream_input [get_pins -of_objects $upstream -filter "direction == input"]
-    foreach corner {SS FF} {
-      dict lappend chain_stage $corner [expr {[arrival $input $corner] - [arrival $upstream_input $corner]}]
-    }
-    set cell $upstream
+    lassign $best tile option times
+    dict set edits $tile $option
+    puts [format "eco_route: $tile/clk: %s, to a spread of %.1f ps and a deviation of %.1f ps" \
+      [expr {$option eq "add" ? "one more BUFx2" : ($option eq "remove" ? "take out [dict get $pin_data $tile driver]" : "[dict get $pin_data $tile driver] to $option")}] [spread $times] [deviation $times]]
   }
+  report_pins "estimated after the edits" $times
 }
-proc median {values} {
-  set sorted [lsort -real $values]
-  set count [llength $sorted]
-  if {$count == 0} {
-    error "eco_route: no chain stage to measure"
-  }
-  if {$count % 2} {
-    return [lindex $sorted [expr {$count / 2}]]
-  }
-  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-}
-set stage_delay [dict create SS [median [dict get $chain_stage SS]] FF [median [dict get $chain_stage FF]]]
-puts [format "eco_route: a BUFx2 chain stage takes %.1f ps at SS and %.1f ps at FF (median of %d stages)" \
-  [dict get $stage_delay SS] [dict get $stage_delay FF] [llength [dict get $chain_stage SS]]]
-
-proc spread {times} {
-  set worst 0.0
-  foreach corner {SS FF} {
-    set values [dict values [dict get $times $corner]]
-    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-  }
-  return $worst
-}
-# Root mean square deviation over both corners. It counts beside the
-# spread, because with two late pins the first edit alone leaves the
-# spread as it is.
-proc deviation {times} {
-  set sum 0.0
-  set count 0
-  foreach corner {SS FF} {
-    set values [dict values [dict get $times $corner]]
-    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    foreach value $values {
-      set sum [expr {$sum + ($value - $mean) ** 2}]
-      incr count
-    }
-  }
-  return [expr {sqrt($sum / $count)}]
-}
-proc report_pins {label times} {
-  set ss [dict values [dict get $times SS]]
-  set ff [dict values [dict get $times FF]]
-  puts [format "eco_route: %s: tile pins at SS from %.1f to %.1f ps, at FF from %.1f to %.1f ps" $label \
-    [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
-}
-set times [dict create SS {} FF {}]
-dict for {tile data} $pin_data {
-  foreach corner {SS FF} {
-    dict set times $corner $tile [dict get $data $corner]
-  }
-}
-report_pins "extracted" $times
-set edits [dict create]
-while {1} {
-  set now_spread [spread $times]
-  set now [expr {$now_spread + [deviation $times]}]
-  set best_gain 1.0
-  set best {}
-  dict for {tile data} $pin_data {
-    if {[dict exists $edits $tile]} {
-      continue
-    }
-    set options [dict create add [dict create SS [expr {[dict get $data SS] + [dict get $stage_delay SS]}] \
-      FF [expr {[dict get $data FF] + [dict get $stage_delay FF]}]]]
-    if {[dict get $data removable]} {
-      dict set options remove [dict create SS [dict get $data SS_without] FF [dict get $data FF_without]]
-    }
-    dict for {master result} [dict get $data sizes] {
-      dict set options $master $result
-    }
-    dict for {option result} $options {
-      set trial $times
-      foreach corner {SS FF} {
-        dict set trial $corner $tile [dict get $result $corner]
-      }
-      set trial_spread [spread $trial]
-      set gain [expr {$now - $trial_spread - [deviation $trial]}]
-      if {$trial_spread <= $now_spread + 0.01 && $gain > $best_gain} {
-        set best_gain $gain
-        set best [list $tile $option $trial]
-      }
-    }
-  }
-  if {$best eq ""} {
-    break
-  }
-  lassign $best tile option times
-  dict set edits $tile $option
-  puts [format "eco_route: $tile/clk: %s, to a spread of %.1f ps and a deviation of %.1f ps" \
-    [expr {$option eq "add" ? "one more BUFx2" : ($option eq "remove" ? "take out [dict get $pin_data $tile driver]" : "[dict get $pin_data $tile driver] to $option")}] [spread $times] [deviation $times]]
-}
-report_pins "estimated after the edits" $times
 
 # Strengthen register-tree buffers whose loads read over ECO_CLOCK_SLEW ps
 # at SS. The clock-slew limit of 60 ps binds at TT, which this stage does
@@ -367,7 +372,9 @@ dict for {tile option} $edits {
   }
 }
 read_extracted
-report_register_offset $tile_pins "eco, clock set:"
+if {$level eq "ciu_top"} {
+  report_register_offset $tile_pins "eco, clock set:"
+}
 
 # Repair on the extracted wires. Nets that keep their pins are timed on
 # their extracted wires, and the resizer estimates the nets that it changes.
@@ -459,8 +466,9 @@ if {[info exists ::env(ECO_ROUTE_DRY)]} {
 }
 # Route the nets without a wire and leave the others. The incremental mode
 # is not used, because removed buffers stop it at once (GRT-0703).
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.10
+set top_layer [expr {$level eq "ciu_top" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock [expr {$level eq "ciu_top" ? "M5" : "M2"}]-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.10
 global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/eco_route_congestion.rpt \
   -allow_congestion -resistance_aware -critical_nets_percentage 10
 if {[info exists ::env(ECO_ROUTE_GLOBAL_ONLY)]} {
@@ -468,7 +476,7 @@ if {[info exists ::env(ECO_ROUTE_GLOBAL_ONLY)]} {
 }
 
 # Detailed route on the route stage's layers
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-$top_layer -clock [expr {$level eq "ciu_top" ? "M4" : "M2"}]-$top_layer
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
