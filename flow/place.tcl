@@ -19,25 +19,27 @@ estimate_parasitics -placement
 # their own
 buffer_ports -inputs -outputs
 
-# Give the tile's hop ports the kit's smallest delay cell as their buffer.
-# Their minimum delay of 0 from the mean clock arrival would otherwise put a
-# hold cell behind nearly every BUFx2 there.
+# Give the tile's hop ports delay cells as their buffers. Their minimum
+# delay of 0 is taken from a register at the mean clock arrival, so an input
+# needs about 45 ps at FF before its register: HB4xp67 gives the inputs the
+# first of the hold cells that they need, and HB1xp67 is the smallest buffer
+# for the outputs.
 if {$level eq "ciu_tile"} {
-  set delay_cell [get_lib_cells HB1xp67_ASAP7_75t_L]
   set swapped 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![regexp {^(rst_n|bcast_in_|bcast_out_|hit_in_|hit_out_)} [$bterm getName]]} {
       continue
     }
+    set delay_cell [expr {[$bterm getIoType] eq "INPUT" ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        replace_cell [get_cells [$inst getName]] $delay_cell
+        replace_cell [get_cells [$inst getName]] [get_lib_cells $delay_cell]
         incr swapped
       }
     }
   }
-  puts "place: $swapped hop port buffers on HB1xp67_ASAP7_75t_L"
+  puts "place: $swapped hop port buffers on delay cells"
 }
 estimate_parasitics -placement
 
