@@ -493,8 +493,8 @@ more in control logic, and the benches must catch 26 and 14 of them. The draws
 of record are the top's ``mutants`` check in CI trials of commits 952aca0 (27 of
 30 and 18 of 20 caught) and cdd5d94 (28 of 30 and 18 of 20, the same draw with
 mutant 17 caught by the ``reset_threshold`` run), the tile's on the RTL of
-commit 1d1de26 (26 of 30 and 17 of 20) and the tile's on commit 5b4e068 (29 of
-30 and 16 of 20). The table lists every mutant that survived any of these
+commit 1d1de26 (26 of 30 and 17 of 20) and the tile's on commits 5b4e068 (29 of
+30 and 16 of 20) and 4de6888 (29 of 30 and 17 of 20). The table lists every mutant that survived any of these
 draws. The number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
 tile changes only the tile instance named.
 
@@ -611,7 +611,9 @@ Of the top draw, only mutant 17 needed a new test. With the tile tests above,
 RTL of commit 1d1de26 drew the same 50 mutants and caught 29 of 30 and 17 of
 20, leaving tile 6, 94, 100 and 105. With the split passes, the same command on
 commit 42ba0d8 drew the same 50 mutants as on commit 5b4e068 and caught 29 of
-30 and 17 of 20, leaving the same four.
+30 and 17 of 20, leaving the same four. On commit 4de6888, the RTL of run
+tile-21, it again caught 29 of 30 and 17 of 20 and left the same four, with
+tile 95 caught by the ``basic`` run.
 
 Not checked
 -----------
