@@ -482,8 +482,12 @@ clock latency ask about 110 ps of each input bit (``ray_data[7]`` at FF in run t
 detail-routed. With the delay cells the top of run top-13 was detail-routed with no violation in
 eight iterations, and the timing ECO leaves them out of its threshold swaps. The tile uses them
 too: on the clock tree of run tile-15 they took 2,167 hold buffers where ``BUFx2`` took 3,566, and
-0.5 points of utilization fewer. Placement leaves ``scan_en`` free as well, so that its net
-gets a buffer tree.
+0.5 points of utilization fewer. The tile's hop ports take delay cells as their port buffers,
+``HB4xp67`` on the inputs, which need about 45 ps at FF for the same reason, and ``HB1xp67`` on the
+outputs. Its hold repair works to a margin of 10 ps, because most of its scan hops have 10 to 20 ps
+of hold slack before repair. With both, the clock tree of run tile-21 took 746 hold cells where run
+tile-18's took 2,405. Placement leaves ``scan_en`` free as well, so that its net gets a buffer
+tree.
 
 Floorplan
 ---------

@@ -179,3 +179,10 @@ tile-20,2026-12-26,0810a2e,ciu_tile,global_place,-0.292,-257.491,-0.010,,,10879.
 tile-20,2026-12-26,0810a2e,ciu_tile,place,-0.026,-1.098,0.013,,,11189.7,56.6,84450,
 tile-20,2026-12-26,0810a2e,ciu_tile,clock_tree,-0.016,-0.558,0.009,,,11441.2,57.9,86354,"1,099 hold buffers, 472 of them between an input port and its buffer; a 46-buffer chain from the setup repair"
 tile-20,2026-12-26,0810a2e,ciu_tile,global_route,-0.052,-6.443,0.008,0,,11495.0,58.1,86791,"worst path from the ray setup's step into the iterative unit's counter; detailed route stopped at its start"
+tile-21,2026-12-26,428019a,ciu_tile,synth,,,,,,9497.1,,73071,"Newton outcome and the last split point in stage 0 (447fc84); shift count from the exponents alone (4de6888); 9,963 flops"
+tile-21,2026-12-26,428019a,ciu_tile,global_place,-0.153,-105.997,-0.010,,,10833.4,54.8,80493,
+tile-21,2026-12-26,428019a,ciu_tile,place,0.003,0.000,0.024,,,11096.4,56.1,82372,"fanout cap 64; input hop ports on HB4xp67"
+tile-21,2026-12-26,428019a,ciu_tile,clock_tree,0.009,0.000,0.010,,,11295.2,57.1,83827,"746 hold cells"
+tile-21,2026-12-26,428019a,ciu_tile,global_route,-0.002,-0.002,0.009,0,,11341.8,57.3,84248,"156 more hold cells; 601,532 um"
+tile-21,2026-12-26,428019a,ciu_tile,route,,,,0,0,11341.8,57.3,84248,"6 threads, 54 minutes, peak 23.5 GB; 0 violations (25,639 after the first iteration); 467,921 um"
+tile-21,2026-12-26,428019a,ciu_tile,final,0.011,0.000,0.002,0,0,11341.8,57.3,84248,"ECO: routed setup -10.4 ps, 33 threshold swaps; checks/targets.py 57.3%, SLVT 3.7%"
