@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last runs recorded (runs tile-15 and top-15; tile-13, tile-14 and tile-15 are equal). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-21 and top-15). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
@@ -174,6 +174,26 @@ Step                                   Result  Figure
                                                each, in 4.5 minutes
 ``checks/four_state.py``, netlists     PASS    26 passed, in 646 s of Icarus
 =====================================  ======  ==================================================
+
+Tile, run tile-21
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 4 --record`` on the final database of run tile-21 (commit
+428019a), beside the top's clock tree and global route, ended ``SIGNOFF FAIL ciu_tile (not signed
+off): 24 passed; failed: rtl, slack, clocks`` in about 24 minutes. slack and rtl failed only on
+their pending rows, under which nothing failed any longer (setup +0.0109 ns at SS, hold
++0.0055 ns, and every register proved or matched). clocks failed on two items: the clock slew at
+TT, 71.141 ps at ``reset/CLK`` with 5 of 9,963 pins over 60 ps, under its pending row, and a new
+one, ``port_skew/func/SS/clk``: ``bcast_out_data_190_/CLK`` at 282.7 ps against the registers' mean
+of 339.8 ps, 57.1 ps apart where 5% of the period allows 55.6 ps, 2 of 628 port registers over
+(43.2 ps at TT and 35.5 ps at FF pass). Both clock items are now pending, with their cause in
+the tile's clock tree, and the two stale rows are gone.
+
+The same command run again with that pending list ended ``SIGNOFF OPEN ciu_tile (not signed off):
+26 passed; open: clocks; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+in 1,569 s. Static drop was 0.34% on VDD and 0.39% on VSS (at most 1%), power 26.0 mW at TT, the
+mutants caught 29 of 30 and 17 of 20, coverage 99.1% of lines and 98.4% of branches, and the deck
+ran on 41 of the die's 204 windows. ``runs/signoff.csv`` holds this run's figures for the tile.
 
 Tile, run tile-16
 -----------------

@@ -18,14 +18,14 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup | slack at least 0 | open for the current RTL: -0.021 ns after routing and the ECO (run tile-18), on the path into the set-aside bound; -0.013 ns at global route on the RTL before the clock-gated loop registers (run tile-17). Met on earlier RTL: +0.011 ns (signed off, first outline), +0.012 ns (new outline) | tile-18, tile-17; tile-15, tile-16, `signoff` | 952aca0, be891bf; 85e8975, b1fc250 |
-| Tile hold | slack at least 0 | met after routing on the current RTL: +0.010 ns (run tile-18, not signed off). Earlier RTL: +0.008 ns (signed off), +0.005 ns at FF on the new outline | tile-18; tile-15, tile-16, `signoff` | 952aca0; 85e8975, b1fc250 |
-| Tile, whole `signoff` run | SIGNOFF PASS | open for the current RTL: run tile-18 misses setup and utilization, so its whole run was not started. Earlier RTL: SIGNOFF PASS on the first outline; SIGNOFF FAIL on the new outline, clocks (69.3 ps of clock slew at TT on one pin, limit 60; the 30 um leaf clusters of 4594fbc read 47.5 ps on estimated wires) and rtl, both pending | tile-13 to tile-15; tile-16, `signoff`; scratch clock tree | f9ce2ea, f539d93, 85e8975; b1fc250; 4594fbc |
+| Tile setup | slack at least 0 | met on the current RTL: +0.011 ns after routing and the ECO (flow), +0.0109 ns in `signoff`. Earlier RTL: +0.011 ns (signed off, first outline) | tile-21, `signoff` | 428019a |
+| Tile hold | slack at least 0 | met on the current RTL: +0.002 ns in the flow's final report, +0.0055 ns in `signoff` (FF) | tile-21, `signoff` | 428019a |
+| Tile, whole `signoff` run | SIGNOFF PASS | open on the current RTL: SIGNOFF OPEN, every check passes but clocks, whose two items are pending: clock slew 71.1 ps at TT at `reset/CLK` (5 of 9,963 pins over 60 ps) and one port register clocked 57.1 ps from the mean at SS (limit 55.6 ps) | tile-21, `signoff` | 428019a |
 | Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
 | Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current RTL's top is through its clock tree (-0.034 ns) | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
 | Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); current RTL -0.046 ns at its clock tree, before repair | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
 | Top before detailed routing | slack at least 0, no overflow | the earlier RTL's top, built again from a clean build folder, completed its global-route stage with no overflow (setup -0.021 ns, hold +0.007 ns); the current RTL's top is in its global route | top-17 (rebuilt), top-18 | fc9e712, 952aca0 |
-| Routing | no overflow, no violation | met: tile of the current RTL routed with no overflow and no violation (run tile-18); top of the earlier RTL (run top-15); the current top is routed globally with no overflow (run top-18) | tile-18, top-15, top-18 | 952aca0, d096f1e |
+| Routing | no overflow, no violation | met: tile of the current RTL (run tile-21); top of the earlier RTL (run top-15); the current top is in its global route | tile-21, top-15 | 428019a, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
@@ -34,12 +34,12 @@ extracted wires, 5% derates and the specified uncertainty.
 | Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | `signoff --only coverage` | 1d1de26 |
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
-| Tile cells | about 28,000 (sign-off bar 84,000) | 72,543 after synthesis, 86,640 routed | tile-18 | 952aca0 |
+| Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,248 routed | tile-21 | 428019a |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 28,057 after the clock tree | top-18 | 952aca0 |
-| Utilization | tile 58%, top 52% | open: tile 58.2% after routing on the current RTL (run tile-18) and 58.4% at global route on the RTL before its clock-gated loop registers (run tile-17); top 50.8% at global route of run top-18 (`checks/targets.py`) | tile-18, tile-17, top-18 | 952aca0, be891bf |
-| Flops per scan chain | at most 2,500 | met: tile 9,935 flops in 4 chains (at most 2,484); top 2,096 at most and 99 on the hclk chain | synthesis; top-17 | ade7e38; 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 5.0% routed, top 0.4% at global route | tile-18, top-18 | 952aca0 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | met on the earlier RTL: tile 0.40%; top 1.16% on VDD and 1.11% on VSS | tile-16, top-15, `signoff` | b1fc250, 5500e74 |
+| Utilization | tile 58%, top 52% | tile met: 57.3% after routing (`checks/targets.py`); top 50.8% at global route of run top-18, on an earlier tile | tile-21, top-18 | 428019a, 952aca0 |
+| Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
+| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.4% at global route | tile-21, top-18 | 428019a, 952aca0 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile 0.34% on VDD and 0.39% on VSS; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-21, top-15, `signoff` | 428019a, 5500e74 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
 Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
@@ -55,12 +55,11 @@ can find and never a farther one; the empty-bank stall waits until the group is 
 `hresetn` no longer lets an abandoned handshake complete a new counter read or configuration
 transfer; STATUS[1] stays 1 through a compute reset until the values sent after it arrive; and the
 narrowing loop's per-context registers are clock-gated. Every earlier layout and sign-off result in
-the table belongs to the RTL before these changes unless it names run tile-17, tile-18 or top-18.
-The tile of the current RTL (run tile-18, commit 952aca0) is routed with no violation but misses
-setup by 21 ps and the 58% utilization by 0.2 points. Without the clock gates (run tile-17's
-narrowing) the tile met setup at global route but filled 58.4%, so the next tile build needs area
-from elsewhere or a narrower set-aside bound. The top's mended RTL is routed
-globally with no overflow on run tile-17's views (run top-18).
+the table belongs to the RTL before these changes unless it names run tile-21 or top-18. The tile
+of the current RTL (run tile-21, commit 428019a) is routed with no violation and meets setup
+(+0.011 ns), hold (+0.002 ns in the flow, +0.0055 ns in `signoff`) and the 58% utilization
+(57.3%). Its whole `signoff` run is open only on two clock items, both in `signoff/pending`. The
+top is placed and clocked on it and is in its global route.
 
 Closed:
 
@@ -78,16 +77,13 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the final RTL: a tile within 58% that meets setup, and its whole `signoff` run;
-  then the top on its views from the clock tree through detailed routing, the ECO and final stages, the
-  whole top `signoff` run and the project's own checks (flat timing of the stall and row 0's
-  broadcast, the scan ports, 9 slew pins on the scan channel wires and the clock skew, which on
-  run top-15 missed by the figures above)
-- the tile's utilization and setup: 58.4% at run tile-17's global route; the clock-gated loop
-  registers of commit ade7e38 gave 58.2% after routing and setup -0.021 ns (run tile-18)
-- the tile's rtl check: synthesis leaves two flops of `held_factor` numbered, which run tile-16's
-  check did not pair; names by row and packed bit were tried and paired wrongly (64 random
-  differences), so the numbered names stay
+- the layout of the final RTL: the top on run tile-21's views through global and detailed routing,
+  the ECO and final stages, the whole top `signoff` run and the project's own checks (flat timing
+  of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
+  clock skew, which on run top-15 missed by the figures above)
+- the tile's clock tree: one leaf drives 29 registers spread over 88 um from the south edge
+  (clock slew 71.1 ps at TT, limit 60), and ten broadcast output registers hang on a level-1
+  buffer behind their gate, 57.1 ps early at SS against a limit of 55.6 ps (run tile-21)
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
 - the top's bench alone catches 25 of 30 mutants drawn in the top's own logic (a draw made before
   the `reset_threshold` run, which kills top mutant 17)
