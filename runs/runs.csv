@@ -186,3 +186,7 @@ tile-21,2026-12-26,428019a,ciu_tile,clock_tree,0.009,0.000,0.010,,,11295.2,57.1,
 tile-21,2026-12-26,428019a,ciu_tile,global_route,-0.002,-0.002,0.009,0,,11341.8,57.3,84248,"156 more hold cells; 601,532 um"
 tile-21,2026-12-26,428019a,ciu_tile,route,,,,0,0,11341.8,57.3,84248,"6 threads, 54 minutes, peak 23.5 GB; 0 violations (25,639 after the first iteration); 467,921 um"
 tile-21,2026-12-26,428019a,ciu_tile,final,0.011,0.000,0.002,0,0,11341.8,57.3,84248,"ECO: routed setup -10.4 ps, 33 threshold swaps; checks/targets.py 57.3%, SLVT 3.7%"
+top-19,2026-12-26,428019a,ciu_top,global_place,-0.909,-7.534,0.005,,,3878.7,50.7,23311,"on run tile-21's global-route views"
+top-19,2026-12-26,428019a,ciu_top,place,0.087,0.000,0.029,,,4168.3,52.9,25073,
+top-19,2026-12-26,428019a,ciu_top,clock_tree,-0.036,-1.352,-0.046,,,4648.3,56.6,28680,"on run tile-21's routed views; registers matched to the tiles' within 6.2 ps at SS and 3.3 ps at FF"
+top-19,2026-12-26,428019a,ciu_top,global_route,-0.041,-0.249,0.004,0,,4844.2,58.0,29618,"first route 26 extra iterations, last route 16, no overflow, 819,545 um; checks/targets.py 50.9% of the strip, SLVT 0.7%; worst path hit_ready into the hit FIFO's word gates"
