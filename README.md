@@ -22,9 +22,9 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile hold | slack at least 0 | met on the current RTL: +0.002 ns in the flow's final report, +0.0055 ns in `signoff` (FF) | tile-21, `signoff` | 428019a |
 | Tile, whole `signoff` run | SIGNOFF PASS | open on the current RTL: SIGNOFF OPEN, every check passes but clocks, whose two items are pending: clock slew 71.1 ps at TT at `reset/CLK` (5 of 9,963 pins over 60 ps) and one port register clocked 57.1 ps from the mean at SS (limit 55.6 ps) | tile-21, `signoff` | 428019a |
 | Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current RTL's top is through its clock tree (-0.034 ns) | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
-| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); current RTL -0.046 ns at its clock tree, before repair | top-15, `signoff`; top-18 stage log | 5500e74; 952aca0 |
-| Top before detailed routing | slack at least 0, no overflow | the earlier RTL's top, built again from a clean build folder, completed its global-route stage with no overflow (setup -0.021 ns, hold +0.007 ns); the current RTL's top is in its global route | top-17 (rebuilt), top-18 | fc9e712, 952aca0 |
+| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.041 ns at global route, from `hit_ready` into the hit FIFO | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
+| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads +0.004 ns at global route | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
+| Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-21's views (819,545 um), setup -0.041 ns, hold +0.004 ns | top-19 | 428019a |
 | Routing | no overflow, no violation | met: tile of the current RTL (run tile-21); top of the earlier RTL (run top-15); the current top is in its global route | tile-21, top-15 | 428019a, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
@@ -35,10 +35,10 @@ extracted wires, 5% derates and the specified uncertainty.
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
 | Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,248 routed | tile-21 | 428019a |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 28,057 after the clock tree | top-18 | 952aca0 |
-| Utilization | tile 58%, top 52% | tile met: 57.3% after routing (`checks/targets.py`); top 50.8% at global route of run top-18, on an earlier tile | tile-21, top-18 | 428019a, 952aca0 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 29,618 at global route | top-19 | 428019a |
+| Utilization | tile 58%, top 52% | tile met: 57.3% after routing; top 50.9% of the strip at global route (`checks/targets.py`) | tile-21, top-19 | 428019a |
 | Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.4% at global route | tile-21, top-18 | 428019a, 952aca0 |
+| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.7% at global route | tile-21, top-19 | 428019a |
 | Static IR drop per rail | 1% in the tile, 2% in the top | met: tile 0.34% on VDD and 0.39% on VSS; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-21, top-15, `signoff` | 428019a, 5500e74 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
@@ -59,7 +59,7 @@ the table belongs to the RTL before these changes unless it names run tile-21 or
 of the current RTL (run tile-21, commit 428019a) is routed with no violation and meets setup
 (+0.011 ns), hold (+0.002 ns in the flow, +0.0055 ns in `signoff`) and the 58% utilization
 (57.3%). Its whole `signoff` run is open only on two clock items, both in `signoff/pending`. The
-top is placed and clocked on it and is in its global route.
+top on its views has completed its global route with no overflow (run top-19).
 
 Closed:
 
@@ -77,7 +77,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the final RTL: the top on run tile-21's views through global and detailed routing,
+- the layout of the final RTL: the top from run top-19's global route through detailed routing,
   the ECO and final stages, the whole top `signoff` run and the project's own checks (flat timing
   of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
   clock skew, which on run top-15 missed by the figures above)
