@@ -60,3 +60,6 @@ CI is 21 to 23 minutes, over the aim of 20.
 The whole ``.ci/run`` of commit cdd5d94 passed all 17 steps in 1,351 s, beside a tile's placement
 and clock tree. Its top mutant draw is that of commit 952aca0 with mutant 17 now caught by the
 ``reset_threshold`` run (28 of 30 and 18 of 20).
+
+The whole ``.ci/run`` of commit b702822, with run tile-21's RTL and flow, passed all 17 steps in
+1,502 s, beside the top's global route. Only documents and run records changed after it.

@@ -91,8 +91,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
   --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
-- CI takes 21 to 23 minutes (1,258 s on commit 952aca0, 1,388 s on c4dc9b2), over the aim of 20,
-  set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
+- CI takes 21 to 25 minutes (1,351 s on commit cdd5d94, 1,502 s on b702822 beside a layout run),
+  over the aim of 20, set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
 
 ## Documents
 
