@@ -31,7 +31,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
 | Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-15 (earlier RTL) in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | ade7e38, 5500e74 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 29 and 17, top 28 and 18; every survivor answered in `doc/verification.rst` | `signoff --only mutants`; CI trial | 4de6888; cdd5d94 |
-| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | `signoff --only coverage` | 1d1de26 |
+| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | tile: whole `signoff` of run tile-21; top: `signoff --only coverage` | 428019a; 1d1de26 |
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
 | Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,248 routed | tile-21 | 428019a |
