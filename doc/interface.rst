@@ -345,8 +345,8 @@ arbiter, the hit chain and the records' pending flags are never held by the stal
 Resets
 ------
 
-The two resets are independent. At power-up you must assert both, in any order, and hold
-``hresetn`` low for at least one ``hclk`` cycle while both clocks run. Whenever you assert
+The two resets are independent. At power-up you must assert both, in either order, and hold them
+low together for at least three ``hclk`` cycles, with both clocks running. Whenever you assert
 ``rst_n``, hold it low for at least two ``clk`` cycles and one ``hclk`` cycle, with both clocks
 running.
 

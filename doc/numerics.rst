@@ -353,8 +353,8 @@ Corner cases
 
 These cases follow from the rules above and are stated to avoid doubt.
 
-* zf is +0 when Zmin is 0, and a negative Zmin too small for FP32 gives -0, so ts is -0 and the
-  test does not hit.
+* zf is +0 when Zmin is 0, and a negative Zmin too small for FP32 gives -0, so the sign bit of ts
+  is set and t is +0, a hit.
 * t_max is compared with t as it was received, without reading a subnormal t_max as zero.
 * A step limit of 0 runs one step, and the tolerance is compared with the new width after the
   split.
