@@ -101,9 +101,10 @@ TOP_PLACE_SCRIPTS = $(FLOW_DIR)/top_place.tcl
 TILE_LAST_ROUTE :=
 TOP_LAST_ROUTE = $(FLOW_DIR)/global_route_final.tcl
 
-# The top's ECO stage goes on, after the threshold-flavor swaps, with a
-# repair on the extracted wires whose changed nets are routed again
-TILE_ECO_ROUTE :=
+# After the threshold-flavor swaps, the tile's ECO stage goes on with its
+# clock edits and a hold repair, and the top's with a repair on the
+# extracted wires; the changed nets are routed again
+TILE_ECO_ROUTE = $(FLOW_DIR)/clock_eco.tcl
 TOP_ECO_ROUTE = $(FLOW_DIR)/eco_route.tcl
 
 # Run a stage into its log, and show the log's end if it fails
@@ -297,10 +298,10 @@ $(1)/route.odb: $(1)/route.sha
 	@grep -E 'Number of violations|Total wire length' $(1)/route.log | tail -n 2
 
 $(1)/eco.sha: $(1)/route.odb FORCE
-	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS) $$($(3)_ECO_ROUTE) $$(if $$($(3)_ECO_ROUTE),$$(FLOW_DIR)/clock_report.tcl ROUTE_THREADS=$$($(3)_ROUTE_THREADS))
+	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS) $$($(3)_ECO_ROUTE) $$(if $$($(3)_ECO_ROUTE),$$(FLOW_DIR)/eco_common.tcl $$(FLOW_DIR)/clock_report.tcl ROUTE_THREADS=$$($(3)_ROUTE_THREADS))
 $(1)/eco.odb: $(1)/eco.sha
 	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py $$(if $$($(3)_ECO_ROUTE),&& $$($(3)_ENV) ROUTE_THREADS=$$($(3)_ROUTE_THREADS) $$(OPENROAD) $$($(3)_ECO_ROUTE)),$(1)/eco.log)
-	@grep -E '^eco(_apply|_route)?:' $(1)/eco.log
+	@grep -E '^(clock_)?eco(_apply|_route)?:' $(1)/eco.log
 
 $(1)/final.sha: $(1)/eco.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS)

@@ -407,6 +407,23 @@ for its registers in the loop (entry, step and the set-aside bound), which save 
 multiplexer of every bit. The tile's views record its registers' mean clock latency from the pin at each
 corner (``ciu_tile_SS.latency`` and ``ciu_tile_FF.latency``, beside the Liberty).
 
+The tree builder leaves a few registers that break sign-off's clock limits, so the tile's ECO step
+mends them after detailed routing (``flow/clock_eco.tcl``), reading the extracted wires at SS. A
+register whose clock pin reads over 70 ps of slew (about 58 ps at TT, where the limit of 60 ps binds)
+moves to the nearest leaf of the same clock root that stands at under half its own leaf's distance
+and drives 33 registers at most; those with no such leaf get a ``BUFx8`` leaf of their own at their
+centre, on their old leaf's net. Such a leaf clocks its registers later, so their data and scan
+inputs alone are repaired for hold, to 20 ps on the estimate, with every other net held. A port
+register clocked more than 40 ps before the mean register arrival gets a ``BUFx2`` in front of its
+clock pin. In run tile-21 one ``BUFx8`` leaf drove 29
+registers over 88 um of the south edge (71.1 ps at TT at its far end), and two broadcast output
+registers hung on a level-1 buffer behind their gate, 57.1 ps before the mean at SS against the
+port-skew limit of 55.6 ps. Only the changed nets get new guides and wires. Before the detailed
+route, the kept nets of the tree lose their non-default rule: the router judges their wires by its
+double spacing, which they do not keep everywhere, and on the first trials it found 100 to 170 such
+violations before any new wire and stopped on a scan input without an access point (DRT-1231). A
+pin without an access point drops its net's wire too, and the route runs again.
+
 The top builds two trees from the ``clk`` port that share a trunk. A stage of its own
 (``flow/clock_tiles.tcl``) builds an H-tree of ``BUFx24`` buffers to the 16 tile clock pins, placed
 in the channels: the pins lie on the tiles' south edges, so each row's four pins lie along one

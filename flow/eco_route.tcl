@@ -3,23 +3,14 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 load_stage_corners eco
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 read_tree_constraints
 
-proc read_extracted {} {
-  global build_dir
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco.spef
-  }
-}
-proc report_slack {label} {
-  puts [format "eco_route: %s, setup %.1f ps, hold %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
-read_extracted
-report_slack "extracted, before"
+eco_read_extracted
+eco_report_slack eco_route "extracted, before"
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_before_electrical.rpt
 
 # Scale the estimate's wire capacitance to the extraction. The resizer
@@ -77,29 +68,8 @@ puts "eco_route: [llength $found] of [llength $sample] nets over $sample_length 
 set sample $found
 
 # Record pins, masters and places
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend list "port [$bterm getName]"
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-set pins_before [net_pins $block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+set pins_before [eco_net_pins $block]
+set cells_before [eco_cells $block]
 
 # Balance the top's tile clock pins on the extracted wires; the tile has
 # none
@@ -371,7 +341,7 @@ dict for {tile option} $edits {
     incr added_index
   }
 }
-read_extracted
+eco_read_extracted
 if {$level eq "ciu_top"} {
   report_register_offset $tile_pins "eco, clock set:"
 }
@@ -405,7 +375,7 @@ foreach net [get_nets -hierarchical *] {
   }
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-report_slack "after the slew and capacitance repair"
+eco_report_slack eco_route "after the slew and capacitance repair"
 # Hold every older net that is not critical. Nets go by their database
 # names, which escape the brackets of bus bits where the timer's do not.
 set held {}
@@ -419,70 +389,17 @@ puts "eco_route: [llength $held] nets held, [dict size $critical_nets] nets with
 set_dont_touch $held
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire
 unset_dont_touch $held
-report_slack "after the long-wire repair"
+eco_report_slack eco_route "after the long-wire repair"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-report_slack "after setup repair"
+eco_report_slack eco_route "after setup repair"
 repair_hold -hold_margin $hold_margin -max_buffer_percent 2
-report_slack "after hold repair"
+eco_report_slack eco_route "after hold repair"
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_estimated_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/eco_route_estimated_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_route_estimated_hold.rpt
 
-# Legalize new and changed cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [lindex [dict get $cells_before $name] 1] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {100 100}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-
-# Drop the wires of changed nets
-set pins_after [net_pins $block]
-set changed 0
-dict for {name list} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco_route: $changed nets to route again, $added cells more than before"
-if {[info exists ::env(ECO_ROUTE_DRY)]} {
-  exit
-}
-# Route the nets without a wire and leave the others. The incremental mode
-# is not used, because removed buffers stop it at once (GRT-0703).
-set top_layer [expr {$level eq "ciu_top" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock [expr {$level eq "ciu_top" ? "M5" : "M2"}]-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.10
-global_route -congestion_iterations 50 -verbose -congestion_report_file $build_dir/eco_route_congestion.rpt \
-  -allow_congestion -resistance_aware -critical_nets_percentage 10
-if {[info exists ::env(ECO_ROUTE_GLOBAL_ONLY)]} {
-  exit
-}
-
-# Detailed route on the route stage's layers
-set_routing_layers -signal M2-$top_layer -clock [expr {$level eq "ciu_top" ? "M4" : "M2"}]-$top_layer
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco_route: $violations detailed-route violations"
-if {$violations > 0} {
-  error "eco_route: the detailed route left $violations violations"
-}
+# Legalize new and changed cells, and route the changed nets
+eco_legalize $block $cells_before
+eco_route_changed $block $pins_before $cells_before eco_route
 
 save_stage eco
