@@ -29,6 +29,8 @@ bdd991d    17     whole ``.ci/run``, clean clone, empty HOME, nothing beside it 
                   placement and clock tree and the top's global route
 c4dc9b2    17     whole ``.ci/run``, clean clone, empty HOME, beside the tile's       1,388
                   views being written
+ee910d3    17     whole ``.ci/run``, clean clone, empty HOME, beside the tile's       1,357
+                  whole ``signoff`` run of run tile-22
 =========  =====  =================================================================  =======
 
 The runs of commits 85e8975, 4f20563 and 74792b3 passed every step. The last two ran beside a
@@ -63,3 +65,6 @@ and clock tree. Its top mutant draw is that of commit 952aca0 with mutant 17 now
 
 The whole ``.ci/run`` of commit b702822, with run tile-21's RTL and flow, passed all 17 steps in
 1,502 s, beside the top's global route. Only documents and run records changed after it.
+
+The whole ``.ci/run`` of commit ee910d3 passed all 17 steps in 1,357 s beside the tile's whole
+``signoff`` run, set again by the top's mutant draw (1,356 s); the other steps were done at 636 s.

@@ -1,17 +1,17 @@
 name,figure,value
 ciu_tile,bench_cycles,40301
-ciu_tile,cell_area_um2,11341.8
+ciu_tile,cell_area_um2,11343.4
 ciu_tile,core_area_um2,19777
 ciu_tile,die_area_um2,19958
 ciu_tile,excepted_endpoints,0
 ciu_tile,exceptions,1
-ciu_tile,hold_slack_ns,0.005542
+ciu_tile,hold_slack_ns,0.005222
 ciu_tile,period_ns,1.111
-ciu_tile,power_mw,26.0195
-ciu_tile,setup_slack_ns,0.010904
+ciu_tile,power_mw,26.0218
+ciu_tile,setup_slack_ns,0.011027
 ciu_tile,synth_cells,73071
 ciu_tile,timed_endpoints,50898
-ciu_tile,wire_length_um,467922
+ciu_tile,wire_length_um,467885
 ciu_top,bench_contexts,3
 ciu_top,bench_cycles,5731
 ciu_top,bench_cycles_per_16_tests,24

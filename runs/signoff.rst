@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last runs recorded (runs tile-21 and top-15). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-22 and top-15). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
 
@@ -174,6 +174,18 @@ Step                                   Result  Figure
                                                each, in 4.5 minutes
 ``checks/four_state.py``, netlists     PASS    26 passed, in 646 s of Icarus
 =====================================  ======  ==================================================
+
+Tile, run tile-22
+-----------------
+
+``signoff run signoff/ciu_tile.toml -j 4 --record`` on the final database of run tile-22 (commit
+ee910d3), with the two tile clock rows taken out of ``signoff/pending``, beside a CI trial, ended
+``SIGNOFF PASS ciu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults,
+record`` in 1,448 s. clocks passed 10 of 10 items. Setup slack +0.0110 ns at SS, hold slack
++0.0052 ns, static drop at most 0.39%, power 26.0 mW at TT, 467,885 um of wire, coverage 99.1% of
+lines and 98.4% of branches, and the mutants caught 29 of 30 and 17 of 20 (survivors 6, 94, 100 and
+105). The deck ran on 41 of the die's 204 windows. ``runs/signoff.csv`` holds this run's figures for
+the tile.
 
 Tile, run tile-21
 -----------------

@@ -18,28 +18,28 @@ extracted wires, 5% derates and the specified uncertainty.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Tile setup | slack at least 0 | met on the current RTL: +0.011 ns after routing and the ECO (flow), +0.0109 ns in `signoff`. Earlier RTL: +0.011 ns (signed off, first outline) | tile-21, `signoff` | 428019a |
-| Tile hold | slack at least 0 | met on the current RTL: +0.002 ns in the flow's final report, +0.0055 ns in `signoff` (FF) | tile-21, `signoff` | 428019a |
-| Tile, whole `signoff` run | SIGNOFF PASS | open on the current RTL: SIGNOFF OPEN, every check passes but clocks, whose two items are pending: clock slew 71.1 ps at TT at `reset/CLK` (5 of 9,963 pins over 60 ps) and one port register clocked 57.1 ps from the mean at SS (limit 55.6 ps) | tile-21, `signoff` | 428019a |
+| Tile setup | slack at least 0 | met on the current RTL: +0.011 ns after routing and the ECO (flow), +0.0110 ns in `signoff` | tile-22, `signoff` | ee910d3 |
+| Tile hold | slack at least 0 | met on the current RTL: +0.004 ns in the flow's final report, +0.0052 ns in `signoff` (FF) | tile-22, `signoff` | ee910d3 |
+| Tile, whole `signoff` run | SIGNOFF PASS | met on the current RTL: SIGNOFF PASS, 27 checks passed | tile-22, `signoff` | ee910d3 |
 | Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
 | Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.041 ns at global route, from `hit_ready` into the hit FIFO | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
 | Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads +0.004 ns at global route | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
 | Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-21's views (819,545 um), setup -0.041 ns, hold +0.004 ns | top-19 | 428019a |
-| Routing | no overflow, no violation | met: tile of the current RTL (run tile-21); top of the earlier RTL (run top-15); the current top is in its global route | tile-21, top-15 | 428019a, d096f1e |
+| Routing | no overflow, no violation | met: tile of the current RTL (run tile-22); top of the earlier RTL (run top-15); the current top has reached its global route | tile-22, top-15 | ee910d3, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
 | Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-15 (earlier RTL) in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | ade7e38, 5500e74 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 29 and 17, top 28 and 18; every survivor answered in `doc/verification.rst` | `signoff --only mutants`; CI trial | 4de6888; cdd5d94 |
-| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | tile: whole `signoff` of run tile-21; top: `signoff --only coverage` | 428019a; 1d1de26 |
+| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | tile: whole `signoff` of run tile-22; top: `signoff --only coverage` | ee910d3; 1d1de26 |
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
-| Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,248 routed | tile-21 | 428019a |
+| Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,263 routed | tile-22 | ee910d3 |
 | Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 29,618 at global route | top-19 | 428019a |
-| Utilization | tile 58%, top 52% | tile met: 57.3% after routing; top 50.9% of the strip at global route (`checks/targets.py`) | tile-21, top-19 | 428019a |
+| Utilization | tile 58%, top 52% | tile met: 57.4% after routing; top 50.9% of the strip at global route (`checks/targets.py`) | tile-22, top-19 | ee910d3, 428019a |
 | Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.7% at global route | tile-21, top-19 | 428019a |
-| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile 0.34% on VDD and 0.39% on VSS; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-21, top-15, `signoff` | 428019a, 5500e74 |
+| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.7% at global route | tile-22, top-19 | ee910d3, 428019a |
+| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile at most 0.39%; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-22, top-15, `signoff` | ee910d3, 5500e74 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
 Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
@@ -49,17 +49,13 @@ order is unchanged.
 
 ## Status
 
-**The design is not signed off.** The RTL changed on 2026-12-26: the intersection test now keeps
-the nearer half of each split and bounds the halves it sets aside, so it returns the nearest hit it
-can find and never a farther one; the empty-bank stall waits until the group is closed; a one-cycle
-`hresetn` no longer lets an abandoned handshake complete a new counter read or configuration
-transfer; STATUS[1] stays 1 through a compute reset until the values sent after it arrive; and the
-narrowing loop's per-context registers are clock-gated. Every earlier layout and sign-off result in
-the table belongs to the RTL before these changes unless it names run tile-21 or top-18. The tile
-of the current RTL (run tile-21, commit 428019a) is routed with no violation and meets setup
-(+0.011 ns), hold (+0.002 ns in the flow, +0.0055 ns in `signoff`) and the 58% utilization
-(57.3%). Its whole `signoff` run is open only on two clock items, both in `signoff/pending`. The
-top on its views has completed its global route with no overflow (run top-19).
+**The design is not signed off.** Rows of the table that name runs tile-21 and tile-22 or top-19
+are of the current RTL. Rows that name runs tile-15 and top-15 are of an earlier RTL (commit
+5500e74), which the specification no longer describes, and stand as the last top that was routed
+and run through `signoff` whole. The tile of the current RTL (run tile-22, commit ee910d3) is routed
+with no violation and meets setup (+0.011 ns), hold (+0.004 ns in the flow) and the 58% utilization
+(57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top has completed its global route on
+run tile-21's views (run top-19), and is not yet built on run tile-22's.
 
 Closed:
 
@@ -77,13 +73,10 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the final RTL: the top from run top-19's global route through detailed routing,
-  the ECO and final stages, the whole top `signoff` run and the project's own checks (flat timing
-  of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
+- the layout of the current RTL: the top on run tile-22's views, from its clock tree through
+  detailed routing, the ECO and final stages, the whole top `signoff` run and the project's own
+  checks (flat timing of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
   clock skew, which on run top-15 missed by the figures above)
-- the tile's clock tree: one leaf drives 29 registers spread over 88 um from the south edge
-  (clock slew 71.1 ps at TT, limit 60), and ten broadcast output registers hang on a level-1
-  buffer behind their gate, 57.1 ps early at SS against a limit of 55.6 ps (run tile-21)
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
 - the top's bench alone catches 25 of 30 mutants drawn in the top's own logic (a draw made before
   the `reset_threshold` run, which kills top mutant 17)
@@ -91,7 +84,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
   --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
-- CI takes 21 to 25 minutes (1,351 s on commit cdd5d94, 1,502 s on b702822 beside a layout run),
+- CI takes 22 to 25 minutes (1,357 s on commit ee910d3, 1,502 s on b702822 beside a layout run),
   over the aim of 20, set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
 
 ## Documents
@@ -131,8 +124,8 @@ This runs the reference model's tests, the `signoff` checks of the RTL and both 
 coverage and mutants, the broadcast and narrowing-step check, the tile flow through global
 placement, the early `signoff` checks of both levels, the floorplan check and the top grid's rail
 check with a grid that it must refuse. It prints one line per step and ends with the count of steps
-passed and failed. Its 17 steps run in two lanes side by side. From a clean clone of commit c4dc9b2
-with an empty HOME, all 17 passed in 1,388 s (1,258 s on commit 952aca0), set by the top's mutant
+passed and failed. Its 17 steps run in two lanes side by side. From a clean clone of commit ee910d3
+with an empty HOME, all 17 passed in 1,357 s beside a tile's `signoff` run, set by the top's mutant
 draw and over the aim of 20 minutes (`runs/ci.rst`).
 
 ## Building
