@@ -50,7 +50,8 @@ clock pin) read the worst register clock slew at TT as 54.7 ps at ``hit_out_data
 over 60 ps (66.9 ps at SS). The two broadcast output registers arrive 30.3 and 28.2 ps before the
 mean at TT, 37.8 and 35.7 ps at SS, and the split leaf's registers up to 31.5 ps after it at SS.
 This session is a reading, not the sign-off: the whole ``signoff`` run of this database is in
-``runs/signoff.rst``.
+``runs/signoff.rst``. The layout picture ``runs/ciu_tile.png`` is of this run's GDS
+(``flow/picture_layout.py``).
 
 Trials
 ------
