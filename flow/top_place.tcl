@@ -282,6 +282,74 @@ proc place_column_chain {pin prefix} {
 place_column_chain stall u_stall_column
 place_column_chain rst_n u_reset_column
 
+# Put the hit FIFO's words in horizontal stripes. Global placement spreads
+# each word's 96 flops over the whole FIFO, so the 32 word clocks get trees
+# of one outline whose trunks share its middle row, more than the global
+# route can clear there. The words, in the order of their mean height,
+# each take a stripe of the flops' places sorted by height, and in each
+# stripe the bits, in the order of their mean x, take the places from west
+# to east, so that a bit's 32 flops stand in one column under its write
+# data and read select. Each word's clock gate goes to its stripe's centre.
+proc place_hit_fifo_words {} {
+  set block [ord::get_db_block]
+  set flops [dict create]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_hit_fifo/gen_word_(\d+)_\.word_(\d+)_$} $name -> word bit]} {
+      dict set flops $word $bit $inst
+    } elseif {[regexp {^u_hit_fifo/gen_word\\\[(\d+)\\\]\.u_word_gate/u_gate$} $name -> word]} {
+      dict set gates $word $inst
+    }
+  }
+  set word_count [dict size $flops]
+  if {$word_count == 0 || [dict size $gates] != $word_count} {
+    error "top_place: $word_count hit FIFO words and [dict size $gates] word gates"
+  }
+  set bit_count [dict size [dict get $flops 0]]
+  set places {}
+  set word_y {}
+  set bit_x [dict create]
+  dict for {word bits} $flops {
+    if {[dict size $bits] != $bit_count} {
+      error "top_place: hit FIFO word $word has [dict size $bits] flops, not $bit_count"
+    }
+    set sum 0
+    dict for {bit inst} $bits {
+      lassign [$inst getLocation] x y
+      lappend places [list $x $y]
+      incr sum $y
+      dict lappend bit_x $bit $x
+    }
+    lappend word_y [list $word [expr {double($sum) / $bit_count}]]
+  }
+  set bit_order {}
+  dict for {bit xs} $bit_x {
+    lappend bit_order [list $bit [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]]
+  }
+  set bit_order [lsort -real -index 1 $bit_order]
+  set places [lsort -integer -index 1 $places]
+  set stripe 0
+  foreach entry [lsort -real -index 1 $word_y] {
+    set word [lindex $entry 0]
+    set row [lsort -integer -index 0 [lrange $places [expr {$stripe * $bit_count}] [expr {($stripe + 1) * $bit_count - 1}]]]
+    set sum_x 0
+    set sum_y 0
+    foreach place $row bit_entry $bit_order {
+      lassign $place x y
+      set inst [dict get $flops $word [lindex $bit_entry 0]]
+      $inst setLocation $x $y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [dict get $gates $word] setLocation [expr {$sum_x / $bit_count}] [expr {$sum_y / $bit_count}]
+    incr stripe
+  }
+  puts "top_place: $word_count hit FIFO words of $bit_count flops in stripes, each clock gate at its stripe's centre"
+}
+
+place_hit_fifo_words
+
 # Give every load of a tie net a tie cell of its own. Synthesis makes one
 # tie cell for the level, whose net reaches the 388 hit_in pins of row 3's
 # tiles, and the tile views hold those pins to the kit's slew limit.
