@@ -191,3 +191,7 @@ top-19,2026-12-26,428019a,ciu_top,place,0.087,0.000,0.029,,,4168.3,52.9,25073,
 top-19,2026-12-26,428019a,ciu_top,clock_tree,-0.036,-1.352,-0.046,,,4648.3,56.6,28680,"on run tile-21's routed views; registers matched to the tiles' within 6.2 ps at SS and 3.3 ps at FF"
 top-19,2026-12-26,428019a,ciu_top,global_route,-0.041,-0.249,0.004,0,,4844.2,58.0,29618,"first route 26 extra iterations, last route 16, no overflow, 819,545 um; checks/targets.py 50.9% of the strip, SLVT 0.7%; worst path hit_ready into the hit FIFO's word gates"
 tile-22,2026-12-26,ee910d3,ciu_tile,final,0.011,0.000,0.004,0,0,11343.4,57.4,84263,"clock ECO on run tile-21's route: 5 registers to near leaves, 9 to a split BUFx8 leaf with 12 hold cells on their inputs, BUFx2 before 2 broadcast registers; 31 nets routed again; TT clock slew 54.7 ps at most"
+top-20,2026-12-26,151f371,ciu_top,global_place,-0.909,-7.534,0.005,,,3878.7,50.7,23311,"on run tile-21's global-route views; hit FIFO words in stripes"
+top-20,2026-12-26,151f371,ciu_top,place,0.018,0.000,0.029,,,4168.4,52.9,25074,
+top-20,2026-12-26,151f371,ciu_top,clock_tree,-0.034,-0.567,-0.045,,,4621.5,56.3,28442,"on run tile-22's routed views; registers matched to the tiles' within 0.4 ps at SS and 5.0 ps at FF"
+top-20,2026-12-27,151f371,ciu_top,global_route,-0.036,-0.050,-0.000,0,,4791.3,57.6,29172,"first route 49 extra iterations, last route 11, no overflow, 829,071 um; checks/targets.py 50.6% of the strip, SLVT 0.4%; the first start on run top-19's placement did not converge"

@@ -22,9 +22,9 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile hold | slack at least 0 | met on the current RTL: +0.004 ns in the flow's final report, +0.0052 ns in `signoff` (FF) | tile-22, `signoff` | ee910d3 |
 | Tile, whole `signoff` run | SIGNOFF PASS | met on the current RTL: SIGNOFF PASS, 27 checks passed | tile-22, `signoff` | ee910d3 |
 | Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.041 ns at global route, from `hit_ready` into the hit FIFO | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
-| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads +0.004 ns at global route | top-15, `signoff`; top-19 stage log | 5500e74; 428019a |
-| Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-21's views (819,545 um), setup -0.041 ns, hold +0.004 ns | top-19 | 428019a |
+| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.036 ns at global route, from a tile's scan output into its retiming flop | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
+| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads -0.000 ns at global route, from `hit_ready` into the hit FIFO's output register | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
+| Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-22's views (829,071 um), setup -0.036 ns, hold -0.000 ns | top-20 | 151f371 |
 | Routing | no overflow, no violation | met: tile of the current RTL (run tile-22); top of the earlier RTL (run top-15); the current top has reached its global route | tile-22, top-15 | ee910d3, d096f1e |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
@@ -35,10 +35,10 @@ extracted wires, 5% derates and the specified uncertainty.
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
 | Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,263 routed | tile-22 | ee910d3 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 29,618 at global route | top-19 | 428019a |
-| Utilization | tile 58%, top 52% | tile met: 57.4% after routing; top 50.9% of the strip at global route (`checks/targets.py`) | tile-22, top-19 | ee910d3, 428019a |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 29,172 at global route | top-19 (synthesis), top-20 | 428019a, 151f371 |
+| Utilization | tile 58%, top 52% | tile met: 57.4% after routing; top 50.6% of the strip at global route (`checks/targets.py`) | tile-22, top-20 | ee910d3, 151f371 |
 | Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.7% at global route | tile-22, top-19 | ee910d3, 428019a |
+| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.4% at global route | tile-22, top-20 | ee910d3, 151f371 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | met: tile at most 0.39%; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-22, top-15, `signoff` | ee910d3, 5500e74 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
 
@@ -49,13 +49,13 @@ order is unchanged.
 
 ## Status
 
-**The design is not signed off.** Rows of the table that name runs tile-21 and tile-22 or top-19
-are of the current RTL. Rows that name runs tile-15 and top-15 are of an earlier RTL (commit
+**The design is not signed off.** Rows of the table that name runs tile-21, tile-22, top-19 or
+top-20 are of the current RTL. Rows that name runs tile-15 and top-15 are of an earlier RTL (commit
 5500e74), which the specification no longer describes, and stand as the last top that was routed
 and run through `signoff` whole. The tile of the current RTL (run tile-22, commit ee910d3) is routed
 with no violation and meets setup (+0.011 ns), hold (+0.004 ns in the flow) and the 58% utilization
-(57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top has completed its global route on
-run tile-21's views (run top-19), and is not yet built on run tile-22's.
+(57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top on run tile-22's views has completed
+its global route with no overflow (run top-20, commit 151f371).
 
 Closed:
 
@@ -73,8 +73,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the current RTL: the top on run tile-22's views, from its clock tree through
-  detailed routing, the ECO and final stages, the whole top `signoff` run and the project's own
+- the layout of the current RTL: the top on run tile-22's views from its detailed routing on,
+  through the ECO and final stages, the whole top `signoff` run and the project's own
   checks (flat timing of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
   clock skew, which on run top-15 missed by the figures above)
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
