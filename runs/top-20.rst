@@ -5,7 +5,7 @@ This run builds the top on the signed-off tile of run tile-22. Global placement 
 run tile-21's global-route views (``make TILE_PLACE_VIEWS=build/views/tile-21gr route-top``); the
 clock tree and the later stages read run tile-22's routed views (latency 317.8 ps at SS and 195.4
 ps at FF). Its placement is that of run top-19 with one change, commit 151f371: the hit FIFO's
-words in stripes. Every stage up to the global route ran on four threads.
+words in stripes. Every stage up to the global route ran on four threads, and detailed routing on twelve.
 
 First start: the global route did not converge
 ----------------------------------------------
@@ -72,3 +72,11 @@ The worst setup paths at global route run from ``u_tile_r0_c3`` to the scan reti
 (-4.2 ps); the worst hold path from ``hit_ready`` into ``u_hit_fifo/hit_data_33_`` (-0.3 ps). The
 path from ``hit_ready`` into the word gates, the worst of run top-19 at -40.6 ps, is no longer
 among them.
+
+Detailed routing
+----------------
+
+The detailed router left 17,211 violations after its first pass, 3,357, 2,595, 154 and 56 after the
+next four, 5 after two more, 2 after each of the next 37 and 1 after the 45th, and none after the
+46th. It took 59 minutes on twelve threads with a peak of 11.4 GB, alone on the machine, and laid
+758,922 um of wire (run top-15: 706,969 um). The antenna check found no violation.

@@ -25,7 +25,7 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.036 ns at global route, from a tile's scan output into its retiming flop | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
 | Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads -0.000 ns at global route, from `hit_ready` into the hit FIFO's output register | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
 | Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-22's views (829,071 um), setup -0.036 ns, hold -0.000 ns | top-20 | 151f371 |
-| Routing | no overflow, no violation | met: tile of the current RTL (run tile-22); top of the earlier RTL (run top-15); the current top has reached its global route | tile-22, top-15 | ee910d3, d096f1e |
+| Routing | no overflow, no violation | met: tile of the current RTL (run tile-22); the current top's detailed route with no violation (758,922 um), before its ECO | tile-22, top-20 | ee910d3, 151f371 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
@@ -55,7 +55,8 @@ top-20 are of the current RTL. Rows that name runs tile-15 and top-15 are of an 
 and run through `signoff` whole. The tile of the current RTL (run tile-22, commit ee910d3) is routed
 with no violation and meets setup (+0.011 ns), hold (+0.004 ns in the flow) and the 58% utilization
 (57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top on run tile-22's views has completed
-its global route with no overflow (run top-20, commit 151f371).
+its global route with no overflow and its detailed route with no violation (run top-20, commit
+151f371); its ECO and final stages have not yet run.
 
 Closed:
 
@@ -73,8 +74,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the current RTL: the top on run tile-22's views from its detailed routing on,
-  through the ECO and final stages, the whole top `signoff` run and the project's own
+- the layout of the current RTL: the top on run tile-22's views from its ECO on, through the
+  final stage, the whole top `signoff` run and the project's own
   checks (flat timing of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
   clock skew, which on run top-15 missed by the figures above)
 - the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
