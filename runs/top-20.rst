@@ -80,3 +80,26 @@ The detailed router left 17,211 violations after its first pass, 3,357, 2,595, 1
 next four, 5 after two more, 2 after each of the next 37 and 1 after the 45th, and none after the
 46th. It took 59 minutes on twelve threads with a peak of 11.4 GB, alone on the machine, and laid
 758,922 um of wire (run top-15: 706,969 um). The antenna check found no violation.
+
+ECO stage, stopped
+------------------
+
+The ECO stage was started on the routed database and stopped in its detailed route when the
+session's time ran out; the figures below are from its log and no database was saved.
+
+- ``flow/eco.tcl``: setup -79.5 ps and hold -21.2 ps on the extracted wires, 266 threshold-flavor
+  swaps, setup -13.6 ps after them.
+- ``flow/eco_route.tcl``: the tile pins' clock, extracted, spread from 693.1 to 764.2 ps at SS and
+  464.7 to 536.6 ps at FF (run top-15: 714.9 to 772.4 ps and 473.6 to 535.1 ps). Five trim buffers
+  and one delay buffer taken out gave 689.7 to 715.0 ps at SS and 464.7 to 507.1 ps at FF,
+  estimated: 42.4 ps at FF, wider than run top-15's 29.2 ps. Two register-tree leaves got stronger
+  masters (113.7 and 109.7 ps of load slew at SS, to 69.3 and 79.7 ps).
+- Repair on the extracted wires, the estimate scaled by 1.179: setup +11.8 ps and hold +6.4 ps,
+  estimated, with 893 cells more and 1,610 nets to route again.
+- The detailed route stopped three times on a scan-enable pin of a hit FIFO flop without an
+  access point (DRT-1231: ``u_hit_fifo/gen_word_4_.word_29_/SE`` and ``gen_word_21_.word_47_/SE``
+  in the first pass, ``gen_word_25_.word_56_/SE`` in the third pass of the third start, after
+  29,620 and 14,323 violations). Each time the wire of that pin's net was taken out and the route
+  started again, as the shared procedure does. The fourth start was stopped in its first pass. The
+  route stage of the same database met no such pin, so the stops come from the ECO's edits or its
+  route of the changed nets; which it is has not been read.

@@ -56,7 +56,7 @@ and run through `signoff` whole. The tile of the current RTL (run tile-22, commi
 with no violation and meets setup (+0.011 ns), hold (+0.004 ns in the flow) and the 58% utilization
 (57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top on run tile-22's views has completed
 its global route with no overflow and its detailed route with no violation (run top-20, commit
-151f371); its ECO and final stages have not yet run.
+151f371); its ECO stage has not yet completed, and its final stage has not run.
 
 Closed:
 
