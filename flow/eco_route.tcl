@@ -398,8 +398,27 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 > $build_dir/eco_route_estimated_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_route_estimated_hold.rpt
 
-# Legalize new and changed cells, and route the changed nets
+# Legalize new and changed cells
 eco_legalize $block $cells_before
+
+# The top routes every net again, from a new global route. Routing only the
+# changed nets around the kept wires stopped again and again on scan-enable
+# pins of hit FIFO flops without an access point (DRT-1231), nets that the
+# slew repair had split anew, and left tens of thousands of violations
+# between the attempts. The route stage routes this placement whole without
+# either. With no wire kept, the global route below is the global-route
+# stage's last one, and the clock nets keep their non-default rule.
+if {$level eq "ciu_top"} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "eco_route: the wires of all $dropped routed nets dropped, to route every net again"
+}
+write_db $build_dir/eco_edited.odb
 eco_route_changed $block $pins_before $cells_before eco_route
 
 save_stage eco
