@@ -68,3 +68,7 @@ The whole ``.ci/run`` of commit b702822, with run tile-21's RTL and flow, passed
 
 The whole ``.ci/run`` of commit ee910d3 passed all 17 steps in 1,357 s beside the tile's whole
 ``signoff`` run, set again by the top's mutant draw (1,356 s); the other steps were done at 636 s.
+
+The whole ``.ci/run`` of commit f2fcfcb, from a clean clone with an empty HOME, passed all 17 steps
+in 1,544 s beside the top's ECO stage, set again by the top's mutant draw (1,543 s); the other steps
+were done at 727 s.
