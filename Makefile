@@ -106,6 +106,10 @@ TOP_LAST_ROUTE = $(FLOW_DIR)/global_route_final.tcl
 # extracted wires; the changed nets are routed again
 TILE_ECO_ROUTE = $(FLOW_DIR)/clock_eco.tcl
 TOP_ECO_ROUTE = $(FLOW_DIR)/eco_route.tcl
+# The tile's ECO stage ends routed. The top's ends at its edited database,
+# and a stage of its own routes every net of it again (eco_reroute.tcl).
+TILE_ECO_DATABASE = eco
+TOP_ECO_DATABASE = eco_edited
 
 # Run a stage into its log, and show the log's end if it fails
 run = echo "== $(1)"; ( $(2) ) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
@@ -299,7 +303,7 @@ $(1)/route.odb: $(1)/route.sha
 
 $(1)/eco.sha: $(1)/route.odb FORCE
 	@$$(STAMP) $$@ $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/eco_apply.py $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/report.tcl $$< $$($(3)_SDC) $$(CONSTRAINTS) $$($(3)_TIMING_INPUTS) $$($(3)_ECO_ROUTE) $$(if $$($(3)_ECO_ROUTE),$$(FLOW_DIR)/eco_common.tcl $$(FLOW_DIR)/clock_report.tcl ROUTE_THREADS=$$($(3)_ROUTE_THREADS))
-$(1)/eco.odb: $(1)/eco.sha
+$(1)/$$($(3)_ECO_DATABASE).odb: $(1)/eco.sha
 	@$$(call run,$(2) timing ECO,$$($(3)_ENV) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl && $$($(3)_ENV) $$(OPENROAD_PYTHON) $$(FLOW_DIR)/eco_apply.py $$(if $$($(3)_ECO_ROUTE),&& $$($(3)_ENV) ROUTE_THREADS=$$($(3)_ROUTE_THREADS) $$(OPENROAD) $$($(3)_ECO_ROUTE)),$(1)/eco.log)
 	@grep -E '^(clock_)?eco(_apply|_route)?:' $(1)/eco.log
 
@@ -315,6 +319,13 @@ endef
 $(eval $(call back_end,$(TILE),ciu_tile,TILE,))
 $(eval $(call back_end,$(TOP),ciu_top,TOP,$(TILE)/final.gds))
 $(TOP)/final.gds: $(TILE)/final.gds
+
+# The top's ECO route
+$(TOP)/eco_reroute.sha: $(TOP)/eco_edited.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/common.tcl $< ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+$(TOP)/eco.odb: $(TOP)/eco_reroute.sha
+	@$(call run,ciu_top ECO route,$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_reroute.tcl,$(TOP)/eco_reroute.log)
+	@grep -E '^eco_reroute:|Total wire length' $(TOP)/eco_reroute.log
 
 # Pictures of the routed levels
 runs/%.png: $(BUILD)/%/final.gds $(FLOW_DIR)/picture_layout.py

@@ -401,24 +401,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/eco_rou
 # Legalize new and changed cells
 eco_legalize $block $cells_before
 
-# The top routes every net again, from a new global route. Routing only the
-# changed nets around the kept wires stopped again and again on scan-enable
-# pins of hit FIFO flops without an access point (DRT-1231), nets that the
-# slew repair had split anew, and left tens of thousands of violations
-# between the attempts. The route stage routes this placement whole without
-# either. With no wire kept, the global route below is the global-route
-# stage's last one, and the clock nets keep their non-default rule.
-if {$level eq "ciu_top"} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  puts "eco_route: the wires of all $dropped routed nets dropped, to route every net again"
-}
+# Save the edited database. The stage of flow/eco_reroute.tcl routes every
+# net of it again.
 write_db $build_dir/eco_edited.odb
-eco_route_changed $block $pins_before $cells_before eco_route
-
-save_stage eco
+puts "eco_route: saved $build_dir/eco_edited.odb, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells more than before"
