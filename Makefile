@@ -320,10 +320,11 @@ $(eval $(call back_end,$(TILE),ciu_tile,TILE,))
 $(eval $(call back_end,$(TOP),ciu_top,TOP,$(TILE)/final.gds))
 $(TOP)/final.gds: $(TILE)/final.gds
 
-# The top's ECO route
+# The top's ECO route. The ECO stage leaves its unrouted eco.odb behind
+# eco_edited.odb, so the edited database's date counts too.
 $(TOP)/eco_reroute.sha: $(TOP)/eco_edited.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/common.tcl $< ROUTE_THREADS=$(TOP_ROUTE_THREADS)
-$(TOP)/eco.odb: $(TOP)/eco_reroute.sha
+$(TOP)/eco.odb: $(TOP)/eco_reroute.sha $(TOP)/eco_edited.odb
 	@$(call run,ciu_top ECO route,$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_reroute.tcl,$(TOP)/eco_reroute.log)
 	@grep -E '^eco_reroute:|Total wire length' $(TOP)/eco_reroute.log
 
