@@ -470,7 +470,10 @@ Each edit takes out the buffer that drives a pin, gives it a stronger ``BUFx`` o
 one more ``BUFx2`` in front of it, chosen one at a time while the larger of the two corners' spread
 of pin arrivals plus the pins' root mean square distance from the mean falls by more than 1 ps and
 the spread does not grow. The same step then repairs slew, setup and hold on the extracted wires
-and routes the changed nets again. In the current flow the nets with less than
+and saves the edited database, and a stage of its own (``flow/eco_reroute.tcl``) routes every net
+of it again from a new global route, with the last global route's settings, then routes again the
+nets that any violation left names. Routing only the changed nets around the kept wires stopped on
+pins without an access point (DRT-1231) in run top-20. In the current flow the nets with less than
 100 ps of setup slack are chosen on the extracted wires before any repair (run top-14 chose them
 after the slew repair, which estimates the nets it changes, and left two 180 um segments of its
 worst path whole), they get repeaters every 120 um (150 before), the slew and capacitance repair
