@@ -196,3 +196,5 @@ top-20,2026-12-26,151f371,ciu_top,place,0.018,0.000,0.029,,,4168.4,52.9,25074,
 top-20,2026-12-26,151f371,ciu_top,clock_tree,-0.034,-0.567,-0.045,,,4621.5,56.3,28442,"on run tile-22's routed views; registers matched to the tiles' within 0.4 ps at SS and 5.0 ps at FF"
 top-20,2026-12-27,151f371,ciu_top,global_route,-0.036,-0.050,-0.000,0,,4791.3,57.6,29172,"first route 49 extra iterations, last route 11, no overflow, 829,071 um; checks/targets.py 50.6% of the strip, SLVT 0.4%; the first start on run top-19's placement did not converge"
 top-20,2026-12-27,151f371,ciu_top,route,,,,0,0,4791.3,57.6,29172,"46 passes, 17,211 violations after the first and none after the last, 59 min on 12 threads, peak 11.4 GB, 758,922 um, no antenna violation"
+top-20,2026-12-27,0c4fe25,ciu_top,eco,,,,0,0,,,,"third start: edits as the first (setup +11.8 ps and hold +6.4 ps estimated, 893 cells more), then every net routed again from a new global route (no overflow, 832,505 um), no violation after 8 passes, 760,365 um; the first start stopped on DRT-1231, the second left one M6 short"
+top-20,2026-12-27,0c4fe25,ciu_top,final,-0.138,-0.269,-0.004,,,4998.2,59.2,30065,"stall paths into row 3 miss setup (long-wire buffers beside the repeaters); checks/targets.py 50.8% of the strip, SLVT 1.5%; whole signoff SIGNOFF FAIL, 26 passed"

@@ -2,9 +2,71 @@ Sign-off runs
 =============
 
 The whole ``signoff run`` of each level, with ``--record``. ``runs/signoff.csv`` holds the figures
-that the last runs recorded (runs tile-22 and top-15). Run tile-10 is on the flow described in its record and run
+that the last runs recorded (runs tile-22 and top-20). Run tile-10 is on the flow described in its record and run
 tile-11 on that of commit 1b8de34; the earlier runs tile-9 and top-8 are on the configuration of commit
 db820f7. The project's own checks, which ``make signoff`` runs after them, follow at the end.
+
+Top, run top-20
+---------------
+
+``signoff run signoff/ciu_top.toml -j 12 --record`` on the final database of run top-20 (flow of
+commit 0c4fe25), the first whole run of the top on the current RTL: ``SIGNOFF FAIL ciu_top (not
+signed off): 26 passed; failed: slack, clocks; open: electrical`` in 7,024 s, most of it the DRC
+(7,018 s on 784 windows). Slack failed on items that no row named (hold at FF) and on two rows of
+run top-15 under which nothing failed any more (setup at TT and output setup); clocks failed on
+port skew and clock slew at TT, which no row named. The rows of ``signoff/pending`` were then
+brought to this run's figures: the two stale rows removed, the setup and slew rows rewritten, and
+rows for hold at FF, port skew and clock slew added. The recorded figures: setup slack -0.1382 ns,
+hold slack -0.0015 ns, 49,355 timed endpoints, power 448.5 mW at TT (each tile counted with its own
+26.02 mW), 760,580 um of wire. See `run top-20 <top-20.rst>`__.
+
+===========  ======  ===============================================================================
+Check        Result  Figure
+===========  ======  ===============================================================================
+lock         PASS    2 of 2
+size         PASS    2 of 2
+placement    PASS    4 of 4
+structure    PASS    7 of 7
+design       PASS    14 of 14
+grid         PASS    7 of 7
+equiv        PASS    6 of 6, with ``scan_en`` at 0
+bench        PASS    15 of 15
+macros       PASS    11 of 11
+crossings    PASS    9 of 9
+electrical   OPEN    7 of 13: 71 slew pins over 0.32 ns at SS, 44 at TT and 40 at FF, in both modes,
+                     up to 0.4207 ns at ``u_tile_r3_c3/hit_in_data[10]`` (a tie-low net); no
+                     capacitance pin over
+parasitics   PASS    3 of 3
+slack        FAIL    39 of 44: setup -0.138 ns at SS on 4 endpoints (the stall paths into the row-3
+                     tiles, under its row); hold -0.0015 ns at FF in both modes (``hit_ready`` to
+                     ``u_counter_cdc/record_event/D``, no row); the rows for setup at TT and output
+                     setup matched nothing. Setup +0.105 ns at TT and +0.213 ns at FF; hold +0.026
+                     ns at SS and +0.011 ns at TT
+corners      PASS    11 of 11
+coverage     PASS    3 of 3: lines 99.3%, branches 98.9%
+gatesim      PASS    22 of 22
+power        PASS    4 of 4: 448.5 mW at TT on the workload
+exceptions   PASS    3 of 3
+clocks       FAIL    11 of 16: port skew 88.0 ps at SS, 81.0 ps at TT and 76.7 ps at FF (at most
+                     55.6; ``u_scan_retime/scan_out_56_/CLK`` at 951.2 ps against a mean of 1,039.2
+                     ps at SS), clock slew 66.45 ps at TT in both modes (at most 60, 3 pins)
+constrained  PASS    19 of 19
+sdc          PASS    21 of 21
+mutants      PASS    2 of 2: 28 of 30 caught, 18 of 20 in control logic; the survivors' equivalence
+                     proof was not tried (its Yosys process ended with signal 9)
+rtl          PASS    6 of 6, with ``scan_en`` at 0
+routing      PASS    6 of 6
+ir           PASS    2 of 2: 1.18% (8.24 mV; at most 2%)
+lvs          PASS    7 of 7
+drc          PASS    3 of 3, on 784 of the die's 3,920 windows, in 7,018 s
+levels       PASS    1 of 1
+goals        PASS    4 of 4
+===========  ======  ===============================================================================
+
+With the pending rows brought to this run, ``signoff run signoff/ciu_top.toml -j 3 --only
+slack,electrical,clocks --out build/signoff_top20_rows`` on the same database gave ``SIGNOFF PARTIAL
+ciu_top (not signed off): 0 passed; open: slack, clocks, electrical`` in 1,051 s: every failing item
+lies under a row, and no row is left that matches nothing.
 
 Top, run top-15
 ---------------

@@ -7,7 +7,7 @@ test narrows the segment's parameter interval by subdivision and interval Newton
 point. The block is an ASAP7 hard macro for 900 MHz, with a top holding four SRAMs and the control
 logic, and 16 copies of one hardened logic tile with three ray contexts each.
 
-![Routed top level with its 16 tiles, run top-15](runs/ciu_top.png)
+![Routed top level with its 16 tiles, run top-20](runs/ciu_top.png)
 
 ## Targets and results
 
@@ -21,26 +21,26 @@ extracted wires, 5% derates and the specified uncertainty.
 | Tile setup | slack at least 0 | met on the current RTL: +0.011 ns after routing and the ECO (flow), +0.0110 ns in `signoff` | tile-22, `signoff` | ee910d3 |
 | Tile hold | slack at least 0 | met on the current RTL: +0.004 ns in the flow's final report, +0.0052 ns in `signoff` (FF) | tile-22, `signoff` | ee910d3 |
 | Tile, whole `signoff` run | SIGNOFF PASS | met on the current RTL: SIGNOFF PASS, 27 checks passed | tile-22, `signoff` | ee910d3 |
-| Top, whole `signoff` run | SIGNOFF PASS | open for the current RTL. Earlier RTL: SIGNOFF OPEN, 27 checks passed, slack and electrical open on their pending rows | top-15, `signoff` | 5500e74 |
-| Top setup | slack at least 0 | open: -0.175 ns at SS on the earlier RTL (scan ports into the far tiles, the stall pins of four tiles, `hit_ready`); the current top reads -0.036 ns at global route, from a tile's scan output into its retiming flop | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
-| Top hold | slack at least 0 | met on the earlier RTL (+0.008 ns at FF, both modes); the current top reads -0.000 ns at global route, from `hit_ready` into the hit FIFO's output register | top-15, `signoff`; top-20 stage log | 5500e74; 151f371 |
-| Top before detailed routing | slack at least 0, no overflow | no overflow on the current RTL and run tile-22's views (829,071 um), setup -0.036 ns, hold -0.000 ns | top-20 | 151f371 |
-| Routing | no overflow, no violation | met: tile of the current RTL (run tile-22); the current top's detailed route with no violation (758,922 um), before its ECO | tile-22, top-20 | ee910d3, 151f371 |
-| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 102.0 ps across and 40.9 and 50.2 ps between neighbours on the earlier RTL; SS passing | top-15, `checks/clock_skew.tcl` | 5500e74 |
+| Top, whole `signoff` run | SIGNOFF PASS | open: SIGNOFF FAIL on the current RTL, 26 checks passed; failed: slack (hold at FF, two rows of run top-15 that matched nothing), clocks (port skew, clock slew at TT); open: electrical | top-20, `signoff` | 0c4fe25 |
+| Top setup | slack at least 0 | open: -0.138 ns at SS on 4 endpoints, the stall paths into the tiles of row 3 (long-wire buffers that the legalizer put beside the next repeater); +0.105 ns at TT, +0.213 ns at FF | top-20, `signoff` | 0c4fe25 |
+| Top hold | slack at least 0 | open: -0.0015 ns at FF on one endpoint (`hit_ready` to `u_counter_cdc/record_event`); +0.026 ns at SS | top-20, `signoff` | 0c4fe25 |
+| Top before detailed routing | slack at least 0, no overflow | no overflow (829,071 um), setup -0.036 ns, hold -0.000 ns; the ECO's new global route of every net, no overflow (832,505 um) | top-20 | 151f371; 2cd28f8 |
+| Routing | no overflow, no violation | met on the current RTL: tile (run tile-22); top after its ECO, every net routed again with no violation (760,365 um), and `signoff` routing and DRC passing | tile-22, top-20 | ee910d3, 0c4fe25 |
+| Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 115.5 ps across (the scan retiming flops earliest), 42.1 ps between the neighbours u_tile_r0_c2 and u_tile_r1_c2 and 66.1 ps on chain hops; SS not run; `signoff` port skew 88.0 ps at SS against 55.6 ps (the scan retiming flops) | top-20, `checks/clock_skew.tcl`, `signoff` | 0c4fe25 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
-| Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-15 (earlier RTL) in every one of their eight runs | bench backpressure run; `signoff` gatesim of run top-15 | ade7e38, 5500e74 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 29 and 17, top 28 and 18; every survivor answered in `doc/verification.rst` | `signoff --only mutants`; CI trial | 4de6888; cdd5d94 |
-| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | tile: whole `signoff` of run tile-22; top: `signoff --only coverage` | ee910d3; 1d1de26 |
+| Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-20 in every gate-level run of `signoff` | bench backpressure run; `signoff` gatesim of run top-20 | ade7e38, 0c4fe25 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 29 and 17, top 28 and 18; every survivor answered in `doc/verification.rst` | `signoff --only mutants`; CI trial; whole `signoff` of run top-20 | 4de6888; cdd5d94; 0c4fe25 |
+| Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | whole `signoff` of runs tile-22 and top-20 | ee910d3; 0c4fe25 |
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
 | Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,263 routed | tile-22 | ee910d3 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 29,172 at global route | top-19 (synthesis), top-20 | 428019a, 151f371 |
-| Utilization | tile 58%, top 52% | tile met: 57.4% after routing; top 50.6% of the strip at global route (`checks/targets.py`) | tile-22, top-20 | ee910d3, 151f371 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 30,065 routed | top-19 (synthesis), top-20 | 428019a, 0c4fe25 |
+| Utilization | tile 58%, top 52% | met: tile 57.4% after routing; top 50.8% of the strip routed (`checks/targets.py`) | tile-22, top-20 | ee910d3, 0c4fe25 |
 | Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
-| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 0.4% at global route | tile-22, top-20 | ee910d3, 151f371 |
-| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile at most 0.39%; top 1.16% on VDD and 1.11% on VSS on the earlier RTL | tile-22, top-15, `signoff` | ee910d3, 5500e74 |
-| Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: on the earlier RTL at SS stall setup -134.2 ps and broadcast row 0 -58.1 ps; the stall's column registers are in the current top, not yet routed | top-15, `checks/flat_timing.tcl` | 5500e74 |
+| SLVT share | at most 25% of cells | met: tile 3.7% routed, top 1.5% routed | tile-22, top-20 | ee910d3, 0c4fe25 |
+| Static IR drop per rail | 1% in the tile, 2% in the top | met: tile at most 0.39%; top 1.18% | tile-22, top-20, `signoff` | ee910d3, 0c4fe25 |
+| Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: `signoff` reads the stall paths at -138.2 ps at SS (the row Top setup); at FF `checks/flat_timing.tcl` passes the stall (+297.4 ps) and every broadcast row (row 0 +548.7 ps) and fails the whole design's hold (-29.0 ps, `hit_ready` to `u_counter_cdc/record_event`); SS not run | top-20, `signoff`, `checks/flat_timing.tcl` | 0c4fe25 |
 
 Outlines, frozen again after run tile-15 filled 59.8% of the first tile outline: the tile is
 167.616 x 119.070 um (19,958 um2) and the die 696.816 x 556.470 um (387,757 um2, 1.252 times as wide
@@ -49,14 +49,17 @@ order is unchanged.
 
 ## Status
 
-**The design is not signed off.** Rows of the table that name runs tile-21, tile-22, top-19 or
-top-20 are of the current RTL. Rows that name runs tile-15 and top-15 are of an earlier RTL (commit
-5500e74), which the specification no longer describes, and stand as the last top that was routed
-and run through `signoff` whole. The tile of the current RTL (run tile-22, commit ee910d3) is routed
-with no violation and meets setup (+0.011 ns), hold (+0.004 ns in the flow) and the 58% utilization
-(57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top on run tile-22's views has completed
-its global route with no overflow and its detailed route with no violation (run top-20, commit
-151f371); its ECO stage has not yet completed, and its final stage has not run.
+**The design is not signed off.** Every row of the table is of the current RTL. The tile (run
+tile-22, commit ee910d3) is routed with no violation and meets setup (+0.011 ns), hold (+0.004 ns in
+the flow) and the 58% utilization (57.4%), and its whole `signoff` run gives SIGNOFF PASS. The top
+on run tile-22's views (run top-20, flow of commit 0c4fe25) is routed with no violation after its
+ECO stage, which routes every net again, and its whole `signoff` run gives SIGNOFF FAIL with 26
+checks passing, DRC, LVS and IR drop among them. It misses setup by 0.138 ns at SS on the four stall
+paths into the row-3 tiles, hold by 0.0015 ns at FF on one input path, port skew (88.0 ps against
+55.6 ps, the scan retiming flops) and clock slew at TT (66.45 ps against 60 ps on 3 pins), and it
+has 71 slew pins over 0.32 ns at SS. `flow/eco_mend.tcl` (commit eb7033a) mends the stall paths
+and hold on the routed database; it is not yet part of the build, and its one trial stopped with
+its detailed route at 89 to 121 violations.
 
 Closed:
 
@@ -69,23 +72,27 @@ Closed:
   that the flow repairs its hold
 - the constraints of both modes and levels, scan insertion (4 chains a tile, 4 at the top) and the
   clock trees of both levels
-- `make handoff`, and detailed routing, GDS and the hand-off views of both levels on the earlier
-  RTL (runs tile-15 and top-15)
+- `make handoff`, and detailed routing, GDS and the hand-off views of both levels (runs tile-22 and
+  top-20)
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- the layout of the current RTL: the top on run tile-22's views from its ECO on, through the
-  final stage, the whole top `signoff` run and the project's own
-  checks (flat timing of the stall and row 0's broadcast, the scan ports, 9 slew pins on the scan channel wires and the
-  clock skew, which on run top-15 missed by the figures above)
-- the input ports `hit_ready` and `fill_valid` (setup -114.4 ps at `hit_ready` on run top-15)
+- the top's timing and clocks on run top-20: the stall setup, the hold at `hit_ready`, the port
+  skew of the scan retiming flops, clock slew at TT and the slew pins (the tie-low nets of
+  `u_tile_r3_c3`'s unused hit inputs and row 0's broadcast inputs among them), each with its cause
+  in `signoff/pending`; the mend stage of the stall paths and hold, whose route has not yet
+  converged
+- the project's own checks on run top-20: clock skew at FF (115.5 ps across, 42.1 and 66.1 ps between
+  neighbours) and flat hold at FF (-29.0 ps at `hit_ready`); flat timing and clock skew at SS have not
+  run on it, and whether a tile's own hold (+5.2 ps alone) reads 4 to 6 ps worse when timed flat has
+  not been read apart, since the flat report gives only each group's worst path
 - the top's bench alone catches 25 of 30 mutants drawn in the top's own logic (a draw made before
   the `reset_threshold` run, which kills top mutant 17)
 - the accuracy that the set-aside bound costs: the reported t lies up to about a quarter radius
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
   --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
-- CI takes 22 to 25 minutes (1,357 s on commit ee910d3, 1,502 s on b702822 beside a layout run),
+- CI takes 22 to 26 minutes (1,357 s on commit ee910d3, 1,544 s on f2fcfcb beside a layout run),
   over the aim of 20, set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
 
 ## Documents
