@@ -496,7 +496,9 @@ mutant 17 caught by the ``reset_threshold`` run), the tile's on the RTL of
 commit 1d1de26 (26 of 30 and 17 of 20) and the tile's on commits 5b4e068 (29 of
 30 and 16 of 20) and 4de6888 (29 of 30 and 17 of 20). The table lists every mutant that survived any of these
 draws. The number is the one in that run's ``mutants/mutants.csv``. A top mutant inside a
-tile changes only the tile instance named.
+tile changes only the tile instance named. The top's ``mutants`` check in the whole sign-off run of
+run top-20 (commit 0c4fe25) caught 28 of 30 and 18 of 20; its survivors, numbered 7, 12, 95 and
+106 there, are the mutants listed below as top 7, 12, 94 and 105.
 
 Each test below was checked on a copy of the RTL outside the repository, with
 the mutation made by hand in the same instance and the bench run on it with the
