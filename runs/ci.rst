@@ -72,3 +72,7 @@ The whole ``.ci/run`` of commit ee910d3 passed all 17 steps in 1,357 s beside th
 The whole ``.ci/run`` of commit f2fcfcb, from a clean clone with an empty HOME, passed all 17 steps
 in 1,544 s beside the top's ECO stage, set again by the top's mutant draw (1,543 s); the other steps
 were done at 727 s.
+
+The whole ``.ci/run`` of commit b39cbdd, from a clean clone with an empty HOME, passed all 17 steps
+in 1,480 s, with nothing else running after its first minutes, set again by the top's mutant draw
+(1,479 s); the other steps were done at 728 s.

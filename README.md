@@ -92,7 +92,7 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   nearer than the surface on the workload, and a ray that passes just outside a curl round it is
   reported as a hit in 14.5% of such tests (`PYTHONPATH=model python3 -m ciu_model.accuracy
   --workload-draws 400 --rays 100000`, see `doc/numerics.rst`, Accuracy)
-- CI takes 22 to 26 minutes (1,357 s on commit ee910d3, 1,544 s on f2fcfcb beside a layout run),
+- CI takes 22 to 26 minutes (1,357 s on commit ee910d3, 1,544 s on f2fcfcb beside a layout run, 1,480 s on b39cbdd),
   over the aim of 20, set by the single-core model that the top's mutant draw builds (`runs/ci.rst`)
 
 ## Documents
