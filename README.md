@@ -24,20 +24,20 @@ extracted wires, 5% derates and the specified uncertainty.
 | Top, whole `signoff` run | SIGNOFF PASS | open: SIGNOFF FAIL on the current RTL, 26 checks passed; failed: slack (hold at FF, two rows of run top-15 that matched nothing), clocks (port skew, clock slew at TT); open: electrical | top-20, `signoff` | 0c4fe25 |
 | Top setup | slack at least 0 | open: -0.138 ns at SS on 4 endpoints, the stall paths into the tiles of row 3 (long-wire buffers that the legalizer put beside the next repeater); +0.105 ns at TT, +0.213 ns at FF | top-20, `signoff` | 0c4fe25 |
 | Top hold | slack at least 0 | open: -0.0015 ns at FF on one endpoint (`hit_ready` to `u_counter_cdc/record_event`); +0.026 ns at SS | top-20, `signoff` | 0c4fe25 |
-| Top before detailed routing | slack at least 0, no overflow | no overflow (829,071 um), setup -0.036 ns, hold -0.000 ns; the ECO's new global route of every net, no overflow (832,505 um) | top-20 | 151f371; 2cd28f8 |
+| Top before detailed routing | slack at least 0, no overflow | open: no overflow (829,071 um), setup -0.036 ns, hold -0.000 ns; the ECO's new global route of every net, no overflow (832,505 um) | top-20 | 151f371; 2cd28f8 |
 | Routing | no overflow, no violation | met on the current RTL: tile (run tile-22); top after its ECO, every net routed again with no violation (760,365 um), and `signoff` routing and DRC passing | tile-22, top-20 | ee910d3, 0c4fe25 |
 | Clock skew across the hierarchy | at most 100 ps, 40 ps between neighbouring tiles | open: at FF 115.5 ps across (the scan retiming flops earliest), 42.1 ps between the neighbours u_tile_r0_c2 and u_tile_r1_c2 and 66.1 ps on chain hops; SS not run; `signoff` port skew 88.0 ps at SS against 55.6 ps (the scan retiming flops) | top-20, `checks/clock_skew.tcl`, `signoff` | 0c4fe25 |
 | Closest hit | the nearest hit of each ray, never farther, no hit lost | met by the model and the RTL bit for bit: no miss for a hit and no farther t on the bench workload, 400 more workload draws, 100,000 bent and 100,000 curled grazing strands; reported t lies nearer than the exact surface by 0.030, 0.193 and 0.251 radii (median, 90%, 99%) on the workload; 14.5% of curls that pass outside the sphere report a hit | `python3 -m ciu_model.accuracy`; bench closest run | 1d1de26 |
 | Sustained rate | at most 18 cycles per 16 tests at 4 contexts, in proportion below | met: 24.000 cycles per 16 tests at 3 contexts, 18.0 scaled (49.7 over the whole run, pass boundaries included) | bench workload run | ade7e38 |
-| Hits lost or duplicated under back-pressure | none | none on the RTL (84 records); on the synthesized and final netlists of run top-20 in every gate-level run of `signoff` | bench backpressure run; `signoff` gatesim of run top-20 | ade7e38, 0c4fe25 |
+| Hits lost or duplicated under back-pressure | none | met: none on the RTL (84 records); on the synthesized and final netlists of run top-20 in every gate-level run of `signoff` | bench backpressure run; `signoff` gatesim of run top-20 | ade7e38, 0c4fe25 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | met: tile 29 and 17, top 28 and 18; every survivor answered in `doc/verification.rst` | `signoff --only mutants`; CI trial; whole `signoff` of run top-20 | 4de6888; cdd5d94; 0c4fe25 |
 | Coverage, lines and branches | 90% each | met: tile 99.1% and 98.4%, top 99.3% and 98.9% | whole `signoff` of runs tile-22 and top-20 | ee910d3; 0c4fe25 |
 | Broadcast latency | at most 6 cycles | met: 5 cycles from the SRAM read to row 3 | `checks/rtl_targets.py` | ade7e38 |
 | Narrowing step | at most 8 cycles per context | met: 8 cycles | `checks/rtl_targets.py` | ade7e38 |
-| Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | 73,071 after synthesis, 84,263 routed | tile-22 | ee910d3 |
-| Top cells of its own | about 15,000 (sign-off bar 45,000) | 19,687 after synthesis (6,532 flops), 30,065 routed | top-19 (synthesis), top-20 | 428019a, 0c4fe25 |
+| Tile cells | about 28,000 (sign-off bar 84,000 synthesized) | within the bar, over the estimate: 73,071 after synthesis, 84,263 routed | tile-22 | ee910d3 |
+| Top cells of its own | about 15,000 (sign-off bar 45,000) | within the bar, over the estimate: 19,687 after synthesis (6,532 flops), 30,065 routed | top-19 (synthesis), top-20 | 428019a, 0c4fe25 |
 | Utilization | tile 58%, top 52% | met: tile 57.4% after routing; top 50.8% of the strip routed (`checks/targets.py`) | tile-22, top-20 | ee910d3, 0c4fe25 |
-| Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 99 on the hclk chain | tile-21; top-17 | 428019a; 7c836a6 |
+| Flops per scan chain | at most 2,500 | met: tile 9,963 flops in 4 chains (at most 2,491); top 2,096 at most and 102 on the hclk chain (`checks/scan_shift.py`, which shifts every chain) | tile-22, top-20 | ee910d3, 0c4fe25 |
 | SLVT share | at most 25% of cells | met: tile 3.7% routed, top 1.5% routed | tile-22, top-20 | ee910d3, 0c4fe25 |
 | Static IR drop per rail | 1% in the tile, 2% in the top | met: tile at most 0.39%; top 1.18% | tile-22, top-20, `signoff` | ee910d3, 0c4fe25 |
 | Stall and broadcast paths, flat at SS and FF | slack at least 0 | open: `signoff` reads the stall paths at -138.2 ps at SS (the row Top setup); at FF `checks/flat_timing.tcl` passes the stall (+297.4 ps) and every broadcast row (row 0 +548.7 ps) and fails the whole design's hold (-29.0 ps, `hit_ready` to `u_counter_cdc/record_event`); SS not run | top-20, `signoff`, `checks/flat_timing.tcl` | 0c4fe25 |
